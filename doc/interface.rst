@@ -1,0 +1,354 @@
+====================================
+bandol-dpde: interface specification
+====================================
+
+This is what the ports and registers of ``dpde`` do, in enough detail to
+verify the block from outside. The arithmetic is in the block plan
+(``doc/plan.rst``, "Number formats").
+
+Clocks
+======
+
++-------------+---------+------------------------------------------------+
+| clock       | period  | use                                            |
++=============+=========+================================================+
+| ``clk``     | 943 ps  | core, DFE ports, BIST; 10 ns in scan shift     |
++-------------+---------+------------------------------------------------+
+| ``reg_clk`` | 4.0 ns  | register port; 10 ns in scan shift, in phase   |
+|             |         | with ``clk``                                   |
++-------------+---------+------------------------------------------------+
+| ``tck``     | 20 ns   | TAP                                            |
++-------------+---------+------------------------------------------------+
+
+The three clocks are asynchronous to each other in every functional mode.
+
+Ports
+=====
+
++--------------------+-----+-------+---------+-------------------------------+
+| port               | dir | width | clock   | function                      |
++====================+=====+=======+=========+===============================+
+| ``clk``            | in  | 1     |         | core clock                    |
++--------------------+-----+-------+---------+-------------------------------+
+| ``rst_n``          | in  | 1     | clk     | core reset, active low        |
++--------------------+-----+-------+---------+-------------------------------+
+| ``dfe_cap_valid``  | in  | 1     | clk     | one beat: one sample of all   |
+|                    |     |       |         | eight PAs                     |
++--------------------+-----+-------+---------+-------------------------------+
+| ``dfe_cap_data``   | in  | 512   | clk     | bit 8k + p is bit k of PA p's |
+|                    |     |       |         | word {y_q, y_i, x_q, x_i}     |
++--------------------+-----+-------+---------+-------------------------------+
+| ``dfe_coef_valid`` | out | 1     | clk     | a coefficient word is offered |
++--------------------+-----+-------+---------+-------------------------------+
+| ``dfe_coef_first`` | out | 1     | clk     | the word is PA 0 term 0       |
++--------------------+-----+-------+---------+-------------------------------+
+| ``dfe_coef_last``  | out | 1     | clk     | the word is PA 7 term 8       |
++--------------------+-----+-------+---------+-------------------------------+
+| ``dfe_coef_data``  | out | 32    | clk     | {q[15:0], i[15:0]}, Q3.12     |
++--------------------+-----+-------+---------+-------------------------------+
+| ``dfe_coef_ready`` | in  | 1     | clk     | the DFE takes the word        |
++--------------------+-----+-------+---------+-------------------------------+
+| ``reg_clk``        | in  | 1     |         | register port clock           |
++--------------------+-----+-------+---------+-------------------------------+
+| ``reg_rst_n``      | in  | 1     | reg_clk | register port reset, low      |
++--------------------+-----+-------+---------+-------------------------------+
+| ``reg_req``        | in  | 1     | reg_clk | request, four-phase           |
++--------------------+-----+-------+---------+-------------------------------+
+| ``reg_write``      | in  | 1     | reg_clk | 1 write, 0 read               |
++--------------------+-----+-------+---------+-------------------------------+
+| ``reg_addr``       | in  | 10    | reg_clk | word address                  |
++--------------------+-----+-------+---------+-------------------------------+
+| ``reg_wdata``      | in  | 32    | reg_clk | write data                    |
++--------------------+-----+-------+---------+-------------------------------+
+| ``reg_ack``        | out | 1     | reg_clk | acknowledge, four-phase       |
++--------------------+-----+-------+---------+-------------------------------+
+| ``reg_rdata``      | out | 32    | reg_clk | read data, valid with ack     |
++--------------------+-----+-------+---------+-------------------------------+
+| ``reg_irq``        | out | 1     | reg_clk | interrupt, active high        |
++--------------------+-----+-------+---------+-------------------------------+
+| ``scan_en``        | in  | 1     |         | scan shift enable             |
++--------------------+-----+-------+---------+-------------------------------+
+| ``scan_in``        | in  | 16    |         | chain inputs                  |
++--------------------+-----+-------+---------+-------------------------------+
+| ``scan_out``       | out | 16    |         | chain outputs                 |
++--------------------+-----+-------+---------+-------------------------------+
+| ``tck``            | in  | 1     |         | TAP clock                     |
++--------------------+-----+-------+---------+-------------------------------+
+| ``trst_n``         | in  | 1     | tck     | TAP reset, asynchronous, low  |
++--------------------+-----+-------+---------+-------------------------------+
+| ``tms``, ``tdi``   | in  | 1     | tck     | TAP inputs, sampled on the    |
+|                    |     |       |         | rising edge                   |
++--------------------+-----+-------+---------+-------------------------------+
+| ``tdo``            | out | 1     | tck     | TAP output, changes on the    |
+|                    |     |       |         | falling edge                  |
++--------------------+-----+-------+---------+-------------------------------+
+
+The scan ports are declared in the RTL and connected when the chains are
+stitched. In the RTL ``scan_out`` is held low and ``scan_in`` is not read,
+and ``scan_en`` only enables the clock gates and holds the macros' enables
+low.
+
+DFE capture
+-----------
+
+A beat is a cycle of ``clk`` with ``dfe_cap_valid`` high. The port has no
+backpressure. Beats are taken only while the capture unit is armed. Once
+armed, it writes the next 256 beats as samples 0 to 255 of all eight PAs and
+disarms itself. Beats at any other time, and beats while ``rst_n`` is
+applied, are ignored.
+
+Coefficient link
+----------------
+
+A word is transferred in a cycle in which ``dfe_coef_valid`` and
+``dfe_coef_ready`` are both high. ``dfe_coef_valid``, ``dfe_coef_first``,
+``dfe_coef_last`` and ``dfe_coef_data`` come from registers and hold their
+values while valid is high and ready is low. The 72 words of an estimate go
+in the order PA 0 terms 0 to 8, PA 1 terms 0 to 8, and so on. ``first`` is
+high with PA 0 term 0 and ``last`` with PA 7 term 8. The DFE must start its
+word count at a word with ``first`` and discard any unfinished frame when it
+sees ``first``. ``ready`` may change in any cycle and may be high when no
+word is offered. No word is lost or repeated under any pattern of
+``ready``.
+
+Register port
+-------------
+
+A transfer is four-phase on ``reg_clk``:
+
+1. the host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and, for a
+   write, ``reg_wdata`` stable;
+2. the block raises ``reg_ack``, with ``reg_rdata`` valid for a read;
+3. the host drops ``reg_req``;
+4. the block drops ``reg_ack``, and the next transfer may start.
+
+The request fields must stay stable while ``reg_req`` is high. ``reg_rdata``
+holds its value while ``reg_ack`` is high. Accesses to registers on
+``reg_clk`` are acknowledged two to three cycles after ``reg_req`` rises.
+Coupling memory accesses cross to ``clk`` and take about ten ``reg_clk``
+cycles. Reads of unlisted addresses return zero, and writes to them are
+ignored; both are acknowledged.
+
+Registers
+=========
+
+Addresses are word addresses on ``reg_addr``.
+
++-------------+--------------+------+------------------------------------------+
+| address     | name         | kind | content                                  |
++=============+==============+======+==========================================+
+| 0x000       | ID           | RO   | 0x44504445                               |
++-------------+--------------+------+------------------------------------------+
+| 0x001       | COMMAND      | WO   | a write starts an estimate; bits 2:0 are |
+|             |              |      | the capture count, 1 to 4. Reads zero.   |
++-------------+--------------+------+------------------------------------------+
+| 0x002       | LOADING      | RW   | diagonal loading, unsigned 32-bit, in    |
+|             |              |      | Gram units                               |
++-------------+--------------+------+------------------------------------------+
+| 0x003       | STATUS       | RO,  | see below                                |
+|             |              | W1C  |                                          |
++-------------+--------------+------+------------------------------------------+
+| 0x004       | IRQ_ENABLE   | RW   | bit 0 done, bit 1 error                  |
++-------------+--------------+------+------------------------------------------+
+| 0x005       | LOAD_CYCLES  | RO   | ``clk`` cycles of the last capture load, |
+|             |              |      | from arming to the 256th beat (20 bits)  |
++-------------+--------------+------+------------------------------------------+
+| 0x006       | ACCUM_CYCLES | RO   | ``clk`` cycles of the last capture's     |
+|             |              |      | accumulation, from its first capture     |
+|             |              |      | macro read to its last Gram store write  |
+|             |              |      | (20 bits)                                |
++-------------+--------------+------+------------------------------------------+
+| 0x007       | SOLVE_CYCLES | RO   | ``clk`` cycles from the end of the last  |
+|             |              |      | accumulation to the 72nd word taken      |
+|             |              |      | (20 bits)                                |
++-------------+--------------+------+------------------------------------------+
+| 0x100-0x1FF | COUPLING     | RW   | coupling word 32p + 4q + k holds         |
+|             |              |      | C[p][q][k] as {q[15:0], i[15:0]}         |
++-------------+--------------+------+------------------------------------------+
+
+STATUS:
+
++------+-----------------+-------------------------------------------------+
+| bit  | name            | meaning                                         |
++======+=================+=================================================+
+| 0    | busy            | an estimate runs: from an accepted COMMAND to   |
+|      |                 | the 72nd word taken                             |
++------+-----------------+-------------------------------------------------+
+| 1    | done            | sticky: an estimate has ended; write 1 to clear |
++------+-----------------+-------------------------------------------------+
+| 2    | access_error    | sticky: a COUPLING access was refused; write 1  |
+|      |                 | to clear                                        |
++------+-----------------+-------------------------------------------------+
+| 3    | start_refused   | sticky: a COMMAND was refused; write 1 to clear |
++------+-----------------+-------------------------------------------------+
+| 4    | bist_busy       | BIST is granted and running                     |
++------+-----------------+-------------------------------------------------+
+| 5    | coupling_stale  | the coupling memory must be loaded before START |
++------+-----------------+-------------------------------------------------+
+| 15:8 | singular        | PA p's bit is set when its last estimate met a  |
+|      |                 | non-positive pivot and sent zeros               |
++------+-----------------+-------------------------------------------------+
+
+``reg_irq`` is high while (done and IRQ_ENABLE bit 0) or ((access_error or
+start_refused) and IRQ_ENABLE bit 1).
+
+Status bits 0, 4, 5 and 15:8 and the cycle counters are copies taken from
+``clk``. They follow the core within about ten ``reg_clk`` cycles, and an
+event that sets a sticky bit is seen in STATUS within the same time.
+
+Estimate and access rules
+=========================
+
+START (a COMMAND write) is accepted when the count is 1 to 4, no estimate or
+BIST runs or is pending, coupling_stale is clear and the core is out of
+reset. Otherwise it is refused: start_refused is set and nothing else
+changes. An accepted START samples LOADING and the count once. Later writes
+to LOADING do not change the running estimate.
+
+A COUPLING access while an estimate or BIST runs, or while the core is in
+reset, is refused. It is acknowledged at once, a read returns zero, the
+memory is not changed and access_error is set. A COUPLING access when idle
+reads or writes the word.
+
+coupling_stale is set by ``rst_n`` and when BIST is granted. It is cleared
+once all 256 words have been written since then in ascending order: a write
+to the word whose address equals a load counter advances the counter, and
+the bit clears when the counter passes word 255. Writes to other words are
+performed but do not advance it. A START while the bit is set is refused.
+
+When requests meet on one resource the outcome is:
+
++--------------------------------------+-----------------------------------+
+| case                                 | outcome                           |
++======================================+===================================+
+| START while an estimate runs         | refused, start_refused set        |
++--------------------------------------+-----------------------------------+
+| START while BIST runs or is pending  | refused, start_refused set        |
++--------------------------------------+-----------------------------------+
+| MBIST_RUN while an estimate runs     | refused: MBIST_STATUS shows done  |
+|                                      | and refused, the macros are not   |
+|                                      | touched                           |
++--------------------------------------+-----------------------------------+
+| START and MBIST_RUN reach the        | BIST is granted and START is      |
+| arbiter in the same cycle            | refused                           |
++--------------------------------------+-----------------------------------+
+| COUPLING access during an estimate   | refused, access_error set, read   |
+| or BIST                              | returns zero                      |
++--------------------------------------+-----------------------------------+
+| START after BIST with the coupling   | refused until all 256 words are   |
+| memory not reloaded                  | written in ascending order        |
++--------------------------------------+-----------------------------------+
+| ``dfe_coef_ready`` low               | the word is held; the estimate    |
+|                                      | stays busy until the 72nd word    |
+|                                      | is taken                          |
++--------------------------------------+-----------------------------------+
+
+Resets
+======
+
+Each reset is asserted and released through a two-stage synchronizer in its
+own domain, so every flop it clears is cleared synchronously. In scan test
+mode the synchronizers of ``rst_n`` and ``reg_rst_n`` are bypassed. The TAP
+takes ``trst_n`` as a direct asynchronous clear.
+
++---------------+-----------------+------------------------------------------+
+| reset         | minimum length  | effect alone                             |
++===============+=================+==========================================+
+| ``rst_n``     | 8 ``clk``       | the core returns to idle: an estimate or |
+|               | cycles          | BIST in progress is abandoned, the link  |
+|               |                 | drops valid two cycles after ``rst_n``   |
+|               |                 | falls, coupling_stale is set, the        |
+|               |                 | capture unit disarms. The register port  |
+|               |                 | keeps working. A COUPLING access in      |
+|               |                 | flight is finished as refused with       |
+|               |                 | access_error set. Register values on     |
+|               |                 | ``reg_clk`` are kept.                    |
++---------------+-----------------+------------------------------------------+
+| ``reg_rst_n`` | 8 ``reg_clk``   | the registers return to their reset      |
+|               | cycles          | values, ``reg_ack`` and ``reg_irq`` go   |
+|               |                 | low two cycles after ``reg_rst_n``       |
+|               |                 | falls. A running estimate continues. A   |
+|               |                 | coupling access in flight completes in   |
+|               |                 | the core and its answer is dropped.      |
+|               |                 | No transfer is acknowledged until the    |
+|               |                 | crossing handshake is idle again.        |
++---------------+-----------------+------------------------------------------+
+| ``trst_n``    | 1 ``tck`` cycle | the TAP goes to Test-Logic-Reset with    |
+|               | (or 10 ns)      | IDCODE selected; test mode ends. A BIST  |
+|               |                 | in progress runs on to its end.          |
++---------------+-----------------+------------------------------------------+
+
+The minimum lengths cover the two synchronizer stages, one cycle for the
+synchronous clear and margin for the crossing handshakes. When ``rst_n`` and
+``reg_rst_n`` are applied together, with any phase between them, the block
+comes out idle with coupling_stale set. After a reset ends, a transfer on the
+register port is accepted from the first cycle after release plus the
+two-stage synchronizer latency; a request raised earlier is held until then.
+
+Register values after ``reg_rst_n``: LOADING 0, IRQ_ENABLE 0, sticky bits 0.
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. There is no
+boundary scan register. ``tdo`` changes on the falling edge of ``tck`` and is
+driven low when no shift state is active.
+
++-------------+------+------------+----------------------------------------+
+| instruction | code | data reg.  | function                               |
++=============+======+============+========================================+
+| IDCODE      | 0001 | 32 bits    | 0x1D9DE001; selected after reset       |
++-------------+------+------------+----------------------------------------+
+| SCAN_MODE   | 0100 | bypass     | test mode on while this instruction is |
+|             |      |            | in the IR                              |
++-------------+------+------------+----------------------------------------+
+| MBIST_RUN   | 0101 | bypass     | requests one BIST run when the         |
+|             |      |            | instruction is updated                 |
++-------------+------+------------+----------------------------------------+
+| MBIST_STATUS| 0110 | 128 bits   | done, refused, 14 fail flags, 14 first |
+|             |      |            | failing addresses                      |
++-------------+------+------------+----------------------------------------+
+| MBIST_MODE  | 0111 | 13 bits    | fault injection for the BIST self-test |
++-------------+------+------------+----------------------------------------+
+| BYPASS      | 1111 | 1 bit      | and every code not listed              |
++-------------+------+------------+----------------------------------------+
+
+The IDCODE manufacturer field is left zero for the chip team to fill.
+
+MBIST_STATUS, captured in Capture-DR, bit 0 shifted out first:
+
++-----------------+----------------------------------------------+
+| bits            | content                                      |
++=================+==============================================+
+| 0               | done (the last run has finished or was       |
+|                 | refused)                                     |
++-----------------+----------------------------------------------+
+| 1               | refused                                      |
++-----------------+----------------------------------------------+
+| 15:2            | fail flag of macro 0 to 13                   |
++-----------------+----------------------------------------------+
+| 16 + 8m .. +7   | first failing address of macro m             |
++-----------------+----------------------------------------------+
+
+Macros 0 to 7 are the capture macros of PA 0 to 7, macro 8 the coupling
+memory, 9 to 12 the Gram store and 13 the solver macro. While done is low
+the other bits read zero.
+
+MBIST_MODE, loaded in Update-DR and read at the start of the next run:
+bit 0 enables injection, bits 4:1 select the macro and bits 12:5 the
+address. With injection on, every BIST write to that address of that macro
+has data bit 0 forced to 1, which behaves as a stuck-at-1 cell. The run must
+then report that macro failing with that first failing address.
+
+BIST runs March C- (10N) with a solid and then a checkerboard background on
+all 14 macros in parallel, 5,120 cycles plus setup at the core clock. Two-port
+macros write through the write port and read through the read port. A run
+overwrites every macro, including the coupling matrix.
+
+Read-during-write
+=================
+
+The single-port macros return the old word when a word is written (read
+data are not defined during a write and the block never uses them). The
+two-port macros return the old word when the read and write ports address
+the same word in one cycle. The block never relies on either case.
