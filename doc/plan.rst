@@ -258,3 +258,110 @@ Units
 | ``dpde_sync``,       | wrappers                                           |
 | ``dpde_reset_sync``  |                                                    |
 +----------------------+----------------------------------------------------+
+
+Schedule
+========
+
+Processing is PA-major: all 256 samples of PA p, then PA p+1. Within a
+sample slot the reflection lanes work on sample n+1 while the Gram lanes
+accumulate sample n. Lane 0 reads PAs 0 to 3 and lane 1 PAs 4 to 7, so the
+two lanes never read one capture macro in the same cycle. Each lane makes 16
+reads per sample (four PAs, four taps), so reflection takes 16 of the 27
+cycles. The coefficient cache holds the 32 coupling words of the current PA
+and is refilled word by word during the last sample of a PA, after each
+word's last use, so the refill costs no slot.
+
+A Gram entry recurs every S cycles. The read-modify-write pipeline is
+shorter than 18 cycles, so an entry is always written back before it is read
+again, even at three lanes.
+
+Clocking and modes
+==================
+
++----------+---------+---------+--------+-----------+-----------+---------+
+| mode     | clk     | reg_clk | tck    | scan_en   | test mode | BIST    |
++==========+=========+=========+========+===========+===========+=========+
+| func     | 943 ps  | 4 ns    | 20 ns  | 0         | 0         | idle    |
++----------+---------+---------+--------+-----------+-----------+---------+
+| shift    | 10 ns   | 10 ns,  | 20 ns  | 1         | 1         | idle    |
+|          |         | in phase|        |           |           |         |
++----------+---------+---------+--------+-----------+-----------+---------+
+| capture  | 943 ps  | 4 ns    | 20 ns  | 0         | 1         | idle    |
++----------+---------+---------+--------+-----------+-----------+---------+
+| mbist    | 943 ps  | 4 ns    | 20 ns  | 0         | 0         | running |
++----------+---------+---------+--------+-----------+-----------+---------+
+
+Test mode is the output of an unscanned TAP flop, set while SCAN_MODE is in
+the instruction register. It is static during a scan session and bypasses the
+reset synchronizers. The tester changes it only while the ``clk`` and
+``reg_clk`` scan clocks are stopped, so it needs no synchronizer.
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Derates
+are 5% on cells and nets, early and late, and 10% on the macros, whose
+Liberty is typical only. Port budgets count from the mean clock arrival at
+the registers: DFE ports 380 ps of the 943 ps period, the register port
+2.0 ns, scan 5 ns in shift and the TAP 10 ns. ``tdo`` is launched on the
+falling edge of ``tck`` and its budget is set against the falling edge,
+because the chip's TAP network samples it on its own falling edge.
+
+Clock gates (``dpde_icg``, with the scan enable on the test pin) cover the
+capture registers, coefficient cache, reflection lanes, basis, Gram lanes,
+solver and BIST. Core skew must stay within 80 ps. The macros' clock pins
+hang on the register tree with a planned early offset of about 40 ps, so the
+macros' 55 ps hold requirement (50 ps plus the 10% derate) is met with few
+delay cells and read paths gain time. Hold buffers must stay under 10% of
+the cell area. LVT is the base threshold, and SLVT is limited to 32% of the
+cells.
+
+Resets
+======
+
+``rst_n`` and ``reg_rst_n`` pass a two-stage synchronizer in their own
+domain on both edges, and every flop they clear has a synchronous reset,
+because ASAP7 scan flops have no asynchronous reset. The coefficient link's
+valid therefore drops from a register two cycles after ``rst_n`` falls, and
+the DFE sees no partial transfer. The TAP's flops are not scanned and take
+``trst_n`` as a direct asynchronous clear, with recovery and removal timed
+against ``tck``, so no TCK edge is lost after release. The effect of each
+reset alone and the minimum lengths are in the interface specification.
+
+Test
+====
+
+Scan covers every flop outside the TAP in 16 chains whose lengths differ by
+at most 1%. Flops are swapped to SDFH scan flops after the floorplan and
+stitched by placement after the first global placement. Each chain owns a
+vertical stripe of the die, runs south from its ``scan_in`` pin on the north
+edge and back, and never runs along the DFE edge. A chain visits its ``clk``
+flops first and its ``reg_clk`` flops last, with a lockup latch at the one
+crossing. In shift every macro's chip and write enables are held low.
+
+MBIST runs March C- with a solid and a checkerboard background on all 14
+macros in parallel at the core clock, 20 operations per word over 256
+addresses, 5,120 cycles plus setup, well inside the 50,000-cycle budget.
+Each wrapper compares its own read data, so pass and fail are a comparison
+per macro. No signature register is used, since a compacted response can alias: the
+abstract of "Aliasing properties of circular MISRs" (Edirisooriya and
+Robinson) shows that the aliasing probability can be much larger than its
+asymptotic value.
+
+Memories
+========
+
++-----------------------+-------+------------------+----------------------+---------+
+| macro                 | count | size (um)        | use                  | ports   |
++=======================+=======+==================+======================+=========+
+| fakeram_256x64        | 8     | 16.72 x 42.00    | capture, one per PA  | 1RW     |
++-----------------------+-------+------------------+----------------------+---------+
+| fakeram7_256x32       | 1     | 8.36 x 42.00     | coupling matrix      | 1RW     |
++-----------------------+-------+------------------+----------------------+---------+
+| fakeregfile_128x64    | 4     | 8.36 x 33.60     | Gram store           | 1R 1W   |
++-----------------------+-------+------------------+----------------------+---------+
+| fakeregfile_64x64     | 1     | 8.36 x 28.00     | solver work area     | 1R 1W   |
++-----------------------+-------+------------------+----------------------+---------+
+
+The macro area is 7,327 um2. Pins are on the left edge on M4, and M1 to M4
+are blocked over the macros. The kit's Liberty for these macros is typical
+only (clock to output 218 ps, setup and hold 50 ps), so the constraints
+derate them by 10%, and every figure that rests on these models is an
+estimate. The project has its own behavioural model of each macro.
