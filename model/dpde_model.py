@@ -1,0 +1,276 @@
+"""Bit-exact reference model of the dpde estimator."""
+
+from collections import namedtuple
+
+import numpy as np
+
+PAS = 8
+SAMPLES = 256
+TERMS = 9
+ENTRIES = 54
+TAPS = 4
+
+# Gram entry schedule, as ENTRY_ROW and ENTRY_COL in dpde_pkg (column 9 is y)
+ENTRY_ROW = (
+    0, 0, 0, 0, 0, 0, 0,
+    1, 1, 1, 1, 1, 1,
+    2, 2, 2, 2, 2,
+    3, 3, 3, 3,
+    4, 4, 4,
+    5, 5,
+    7,
+    0, 1, 2, 3, 4, 5, 7,
+    0, 0,
+    1, 1,
+    2, 2,
+    3, 3,
+    4, 4,
+    5, 5,
+    6, 6, 6,
+    7,
+    8,
+    6, 8,
+)
+ENTRY_COL = (
+    0, 1, 2, 3, 4, 5, 7,
+    1, 2, 3, 4, 5, 7,
+    2, 3, 4, 5, 7,
+    3, 4, 5, 7,
+    4, 5, 7,
+    5, 7,
+    7,
+    9, 9, 9, 9, 9, 9, 9,
+    6, 8,
+    6, 8,
+    6, 8,
+    6, 8,
+    6, 8,
+    6, 8,
+    6, 7, 8,
+    8,
+    8,
+    9, 9,
+)
+Y_COLUMN = 9
+
+
+# integer helpers
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def to_unsigned(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def rnd(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def pack_iq(i, q):
+    return (to_unsigned(q, 16) << 16) | to_unsigned(i, 16)
+
+
+def unpack_iq(word):
+    return to_signed(word, 16), to_signed(word >> 16, 16)
+
+
+# solver floating point: value m * 2^e, m and e signed
+
+Flt = namedtuple("Flt", "m e")
+
+MANT_BITS = 24
+EXP_MIN = -127
+EXP_MAX = 127
+ZERO = Flt(0, -128)
+MANT_MAX = (1 << (MANT_BITS - 1)) - 1
+MANT_MIN = -(1 << (MANT_BITS - 1))
+
+
+def f_word(a):
+    return (to_unsigned(a.e, 8) << MANT_BITS) | to_unsigned(a.m, MANT_BITS)
+
+
+def f_from_word(word):
+    return Flt(to_signed(word, MANT_BITS), to_signed(word >> MANT_BITS, 8))
+
+
+def f_value(a):
+    return float(a.m) * 2.0 ** a.e
+
+
+def signed_width(value):
+    if value >= 0:
+        return value.bit_length() + 1
+    return (-value - 1).bit_length() + 1
+
+
+def norm(mant, exp):
+    if mant == 0:
+        return ZERO
+    shift = signed_width(mant) - MANT_BITS
+    if shift > 0:
+        mant >>= shift
+    else:
+        mant <<= -shift
+    exp += shift
+    if exp < EXP_MIN:
+        return ZERO
+    if exp > EXP_MAX:
+        return Flt(MANT_MAX if mant > 0 else MANT_MIN, EXP_MAX)
+    return Flt(mant, exp)
+
+
+def is_zero(a):
+    return a.m == 0
+
+
+def fmul(a, b):
+    if is_zero(a) or is_zero(b):
+        return ZERO
+    return norm(a.m * b.m, a.e + b.e)
+
+
+def align(a, exp):
+    # two guard bits, then an arithmetic shift: far-off negative values become -1
+    return (a.m << 2) >> (exp - a.e)
+
+
+def fadd(a, b):
+    if is_zero(b):
+        return a
+    if is_zero(a):
+        return b
+    exp = max(a.e, b.e)
+    return norm(align(a, exp) + align(b, exp), exp - 2)
+
+
+def fsub(a, b):
+    if is_zero(b):
+        return a
+    if is_zero(a):
+        return norm(-b.m, b.e)
+    exp = max(a.e, b.e)
+    return norm(align(a, exp) - align(b, exp), exp - 2)
+
+
+def frecip(d):
+    assert d.m > 0
+    return norm((1 << 46) // d.m, -46 - d.e)
+
+
+def int_to_f(value):
+    return norm(value, 0)
+
+
+def f_to_q12(a):
+    shift = -(a.e + 12)
+    if shift > 30:
+        return 0
+    if shift > 0:
+        return sat16(rnd(a.m, shift))
+    return sat16(a.m << -shift)
+
+
+# complex values are (re, im) pairs of Flt
+
+def cmul(a, b):
+    return (fsub(fmul(a[0], b[0]), fmul(a[1], b[1])),
+            fadd(fmul(a[0], b[1]), fmul(a[1], b[0])))
+
+
+def cmulc(a, b):
+    return (fadd(fmul(a[0], b[0]), fmul(a[1], b[1])),
+            fsub(fmul(a[0], b[1]), fmul(a[1], b[0])))
+
+
+def cscale(a, s):
+    return (fmul(a[0], s), fmul(a[1], s))
+
+
+def csub(a, b):
+    return (fsub(a[0], b[0]), fsub(a[1], b[1]))
+
+
+def c_word(a):
+    return (f_word(a[1]) << 32) | f_word(a[0])
+
+
+# solver
+
+def gram_parts(word):
+    return to_signed(word, 32), to_signed(word >> 32, 32)
+
+
+def load_gram(gram_words, loading):
+    """Convert a PA's 54 Gram words into G (upper triangle) and r."""
+    gram = [[None] * TERMS for _ in range(TERMS)]
+    rhs = [None] * TERMS
+    for entry, word in enumerate(gram_words):
+        row = ENTRY_ROW[entry]
+        col = ENTRY_COL[entry]
+        re, im = gram_parts(word)
+        if col == Y_COLUMN:
+            rhs[row] = (int_to_f(re), int_to_f(im))
+        elif row == col:
+            gram[row][col] = (int_to_f(re + loading), ZERO)
+        else:
+            gram[row][col] = (int_to_f(re), int_to_f(im))
+    return gram, rhs
+
+
+def solve_pa(gram_words, loading):
+    """Solve one PA. Returns (nine coefficient words, singular flag)."""
+    assert len(gram_words) == ENTRIES
+    assert 0 <= loading < (1 << 32)
+    upper, rhs = load_gram(gram_words, loading)
+    pivot = [None] * TERMS
+    recip = [None] * TERMS
+
+    # factor G = U^H D U in place
+    for j in range(TERMS):
+        v = upper[j][j][0]
+        for k in range(j):
+            u = upper[k][j]
+            t = fadd(fmul(u[0], u[0]), fmul(u[1], u[1]))
+            v = fsub(v, fmul(t, pivot[k]))
+        if v.m <= 0:
+            return [0] * TERMS, True
+        pivot[j] = v
+        recip[j] = frecip(v)
+        for i in range(j + 1, TERMS):
+            w = upper[j][i]
+            for k in range(j):
+                w = csub(w, cscale(cmulc(upper[k][j], upper[k][i]), pivot[k]))
+            upper[j][i] = cscale(w, recip[j])
+
+    # forward, U^H z = r
+    z = [None] * TERMS
+    for i in range(TERMS):
+        acc = rhs[i]
+        for k in range(i):
+            acc = csub(acc, cmulc(upper[k][i], z[k]))
+        z[i] = acc
+
+    # diagonal
+    for i in range(TERMS):
+        z[i] = cscale(z[i], recip[i])
+
+    # back, U c = z
+    coef = [None] * TERMS
+    for i in range(TERMS - 1, -1, -1):
+        acc = z[i]
+        for k in range(i + 1, TERMS):
+            acc = csub(acc, cmul(upper[i][k], coef[k]))
+        coef[i] = acc
+
+    words = [pack_iq(f_to_q12(c[0]), f_to_q12(c[1])) for c in coef]
+    return words, False
