@@ -57,14 +57,14 @@ Y_COLUMN = 9
 # integer helpers
 
 def to_signed(value, bits):
-    value &= (1 << bits) - 1
+    value = int(value) & ((1 << bits) - 1)
     if value >> (bits - 1):
         value -= 1 << bits
     return value
 
 
 def to_unsigned(value, bits):
-    return value & ((1 << bits) - 1)
+    return int(value) & ((1 << bits) - 1)
 
 
 def rnd(value, shift):
@@ -274,3 +274,160 @@ def solve_pa(gram_words, loading):
 
     words = [pack_iq(f_to_q12(c[0]), f_to_q12(c[1])) for c in coef]
     return words, False
+
+
+# DFE bus and sample words
+
+def pack_sample(x_i, x_q, y_i, y_q):
+    return (pack_iq(y_i, y_q) << 32) | pack_iq(x_i, x_q)
+
+
+def unpack_sample(word):
+    x_i, x_q = unpack_iq(word)
+    y_i, y_q = unpack_iq(word >> 32)
+    return x_i, x_q, y_i, y_q
+
+
+def interleave(pa_words):
+    """Bit 8k + p of the beat is bit k of PA p's 64-bit word."""
+    beat = 0
+    for pa, word in enumerate(pa_words):
+        for bit in range(64):
+            if (word >> bit) & 1:
+                beat |= 1 << (PAS * bit + pa)
+    return beat
+
+
+def deinterleave(beat):
+    words = [0] * PAS
+    for pa in range(PAS):
+        for bit in range(64):
+            if (beat >> (PAS * bit + pa)) & 1:
+                words[pa] |= 1 << bit
+    return words
+
+
+# reflected wave
+
+def coupling_index(pa, source, tap):
+    return 32 * pa + 4 * source + tap
+
+
+def reflect(coupling_words, capture):
+    """b_p[n] as (i, q) for every PA p and sample n of one capture.
+
+    capture[p][n] is PA p's (x_i, x_q, y_i, y_q); samples before 0 are zero.
+    """
+    waves = []
+    for pa in range(PAS):
+        wave = []
+        for n in range(SAMPLES):
+            acc_i = 0
+            acc_q = 0
+            for source in range(PAS):
+                for tap in range(TAPS):
+                    if n - tap < 0:
+                        continue
+                    c_i, c_q = unpack_iq(coupling_words[coupling_index(pa, source, tap)])
+                    y_i, y_q = capture[source][n - tap][2:]
+                    acc_i += c_i * y_i - c_q * y_q
+                    acc_q += c_i * y_q + c_q * y_i
+            assert -(1 << 37) <= acc_i < (1 << 37) and -(1 << 37) <= acc_q < (1 << 37)
+            wave.append((sat16(rnd(acc_i, 15)), sat16(rnd(acc_q, 15))))
+        waves.append(wave)
+    return waves
+
+
+# basis terms
+
+def magnitudes(x_i, x_q):
+    m2 = min(65535, rnd(x_i * x_i + x_q * x_q, 15))
+    m4 = min(65535, rnd(m2 * m2, 15))
+    return m2, m4
+
+
+def scale(value, magnitude):
+    return (sat16(rnd(value[0] * magnitude, 15)), sat16(rnd(value[1] * magnitude, 15)))
+
+
+def basis(samples, wave):
+    """Nine (i, q) terms for every sample of one PA in one capture."""
+    terms = []
+    previous = [(0, 0)] * 3
+    previous_wave = (0, 0)
+    for n in range(SAMPLES):
+        x_i, x_q = samples[n][:2]
+        m2, m4 = magnitudes(x_i, x_q)
+        x = (x_i, x_q)
+        current = [x, scale(x, m2), scale(x, m4)]
+        terms.append(current + previous + [wave[n], previous_wave, scale(wave[n], m2)])
+        previous = current
+        previous_wave = wave[n]
+    return terms
+
+
+# Gram products and accumulation
+
+def product(a, b):
+    """Rounded conj(a) * b as (re, im)."""
+    re = rnd(a[0] * b[0] + a[1] * b[1], 11)
+    im = rnd(a[0] * b[1] - a[1] * b[0], 11)
+    return re, im
+
+
+def gram_word(re, im):
+    return (to_unsigned(im, 32) << 32) | to_unsigned(re, 32)
+
+
+def entry_product(terms, output, entry):
+    row = ENTRY_ROW[entry]
+    col = ENTRY_COL[entry]
+    return product(terms[row], output if col == Y_COLUMN else terms[col])
+
+
+def accumulate(gram, terms, outputs):
+    """Add one PA's capture into its 54 (re, im) sums; None marks an entry not yet written."""
+    for n in range(SAMPLES):
+        for entry in range(ENTRIES):
+            re, im = entry_product(terms[n], outputs[n], entry)
+            if gram[entry] is None:
+                gram[entry] = (re, im)
+            else:
+                gram[entry] = (gram[entry][0] + re, gram[entry][1] + im)
+            assert -(1 << 31) <= gram[entry][0] < (1 << 31)
+            assert -(1 << 31) <= gram[entry][1] < (1 << 31)
+
+
+# whole estimate
+
+Estimate = namedtuple("Estimate", "gram coef singular waves terms")
+
+
+def estimate(coupling_words, captures, loading):
+    """Run one estimate over 1 to 4 captures.
+
+    Returns the final Gram words (8 x 54), the 72 coefficient words in link
+    order, the singular mask, and the reflected waves and basis terms of the
+    last capture.
+    """
+    assert 1 <= len(captures) <= 4
+    coupling_words = [to_unsigned(word, 32) for word in coupling_words]
+    captures = [[[tuple(int(v) for v in sample) for sample in pa_samples]
+                 for pa_samples in capture] for capture in captures]
+    sums = [[None] * ENTRIES for _ in range(PAS)]
+    for capture in captures:
+        waves = reflect(coupling_words, capture)
+        terms = []
+        for pa in range(PAS):
+            pa_terms = basis(capture[pa], waves[pa])
+            outputs = [(sample[2], sample[3]) for sample in capture[pa]]
+            accumulate(sums[pa], pa_terms, outputs)
+            terms.append(pa_terms)
+    gram = [[gram_word(*entry) for entry in pa_sums] for pa_sums in sums]
+    coef = []
+    singular = 0
+    for pa in range(PAS):
+        words, flag = solve_pa(gram[pa], loading)
+        coef.extend(words)
+        singular |= int(flag) << pa
+    return Estimate(gram, coef, singular, waves, terms)
