@@ -1,3 +1,8 @@
+// Two-port macro wrapper. The functional ports go straight to the macro
+// pins. While BIST is active the registered broadcast drives the macro, with
+// reads on the read port and writes on the write port, and every BIST read
+// is compared in the cycle its data arrive, setting a sticky fail flag and
+// recording the first failing address.
 module dpde_mem_1r1w
   import dpde_pkg::*;
 #(
@@ -20,5 +25,131 @@ module dpde_mem_1r1w
   output logic                 fail,
   output logic [7:0]           first_fail
 );
+
+  // BIST clock gate
+  logic bist_clk;
+  logic bist_active;
+  logic bist_clear;
+
+  dpde_icg u_bist_icg (
+    .clk         (clk),
+    .enable      (bist.active | bist.clear | bist_active | bist_clear),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
+  // broadcast stage
+  logic                 in_range;
+  logic                 bist_read;
+  logic                 bist_write;
+  logic [ADDR_BITS-1:0] bist_addr;
+  logic                 bist_data;
+  logic                 bist_checkerboard;
+  logic                 bist_inject;
+
+  assign in_range = 32'(bist.addr) < WORDS;
+
+  // The gate's own enable terms run on the free clock, so the gate settles
+  // one cycle after the controller's reset whatever the flops held before.
+  always_ff @(posedge clk) begin
+    bist_active <= bist.active;
+    bist_clear <= bist.clear;
+  end
+
+  always_ff @(posedge bist_clk) begin
+    bist_read <= bist.read & in_range;
+    bist_write <= bist.write & in_range;
+    bist_addr <= ADDR_BITS'(bist.addr);
+    bist_data <= bist.data;
+    bist_checkerboard <= bist.checkerboard;
+    bist_inject <= bist.inject && bist.inject_macro == 4'(MACRO_ID) && bist.addr == bist.inject_addr;
+  end
+
+  // background pattern
+  logic [BITS-1:0] pattern;
+
+  for (genvar bit_index = 0; bit_index < BITS; bit_index++) begin : gen_pattern
+    assign pattern[bit_index] = bist_data ^ (bist_checkerboard & (bist_addr[0] ^ bit_index[0]));
+  end
+
+  // macro pins
+  logic                 macro_re;
+  logic [ADDR_BITS-1:0] macro_raddr;
+  logic [BITS-1:0]      macro_rdata;
+  logic                 macro_we;
+  logic [ADDR_BITS-1:0] macro_waddr;
+  logic [BITS-1:0]      macro_wdata;
+
+  // Every enable is forced low in shift, so scan patterns never touch the
+  // array.
+  assign macro_re = !scan_en && (bist_active ? bist_read : re);
+  assign macro_raddr = bist_active ? bist_addr : raddr;
+  assign macro_we = !scan_en && (bist_active ? bist_write : we);
+  assign macro_waddr = bist_active ? bist_addr : waddr;
+  assign macro_wdata = bist_active ? (pattern | BITS'(bist_inject)) : wdata;
+
+  if (WORDS == 128) begin : gen_macro_128x64
+    fakeregfile_128x64 u_macro (
+      .rclk      (clk),
+      .ren_in    (macro_re),
+      .raddr_in  (macro_raddr),
+      .rdata_out (macro_rdata),
+      .wclk      (clk),
+      .wen_in    (macro_we),
+      .waddr_in  (macro_waddr),
+      .wdata_in  (macro_wdata),
+      .wmask_in  ({BITS{1'b1}})
+    );
+  end else if (WORDS == 64) begin : gen_macro_64x64
+    fakeregfile_64x64 u_macro (
+      .rclk      (clk),
+      .ren_in    (macro_re),
+      .raddr_in  (macro_raddr),
+      .rdata_out (macro_rdata),
+      .wclk      (clk),
+      .wen_in    (macro_we),
+      .waddr_in  (macro_waddr),
+      .wdata_in  (macro_wdata),
+      .wmask_in  ({BITS{1'b1}})
+    );
+  end
+
+  assign rdata = macro_rdata;
+
+  // compare stage
+  logic                 check;
+  logic [ADDR_BITS-1:0] check_addr;
+  logic                 check_data;
+  logic                 check_checkerboard;
+  logic [BITS-1:0]      expected;
+  logic                 mismatch;
+
+  always_ff @(posedge bist_clk) begin
+    check <= bist_read;
+    check_addr <= bist_addr;
+    check_data <= bist_data;
+    check_checkerboard <= bist_checkerboard;
+  end
+
+  for (genvar bit_index = 0; bit_index < BITS; bit_index++) begin : gen_expected
+    assign expected[bit_index] = check_data ^ (check_checkerboard & (check_addr[0] ^ bit_index[0]));
+  end
+
+  assign mismatch = check && (macro_rdata != expected);
+
+  // sticky result
+  logic [ADDR_BITS-1:0] fail_addr;
+
+  always_ff @(posedge bist_clk) begin
+    if (bist_clear) begin
+      fail <= 1'b0;
+      fail_addr <= '0;
+    end else if (mismatch && !fail) begin
+      fail <= 1'b1;
+      fail_addr <= check_addr;
+    end
+  end
+
+  assign first_fail = 8'(fail_addr);
 
 endmodule
