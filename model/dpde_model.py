@@ -2,8 +2,6 @@
 
 from collections import namedtuple
 
-import numpy as np
-
 PAS = 8
 SAMPLES = 256
 TERMS = 9
