@@ -337,6 +337,36 @@ def committed_cases():
     return tree
 
 
+# case files read back as a bench reads them
+
+def read_hex(directory, name):
+    with open(os.path.join(directory, name)) as handle:
+        return [int(line, 16) for line in handle]
+
+
+def check_case_files(directory, deinterleave):
+    count, loading = read_hex(directory, "config.hex")
+    coupling = read_hex(directory, "coupling.hex")
+    captures = []
+    for index in range(count):
+        beats = read_hex(directory, "capture%d.hex" % index)
+        words = [deinterleave(beat) for beat in beats]
+        captures.append([[model.unpack_sample(words[n][pa]) for n in range(model.SAMPLES)]
+                         for pa in range(model.PAS)])
+    result = model.estimate(coupling, captures, loading)
+    assert read_hex(directory, "coef.hex") == result.coef
+    assert read_hex(directory, "singular.hex") == [result.singular]
+    assert read_hex(directory, "gram.hex") == [word for words in result.gram for word in words]
+    assert read_hex(directory, "reflect.hex") == [model.pack_iq(*wave) for waves in result.waves
+                                                  for wave in waves]
+    assert read_hex(directory, "basis.hex") == [model.pack_iq(*term) for terms in result.terms
+                                                for row in terms for term in row]
+
+
+def pa_major_deinterleave(beat):
+    return [(beat >> (64 * pa)) & ((1 << 64) - 1) for pa in range(model.PAS)]
+
+
 class ModelTest(unittest.TestCase):
 
     def test_float_ops(self):
@@ -388,6 +418,14 @@ class ModelTest(unittest.TestCase):
         self.assertNotEqual(text, swapped)
         with self.assertRaises(AssertionError):
             check_entry_order(swapped)
+
+    def test_case_files(self):
+        for name in make_cases.build_cases():
+            check_case_files(os.path.join(CASES, name), model.deinterleave)
+
+    def test_case_files_detect_fault(self):
+        with self.assertRaises(AssertionError):
+            check_case_files(os.path.join(CASES, "single"), pa_major_deinterleave)
 
     def test_cases_reproduce(self):
         fresh = tempfile.mkdtemp()
