@@ -111,6 +111,8 @@ With m2 and m4 unsigned 16-bit magnitudes in Q1.15::
 +------+---------------------------+
 
 Terms 3, 4, 5 and 7 are zero at n = 0.
+Samples before n = 0 read as zero in every capture, so the terms and the
+reflected wave of one capture never use samples of the previous one.
 
 Gram products
 -------------
@@ -170,6 +172,14 @@ The operations are:
   t = -(ea + 12) when t > 0, ``sat16(ma << (ea + 12))`` when t <= 0, and 0
   when t > 30. The coefficient is a Q3.12 value.
 
+The alignment in ``fadd`` and ``fsub`` is an arithmetic shift by any
+amount, so a negative operand whose exponent is far below the other's
+becomes -1 in units of 2^(E-2), not zero. A shifter that limits its shift
+count must give the sign fill from 26 places on. ``fsub`` with a zero first
+operand negates the mantissa, so -2^23 becomes 2^22 with the exponent raised
+by one. The reciprocal's exponent can leave the range and then follows the
+rules of ``norm``.
+
 Complex operations are built from these, in this order::
 
     cmul(a, b)  = ( fsub(fmul(ar, br), fmul(ai, bi)), fadd(fmul(ar, bi), fmul(ai, br)) )
@@ -224,9 +234,34 @@ The coefficient word of term i is {f_to_q12(Im c[i]), f_to_q12(Re c[i])}. A
 PA is singular when a pivot v is zero or negative, and then all nine of its
 words are zero and its bit in STATUS is set.
 
+The diagonal sum G_re + loading is formed exactly (the signed 32-bit entry
+plus the unsigned 32-bit register, a 34-bit value) and does not wrap. The
+stored imaginary part of a diagonal entry is ignored. The pivot test uses
+the mantissa, so a pivot is singular when m <= 0, and a singular PA runs no
+further operation. Because the mantissa truncates towards minus infinity, an
+ill-conditioned matrix can give a negative pivot, so LOADING should not be
+zero in operation. In the workload case a LOADING of 16 Gram units changes
+no coefficient by more than its rounding.
+
 Because the Gram products and the right-hand side carry the same scale, the
 coefficients do not depend on the product rounding shift. The diagonal
 loading is in Gram units (one unit is 2^11 times the square of a Q1.15 LSB).
+
+Reference model
+===============
+
+``model/dpde_model.py`` is a bit-exact model of these formats, and
+``model/make_cases.py`` writes the test vectors in ``tests/cases`` from it
+with fixed seeds. The workload case has eight PAs at -12 dBFS RMS with peaks
+clipped at 0.9 of full scale. Each PA is a memory polynomial with mild
+compression plus a reflected-wave term, coupled through a
+neighbour-weighted matrix. Over four captures the recovered coefficient
+vectors are within 0.5% to 1.5% of the generating ones, and within 2.2e-4 to
+4.1e-4 of a double-precision solve of the same Gram matrix (one Q3.12 LSB is
+2.4e-4). With one capture the error against the generating model is 1.5% to
+14%. At -15 dBFS the x|x|^4 terms carry only a few LSB and the recovery
+degrades to between 3.5% and 113%, so captures should be taken near
+-12 dBFS RMS. These figures are printed by ``model/make_cases.py``.
 
 Units
 =====
