@@ -120,16 +120,26 @@ module dpde_solver
     return base + {2'b00, column};
   endfunction
 
-  // {diagonal, address} of Gram entry e
-  function automatic logic [6:0] copy_target(input logic [5:0] entry);
-    int row;
-    int column;
-    if (int'(entry) >= ENTRIES) return '0;
-    row = ENTRY_ROW[entry];
-    column = ENTRY_COL[entry];
-    if (column == TERMS) return {1'b0, RHS_BASE + 6'(row)};
-    return {row == column, upper_address(4'(row), 4'(column))};
+  // {diagonal, address} of each Gram entry, padded to 64 words
+  typedef logic [6:0] target_table_t [64];
+
+  function automatic target_table_t copy_targets();
+    target_table_t targets;
+    for (int entry = 0; entry < 64; entry++) begin
+      targets[entry] = '0;
+      if (entry < ENTRIES) begin
+        if (ENTRY_COL[entry] == TERMS) begin
+          targets[entry] = {1'b0, RHS_BASE + 6'(ENTRY_ROW[entry])};
+        end else begin
+          targets[entry] = {ENTRY_ROW[entry] == ENTRY_COL[entry],
+                            upper_address(4'(ENTRY_ROW[entry]), 4'(ENTRY_COL[entry]))};
+        end
+      end
+    end
+    return targets;
   endfunction
+
+  localparam target_table_t COPY_TARGETS = copy_targets();
 
   // program helpers
   function automatic op_t arith(input op_kind_t kind, input logic [3:0] dst,
@@ -474,6 +484,7 @@ module dpde_solver
   logic [5:0] copy_target_4;
   logic [5:0] copy_target_5;
   logic [63:0] copy_data;
+  logic [31:0] loading_copy;
 
   assign gram_rd_en = copy_reading;
   assign gram_rd_macro = copy_entry[1:0];
@@ -485,12 +496,18 @@ module dpde_solver
   end
 
   always_ff @(posedge gated_clk) begin
-    copy_target_1 <= copy_target(copy_entry);
+    copy_target_1 <= COPY_TARGETS[copy_entry];
     copy_target_2 <= copy_target_1;
     copy_target_3 <= copy_target_2;
     copy_target_4 <= copy_target_3[5:0];
     copy_target_5 <= copy_target_4;
     copy_data <= gram_rd_data;
+  end
+
+  // Loading is held from start on, and a local copy keeps the wire from the
+  // controller out of the adder's cycle.
+  always_ff @(posedge gated_clk) begin
+    loading_copy <= loading;
   end
 
   // Loading is unsigned and the Gram word signed, so the diagonal sum
@@ -504,7 +521,7 @@ module dpde_solver
     convert_re = 34'($signed(copy_data[31:0]));
     convert_im = 34'($signed(copy_data[63:32]));
     if (copy_target_3[6]) begin
-      convert_re = convert_re + {2'b00, loading};
+      convert_re = convert_re + {2'b00, loading_copy};
       convert_im = '0;
     end
   end

@@ -1,5 +1,5 @@
-// Solver float multiply. The 24x24 mantissa product is split into two 24x12
-// halves in the first stage and summed in the second, and the third stage
+// Solver float multiply. The 24x24 mantissa product is split into three
+// 24x8 parts in the first stage and summed in the second, and the third stage
 // normalizes it with no register after it, so a result reaches the working
 // registers three cycles after the operands are taken.
 module dpde_solver_fmul (
@@ -37,21 +37,24 @@ module dpde_solver_fmul (
 
   // partial products
   logic signed [23:0] mant_a;
-  logic signed [12:0] mant_b_low;
-  logic signed [11:0] mant_b_high;
+  logic signed [8:0]  mant_b_low;
+  logic signed [8:0]  mant_b_middle;
+  logic signed [7:0]  mant_b_high;
   logic signed [8:0]  exp_a;
   logic signed [8:0]  exp_b;
 
   assign mant_a = operand_a[23:0];
-  assign mant_b_low = {1'b0, operand_b[11:0]};
-  assign mant_b_high = operand_b[23:12];
+  assign mant_b_low = {1'b0, operand_b[7:0]};
+  assign mant_b_middle = {1'b0, operand_b[15:8]};
+  assign mant_b_high = operand_b[23:16];
   assign exp_a = {operand_a[31], operand_a[31:24]};
   assign exp_b = {operand_b[31], operand_b[31:24]};
 
   logic               partial_valid;
   logic [3:0]         partial_tag;
-  logic signed [36:0] partial_low;
-  logic signed [35:0] partial_high;
+  logic signed [32:0] partial_low;
+  logic signed [32:0] partial_middle;
+  logic signed [31:0] partial_high;
   logic signed [9:0]  partial_exp;
   logic               partial_zero;
 
@@ -63,6 +66,7 @@ module dpde_solver_fmul (
   always_ff @(posedge clk) begin
     partial_tag <= operand_tag;
     partial_low <= mant_a * mant_b_low;
+    partial_middle <= mant_a * mant_b_middle;
     partial_high <= mant_a * mant_b_high;
     partial_exp <= exp_a + exp_b + 10'sd24;
     partial_zero <= (mant_a[23] == mant_a[22]) || (operand_b[23] == operand_b[22]);
@@ -71,12 +75,14 @@ module dpde_solver_fmul (
   // full product
   // Only the 27 bits that normalization can select are kept.
   logic signed [47:0] low_wide;
+  logic signed [47:0] middle_wide;
   logic signed [47:0] high_wide;
   logic signed [47:0] product_full;
 
-  assign low_wide = {{11{partial_low[36]}}, partial_low};
-  assign high_wide = {{12{partial_high[35]}}, partial_high};
-  assign product_full = (high_wide <<< 12) + low_wide;
+  assign low_wide = {{15{partial_low[32]}}, partial_low};
+  assign middle_wide = {{15{partial_middle[32]}}, partial_middle};
+  assign high_wide = {{16{partial_high[31]}}, partial_high};
+  assign product_full = (high_wide <<< 16) + (middle_wide <<< 8) + low_wide;
 
   logic               product_valid;
   logic [3:0]         product_tag;

@@ -20,13 +20,19 @@ module dpde_solver_frecip (
   logic [3:0]        tag;
   logic [23:0]       divisor;
   logic signed [8:0] exp;
-  logic [24:0]       remainder;
+  logic [22:0]       remainder;
   logic [24:0]       quotient;
 
   // divide step
-  logic [25:0] difference;
+  // The remainder is kept before its shift, so that no register bit is a
+  // constant zero. It stays below the divisor, which is below 2^23.
+  logic [23:0] trial;
+  logic        fits;
+  logic [22:0] reduced;
 
-  assign difference = {1'b0, remainder} - {2'b00, divisor};
+  assign trial = {remainder, 1'b0};
+  assign fits = trial >= divisor;
+  assign reduced = 23'(trial - divisor);
 
   always_ff @(posedge clk) begin
     if (!rst_n) running <= 1'b0;
@@ -40,13 +46,12 @@ module dpde_solver_frecip (
       tag <= in_tag;
       divisor <= in_value[23:0];
       exp <= {in_value[31], in_value[31:24]};
-      remainder <= 25'd1 << 22;
+      remainder <= 23'd1 << 21;
       quotient <= '0;
     end else if (running && count != 5'd0) begin
       count <= count - 5'd1;
-      if (!difference[25]) remainder <= 25'(difference << 1);
-      else remainder <= {remainder[23:0], 1'b0};
-      quotient <= {quotient[23:0], !difference[25]};
+      remainder <= fits ? reduced : trial[22:0];
+      quotient <= {quotient[23:0], fits};
     end
   end
 
