@@ -1,0 +1,127 @@
+# dpde layout settings, by stage
+
+# platform
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(BUILD_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {L SL}
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+
+# SS corner: 0.63 V, 100 C
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+foreach master $macro_masters {
+  lappend slow_libs $lib_dir/$master.lib
+}
+
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+} else {
+  set sdc_file $repo_dir/constraints/dpde_flow.sdc
+}
+
+# Cells the resizer and the tree may not pick. The platform bars the
+# smallest drives for congestion, and the scan and gate cells are placed by
+# the flow itself.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# floorplan
+set site asap7sc7p5t
+set start_utilization 0.46
+set outline_ratio 1.6
+set core_margin 1.08
+set macro_halo 2.0
+set pin_channel_min 10.0
+set back_gap 4.0
+
+# 23 rows under the capture row for the DFE input registers
+set input_band 6.21
+
+# Row pieces narrower than this beside a macro get no tap, so tapcell drops them.
+set short_row_limit 14.0
+set gram_channel 16.0
+set gram_centre 0.46
+set coupling_edge 0.30
+set middle_gap 4.0
+set channel_mouth 6.0
+set macro_pin_track {0.012 0.048}
+
+set pin_layer M5
+set pin_pitch 0.384
+set pin_depth 0.4
+set pin_corner 2.0
+set pin_pitch_min 0.24
+set m5_track_offset 0.012
+set m5_track_pitch 0.048
+
+# routing layers (M8 and M9 carry only the supply mesh)
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set mesh_width 1.6
+set mesh_spacing 4.65
+
+# Bumps of each supply sit 50 um apart, so a 12.5 um mesh puts a strap of
+# the right net under every bump.
+set mesh_pitch 12.5
+set mesh_offset 2.0
+set sort_strip_margin 1.0
+
+# pdngen's default via arrays above M6 break the cut spacing rules of the kit
+set stack_cut_pitch {0.08 0.08}
+set mesh_cut_pitch 0.114
+
+# scan
+set scan_chains 16
+set scan_flop_map {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3 DFFLQx4 SDFLx4
+}
+set scan_exclude_pattern {u_tap[./]*}
+set scan_clock_order {clk reg_clk}
+set sync_first_stage_pattern {*stage1*}
+set scan_enable_port scan_en
+set scan_group_size 24
+set scan_buffer BUFx4f_ASAP7_75t_L
+set scan_root_buffer BUFx12f_ASAP7_75t_L
+set lockup_master DLLx1_ASAP7_75t_L
+set inverter_master INVx1_ASAP7_75t_L
+
+# placement
+set place_density 0.62
+set place_threads 8
+set place_seed 1

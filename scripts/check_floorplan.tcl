@@ -1,0 +1,493 @@
+# Holds the placed dpde and the layout settings to the floorplan and scan targets.
+# Run: openroad -exit -no_init scripts/check_floorplan.tcl
+# BUILD_DIR (build/dpde) and PLATFORM_DIR name the inputs; PLACED_DEF,
+# FLOORPLAN_DEF and CHAIN_TABLE override single files.
+
+set repo_dir [file dirname [file dirname [file normalize [info script]]]]
+set env_build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$repo_dir/build/dpde"}]
+if {![info exists ::env(PLATFORM_DIR)]} {
+  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+}
+set ::env(BUILD_DIR) $env_build
+source $repo_dir/flow/settings.tcl
+
+proc input_file {variable default} {
+  if {[info exists ::env($variable)]} {
+    return $::env($variable)
+  }
+  return $default
+}
+set placed_def [input_file PLACED_DEF $build_dir/3_place.def]
+set floorplan_def [input_file FLOORPLAN_DEF $build_dir/2_floorplan.def]
+set chain_table [input_file CHAIN_TABLE $build_dir/scan_chains.txt]
+
+set passed 0
+set failed 0
+
+proc verdict {item ok detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $item: $detail"
+  } else {
+    incr failed
+    puts "FAIL $item: $detail"
+  }
+}
+
+proc finish {} {
+  global passed failed
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed > 0 || $passed == 0}]
+}
+
+foreach file_name [list $placed_def $floorplan_def $chain_table] {
+  if {![file exists $file_name]} {
+    verdict inputs 0 "$file_name is missing"
+    finish
+  }
+}
+
+# settings
+verdict settings [expr {$start_utilization == 0.46 && $outline_ratio == 1.6 && $scan_chains == 16 \
+  && $top_signal_layer eq "M7" && [lindex [split $signal_layers -] end] eq "M7" \
+  && [lindex [split $clock_layers -] end] eq "M7"}] \
+  "utilization $start_utilization, outline $outline_ratio:1, $scan_chains chains, signal layers $signal_layers, clock layers $clock_layers"
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+
+read_def $placed_def
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Starting utilization is counted on the floorplan's components, which are
+# the synthesized cells with their scan twins, the macros and the taps.
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+set listed 0
+set in_components 0
+set stream [open $floorplan_def]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^COMPONENTS } $line]} {
+    set in_components 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      verdict utilization 0 "no LEF for $master_name"
+      finish
+    }
+    if {[$master getType] ne "CORE_WELLTAP"} {
+      set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr listed
+    }
+  }
+}
+close $stream
+set start [expr {$used / $core_area}]
+verdict utilization [expr {$listed > 0 && abs($start - $start_utilization) <= 0.005}] \
+  [format "%.1f%% of the %.1f um2 core at the floorplan (%d cells and macros)" [expr {100.0 * $start}] $core_area $listed]
+
+# outline
+set ratio [expr {double([$die dx]) / [$die dy]}]
+verdict outline [expr {abs($ratio / $outline_ratio - 1.0) <= 0.01}] \
+  [format "die %.2f x %.2f um, %.3f:1" [um [$die dx]] [um [$die dy]] $ratio]
+
+# macros
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+set macros {}
+set capture {}
+set gram {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  set name [plain [$inst getName]]
+  if {[regexp {gen_capture_mem\[([0-9]+)\]} $name -> index]} {
+    lappend capture [list $index $inst]
+  } elseif {[regexp {gen_gram_mem\[([0-9]+)\]} $name -> index]} {
+    lappend gram [list $index $inst]
+  }
+}
+set turned {}
+foreach inst $macros {
+  if {[lsearch {R0 MY MX R180} [$inst getOrient]] < 0} {
+    lappend turned "[plain [$inst getName]] [$inst getOrient]"
+  }
+}
+verdict orientation [expr {[llength $macros] == 14 && $turned eq {}}] \
+  "[llength $macros] macros, turned otherwise: [expr {$turned eq {} ? "none" : $turned}]"
+
+set capture [lsort -integer -index 0 $capture]
+set faults {}
+if {[llength $capture] != 8} {
+  lappend faults "[llength $capture] capture macros"
+} else {
+  set row_y [[[lindex $capture 0 1] getBBox] yMin]
+  for {set pa 0} {$pa < 8} {incr pa} {
+    set inst [lindex $capture $pa 1]
+    set box [$inst getBBox]
+    set want [expr {$pa % 2 == 0 ? "R180" : "MX"}]
+    if {[$inst getOrient] ne $want} {
+      lappend faults "PA$pa is [$inst getOrient], not $want"
+    }
+    if {[$box yMin] != $row_y} {
+      lappend faults "PA$pa is off the row"
+    }
+    if {$pa > 0 && [$box xMin] <= [[[lindex $capture [expr {$pa - 1}] 1] getBBox] xMax]} {
+      lappend faults "PA$pa is not east of PA[expr {$pa - 1}]"
+    }
+    if {$pa % 2 == 1} {
+      set channel [um [expr {[$box xMin] - [[[lindex $capture [expr {$pa - 1}] 1] getBBox] xMax]}]]
+      if {$channel < $pin_channel_min} {
+        lappend faults [format "pin channel of PA%d and PA%d is %.2f um" [expr {$pa - 1}] $pa $channel]
+      }
+    }
+  }
+  if {[um [expr {$row_y - [$core yMin]}]] > $input_band + 1.0} {
+    lappend faults "capture row starts [um [expr {$row_y - [$core yMin]}]] um above the core's south edge"
+  }
+}
+foreach entry $gram {
+  if {[$core yMax] - [[[lindex $entry 1] getBBox] yMax] > round(0.1 * $dbu)} {
+    lappend faults "Gram macro [lindex $entry 0] is off the north edge"
+  }
+}
+verdict capture_row [expr {$faults eq {}}] [expr {$faults eq {} ? "PA0 to PA7 west to east, R180 and MX pairs, Gram store on the north edge" : [join $faults "; "]}]
+
+# Keep-outs: no cell within a halo of a macro, and no M6 strap over the
+# strip of the capture row and the input band.
+set intruders 0
+set example ""
+set boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu) - 1}]
+  lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keep $boxes {
+    lassign $keep x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      incr intruders
+      set example [plain [$inst getName]]
+      break
+    }
+  }
+}
+verdict halos [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro[expr {$example eq {} ? {} : ", such as $example"}]"
+
+set strip_top [expr {[[[lindex $capture 0 1] getBBox] yMax] + round($sort_strip_margin * $dbu)}]
+set strip_straps 0
+set mesh_layers {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      if {[lsearch $mesh_layers $layer] < 0} {
+        lappend mesh_layers $layer
+      }
+      if {$layer eq "M6" && [$wire yMin] < $strip_top && [$wire yMax] > [$core yMin]} {
+        incr strip_straps
+      }
+    }
+  }
+}
+verdict sort_strip [expr {$strip_straps == 0}] "$strip_straps M6 straps over the capture row and input band"
+
+# routing layers
+set faults {}
+foreach layer {M1 M5 M6 M8 M9} {
+  if {[lsearch $mesh_layers $layer] < 0} {
+    lappend faults "no $layer supply wires"
+  }
+}
+set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend faults "pin [$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        lappend faults "net [$net getName] on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+verdict layers [expr {$faults eq {}}] [expr {$faults eq {} ? "signals up to $top_signal_layer, supply on [lsort $mesh_layers]" : [join [lrange $faults 0 9] "; "]}]
+
+# pins
+proc pin_box {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    return {}
+  }
+  return [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+}
+
+proc pin_x {name} {
+  set box [pin_box $name]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+set dfe_order [list dfe_cap_valid]
+for {set bit 0} {$bit < 512} {incr bit} {
+  lappend dfe_order "dfe_cap_data\[$bit\]"
+}
+lappend dfe_order dfe_coef_ready dfe_coef_valid dfe_coef_first dfe_coef_last
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend dfe_order "dfe_coef_data\[$bit\]"
+}
+
+set faults {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$bterm getName]
+  set box [pin_box $name]
+  if {$box eq {}} {
+    lappend faults "$name has no pin"
+    continue
+  }
+  set south [expr {[$box yMin] == [$die yMin]}]
+  set north [expr {[$box yMax] == [$die yMax]}]
+  if {[string match dfe_* $name] && !$south} {
+    lappend faults "$name is off the south edge"
+  } elseif {![string match dfe_* $name] && !$north} {
+    lappend faults "$name is off the north edge"
+  }
+}
+verdict pin_sides [expr {$faults eq {}}] [expr {$faults eq {} ? "DFE pins south, the rest north" : [join [lrange $faults 0 9] "; "]}]
+
+set faults {}
+set previous -1
+foreach name $dfe_order {
+  if {[pin_box $name] eq {}} {
+    lappend faults "$name is missing"
+    continue
+  }
+  set x [pin_x $name]
+  if {$x <= $previous} {
+    lappend faults "$name is not east of the pin before it"
+  }
+  set previous $x
+}
+verdict dfe_order [expr {$faults eq {}}] [expr {$faults eq {} ? "[llength $dfe_order] pins west to east in the DFE's order" : [join [lrange $faults 0 9] "; "]}]
+
+set faults {}
+set centre [pin_x clk]
+foreach name {clk rst_n} {
+  if {abs([pin_x $name] - ([$die xMin] + [$die xMax]) / 2) > [$die dx] / 10} {
+    lappend faults "$name is off the centre"
+  }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match reg_* $name] && [pin_x $name] >= $centre} {
+    lappend faults "$name is east of clk"
+  }
+  if {[lsearch {tck trst_n tms tdi tdo} $name] >= 0 && [pin_x $name] <= $centre} {
+    lappend faults "$name is west of clk"
+  }
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set stripe_x0 [expr {[$die xMin] + $chain * [$die dx] / $scan_chains}]
+  set stripe_x1 [expr {[$die xMin] + ($chain + 1) * [$die dx] / $scan_chains}]
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    if {[pin_box $name] eq {} || [pin_x $name] < $stripe_x0 || [pin_x $name] > $stripe_x1} {
+      lappend faults "$name is outside stripe $chain"
+    }
+  }
+}
+verdict north_pins [expr {$faults eq {}}] [expr {$faults eq {} ? "register port west, clk and rst_n central, TAP east, a scan pair in each stripe" : [join [lrange $faults 0 9] "; "]}]
+
+# scan chains, traced through the netlist
+source $flow_dir/scan.tcl
+
+proc scan_next {net chain} {
+  set found {}
+  set nets [list $net]
+  set seen [dict create]
+  while {$nets ne {}} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$chain\]"} {
+        lappend found [list out $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
+        lappend found [list lockup $inst]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set all_scan [dict create]
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    dict set all_scan $inst 1
+  } elseif {[regexp {^DFF} $master] && ![string match $scan_exclude_pattern [plain [$inst getName]]]} {
+    incr plain_flops
+  }
+}
+verdict scan_cells [expr {$plain_flops == 0 && [dict size $all_scan] > 0}] \
+  "[dict size $all_scan] scan flops, $plain_flops flops outside the TAP without scan"
+
+set lengths {}
+set traced [dict create]
+set faults {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend faults "scan_in\[$chain\] drives nothing"
+    lappend lengths 0
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set clock {}
+  set clocks {}
+  set last {}
+  set lockups 0
+  set ended 0
+  while {!$ended} {
+    set next [scan_next $net $chain]
+    if {[llength $next] != 1} {
+      lappend faults "chain $chain forks or breaks after [llength $clocks] clocks and $length flops"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    switch $kind {
+      out {
+        set ended 1
+      }
+      lockup {
+        incr lockups
+        set net [[$object findITerm Q] getNet]
+        set pending_lockup 1
+      }
+      flop {
+        if {[dict exists $traced $object]} {
+          lappend faults "chain $chain loops"
+          break
+        }
+        dict set traced $object $chain
+        set root [scan_clock_root [[$object findITerm CLK] getNet] 0]
+        if {$root ne $clock} {
+          if {$clock ne {} && ![info exists pending_lockup]} {
+            lappend faults "chain $chain goes from $clock to $root without a lockup latch"
+          }
+          set clock $root
+          lappend clocks $root
+        }
+        unset -nocomplain pending_lockup
+        set last $object
+        set net [[$object findITerm QN] getNet]
+        incr length
+      }
+    }
+  }
+  if {$lockups != [llength $clocks] - 1} {
+    lappend faults "chain $chain has $lockups lockup latches for clocks $clocks"
+  }
+  if {$clocks ne {} && $clocks ne [lrange $scan_clock_order 0 [expr {[llength $clocks] - 1}]] \
+      && [lsearch $scan_clock_order [lindex $clocks 0]] != 0} {
+    lappend faults "chain $chain visits $clocks"
+  }
+  if {$last ne {} && [string match $sync_first_stage_pattern [plain [$last getName]]]} {
+    lappend faults "chain $chain ends on [plain [$last getName]]"
+  }
+  lappend lengths $length
+}
+if {[dict size $traced] != [dict size $all_scan]} {
+  lappend faults "[expr {[dict size $all_scan] - [dict size $traced]}] scan flops are on no chain"
+}
+set shortest [::tcl::mathfunc::min {*}$lengths]
+set longest [::tcl::mathfunc::max {*}$lengths]
+set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
+if {$spread > 0.01} {
+  lappend faults [format "lengths %d to %d differ by %.1f%%" $shortest $longest [expr {100.0 * $spread}]]
+}
+
+# the written chain table must agree with the netlist
+set table_lengths {}
+set stream [open $chain_table]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^chain ([0-9]+) \S+ \S+ ([0-9]+)} $line -> chain length]} {
+    dict set table_lengths $chain $length
+  }
+}
+close $stream
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {![dict exists $table_lengths $chain] || [dict get $table_lengths $chain] != [lindex $lengths $chain]} {
+    lappend faults "chain table disagrees on chain $chain"
+  }
+}
+verdict scan_chains [expr {$faults eq {}}] [expr {$faults eq {} ? \
+  [format "%d chains of %d to %d flops (%.2f%%), lockup latch at every clock change" $scan_chains $shortest $longest [expr {100.0 * $spread}]] : \
+  [join [lrange $faults 0 9] "; "]}]
+
+finish
