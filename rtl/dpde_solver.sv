@@ -678,12 +678,7 @@ module dpde_solver
       // and hold it on the link until it is taken.
       if (phase == SEND) begin
         if (send_step != 3'd5) send_step <= send_step + 3'd1;
-        if (send_step == 3'd4) begin
-          coef_valid <= 1'b1;
-          coef_first <= pa == 3'd0 && send_index == 4'd0;
-          coef_last <= pa == 3'd7 && send_index == 4'd8;
-          coef_data <= zero_words ? '0 : {coef_im, coef_re};
-        end
+        if (send_step == 3'd4) coef_valid <= 1'b1;
         if (coef_valid && coef_ready) begin
           coef_valid <= 1'b0;
           send_step <= '0;
@@ -701,6 +696,14 @@ module dpde_solver
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (phase == SEND && send_step == 3'd4) begin
+      coef_first <= pa == 3'd0 && send_index == 4'd0;
+      coef_last <= pa == 3'd7 && send_index == 4'd8;
+      coef_data <= zero_words ? '0 : {coef_im, coef_re};
     end
   end
 

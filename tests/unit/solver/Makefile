@@ -16,9 +16,9 @@ RTL := $(addprefix $(REPO)/rtl/, dpde_pkg.sv dpde_icg.sv dpde_solver_fmul.sv \
        dpde_solver_q12.sv dpde_solver.sv)
 VERILATOR := verilator --binary --timing -j 4 -Wno-TIMESCALEMOD
 
-.PHONY: all float cases random lint clean
+.PHONY: all float cases interrupt random lint clean
 
-all: lint float cases random
+all: lint float cases interrupt random
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module dpde_solver $(RTL)
@@ -41,6 +41,13 @@ cases: $(BUILD)/solver/Vtb_solver
 	set -e; for name in $(CASES); do \
 	  $(BUILD)/solver/Vtb_solver +case=$(REPO)/tests/cases/$$name \
 	    +previous=$(REPO)/tests/cases/zero +ready=$(READY); \
+	done
+
+# a core reset during the copy, the factorization and the output of a PA
+interrupt: $(BUILD)/solver/Vtb_solver
+	set -e; for cycles in 20 1500 4520 20000; do \
+	  $(BUILD)/solver/Vtb_solver +case=$(REPO)/tests/cases/single \
+	    +interrupt=$$cycles +ready=$(READY); \
 	done
 
 random: $(BUILD)/solver/Vtb_solver $(BUILD)/vectors/mul.hex

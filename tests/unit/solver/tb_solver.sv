@@ -102,9 +102,9 @@ module tb_solver;
       failures++;
       $display("FAIL word %0d changed or dropped while stalled", words);
     end
-    held_valid <= coef_valid && !coef_ready;
+    held_valid <= rst_n && coef_valid && !coef_ready;
     held_word <= {coef_first, coef_last, coef_data};
-    if (coef_valid && coef_ready) begin
+    if (rst_n && coef_valid && coef_ready) begin
       if (words >= COEF_WORDS) begin
         failures++;
         $display("FAIL extra word %h", coef_data);
@@ -168,8 +168,33 @@ module tb_solver;
              directory, cycles, singular, ready_percent);
   endtask
 
+  // a solve cut short by a core reset, which must drop the link at once
+  task automatic interrupted_run(input string directory, input int cycles);
+    load_case(directory);
+    @(negedge clk);
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    if (coef_valid !== 1'b0 || gram_rd_en !== 1'b0 || sol_we !== 1'b0) begin
+      failures++;
+      $display("FAIL the solver is still active a cycle into reset");
+    end
+    repeat (7) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (20) @(negedge clk);
+    if (coef_valid !== 1'b0 || gram_rd_en !== 1'b0 || sol_re !== 1'b0 || singular !== 8'h00) begin
+      failures++;
+      $display("FAIL the solver is not idle after reset");
+    end
+    $display("%s: reset %0d cycles after start", directory, cycles);
+  endtask
+
   initial begin
     string directory;
+    int interrupt;
     string previous;
     if (!$value$plusargs("case=%s", directory)) $fatal(1, "+case=DIR is required");
     void'($value$plusargs("ready=%d", ready_percent));
@@ -179,6 +204,7 @@ module tb_solver;
 
     // a solve with a different set first, so that state left behind shows
     if ($value$plusargs("previous=%s", previous)) run_case(previous);
+    if ($value$plusargs("interrupt=%d", interrupt)) interrupted_run(directory, interrupt);
     run_case(directory);
 
     if (failures != 0) $fatal(1, "%s: %0d mismatches", directory, failures);
