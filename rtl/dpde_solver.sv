@@ -199,6 +199,8 @@ module dpde_solver
   endfunction
 
   // clock gate
+  // The gate is also open while rst_n is low, so that the synchronous reset
+  // reaches the gated registers.
   phase_t phase;
   logic   gated_clk;
 
