@@ -65,12 +65,14 @@ module dpde_mem_1r1w
     bist_inject <= bist.inject && bist.inject_macro == 4'(MACRO_ID) && bist.addr == bist.inject_addr;
   end
 
-  // background pattern
+  // background pattern, the same in every even and in every odd column
+  logic            even_value;
+  logic            odd_value;
   logic [BITS-1:0] pattern;
 
-  for (genvar bit_index = 0; bit_index < BITS; bit_index++) begin : gen_pattern
-    assign pattern[bit_index] = bist_data ^ (bist_checkerboard & (bist_addr[0] ^ bit_index[0]));
-  end
+  assign even_value = bist_data ^ (bist_checkerboard & bist_addr[0]);
+  assign odd_value = bist_data ^ (bist_checkerboard & !bist_addr[0]);
+  assign pattern = {(BITS / 2){odd_value, even_value}};
 
   // macro pins
   logic                 macro_re;
@@ -117,25 +119,33 @@ module dpde_mem_1r1w
   assign rdata = macro_rdata;
 
   // compare stage
+  // The read word is reduced by columns and the expected values only pick
+  // the result, so the late read data see no wide fan-out of the pattern.
   logic                 check;
   logic [ADDR_BITS-1:0] check_addr;
-  logic                 check_data;
-  logic                 check_checkerboard;
-  logic [BITS-1:0]      expected;
+  logic                 check_even;
+  logic                 check_odd;
+  logic [BITS/2-1:0]    even_bits;
+  logic [BITS/2-1:0]    odd_bits;
+  logic                 even_wrong;
+  logic                 odd_wrong;
   logic                 mismatch;
 
   always_ff @(posedge bist_clk) begin
     check <= bist_read;
     check_addr <= bist_addr;
-    check_data <= bist_data;
-    check_checkerboard <= bist_checkerboard;
+    check_even <= even_value;
+    check_odd <= odd_value;
   end
 
-  for (genvar bit_index = 0; bit_index < BITS; bit_index++) begin : gen_expected
-    assign expected[bit_index] = check_data ^ (check_checkerboard & (check_addr[0] ^ bit_index[0]));
+  for (genvar column = 0; column < BITS / 2; column++) begin : gen_columns
+    assign even_bits[column] = macro_rdata[2 * column];
+    assign odd_bits[column] = macro_rdata[2 * column + 1];
   end
 
-  assign mismatch = check && (macro_rdata != expected);
+  assign even_wrong = check_even ? !(&even_bits) : |even_bits;
+  assign odd_wrong = check_odd ? !(&odd_bits) : |odd_bits;
+  assign mismatch = check && (even_wrong || odd_wrong);
 
   // sticky result
   logic [ADDR_BITS-1:0] fail_addr;
