@@ -172,6 +172,23 @@ module tb_datapath;
 
   always @(negedge clk) begin
     if (rst_n) begin
+      if ($isunknown({load_done, accum_read_start, accum_done, cpl_ack, cap_ce, cap_we,
+                      cpl_mem_ce, cpl_mem_we, gram_re, gram_we})) begin
+        fail("unknown control output");
+      end
+      for (int pa = 0; pa < PAS; pa++) begin
+        if (cap_ce[pa] && $isunknown({cap_addr[pa], cap_we[pa] ? cap_wdata[pa] : 64'd0})) begin
+          fail($sformatf("unknown address or data at capture macro %0d", pa));
+        end
+      end
+      if (cpl_mem_ce && $isunknown({cpl_mem_addr, cpl_mem_we ? cpl_mem_wdata : 32'd0})) begin
+        fail("unknown address or data at the coupling macro");
+      end
+      for (int m = 0; m < 4; m++) begin
+        if ((gram_re[m] && $isunknown(gram_raddr[m])) || (gram_we[m] && $isunknown({gram_waddr[m], gram_wdata[m]}))) begin
+          fail($sformatf("unknown address or data at Gram macro %0d", m));
+        end
+      end
       if (|(cap_ce & ~cap_we) && |cap_we) fail("capture read and write in one cycle");
       if ($countones(cap_ce[3:0] & ~cap_we[3:0]) > 1) fail("lane 0 reads two capture macros");
       if ($countones(cap_ce[7:4] & ~cap_we[7:4]) > 1) fail("lane 1 reads two capture macros");
