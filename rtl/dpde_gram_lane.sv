@@ -34,16 +34,33 @@ module dpde_gram_lane
   output logic                 wr_last
 );
 
+  // schedule lookups, written as loops over the table so that no index
+  // runs past its end
   function automatic logic [3:0] row_of(input logic [SLOT_BITS-1:0] cycle);
-    int entry;
-    entry = int'(cycle) * GRAM_LANES + LANE;
-    return entry < ENTRIES ? 4'(ENTRY_ROW[entry]) : 4'd0;
+    logic [3:0] row;
+    row = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (int'(cycle) * GRAM_LANES + LANE == e) row = 4'(ENTRY_ROW[e]);
+    end
+    return row;
   endfunction
 
   function automatic logic [3:0] col_of(input logic [SLOT_BITS-1:0] cycle);
-    int entry;
-    entry = int'(cycle) * GRAM_LANES + LANE;
-    return entry < ENTRIES ? 4'(ENTRY_COL[entry]) : 4'd0;
+    logic [3:0] col;
+    col = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (int'(cycle) * GRAM_LANES + LANE == e) col = 4'(ENTRY_COL[e]);
+    end
+    return col;
+  endfunction
+
+  function automatic logic [31:0] term_of(input logic [9:0][31:0] all, input logic [3:0] index);
+    logic [31:0] term;
+    term = '0;
+    for (int t = 0; t < 10; t++) begin
+      if (index == 4'(t)) term = all[t];
+    end
+    return term;
   endfunction
 
   logic gated_clk;
@@ -131,11 +148,17 @@ module dpde_gram_lane
   logic signed [15:0] b_i;
   logic signed [15:0] b_q;
 
+  logic [31:0] row_term;
+  logic [31:0] col_term;
+
+  assign row_term = term_of(terms, row);
+  assign col_term = term_of(terms, col);
+
   always_ff @(posedge gated_clk) begin
-    a_i <= terms[row][15:0];
-    a_q <= terms[row][31:16];
-    b_i <= terms[col][15:0];
-    b_q <= terms[col][31:16];
+    a_i <= row_term[15:0];
+    a_q <= row_term[31:16];
+    b_i <= col_term[15:0];
+    b_q <= col_term[31:16];
   end
 
   // partial products
