@@ -105,10 +105,12 @@ module dpde_mbist
   assign march_addr = (element == 3'd3 || element == 3'd4) ? ~count : count;
 
   // broadcast
+  // The clear is held during reset, so the wrappers, which have no reset of
+  // their own, come out of it with their results cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist.active <= 1'b0;
-      bist.clear <= 1'b0;
+      bist.clear <= 1'b1;
       bist.read <= 1'b0;
       bist.write <= 1'b0;
     end else begin

@@ -383,6 +383,8 @@ module tb_test;
     shift_dr(8, 128'hA5, data);
     check(data[7:0] == 8'h4A, $sformatf("R5: BYPASS selected by that first IR shift (%h)", data[7:0]));
 
+    check(bist_fail === '0 && bist_first_fail === '0 && bist_done === 1'b0, "reset clears the wrappers' results");
+
     // IDCODE after reset
     trst_n = 1'b0;
     #(TCK_HALF);
