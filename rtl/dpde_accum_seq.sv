@@ -3,7 +3,7 @@
 // The reads of a sample issue in the first 16 cycles of its slot, and a chain
 // of delayed slot strobes times the basis steps, so that two samples can be
 // in flight when the slot is short. The Gram lanes count slots of their own
-// from the first term load, TERM_LOAD + 1 cycles behind the reflection.
+// from the first term load, TERM_AT + 1 cycles behind the reflection.
 module dpde_accum_seq
   import dpde_pkg::*;
 #(
@@ -58,7 +58,10 @@ module dpde_accum_seq
   localparam int SLOTS = PAS * SAMPLES;
   localparam int READS = 16;
 
-  // basis step times in cycles after the slot strobe, see dpde_basis
+  // Basis step times, in cycles after the slot strobe. The term load must
+  // follow t2_load and come before b_load and the next sample_load, which
+  // leaves cycles 20 to 23 at 18-cycle slots. Each step uses a product
+  // three cycles after its operands are loaded.
   localparam int SAMPLE_AT = 6;
   localparam int SQUARE_AT = 7;
   localparam int M2_AT = 10;

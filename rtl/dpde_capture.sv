@@ -1,6 +1,6 @@
-// DFE capture: the 513 pin registers, the interleave sort and the write side.
-// While armed, every valid beat is written to all eight capture macros at the
-// next sample address, and after the 256th write the unit disarms itself.
+// DFE capture with the 513 pin registers, the interleave sort and the write
+// side. While armed, every valid beat is written to all eight capture macros
+// at the next sample address, and after the 256th write the unit disarms.
 module dpde_capture
   import dpde_pkg::*;
 (

@@ -1,5 +1,5 @@
-// Coefficient cache: the 32 coupling words of the current PA in registers,
-// and the coupling macro's port, shared by the register port and the refill.
+// Coefficient cache with the 32 coupling words of the current PA, and the
+// coupling macro's port, shared by the register port and the refill.
 // A refill reads the next PA's words in the order the lanes use them, one a
 // cycle from the start of a PA's last sample, so that each word is replaced
 // after its last use and before its first use in the next PA.

@@ -1,3 +1,4 @@
+// Accumulation datapath around the capture, coupling and Gram store macros
 module dpde_datapath
   import dpde_pkg::*;
 (
@@ -145,7 +146,7 @@ module dpde_datapath
     .gram_last        (gram_last)
   );
 
-  // capture macro ports; loading and accumulation never overlap
+  // capture macro ports, shared by loading and accumulation, which never overlap
   for (genvar q = 0; q < PAS; q++) begin : gen_capture_port
     assign cap_ce[q] = wr_en || rd_ce[q];
     assign cap_we[q] = wr_en;

@@ -1,5 +1,5 @@
-// Gram lane: one rounded product conj(phi_i) phi_j, or conj(phi_i) y, a
-// cycle, added into its Gram word by a read-modify-write. In Gram cycle c the
+// Gram lane. It forms one rounded product conj(phi_i) phi_j, or conj(phi_i) y,
+// a cycle and adds it into its Gram word by a read-modify-write. In Gram cycle c the
 // lane takes entry c * GRAM_LANES + LANE of the schedule, so the lanes of one
 // cycle always use different macros.
 module dpde_gram_lane

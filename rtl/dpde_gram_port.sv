@@ -59,7 +59,7 @@ module dpde_gram_port
     end
   end
 
-  // old words; a lane that skips the read adds to zero
+  // old words, zero where a lane skips the read
   logic       solver_take;
   logic [1:0] solver_macro;
   logic       old_clk;

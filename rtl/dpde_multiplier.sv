@@ -1,6 +1,6 @@
-// Signed multiplier, first of two stages: the product is kept as two partial
-// products (against the low byte and the upper bits of b) and the user adds
-// them in its next stage, where it has other terms to add anyway.
+// First stage of a signed multiplier. It keeps the product as two partial
+// products, against the low byte and the upper bits of b, and the user adds
+// them in its next stage together with its other terms.
 module dpde_multiplier #(
   parameter int A_BITS = 16,
   parameter int B_BITS = 16

@@ -1,6 +1,6 @@
-// Capture read fan-in: a register after each capture macro, clocked only in
-// the cycle its read data appear, then each lane's 4:1 select of y and the
-// current PA's own word for the basis.
+// Capture read fan-in. A register after each capture macro is clocked only
+// in the cycle its read data appear, and each lane selects its y from four of
+// them. The basis takes the current PA's own word from the same registers.
 module dpde_read_fanin
   import dpde_pkg::*;
 (

@@ -1,5 +1,5 @@
-// Reflection lane: one complex MAC a cycle, C[p][q][k] times y_q[n-k], into
-// a 40-bit accumulator that restarts on the first tap of each sample. A read
+// Reflection lane. It does one complex MAC a cycle, C[p][q][k] times y_q[n-k],
+// into a 40-bit accumulator that restarts on the first tap of each sample. A read
 // that falls before sample 0 arrives as y = 0, and so do the idle cycles
 // between samples, so the accumulator needs no enable.
 module dpde_reflect_lane (

@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Unit testbench of dpde_datapath: runs one test case against the model's files
+// Unit testbench of dpde_datapath, run on one test case of the model
 module tb_datapath;
   import dpde_pkg::*;
 
