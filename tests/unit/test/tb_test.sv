@@ -192,6 +192,51 @@ module tb_test;
     end
   end
 
+  // March C- reference: op k of a run as {read, write, addr, data, checkerboard}
+  function automatic logic [11:0] march_op(input int k);
+    int step;
+    int element;
+    int index;
+    logic read;
+    logic [7:0] addr;
+    logic data;
+    step = k % 2560;
+    if (step < 256) begin
+      element = 0;
+      index = step;
+    end else if (step < 2304) begin
+      element = 1 + (step - 256) / 512;
+      index = (step - 256) % 512;
+    end else begin
+      element = 5;
+      index = step - 2304;
+    end
+    if (element == 0 || element == 5) begin
+      addr = 8'(index);
+      read = element == 5;
+    end else begin
+      addr = element >= 3 ? 8'(255 - index / 2) : 8'(index / 2);
+      read = index % 2 == 0;
+    end
+    data = (element == 2 || element == 4) ? read : !read && element != 0;
+    return {read, !read, addr, data, 1'(k / 2560)};
+  endfunction
+
+  int op_count = 0;
+
+  always @(posedge clk) begin
+    if (bist.clear && bist.active) begin
+      op_count = 0;
+    end else if (bist.read || bist.write) begin
+      if ({bist.read, bist.write, bist.addr, bist.data, bist.checkerboard} != march_op(op_count)) begin
+        errors++;
+        $display("FAIL March op %0d is %b, expected %b", op_count,
+                 {bist.read, bist.write, bist.addr, bist.data, bist.checkerboard}, march_op(op_count));
+      end
+      op_count++;
+    end
+  end
+
   // no wrapper may still compare once done is seen
   logic [MACROS-1:0] comparing;
 
@@ -467,6 +512,7 @@ module tb_test;
     active_cycles = 0;
     bist_run_once(13'h0, status);
     $display("bist_cycles %0d", run_cycles);
+    check(op_count == 5120, $sformatf("run issues %0d March operations", op_count));
     check(run_cycles == BIST_CYCLES, $sformatf("run takes %0d cycles from go to finished", run_cycles));
     check(status == expected_status(-1, 0), $sformatf("clean run: done, no fail (status %h)", status));
     for (int addr = 0; addr < 256; addr += 85) begin
