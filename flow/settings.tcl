@@ -125,3 +125,6 @@ set inverter_master INVx1_ASAP7_75t_L
 set place_density 0.62
 set place_threads 8
 set place_seed 1
+
+# pictures
+set picture_width 900
