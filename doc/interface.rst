@@ -341,9 +341,26 @@ has data bit 0 forced to 1, which behaves as a stuck-at-1 cell. The run must
 then report that macro failing with that first failing address.
 
 BIST runs March C- (10N) with a solid and then a checkerboard background on
-all 14 macros in parallel, 5,120 cycles plus setup at the core clock. Two-port
-macros write through the write port and read through the read port. A run
-overwrites every macro, including the coupling matrix.
+all 14 macros in parallel at the core clock. Two-port macros write through
+the write port and read through the read port. A run overwrites every macro,
+including the coupling matrix. A run takes 5,125 ``clk`` cycles from its
+start to its end: one cycle clears the results, 5,120 cycles carry the March
+operations, and four cycles drain the wrappers' compare stage.
+
+The solid background writes the March value to every bit. The checkerboard
+writes bit j of word a as the March value XOR (j mod 2) XOR (a mod 2), and a
+run leaves every macro holding this checkerboard with value 0. Addresses at
+or above a macro's depth are skipped, and the first failing addresses of the
+128- and 64-word macros are zero-extended. A core reset and a refused
+request both clear the fail flags and first failing addresses, so after a
+refusal MBIST_STATUS reads only done and refused. MBIST_MODE captures its
+current value in Capture-DR, and Capture-IR loads 0001.
+
+The instruction and data registers are updated on the rising edge of
+``tck`` that leaves Update-IR or Update-DR, half a cycle later than the
+falling edge that IEEE 1149.1 names. The new instruction therefore takes
+effect half a ``tck`` cycle late, which no TAP controller upstream can
+observe.
 
 Read-during-write
 =================
