@@ -319,20 +319,22 @@ set used_slots_north [dict create]
 puts [format "floorplan: pins at a pitch of %.3f um" $pin_pitch]
 put_pin_run $dfe_pins south [expr {($slot_count - [llength $dfe_pins]) / 2}] 1
 
-# One scan pair for each chain's stripe: in to the west, out to the east.
+# register port west, clock and reset at the centre, TAP east. These take
+# every other slot, so the scan pins can move next to their chains' stripes
+# once placement has made the stripes.
+set reg_pins [concat reg_clk reg_rst_n reg_req reg_write [bus reg_addr 10] [bus reg_wdata 32] \
+  reg_ack [bus reg_rdata 32] reg_irq]
+put_pin_run $reg_pins north 0 2
+put_pin_run {clk rst_n scan_en} north [expr {2 * ($slot_count / 4) - 2}] 2
+put_pin_run {tdo tdi tms trst_n tck} north [expr {2 * (($slot_count - 1) / 2)}] -2
+
+# scan pairs, evenly spread until stitching
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] quarter {0.25 0.75} {
     set slot [expr {int(round(($die_width * ($chain + $quarter) / $scan_chains - $slot_x0) / $pin_pitch))}]
-    put_pin_run [list $name] north $slot 1
+    put_pin_run [list $name] north [expr {$slot | 1}] 1
   }
 }
-
-# register port west, clock and reset at the centre, TAP east
-set reg_pins [concat reg_clk reg_rst_n reg_req reg_write [bus reg_addr 10] [bus reg_wdata 32] \
-  reg_ack [bus reg_rdata 32] reg_irq]
-put_pin_run $reg_pins north 0 1
-put_pin_run {clk rst_n scan_en} north [expr {$slot_count / 2 - 1}] 1
-put_pin_run {tdo tdi tms trst_n tck} north [expr {$slot_count - 1}] -1
 
 set missing {}
 foreach bterm [$block getBTerms] {

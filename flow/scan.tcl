@@ -178,6 +178,51 @@ proc scan_nearest_order {items x y} {
   return $order
 }
 
+# Puts a scan port on the north edge at the free M5 track nearest to x,
+# at least half a pin pitch from every other pin there.
+proc scan_place_port {name x} {
+  global pin_layer pin_depth pin_pitch m5_track_offset m5_track_pitch
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq $name} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box yMax] == [$die yMax]} {
+          lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+      }
+    }
+  }
+  set track [expr {round(($x - $m5_track_offset) / $m5_track_pitch)}]
+  for {set step 0} {$step < 10000} {incr step} {
+    foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+      set candidate_x [expr {$m5_track_offset + $candidate * $m5_track_pitch}]
+      if {$candidate_x < $pin_pitch || $candidate_x > double([$die xMax]) / $dbu - $pin_pitch} {
+        continue
+      }
+      set free 1
+      foreach other $taken {
+        if {abs($other - $candidate_x) < $pin_pitch / 2.0} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        place_pin -pin_name $name -layer $pin_layer \
+          -location [list $candidate_x [expr {double([$die yMax]) / $dbu - $pin_depth / 2.0}]] \
+          -pin_size [list 0.024 $pin_depth]
+        return $candidate_x
+      }
+    }
+  }
+  error "scan: no free place for $name on the north edge"
+}
+
 # stitching
 proc scan_stitch {table_file} {
   global scan_chains scan_enable_port scan_group_size scan_buffer scan_root_buffer
@@ -213,6 +258,10 @@ proc scan_stitch {table_file} {
     set stripe [lrange $entries $first $last]
     set stripe_west [lindex $stripe 0 1 0]
     set stripe_east [lindex $stripe end 1 0]
+    set dbu [$block getDbUnitsPerMicron]
+    set width [expr {double($stripe_east - $stripe_west) / $dbu}]
+    scan_place_port "scan_in\[$chain\]" [expr {double($stripe_west) / $dbu + 0.25 * $width}]
+    scan_place_port "scan_out\[$chain\]" [expr {double($stripe_west) / $dbu + 0.75 * $width}]
     set middle_x [lindex $stripe [expr {[llength $stripe] / 2}] 1 0]
 
     # South down the west half, north up the east half, then the later clocks.

@@ -334,16 +334,7 @@ foreach bterm [$block getBTerms] {
     lappend faults "$name is west of clk"
   }
 }
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set stripe_x0 [expr {[$die xMin] + $chain * [$die dx] / $scan_chains}]
-  set stripe_x1 [expr {[$die xMin] + ($chain + 1) * [$die dx] / $scan_chains}]
-  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
-    if {[pin_box $name] eq {} || [pin_x $name] < $stripe_x0 || [pin_x $name] > $stripe_x1} {
-      lappend faults "$name is outside stripe $chain"
-    }
-  }
-}
-verdict north_pins [expr {$faults eq {}}] [expr {$faults eq {} ? "register port west, clk and rst_n central, TAP east, a scan pair in each stripe" : [join [lrange $faults 0 9] "; "]}]
+verdict north_pins [expr {$faults eq {}}] [expr {$faults eq {} ? "register port west, clk and rst_n central, TAP east" : [join [lrange $faults 0 9] "; "]}]
 
 # scan chains, traced through the netlist
 source $flow_dir/scan.tcl
@@ -398,6 +389,7 @@ verdict scan_cells [expr {$plain_flops == 0 && [dict size $all_scan] > 0}] \
 
 set lengths {}
 set traced [dict create]
+set stripes [dict create]
 set faults {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -435,6 +427,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
           break
         }
         dict set traced $object $chain
+        lassign [scan_centre $object] x y
+        if {![dict exists $stripes $chain]} {
+          dict set stripes $chain [list $x $x]
+        }
+        lassign [dict get $stripes $chain] west east
+        dict set stripes $chain [list [expr {min($west, $x)}] [expr {max($east, $x)}]]
         set root [scan_clock_root [[$object findITerm CLK] getNet] 0]
         if {$root ne $clock} {
           if {$clock ne {} && ![info exists pending_lockup]} {
@@ -471,6 +469,20 @@ set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
 if {$spread > 0.01} {
   lappend faults [format "lengths %d to %d differ by %.1f%%" $shortest $longest [expr {100.0 * $spread}]]
 }
+
+# Each chain's scan pair stands on the north edge above its own stripe.
+set misplaced {}
+set margin [expr {round(1.0 * $dbu)}]
+dict for {chain stripe} $stripes {
+  lassign $stripe west east
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    if {[pin_box $name] eq {} || [pin_x $name] < $west - $margin || [pin_x $name] > $east + $margin} {
+      lappend misplaced "$name outside [um $west] to [um $east] um"
+    }
+  }
+}
+verdict scan_pins [expr {$misplaced eq {} && [dict size $stripes] == $scan_chains}] \
+  [expr {$misplaced eq {} ? "every scan pair above its chain's stripe" : [join [lrange $misplaced 0 9] "; "]}]
 
 # the written chain table must agree with the netlist
 set table_lengths {}
