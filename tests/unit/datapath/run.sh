@@ -1,13 +1,14 @@
 #!/bin/sh
 # Build the datapath unit testbench with Verilator and run it on every test case.
 # Usage: run.sh [lanes [case ...]]; builds under $BUILD (default /var/cache/dpde-build/datapath).
+# A case name with a suffix such as single+reset_at=30000 passes the plusarg.
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 lanes=${1:-2}
 [ $# -gt 0 ] && shift
-cases=${*:-"workload single zero fullscale partial"}
+cases=${*:-"workload single zero fullscale partial single+reset_at=30000 single+reset_at=55340"}
 build=${BUILD:-/var/cache/dpde-build/datapath}/lanes$lanes
 mkdir -p "$build"
 
@@ -28,8 +29,11 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module tb_datapath \
 
 status=0
 for name in $cases; do
+  case_name=${name%%+*}
+  plusargs=
+  [ "$case_name" != "$name" ] && plusargs=+${name#*+}
   log="$build/$name.log"
-  if "$build/obj/tb_datapath" +case="$root/tests/cases/$name" > "$log" 2>&1 \
+  if "$build/obj/tb_datapath" +case="$root/tests/cases/$case_name" $plusargs > "$log" 2>&1 \
      && grep -q "^PASS" "$log"; then
     echo "PASS $name lanes $lanes $(grep -h '^FIGURE' "$log")"
   else

@@ -169,6 +169,8 @@ module tb_datapath;
   int     read_start_count;
   int     done_count;
   int     load_done_count;
+  bit     accumulating = 1'b0;
+  bit     loading = 1'b0;
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -189,7 +191,10 @@ module tb_datapath;
           fail($sformatf("unknown address or data at Gram macro %0d", m));
         end
       end
-      if (|(cap_ce & ~cap_we) && |cap_we) fail("capture read and write in one cycle");
+      if (u_dp.wr_en && |u_dp.rd_ce) fail("capture read and write in one cycle");
+      if (|(cap_ce & ~cap_we) && !accumulating) fail("capture read outside an accumulation");
+      if (|gram_we && !accumulating) fail("Gram write outside an accumulation");
+      if (|cap_we && !loading) fail("capture write outside a load");
       if ($countones(cap_ce[3:0] & ~cap_we[3:0]) > 1) fail("lane 0 reads two capture macros");
       if ($countones(cap_ce[7:4] & ~cap_we[7:4]) > 1) fail("lane 1 reads two capture macros");
       if (|(cap_ce & ~cap_we) && first_read_cycle < 0) first_read_cycle = cycle;
@@ -201,8 +206,12 @@ module tb_datapath;
       if (accum_done) begin
         done_cycle = cycle;
         done_count++;
+        accumulating = 1'b0;
       end
-      if (load_done) load_done_count++;
+      if (load_done) begin
+        load_done_count++;
+        loading = 1'b0;
+      end
       for (int m = 0; m < 4; m++) begin
         if (gram_re[m] && gram_we[m] && gram_raddr[m] == gram_waddr[m]) begin
           fail($sformatf("Gram macro %0d reads word %0d while writing it", m, gram_raddr[m]));
@@ -277,6 +286,7 @@ module tb_datapath;
     @(negedge clk);
     cap_valid <= 1'b0;
     arm <= 1'b1;
+    loading = 1'b1;
     @(negedge clk);
     arm <= 1'b0;
     while (sent < SAMPLES + 4) begin
@@ -323,6 +333,7 @@ module tb_datapath;
     @(negedge clk);
     accum_start <= 1'b1;
     accum_first <= index == 0;
+    accumulating = 1'b1;
     start_cycle = cycle;
     @(negedge clk);
     accum_start <= 1'b0;
@@ -369,6 +380,7 @@ module tb_datapath;
     string case_dir;
     logic [31:0] readback;
     int word_index;
+    int reset_at;
 
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case=DIR given");
     void'($value$plusargs("seed=%d", random_state));
@@ -393,6 +405,27 @@ module tb_datapath;
     repeat (4) @(negedge clk);
     rst_n <= 1'b1;
     repeat (2) @(negedge clk);
+
+    // With +reset_at=N the core reset cuts a first accumulation N cycles
+    // after its start, and the case then runs from the beginning.
+    if ($value$plusargs("reset_at=%d", reset_at)) begin
+      for (int w = 0; w < 256; w++) coupling_access(1'b1, 8'(w), ~coupling[w], readback);
+      load_capture(0);
+      @(negedge clk);
+      accum_start <= 1'b1;
+      accum_first <= 1'b1;
+      accumulating = 1'b1;
+      @(negedge clk);
+      accum_start <= 1'b0;
+      repeat (reset_at) @(negedge clk);
+      rst_n <= 1'b0;
+      repeat (8) @(negedge clk);
+      accumulating = 1'b0;
+      rst_n <= 1'b1;
+      accum_first <= 1'b0;
+      repeat (64) @(negedge clk);
+      $display("reset %0d cycles into the accumulation", reset_at);
+    end
 
     for (int w = 0; w < 256; w++) coupling_access(1'b1, 8'(w), coupling[w], readback);
     for (int i = 0; i < 16; i++) begin
