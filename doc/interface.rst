@@ -129,6 +129,19 @@ Coupling memory accesses cross to ``clk`` and take about ten ``reg_clk``
 cycles. Reads of unlisted addresses return zero, and writes to them are
 ignored; both are acknowledged.
 
+Register port timing
+--------------------
+
+Local registers acknowledge two ``reg_clk`` cycles after ``reg_req`` rises.
+An accepted or refused START takes about five cycles and a COUPLING access
+six to seven. A new transfer is taken only when the core handshake of the
+previous one has closed. The status copies are refreshed by a snapshot
+handshake that repeats about every six ``reg_clk`` cycles. Until the first
+snapshot after ``reg_rst_n`` arrives, STATUS reads with coupling_stale set
+and the counters read zero. COMMAND bits 31:3 are ignored. When a sticky
+bit's event and its write-1-to-clear land in the same cycle, the bit stays
+set. ``reg_irq`` follows the sticky bits one ``reg_clk`` cycle later.
+
 Registers
 =========
 
@@ -196,6 +209,17 @@ Status bits 0, 4, 5 and 15:8 and the cycle counters are copies taken from
 ``clk``. They follow the core within about ten ``reg_clk`` cycles, and an
 event that sets a sticky bit is seen in STATUS within the same time.
 
+Cycle counters
+--------------
+
+LOAD_CYCLES counts from the cycle the capture unit is armed through the
+cycle of the 256th beat's write, inclusive. ACCUM_CYCLES counts from the
+first capture-macro read through the last Gram store write, inclusive.
+SOLVE_CYCLES counts the cycles after the last accumulation's final Gram
+write, up to and including the cycle in which the 72nd word is taken. Each
+counter restarts with its phase, counts while it runs, saturates at
+0xFFFFF, holds its value afterwards and is cleared by ``rst_n``.
+
 Estimate and access rules
 =========================
 
@@ -243,6 +267,21 @@ When requests meet on one resource the outcome is:
 |                                      | is taken                          |
 +--------------------------------------+-----------------------------------+
 
+Requests that meet on the arbiter
+---------------------------------
+
+A BIST request that arrives while a COUPLING access is in flight is decided
+once the access has been answered. A COUPLING access that reaches the
+arbiter in the same cycle as a BIST request is refused. An MBIST_RUN update
+while a BIST run is active is held and starts a second run when the first
+one ends. START is refused while such a request is held. An MBIST_RUN update
+made while ``rst_n`` is applied is held and decided when the reset ends.
+
+While ``rst_n`` is applied the core answers every START and COUPLING request
+at once as refused. An answer it had already given is kept. ``rst_n`` never
+sets done. An estimate that ends less than about ten ``reg_clk`` cycles
+before ``rst_n`` is applied may leave done clear.
+
 Resets
 ======
 
@@ -256,8 +295,8 @@ takes ``trst_n`` as a direct asynchronous clear.
 +===============+=================+==========================================+
 | ``rst_n``     | 8 ``clk``       | the core returns to idle: an estimate or |
 |               | cycles          | BIST in progress is abandoned, the link  |
-|               |                 | drops valid two cycles after ``rst_n``   |
-|               |                 | falls, coupling_stale is set, the        |
+|               |                 | drops valid at the third ``clk`` edge    |
+|               |                 | after ``rst_n`` falls, coupling_stale is set, the        |
 |               |                 | capture unit disarms. The register port  |
 |               |                 | keeps working. A COUPLING access in      |
 |               |                 | flight is finished as refused with       |
@@ -266,8 +305,8 @@ takes ``trst_n`` as a direct asynchronous clear.
 +---------------+-----------------+------------------------------------------+
 | ``reg_rst_n`` | 8 ``reg_clk``   | the registers return to their reset      |
 |               | cycles          | values, ``reg_ack`` and ``reg_irq`` go   |
-|               |                 | low two cycles after ``reg_rst_n``       |
-|               |                 | falls. A running estimate continues. A   |
+|               |                 | low at the third ``reg_clk`` edge after  |
+|               |                 | ``reg_rst_n`` falls. A running estimate continues. A   |
 |               |                 | coupling access in flight completes in   |
 |               |                 | the core and its answer is dropped.      |
 |               |                 | No transfer is acknowledged until the    |
