@@ -63,6 +63,7 @@ proc check_macros {} {
   set pitch [expr {round($pitch * $dbu)}]
   set core [$block getCoreArea]
   set grid [[ord::get_db_tech] getManufacturingGrid]
+  set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
   set macros {}
   set faults {}
   foreach inst [$block getInsts] {
@@ -81,9 +82,9 @@ proc check_macros {} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       lappend faults "$name lies outside the core"
     }
-    lassign [$inst getOrigin] x y
-    if {$x % $grid != 0 || $y % $grid != 0} {
-      lappend faults "$name is off the manufacturing grid"
+    set box [$inst getBBox]
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0 || ([$box xMin] - [$core xMin]) % $site_width != 0} {
+      lappend faults "$name is off the site grid"
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ne "SIGNAL"} {
@@ -110,7 +111,7 @@ proc check_macros {} {
   if {$faults ne {}} {
     flow_fail "illegal macros:\n[join $faults \n]"
   }
-  puts "check: $count macros fixed, on the grid, inside the core and apart"
+  puts "check: $count macros fixed, on the site grid and M4 tracks, inside the core and apart"
 }
 
 proc check_legal_placement {report_file} {
