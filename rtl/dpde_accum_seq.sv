@@ -60,8 +60,8 @@ module dpde_accum_seq
 
   // Basis step times, in cycles after the slot strobe. The term load must
   // follow t2_load and come before b_load and the next sample_load, which
-  // leaves cycles 20 to 23 at 18-cycle slots. Each step uses a product
-  // three cycles after its operands are loaded.
+  // leaves cycles 20 to 22. Each step uses a product three cycles after its
+  // operands are loaded.
   localparam int SAMPLE_AT = 6;
   localparam int SQUARE_AT = 7;
   localparam int M2_AT = 10;
@@ -72,10 +72,21 @@ module dpde_accum_seq
   localparam int SCALE4_AT = 16;
   localparam int T2_AT = 19;
   localparam int TERM_AT = 21;
-  localparam int B_AT = 23;
-  localparam int REFLECT_AT = 24;
-  localparam int T8_AT = 27;
+  localparam int B_AT = 22;
+  localparam int REFLECT_AT = 23;
+  localparam int T8_AT = 26;
   localparam int CHAIN = T8_AT + 1;
+
+  // The start is registered first, because it fans out to every counter.
+  logic start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start <= 1'b0;
+    end else begin
+      start <= accum_start;
+    end
+  end
 
   // slot counters
   logic                 running;
@@ -96,7 +107,7 @@ module dpde_accum_seq
       slot_cycle <= '0;
       sample <= '0;
     end else begin
-      if (accum_start) begin
+      if (start) begin
         running <= 1'b1;
         preload <= 1'b1;
         busy <= 1'b1;
@@ -141,7 +152,7 @@ module dpde_accum_seq
   logic       rd_valid_d1;
   logic [3:0] rd_index;
   logic [3:0] rd_index_d1;
-  logic [6:1] first_pipe;
+  logic [5:1] first_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,7 +171,7 @@ module dpde_accum_seq
       rd_valid <= reading && in_range;
       rd_valid_d1 <= rd_valid;
       rd_valid_d2 <= rd_valid_d1;
-      first_pipe <= {first_pipe[5:1], reading && index == 4'd0};
+      first_pipe <= {first_pipe[4:1], reading && index == 4'd0};
       accum_read_start <= slot_go && sample == '0;
     end
   end
@@ -172,7 +183,7 @@ module dpde_accum_seq
     rd_index_d2 <= rd_index_d1;
   end
 
-  assign mac_first = first_pipe[6];
+  assign mac_first = first_pipe[5];
 
   // coefficient refill during the last sample of each PA
   assign refill_start = running && slot_cycle == '0 && (preload || (n == 8'd255 && pa != 3'd7));
@@ -212,7 +223,7 @@ module dpde_accum_seq
   assign term_zero = next_gram_sample[7:0] == '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || accum_start) begin
+    if (!rst_n || start) begin
       gram_active <= 1'b0;
       gram_started <= 1'b0;
       gram_cycle <= '0;

@@ -161,37 +161,39 @@ module dpde_gram_lane
     b_q <= col_term[31:16];
   end
 
-  // partial products
-  logic signed [24:0] ii_low;
-  logic signed [23:0] ii_high;
-  logic signed [24:0] qq_low;
-  logic signed [23:0] qq_high;
-  logic signed [24:0] iq_low;
-  logic signed [23:0] iq_high;
-  logic signed [24:0] qi_low;
-  logic signed [23:0] qi_high;
+  // conj(a) * b, first stage
+  logic signed [25:0] re_low;
+  logic signed [24:0] re_high;
+  logic signed [25:0] im_low;
+  logic signed [24:0] im_high;
 
-  dpde_multiplier u_ii (.clk(gated_clk), .a(a_i), .b(b_i), .low(ii_low), .high(ii_high));
-  dpde_multiplier u_qq (.clk(gated_clk), .a(a_q), .b(b_q), .low(qq_low), .high(qq_high));
-  dpde_multiplier u_iq (.clk(gated_clk), .a(a_i), .b(b_q), .low(iq_low), .high(iq_high));
-  dpde_multiplier u_qi (.clk(gated_clk), .a(a_q), .b(b_i), .low(qi_low), .high(qi_high));
+  dpde_product_sum #(.SUBTRACT(1'b0)) u_re (
+    .clk  (gated_clk),
+    .a1   (a_i),
+    .b1   (b_i),
+    .a2   (a_q),
+    .b2   (b_q),
+    .low  (re_low),
+    .high (re_high)
+  );
+
+  dpde_product_sum #(.SUBTRACT(1'b1)) u_im (
+    .clk  (gated_clk),
+    .a1   (a_i),
+    .b1   (b_q),
+    .a2   (a_q),
+    .b2   (b_i),
+    .low  (im_low),
+    .high (im_high)
+  );
 
   // rounded product, rnd(., 11)
-  logic signed [31:0] ii;
-  logic signed [31:0] qq;
-  logic signed [31:0] iq;
-  logic signed [31:0] qi;
   logic signed [21:0] product_re;
   logic signed [21:0] product_im;
 
-  assign ii = $signed({ii_high, 8'd0}) + 32'(ii_low);
-  assign qq = $signed({qq_high, 8'd0}) + 32'(qq_low);
-  assign iq = $signed({iq_high, 8'd0}) + 32'(iq_low);
-  assign qi = $signed({qi_high, 8'd0}) + 32'(qi_low);
-
   always_ff @(posedge gated_clk) begin
-    product_re <= 22'((33'(ii) + 33'(qq) + 33'sd1024) >>> 11);
-    product_im <= 22'((33'(iq) - 33'(qi) + 33'sd1024) >>> 11);
+    product_re <= 22'((33'($signed({re_high, 8'd0})) + 33'(re_low) + 33'sd1024) >>> 11);
+    product_im <= 22'((33'($signed({im_high, 8'd0})) + 33'(im_low) + 33'sd1024) >>> 11);
   end
 
   // add into the old word

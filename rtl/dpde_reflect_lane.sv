@@ -38,43 +38,37 @@ module dpde_reflect_lane (
     c_q <= coef[31:16];
   end
 
-  // partial products
-  logic signed [24:0] ii_low;
-  logic signed [23:0] ii_high;
-  logic signed [24:0] qq_low;
-  logic signed [23:0] qq_high;
-  logic signed [24:0] iq_low;
-  logic signed [23:0] iq_high;
-  logic signed [24:0] qi_low;
-  logic signed [23:0] qi_high;
+  // real and imaginary parts, first stage
+  logic signed [25:0] re_low;
+  logic signed [24:0] re_high;
+  logic signed [25:0] im_low;
+  logic signed [24:0] im_high;
 
-  dpde_multiplier u_ii (.clk(gated_clk), .a(c_i), .b(y_i), .low(ii_low), .high(ii_high));
-  dpde_multiplier u_qq (.clk(gated_clk), .a(c_q), .b(y_q), .low(qq_low), .high(qq_high));
-  dpde_multiplier u_iq (.clk(gated_clk), .a(c_i), .b(y_q), .low(iq_low), .high(iq_high));
-  dpde_multiplier u_qi (.clk(gated_clk), .a(c_q), .b(y_i), .low(qi_low), .high(qi_high));
+  dpde_product_sum #(.SUBTRACT(1'b1)) u_re (
+    .clk  (gated_clk),
+    .a1   (c_i),
+    .b1   (y_i),
+    .a2   (c_q),
+    .b2   (y_q),
+    .low  (re_low),
+    .high (re_high)
+  );
 
-  // complex product
-  logic signed [31:0] ii;
-  logic signed [31:0] qq;
-  logic signed [31:0] iq;
-  logic signed [31:0] qi;
-  logic signed [32:0] product_re;
-  logic signed [32:0] product_im;
+  dpde_product_sum #(.SUBTRACT(1'b0)) u_im (
+    .clk  (gated_clk),
+    .a1   (c_i),
+    .b1   (y_q),
+    .a2   (c_q),
+    .b2   (y_i),
+    .low  (im_low),
+    .high (im_high)
+  );
 
-  assign ii = $signed({ii_high, 8'd0}) + 32'(ii_low);
-  assign qq = $signed({qq_high, 8'd0}) + 32'(qq_low);
-  assign iq = $signed({iq_high, 8'd0}) + 32'(iq_low);
-  assign qi = $signed({qi_high, 8'd0}) + 32'(qi_low);
-
+  // The product's last add goes into the accumulate, a three-input add
+  // with the operand select in one cycle.
   always_ff @(posedge gated_clk) begin
-    product_re <= 33'(ii) - 33'(qq);
-    product_im <= 33'(iq) + 33'(qi);
-  end
-
-  // accumulate
-  always_ff @(posedge gated_clk) begin
-    acc_re <= (first ? 40'sd0 : acc_re) + 40'(product_re);
-    acc_im <= (first ? 40'sd0 : acc_im) + 40'(product_im);
+    acc_re <= (first ? 40'sd0 : acc_re) + 40'($signed({re_high, 8'd0})) + 40'(re_low);
+    acc_im <= (first ? 40'sd0 : acc_im) + 40'($signed({im_high, 8'd0})) + 40'(im_low);
   end
 
 endmodule

@@ -17,7 +17,7 @@ sed "s/parameter int GRAM_LANES = [0-9]*;/parameter int GRAM_LANES = $lanes;/" \
   "$root/rtl/dpde_pkg.sv" > "$build/dpde_pkg.sv"
 grep -q "GRAM_LANES = $lanes;" "$build/dpde_pkg.sv"
 
-rtl="dpde_icg dpde_multiplier dpde_capture dpde_accum_seq dpde_read_fanin dpde_coef_cache
+rtl="dpde_icg dpde_multiplier dpde_product_sum dpde_capture dpde_accum_seq dpde_read_fanin dpde_coef_cache
      dpde_reflect_lane dpde_basis dpde_gram_lane dpde_gram_port dpde_datapath"
 sources="$build/dpde_pkg.sv"
 for module in $rtl; do sources="$sources $root/rtl/$module.sv"; done
