@@ -366,7 +366,7 @@ proc scan_next {net chain} {
         lappend found [list flop $inst]
       } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
         lappend found [list lockup $inst]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
