@@ -27,13 +27,17 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module tb_datapath \
   $sources "$here/bench_ram_1rw.sv" "$here/bench_ram_1r1w.sv" "$here/tb_datapath.sv" \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
+# The throughput goal holds from two lanes up.
+limit=
+[ "$lanes" -ge 2 ] && limit=+capture_cycles_limit=55500
+
 status=0
 for name in $cases; do
   case_name=${name%%+*}
   plusargs=
   [ "$case_name" != "$name" ] && plusargs=+${name#*+}
   log="$build/$name.log"
-  if "$build/obj/tb_datapath" +case="$root/tests/cases/$case_name" $plusargs > "$log" 2>&1 \
+  if "$build/obj/tb_datapath" +case="$root/tests/cases/$case_name" $limit $plusargs > "$log" 2>&1 \
      && grep -q "^PASS" "$log"; then
     echo "PASS $name lanes $lanes $(grep -h '^FIGURE' "$log")"
   else

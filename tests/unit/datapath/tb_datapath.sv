@@ -381,6 +381,7 @@ module tb_datapath;
     logic [31:0] readback;
     int word_index;
     int reset_at;
+    int cycle_limit;
 
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case=DIR given");
     void'($value$plusargs("seed=%d", random_state));
@@ -443,6 +444,9 @@ module tb_datapath;
     check_gram();
     if (term_checks != PAS * SAMPLES) fail($sformatf("%0d samples' terms checked", term_checks));
 
+    if ($value$plusargs("capture_cycles_limit=%d", cycle_limit) && capture_cycles > cycle_limit) begin
+      fail($sformatf("capture_cycles %0d over the limit of %0d", capture_cycles, cycle_limit));
+    end
     $display("FIGURE capture_cycles %0d", capture_cycles);
     $display("GRAM_LANES %0d, slot %0d cycles, %0d captures", GRAM_LANES, SLOT_CYCLES, captures);
     if (errors == 0) begin
