@@ -90,6 +90,7 @@ module dpde_tb;
   real     clk_low_ns;
   int      error_count;
   bit      checks_on;
+  bit      tap_checks_on;
   string   phase;
   realtime deadline;
 
@@ -516,6 +517,7 @@ module dpde_tb;
   longint  beat_last_cycle [4];
   realtime beat_last_time [4];
   int      captures_sent;
+  bit      stream_abort;
 
   always @(posedge clk) begin
     logic        beat;
@@ -564,8 +566,6 @@ module dpde_tb;
     end
     junk_on = 1'b1;
   endtask
-
-  bit stream_abort;
 
   task automatic stop_stream();
     stream_abort = 1'b1;
@@ -732,13 +732,11 @@ module dpde_tb;
     reg_reset_assert();
     #(cycles * REG_PERIOD_NS);
     reg_rst_n = 1'b1;
-    @(posedge reg_clk);
-    @(posedge reg_clk);
-    @(posedge reg_clk);
     reg_in_reset = 1'b0;
   endtask
 
   task automatic power_up();
+    logic out;
     set_phase("power-up", 2000.0);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -764,6 +762,7 @@ module dpde_tb;
     reg_latency_check = 1'b1;
     reg_expect(ADDR_ID, ID_VALUE, '1, "ID after power-up");
     expect_status('1, COUPLING_STALE, "STATUS after power-up");
+    tap_step(1'b0, 1'b0, out);
   endtask
 
   // ---------------------------------------------------------------------
@@ -776,7 +775,6 @@ module dpde_tb;
   } tap_state_t;
 
   tap_state_t tap_state;
-  bit         tap_checks_on;
   realtime    tap_update_time;
 
   function automatic tap_state_t tap_next(input tap_state_t state, input logic mode);
@@ -939,9 +937,7 @@ module dpde_tb;
     set_phase({"BIST ", what}, 200000.0);
     tap_instruction(IR_MBIST_RUN);
     started = tap_update_time;
-    status_read(status);
-    if (!status[4])
-      fail({what, ": bist_busy not seen during BIST"});
+    wait_status(BIST_BUSY, BIST_BUSY, 30, {what, ": bist_busy during BIST"});
     tap_instruction(IR_MBIST_STATUS);
     mbist_wait_done(value);
     note($sformatf("BIST %s: done within %0.0f ns (%0.0f clk cycles, bound only)", what,
@@ -1126,6 +1122,9 @@ module dpde_tb;
     @(posedge reg_clk);
   endtask
 
+  int sweep_refused;
+  int sweep_served;
+
   // rst_n over a coupling write or read, asserted 'offset' clk cycles after the request
   task automatic core_reset_in_transfer(input int offset, input bit write, input int word);
     logic [31:0] original;
@@ -1149,6 +1148,10 @@ module dpde_tb;
     join
     wait_core_release();
     status_read(status);
+    if (status[2])
+      sweep_refused++;
+    else
+      sweep_served++;
     if (status[3])
       fail("start_refused set by a coupling access");
     reg_read32(ADDR_COUPLING + 10'(word), readback);
@@ -1220,6 +1223,7 @@ module dpde_tb;
 
   task automatic test_resets();
     int          frames_before;
+    int          words_before;
     int          cut_at;
     int          transfer_cycles;
     logic [31:0] value;
@@ -1258,8 +1262,9 @@ module dpde_tb;
     cut_at = 20 + random_below(40);
     start_estimate(1);
     wait_frame_words(cut_at);
+    words_before = words_taken - cut_at;
     core_reset(CORE_RESET_CYCLES, 0.05);
-    note($sformatf("frame cut by rst_n after %0d words", word_index));
+    note($sformatf("frame cut by rst_n after %0d words", words_taken - words_before));
     wait_core_release();
     expect_status(BUSY | DONE | COUPLING_STALE, COUPLING_STALE, "after rst_n in the frame");
 
@@ -1272,6 +1277,8 @@ module dpde_tb;
       core_reset_in_transfer(offset, 1'b1, (offset * 37 + 11) % COUPLING_WORDS);
     for (int offset = 0; offset <= transfer_cycles; offset++)
       core_reset_in_transfer(offset, 1'b0, (offset * 53 + 5) % COUPLING_WORDS);
+    note($sformatf("rst_n over coupling transfers: %0d refused, %0d served, offsets 0 to %0d",
+                   sweep_refused, sweep_served, transfer_cycles));
 
     // a COUPLING access while rst_n is held is refused
     set_phase("coupling access in rst_n", 20000.0);
@@ -1388,35 +1395,41 @@ module dpde_tb;
     start_estimate(1);
     wait_clk(100 + random_below(200));
     fork
-      reg_access(1'b0, ADDR_COUPLING + 10'd3, 32'h0, value);
       begin
-        tap_instruction(IR_IDCODE);
+        @(posedge reg_clk);
+        reg_req <= 1'b1;
+        reg_write <= 1'b0;
+        reg_addr <= ADDR_COUPLING + 10'd3;
+      end
+      begin
+        tap_load_ir(IR_IDCODE, captured);
         tap_shift_dr(32, 128'h0, bits);
       end
       begin
         wait_reg(2);
-        #(random_below(4000) / 1000.0);
+        #(random_below(30000) / 1000.0);
         core_reset_assert();
-        #(random_below(4000) / 1000.0);
-        reg_reset_assert();
-        reg_req = 1'b0;
-        #(random_below(4000) / 1000.0);
-        trst_n = 1'b0;
-        #(TCK_PERIOD_NS);
-        trst_n = 1'b1;
-      end
-      begin
-        #(CORE_RESET_CYCLES * period_ns + 9.0);
+        #(CORE_RESET_CYCLES * period_ns);
         rst_n = 1'b1;
       end
       begin
-        wait (reg_rst_n === 1'b0);
+        wait_reg(2);
+        #(random_below(30000) / 1000.0);
+        reg_reset_assert();
+        reg_req = 1'b0;
         #(REG_RESET_CYCLES * REG_PERIOD_NS);
         reg_rst_n = 1'b1;
         @(posedge reg_clk);
         reg_in_reset = 1'b0;
         monitor_ack = reg_ack;
         monitor_req = reg_req;
+      end
+      begin
+        wait_reg(2);
+        #(random_below(30000) / 1000.0);
+        trst_n = 1'b0;
+        #(TCK_PERIOD_NS);
+        trst_n = 1'b1;
       end
     join
     tap_reset_by_tms();
@@ -1830,6 +1843,7 @@ module dpde_tb;
     // functional: the reset passes two synchronizer stages
     raise_error_irq();
     reg_reset_delay(functional_edges);
+    note($sformatf("reg_irq falls %0d reg_clk edges after reg_rst_n in functional mode", functional_edges));
     if (functional_edges < 2 || functional_edges > 3)
       fail($sformatf("reg_irq fell %0d reg_clk edges after reg_rst_n in functional mode", functional_edges));
 
@@ -1838,10 +1852,12 @@ module dpde_tb;
     tap_instruction(IR_SCAN_MODE);
     raise_error_irq();
     reg_reset_delay(test_edges);
+    note($sformatf("reg_irq falls %0d reg_clk edges after reg_rst_n in test mode", test_edges));
     if (test_edges != 1)
       fail($sformatf("reg_irq fell %0d reg_clk edges after reg_rst_n in test mode", test_edges));
 
     // rst_n still controls the core in test mode
+    reg_write32(ADDR_COUPLING + 10'd1, 32'h0123_4567);
     clear_sticky();
     fork
       begin
@@ -1859,6 +1875,8 @@ module dpde_tb;
     clear_sticky();
     reg_read32(ADDR_COUPLING + 10'd1, value);
     expect_status(ACCESS_ERROR, 32'h0, "coupling access after rst_n in test mode");
+    if (value !== 32'h0123_4567)
+      fail($sformatf("coupling word 1 reads 0x%08h after rst_n in test mode", value));
 
     // a scan load and capture with the clocks running leaves test mode on
     checks_on = 1'b0;
@@ -1982,6 +2000,8 @@ module dpde_tb;
     end
     for (int i = 0; i < COEF_WORDS; i++)
       expect_coef[i] = '0;
+    sweep_refused = 0;
+    sweep_served = 0;
     phase = "set-up";
     deadline = 1.0e9;
 
