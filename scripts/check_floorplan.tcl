@@ -1,7 +1,7 @@
 # Holds the placed dpde and the layout settings to the floorplan and scan targets.
-# Run: openroad -exit -no_init scripts/check_floorplan.tcl
-# BUILD_DIR (build/dpde) and PLATFORM_DIR name the inputs; PLACED_DEF,
-# FLOORPLAN_DEF and CHAIN_TABLE override single files.
+# Run: scripts/check_floorplan.py PLACED_DEF, or openroad -exit -no_init
+# scripts/check_floorplan.tcl with BUILD_DIR (build/dpde) and PLATFORM_DIR.
+# PLACED_DEF, FLOORPLAN_DEF and CHAIN_TABLE override single files.
 
 set repo_dir [file dirname [file dirname [file normalize [info script]]]]
 set env_build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$repo_dir/build/dpde"}]
