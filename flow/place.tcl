@@ -17,7 +17,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $place_threads
-check_constrained $build_dir/3_place_setup.rpt
+check_constrained $report_dir/3_place_setup.rpt
 
 # global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
@@ -34,7 +34,7 @@ detailed_placement
 write_db $build_dir/3_3_detailed.odb
 
 # checks
-check_legal_placement $build_dir/3_place_legal.rpt
+check_legal_placement $report_dir/3_place_legal.rpt
 check_macros
 global_connect
 check_supply_pins
@@ -43,11 +43,11 @@ foreach net {VDD VSS} {
     flow_fail "power grid of $net: $message"
   }
 }
-check_constrained $build_dir/3_place_setup.rpt
+check_constrained $report_dir/3_place_setup.rpt
 
 # timing at SS
 estimate_parasitics -placement
-set timing_report $build_dir/3_place_timing.rpt
+set timing_report $report_dir/3_place_timing.rpt
 tee -file $timing_report {report_worst_slack -max -digits 1}
 tee -file $timing_report -append {report_tns -digits 1}
 tee -file $timing_report -append {report_checks -path_delay max -format end -group_path_count 20 -sort_by_slack -digits 1}

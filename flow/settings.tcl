@@ -3,6 +3,8 @@
 # platform
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
 set flow_dir [file dirname [file normalize [info script]]]
 set repo_dir [file dirname $flow_dir]
 
