@@ -272,14 +272,20 @@ module dpde_tb;
     end
 
     for (int i = 0; i < COUPLING_WORDS; i++)
-      if (case_coupling[i][32])
+      if (case_coupling[i][32]) begin
         fail({"short coupling.hex in ", folder});
+        break;
+      end
     for (int i = 0; i < COEF_WORDS; i++)
-      if (case_coef[i][32])
+      if (case_coef[i][32]) begin
         fail({"short coef.hex in ", folder});
+        break;
+      end
     for (int i = 0; i < case_count * SAMPLES; i++)
-      if (case_capture[i][512])
+      if (case_capture[i][512]) begin
         fail({"short capture file in ", folder});
+        break;
+      end
     if (case_singular[0][8])
       fail({"bad singular.hex in ", folder});
     if (error_count != 0)
@@ -665,19 +671,19 @@ module dpde_tb;
       if (dfe_coef_valid && $isunknown({dfe_coef_first, dfe_coef_last, dfe_coef_data}))
         fail("coefficient word unknown while valid");
 
+      if (link_prev_valid && !link_prev_ready && !core_fall_pending) begin
+        if (!dfe_coef_valid)
+          fail("dfe_coef_valid dropped before the word was taken");
+        else if ({dfe_coef_first, dfe_coef_last, dfe_coef_data} !== link_prev_word)
+          fail("coefficient word changed while stalled");
+      end
+
       // valid drops from a register two cycles after rst_n falls
       if (core_fall_pending && clk_cycle == core_quiet_from) begin
         core_fall_pending = 1'b0;
         frame_open = 1'b0;
         word_index = 0;
         link_idle_expected = 1'b1;
-      end
-
-      if (link_prev_valid && !link_prev_ready && !core_fall_pending) begin
-        if (!dfe_coef_valid)
-          fail("dfe_coef_valid dropped before the word was taken");
-        else if ({dfe_coef_first, dfe_coef_last, dfe_coef_data} !== link_prev_word)
-          fail("coefficient word changed while stalled");
       end
 
       if (link_idle_expected && dfe_coef_valid && !core_fall_pending)
@@ -1267,6 +1273,19 @@ module dpde_tb;
     note($sformatf("frame cut by rst_n after %0d words", words_taken - words_before));
     wait_core_release();
     expect_status(BUSY | DONE | COUPLING_STALE, COUPLING_STALE, "after rst_n in the frame");
+
+    // again with the output buffer full and ready low, so valid must drop untaken
+    set_phase("rst_n in a stalled frame", 20000.0);
+    load_coupling();
+    clear_sticky();
+    start_estimate(1);
+    wait_frame_words(10 + random_below(50));
+    ready_mode = READY_LOW;
+    wait_clk(6);
+    core_reset(CORE_RESET_CYCLES, 0.05);
+    ready_mode = READY_RANDOM;
+    wait_core_release();
+    expect_status(BUSY | DONE | COUPLING_STALE, COUPLING_STALE, "after rst_n in a stalled frame");
 
     // rst_n alone swept over each clk cycle of a coupling write and read
     set_phase("rst_n over coupling transfers", 200000.0);
