@@ -128,6 +128,7 @@ module dpde_tb;
   logic [63:0] rng_main;
   logic [63:0] rng_ready;
   logic [63:0] rng_dfe;
+  logic [63:0] rng_host;
 
   function automatic logic [31:0] next_random(inout logic [63:0] state);
     state = state ^ (state << 13);
@@ -362,6 +363,11 @@ module dpde_tb;
     rdata = reg_rdata;
     reg_ack_wait = waited;
     reg_ack_cycle = clk_cycle;
+    repeat (next_random(rng_host) % 3) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b1)
+        fail("reg_ack dropped while the request was held");
+    end
     reg_req <= 1'b0;
     reg_pending = 1'b0;
     if (reg_latency_check) begin
@@ -1316,8 +1322,10 @@ module dpde_tb;
         if (value !== 32'h0)
           fail("coupling read in rst_n returned data");
         reg_expect(ADDR_ID, ID_VALUE, '1, "ID read in rst_n");
+        reg_write32(ADDR_COMMAND, 32'h1);
       end
     join
+    expect_status(BUSY | START_REFUSED, START_REFUSED, "START in rst_n refused");
     expect_status(ACCESS_ERROR, ACCESS_ERROR, "coupling access in rst_n refused");
     wait_core_release();
     check_coupling_word(9, case_coupling[9][31:0], "refused write in rst_n");
@@ -1516,6 +1524,12 @@ module dpde_tb;
     reg_expect(10'h200, 32'h0, '1, "unlisted address 0x200");
     reg_write32(10'h3FF, 32'hFFFF_FFFF);
     reg_expect(10'h3FF, 32'h0, '1, "unlisted address 0x3FF");
+    for (int i = 0; i < 4; i++) begin
+      logic [9:0] address;
+      address = (i % 2 == 0) ? 10'(8 + random_below(248)) : 10'(512 + random_below(512));
+      reg_write32(address, next_random(rng_main));
+      reg_expect(address, 32'h0, '1, $sformatf("unlisted address 0x%03h", address));
+    end
     reg_write32(ADDR_ACCUM_CYCLES, 32'hFFFF_FFFF);
     reg_expect(ADDR_ACCUM_CYCLES, 32'h0, 32'hFFF0_0000, "ACCUM_CYCLES is 20 bits");
 
@@ -1763,9 +1777,45 @@ module dpde_tb;
     // IDCODE register is 32 bits long
     tap_instruction(IR_IDCODE);
     pattern = next_random(rng_main);
-    tap_shift_dr(64, {64'h0, pattern, 32'h0}, bits);
-    if (bits[31:0] !== IDCODE_VALUE || bits[63:32] !== 32'h0)
+    tap_shift_dr(64, {96'h0, pattern}, bits);
+    if (bits[31:0] !== IDCODE_VALUE || bits[63:32] !== pattern)
       fail($sformatf("IDCODE shift gave 0x%016h", bits[63:0]));
+
+    // IDCODE in two halves through Pause-DR and Exit2-DR
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 32; i++) begin
+      if (i == 16) begin
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+      end
+      tap_step(i == 15 || i == 31, 1'b0, out);
+      bits[i] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (bits[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE through Pause-DR reads 0x%08h", bits[31:0]));
+
+    // IDCODE loaded in two halves through Pause-IR and Exit2-IR, over BYPASS
+    tap_instruction(IR_BYPASS);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, IR_IDCODE[0], out);
+    tap_step(1'b1, IR_IDCODE[1], out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, IR_IDCODE[2], out);
+    tap_step(1'b1, IR_IDCODE[3], out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_check_idcode("IDCODE loaded through Pause-IR");
 
     // one-bit bypass for BYPASS, unlisted codes, SCAN_MODE and MBIST_RUN's data register
     tap_instruction(IR_BYPASS);
@@ -1981,6 +2031,7 @@ module dpde_tb;
     trst_fall_time = 0.0;
     tck_pause = 1'b0;
     tap_update_time = 0.0;
+    tap_state = TAP_RESET;
     stream_capture_id = -1;
     stream_beat = 0;
     stream_abort = 1'b0;
@@ -2033,6 +2084,7 @@ module dpde_tb;
     rng_main = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
     rng_ready = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) << 17);
     rng_dfe = 64'hA076_1D64_78BD_642F ^ (64'(seed) << 33);
+    rng_host = 64'hE703_7ED1_A0B4_28DB ^ (64'(seed) << 9);
     void'(next_random(rng_main));
     clk_high_ns = $rtoi(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
