@@ -3,14 +3,13 @@
 # clk, reg_clk and tck are asynchronous to each other. Every path between
 # them goes through a two-stage synchronizer or is data held stable and
 # qualified by one, so each is only bounded by one core clock period, and
-# its hold check is dropped.
+# its hold check is dropped. The TAP talks to the core alone, so reg_clk and
+# tck share no path.
 set crossing_bound $clk_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks reg_clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk reg_clk}]
-set_false_path -hold -from [get_clocks {clk reg_clk}] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # In scan shift clk and reg_clk come from one tester clock in phase, and the
 # lockup latches carry the chains between them, so those paths keep their

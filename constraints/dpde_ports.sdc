@@ -28,10 +28,11 @@ set_input_delay {*}$reg_clk_outside -min 0 $reg_inputs
 set_output_delay {*}$reg_clk_outside -max 2000 $reg_outputs
 set_output_delay {*}$reg_clk_outside -min 0 $reg_outputs
 
-# resets, at 40% of their own clock
+# resets: the core reset at 40% of the core clock, the register port's
+# reset with the rest of that port
 set_input_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$reg_clk_outside -max [expr {0.4 * $reg_clk_period}] [get_ports reg_rst_n]
+set_input_delay {*}$reg_clk_outside -max 2000 [get_ports reg_rst_n]
 set_input_delay {*}$reg_clk_outside -min 0 [get_ports reg_rst_n]
 
 # scan: 5 ns in shift, 40% of the core clock in the other modes
