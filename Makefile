@@ -1,0 +1,131 @@
+# dpde: build, checks and sign-off
+# The tools behind each stage are set in tools/tools.mk.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts route final cases bench ci early check-floorplan equivalence signoff clean FORCE
+
+BUILD := build/dpde
+PYTHON ?= python3
+
+include tools/tools.mk
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+MACRO_MODELS := $(shell $(PYTHON) -c "import json; print(' '.join(m['model'] for m in json.load(open('design.json'))['macros']))")
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/scan.tcl
+
+all: place
+
+# Each stage depends on a hash of what it reads. The hash file is rewritten
+# only when that content changes, so a stage is redone on content, not dates.
+$(BUILD)/%.hash: FORCE
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@$(PYTHON) scripts/stage_hash.py $@ $(STAGE_INPUTS) --text "$(TOOL_VERSIONS)" --text "$(STAGE_SETTINGS)"
+
+# synthesis
+$(BUILD)/1_synth.hash: STAGE_INPUTS = design.json $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_INPUTS) scripts/unit_cells.py
+$(BUILD)/1_synth.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(SYNTH_THREADS)
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
+	$(synthesize)
+	@$(PYTHON) scripts/unit_cells.py $@ $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/synth_units.txt
+
+synth: $(BUILD)/1_synth.v
+
+# floorplan, scan swap and power grid
+$(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v
+$(BUILD)/2_floorplan.hash: STAGE_INPUTS = $(BUILD)/1_synth.v $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl
+$(BUILD)/2_floorplan.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash
+	$(call layout,floorplan,2_floorplan)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# global placement, scan stitching, repair and detailed placement
+$(BUILD)/3_place.hash: $(BUILD)/2_floorplan.odb
+$(BUILD)/3_place.hash: STAGE_INPUTS = $(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl
+$(BUILD)/3_place.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.hash
+	$(call layout,place,3_place)
+
+$(BUILD)/3_place.def: $(BUILD)/3_place.odb
+
+place: $(BUILD)/3_place.odb
+
+# clock tree, routing and the final database
+$(BUILD)/4_cts.hash: $(BUILD)/3_place.odb
+$(BUILD)/4_cts.hash: STAGE_INPUTS = $(BUILD)/3_place.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl
+$(BUILD)/4_cts.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
+	$(call layout,cts,4_cts)
+
+$(BUILD)/5_route.hash: $(BUILD)/4_cts.odb
+$(BUILD)/5_route.hash: STAGE_INPUTS = $(BUILD)/4_cts.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl
+$(BUILD)/5_route.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.hash
+	$(call layout,route,5_route)
+
+$(BUILD)/6_final.hash: $(BUILD)/5_route.odb
+$(BUILD)/6_final.hash: STAGE_INPUTS = $(BUILD)/5_route.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl
+$(BUILD)/6_final.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
+
+$(BUILD)/6_final.def: $(BUILD)/6_final.hash
+	$(call layout,final,6_final)
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.def
+
+# equivalence of the placed netlist with the RTL
+$(BUILD)/3_place.v: $(BUILD)/3_place.odb
+	$(call layout_netlist,$<,$@)
+
+$(BUILD)/equivalence.hash: $(BUILD)/3_place.v
+$(BUILD)/equivalence.hash: STAGE_INPUTS = $(BUILD)/3_place.v $(RTL_FILES) $(EQUIV_INPUTS)
+
+$(BUILD)/equivalence.pass: $(BUILD)/equivalence.hash
+	$(call prove_equivalent,$(BUILD)/3_place.v)
+	touch $@
+
+equivalence: $(BUILD)/equivalence.pass
+
+# sign-off's constraint and tap checks on the placed design
+early: $(BUILD)/3_place.def
+	signoff run -j 4 signoff/dpde.toml --early $(BUILD)/3_place.def
+
+# placed design and flow settings against the floorplan and scan targets
+check-floorplan: $(BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def
+
+# test vectors from the reference model, and the model's own checks
+cases:
+	$(PYTHON) model/make_cases.py
+	$(PYTHON) model/test_model.py
+
+# quick local bench run in the simulator; RUNS="+test=single" picks runs
+RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(repr(run) for run in json.load(open('design.json'))['bench'].get('plusargs') or ['']))")
+bench: $(BUILD)/bench/files.f
+	@for run in $(RUNS); do echo "bench run: $$run"; $(call simulate,$<,$$run) || exit 1; done
+
+$(BUILD)/bench/files.f: design.json
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) > $@
+
+# the CI sequence, as .ci/run calls it
+ci:
+	scripts/ci.sh
+
+# the whole sign-off, from a clean build to the final layout
+signoff: $(BUILD)/6_final.def
+	signoff run -j 4 signoff/dpde.toml
+
+clean:
+	rm -rf $(BUILD)
