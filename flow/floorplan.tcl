@@ -128,6 +128,13 @@ proc place_memory {inst x y orient} {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
 
+# bottom and top of a placed macro, in um
+proc macro_rows {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
 # Capture row: PA0 to PA7 west to east in facing pairs, R180 west and MX
 # east, so both pin edges meet in the pair's channel with the write pins
 # south and rd_out north. The row fills the core width.
@@ -151,7 +158,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set east_x [expr {$west_x + $capture_width + $pin_channel}]
   place_memory [lindex $capture [expr {2 * $pair}]] $west_x $capture_y R180
   place_memory [lindex $capture [expr {2 * $pair + 1}]] $east_x $capture_y MX
-  lappend channels [list [expr {$west_x + $capture_width}] $east_x]
+  lappend channels [concat [list [expr {$west_x + $capture_width}] $east_x] [macro_rows [lindex $capture [expr {2 * $pair}]]]]
 }
 set capture_top [expr {double([[[lindex $capture 0] getBBox] yMax]) / $dbu}]
 
@@ -173,8 +180,8 @@ place_memory [lindex $gram 1] [expr {$gram_x + $gram_width + $gram_channel}] $gr
 set gram_x2 [expr {$gram_x + 2 * $gram_width + $gram_channel + $back_gap}]
 place_memory [lindex $gram 2] $gram_x2 $gram_y MY
 place_memory [lindex $gram 3] [expr {$gram_x2 + $gram_width + $gram_channel}] $gram_y R0
-lappend channels [list [expr {$gram_x + $gram_width}] [expr {$gram_x + $gram_width + $gram_channel}]]
-lappend channels [list [expr {$gram_x2 + $gram_width}] [expr {$gram_x2 + $gram_width + $gram_channel}]]
+lappend channels [concat [list [expr {$gram_x + $gram_width}] [expr {$gram_x + $gram_width + $gram_channel}]] [macro_rows [lindex $gram 0]]]
+lappend channels [concat [list [expr {$gram_x2 + $gram_width}] [expr {$gram_x2 + $gram_width + $gram_channel}]] [macro_rows [lindex $gram 2]]]
 
 set solver [find_macros fakeregfile_64x64]
 if {[llength $solver] != 1} {
@@ -214,16 +221,9 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master \
 # Pin channels keep their middle free for the pin wires; the read-data
 # registers sit at the channel mouths.
 foreach channel $channels {
-  lassign $channel x0 x1
-  foreach inst [concat $capture $gram] {
-    set box [$inst getBBox]
-    if {abs([$box xMax] - [um $x0]) < [um 0.1] || abs([$box xMin] - [um $x1]) < [um 0.1]} {
-      set y0 [expr {double([$box yMin]) / $dbu + $channel_mouth}]
-      set y1 [expr {double([$box yMax]) / $dbu - $channel_mouth}]
-      break
-    }
-  }
-  set blockage [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
+  lassign $channel x0 x1 y0 y1
+  set blockage [odb::dbBlockage_create $block [um $x0] [um [expr {$y0 + $channel_mouth}]] \
+    [um $x1] [um [expr {$y1 - $channel_mouth}]]]
   $blockage setSoft
 }
 

@@ -198,6 +198,38 @@ foreach inst [$block getInsts] {
 }
 verdict halos [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro[expr {$example eq {} ? {} : ", such as $example"}]"
 
+# Soft blockages hold the pin channels: each one sits between two macros
+# that face each other across it.
+set loose {}
+set channels [dict create]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set area [$blockage getBBox]
+  set west {}
+  set east {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box yMin] > [$area yMin] || [$box yMax] < [$area yMax]} {
+      continue
+    }
+    if {abs([$box xMax] - [$area xMin]) <= round(0.1 * $dbu)} {
+      set west $inst
+    }
+    if {abs([$box xMin] - [$area xMax]) <= round(0.1 * $dbu)} {
+      set east $inst
+    }
+  }
+  if {$west eq {} || $east eq {}} {
+    lappend loose [format "%.2f %.2f %.2f %.2f" [um [$area xMin]] [um [$area yMin]] [um [$area xMax]] [um [$area yMax]]]
+  } else {
+    dict incr channels "$west $east"
+  }
+}
+verdict channels [expr {[dict size $channels] == 6 && $loose eq {} && [lsort -unique [dict values $channels]] eq {1}}] \
+  [expr {$loose eq {} ? "soft blockages in [dict size $channels] pin channels" : "soft blockages outside a channel: [join $loose {; }]"}]
+
 set strip_top [expr {[[[lindex $capture 0 1] getBBox] yMax] + round($sort_strip_margin * $dbu)}]
 set strip_straps 0
 set mesh_layers {}
