@@ -129,4 +129,4 @@ set place_threads 8
 set place_seed 1
 
 # pictures
-set picture_width 900
+set picture_width 920
