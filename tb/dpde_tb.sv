@@ -74,6 +74,7 @@ module dpde_tb;
   localparam int READY_TOGGLE = 3;
   localparam int READY_SPARSE = 4;
   localparam int READY_LOW    = 5;
+  localparam int READY_MIXED  = 6;
 
   localparam int ACCUM_NOMINAL = PAS * SAMPLES * SLOT_CYCLES;
   localparam int ARM_MARGIN = 400;
@@ -141,7 +142,9 @@ module dpde_tb;
     return int'(next_random(rng_main) % limit);
   endfunction
 
-  // clock edge bookkeeping
+  // The bench drives its clk-domain inputs and samples every output on the
+  // falling edges, half a period away from the edges the design uses, so
+  // no result depends on the order in which a simulator runs one time step.
   longint  clk_cycle;
   realtime clk_rise_time;
   realtime reg_rise_time;
@@ -347,15 +350,16 @@ module dpde_tb;
                                input logic [31:0] wdata, output logic [31:0] rdata);
     int waited;
     @(posedge reg_clk);
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= addr;
-    reg_wdata <= wdata;
+    #(1.0);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
     reg_req_cycle = clk_cycle;
     reg_pending = 1'b1;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b1 && waited < 400);
     if (reg_ack !== 1'b1)
@@ -364,11 +368,11 @@ module dpde_tb;
     reg_ack_wait = waited;
     reg_ack_cycle = clk_cycle;
     repeat (next_random(rng_host) % 3) begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       if (reg_ack !== 1'b1)
         fail("reg_ack dropped while the request was held");
     end
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     reg_pending = 1'b0;
     if (reg_latency_check) begin
       if (addr < ADDR_COUPLING && addr != ADDR_COMMAND &&
@@ -380,7 +384,7 @@ module dpde_tb;
     end
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b0 && waited < 400);
     if (reg_ack !== 1'b0)
@@ -453,6 +457,7 @@ module dpde_tb;
     reg_read32(ADDR_IRQ_ENABLE, enable);
     expected = (status[1] & enable[0]) | ((status[2] | status[3]) & enable[1]);
     wait_reg(3);
+    @(negedge reg_clk);
     if (reg_irq !== expected)
       fail($sformatf("%s: reg_irq %b with STATUS 0x%08h and IRQ_ENABLE 0x%08h",
                      what, reg_irq, status, enable));
@@ -488,8 +493,10 @@ module dpde_tb;
   longint      reg_cycle;
   bit          reg_in_reset;
 
-  always @(posedge reg_clk) begin
+  always @(posedge reg_clk)
     reg_cycle <= reg_cycle + 1;
+
+  always @(negedge reg_clk) begin
     if (checks_on) begin
       if ($isunknown(reg_ack) || $isunknown(reg_irq))
         fail("reg_ack or reg_irq unknown");
@@ -531,7 +538,7 @@ module dpde_tb;
   int      captures_sent;
   bit      stream_abort;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     logic        beat;
     logic [31:0] noise;
     noise = next_random(rng_dfe);
@@ -544,20 +551,20 @@ module dpde_tb;
     end
 
     if (beat && stream_capture_id >= 0) begin
-      dfe_cap_valid <= 1'b1;
-      dfe_cap_data <= case_capture[SAMPLES * stream_capture_id + stream_beat][511:0];
+      dfe_cap_valid = 1'b1;
+      dfe_cap_data = case_capture[SAMPLES * stream_capture_id + stream_beat][511:0];
       if (stream_beat == 0)
-        beat_first_cycle[stream_capture_id] = clk_cycle + 1;
+        beat_first_cycle[stream_capture_id] = clk_cycle;
       stream_beat++;
       if (stream_beat == SAMPLES) begin
-        beat_last_cycle[stream_capture_id] = clk_cycle + 1;
-        beat_last_time[stream_capture_id] = $realtime + period_ns;
+        beat_last_cycle[stream_capture_id] = clk_cycle;
+        beat_last_time[stream_capture_id] = $realtime + clk_low_ns;
         captures_sent = stream_capture_id + 1;
         stream_capture_id = -1;
       end
     end else begin
-      dfe_cap_valid <= beat && junk_on;
-      dfe_cap_data <= {16{noise}};
+      dfe_cap_valid = beat && junk_on;
+      dfe_cap_data = {16{noise}};
     end
   end
 
@@ -592,6 +599,8 @@ module dpde_tb;
   int          ready_stall;
   logic        ready_toggle;
   int          hold_last_cycles;
+  int          mixed_pattern;
+  int          mixed_left;
   bit          frame_open;
   bit          link_idle_expected;
   int          word_index;
@@ -634,6 +643,23 @@ module dpde_tb;
         end
         return r[9:8] != 2'd0;
       end
+      READY_MIXED: begin
+        if (mixed_left == 0) begin
+          mixed_pattern = int'(r[18:16]) % 5;
+          mixed_left = 16 + int'(r[27:20]);
+        end
+        mixed_left--;
+        case (mixed_pattern)
+          0: return 1'b1;
+          1: return r[0];
+          2: return r[3:0] == 4'd0;
+          3: begin
+            ready_toggle = ~ready_toggle;
+            return ready_toggle;
+          end
+          default: return 1'b0;
+        endcase
+      end
       default: return 1'b0;
     endcase
   endfunction
@@ -670,7 +696,8 @@ module dpde_tb;
     end
   endfunction
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
+    dfe_coef_ready = next_ready();
     if (checks_on) begin
       if ($isunknown(dfe_coef_valid))
         fail("dfe_coef_valid unknown");
@@ -701,7 +728,6 @@ module dpde_tb;
     link_prev_valid = dfe_coef_valid;
     link_prev_ready = dfe_coef_ready;
     link_prev_word = {dfe_coef_first, dfe_coef_last, dfe_coef_data};
-    dfe_coef_ready <= next_ready();
   end
 
   always @(dfe_coef_valid or dfe_coef_first or dfe_coef_last or dfe_coef_data) begin
@@ -763,6 +789,7 @@ module dpde_tb;
     #(random_below(4000) / 1000.0);
     rst_n = 1'b1;
     wait_reg(4);
+    @(negedge reg_clk);
     reg_in_reset = 1'b0;
     monitor_req = reg_req;
     monitor_ack = reg_ack;
@@ -1107,16 +1134,27 @@ module dpde_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // run: the four small cases, each with its own ready pattern
+  // runs: the one-capture cases, each with its own ready pattern
 
-  task automatic test_cases();
-    string names [4];
-    int    patterns [4];
-    names = '{"zero", "single", "partial", "fullscale"};
-    patterns = '{READY_TOGGLE, READY_STALLS, READY_SPARSE, READY_HIGH};
+  task automatic test_single();
     power_up();
     reg_write32(ADDR_IRQ_ENABLE, 32'h3);
-    for (int i = 0; i < 4; i++) begin
+    load_case("single");
+    ready_mode = READY_STALLS;
+    load_coupling();
+    run_estimate("single");
+    check_irq("single done");
+  endtask
+
+  // singular bits go from all PAs to PA 3 alone to none
+  task automatic test_cases();
+    string names [3];
+    int    patterns [3];
+    names = '{"zero", "partial", "fullscale"};
+    patterns = '{READY_TOGGLE, READY_SPARSE, READY_HIGH};
+    power_up();
+    reg_write32(ADDR_IRQ_ENABLE, 32'h3);
+    for (int i = 0; i < 3; i++) begin
       load_case(names[i]);
       ready_mode = patterns[i];
       load_coupling();
@@ -1125,13 +1163,43 @@ module dpde_tb;
     end
   endtask
 
+  // ready rises while word 0 is shown, then switches pattern every few
+  // dozen cycles; the last word is held back while busy is checked
+  task automatic test_link();
+    int frames_before;
+    power_up();
+    load_case("single");
+    load_coupling();
+    reg_write32(ADDR_LOADING, case_loading);
+    clear_sticky();
+    ready_mode = READY_LOW;
+    hold_last_cycles = 400;
+    frames_before = frames_done;
+    set_phase("link", 20000.0);
+    start_estimate(1);
+    wait (captures_sent >= 1);
+    set_phase("link frame", (ACCUM_NOMINAL + 150000) * period_ns);
+    wait (dfe_coef_valid === 1'b1);
+    wait_clk(3);
+    ready_mode = READY_MIXED;
+    wait (words_taken - 72 * frames_before >= COEF_WORDS - 1);
+    wait_clk(50);
+    expect_status(BUSY | DONE, BUSY, "busy while the last word waits");
+    wait_frame(frames_before, 1);
+    set_phase("link results", 20000.0);
+    expect_status(BUSY | DONE | SINGULAR, DONE | (32'(case_singular[0][7:0]) << 8), "STATUS after the frame");
+    ready_mode = READY_HIGH;
+    wait_clk(200);
+    if (words_taken != COEF_WORDS * frames_done)
+      fail($sformatf("%0d words taken in %0d frames", words_taken, frames_done));
+  endtask
+
   // ---------------------------------------------------------------------
   // run: resets alone, together and swept over a coupling transfer
 
   // first reg_clk edge at which a core access may follow rst_n's release
   task automatic wait_core_release();
     wait_clk(3);
-    @(posedge reg_clk);
   endtask
 
   int sweep_refused;
@@ -1194,10 +1262,11 @@ module dpde_tb;
     original = case_coupling[word][31:0];
     data = original ^ 32'h5A5A_0F0F;
     @(posedge reg_clk);
-    reg_req <= 1'b1;
-    reg_write <= 1'b1;
-    reg_addr <= ADDR_COUPLING + 10'(word);
-    reg_wdata <= data;
+    #(1.0);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = ADDR_COUPLING + 10'(word);
+    reg_wdata = data;
     wait_reg(offset);
     #(1.0);
     reg_reset_assert();
@@ -1205,22 +1274,22 @@ module dpde_tb;
       reg_req = 1'b0;
     #(REG_RESET_CYCLES * REG_PERIOD_NS);
     reg_rst_n = 1'b1;
-    @(posedge reg_clk);
+    @(negedge reg_clk);
     reg_in_reset = 1'b0;
     monitor_ack = reg_ack;
     monitor_req = reg_req;
     if (hold_request) begin
       waited = 0;
       while (reg_ack !== 1'b1 && waited < 400) begin
-        @(posedge reg_clk);
+        @(negedge reg_clk);
         waited++;
       end
       if (reg_ack !== 1'b1)
         fail("request held through reg_rst_n never acknowledged");
-      reg_req <= 1'b0;
+      reg_req = 1'b0;
       waited = 0;
       while (reg_ack !== 1'b0 && waited < 400) begin
-        @(posedge reg_clk);
+        @(negedge reg_clk);
         waited++;
       end
     end
@@ -1344,12 +1413,14 @@ module dpde_tb;
     reg_write32(ADDR_COMMAND, 32'h0);
     expect_status(START_REFUSED, START_REFUSED, "START with count 0");
     wait_reg(3);
+    @(negedge reg_clk);
     if (reg_irq !== 1'b1)
       fail("reg_irq low with start_refused and IRQ_ENABLE bit 1");
     @(posedge reg_clk);
-    reg_req <= 1'b1;
-    reg_write <= 1'b0;
-    reg_addr <= ADDR_LOADING;
+    #(1.0);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_LOADING;
     @(posedge reg_clk);
     #(1.0);
     reg_reset_assert();
@@ -1357,12 +1428,13 @@ module dpde_tb;
     reg_rst_n = 1'b1;
     // the request stays high through the reset and is served after it
     wait (reg_ack === 1'b1);
+    @(negedge reg_clk);
     reg_in_reset = 1'b0;
     if (reg_rdata !== 32'h0)
       fail($sformatf("LOADING reads 0x%08h after reg_rst_n", reg_rdata));
-    @(posedge reg_clk);
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     wait (reg_ack === 1'b0);
+    @(negedge reg_clk);
     monitor_ack = 1'b0;
     reg_expect(ADDR_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after reg_rst_n");
     expect_status(STICKY, 32'h0, "sticky bits after reg_rst_n");
@@ -1424,9 +1496,10 @@ module dpde_tb;
     fork
       begin
         @(posedge reg_clk);
-        reg_req <= 1'b1;
-        reg_write <= 1'b0;
-        reg_addr <= ADDR_COUPLING + 10'd3;
+        #(1.0);
+        reg_req = 1'b1;
+        reg_write = 1'b0;
+        reg_addr = ADDR_COUPLING + 10'd3;
       end
       begin
         tap_load_ir(IR_IDCODE, captured);
@@ -1446,7 +1519,7 @@ module dpde_tb;
         reg_req = 1'b0;
         #(REG_RESET_CYCLES * REG_PERIOD_NS);
         reg_rst_n = 1'b1;
-        @(posedge reg_clk);
+        @(negedge reg_clk);
         reg_in_reset = 1'b0;
         monitor_ack = reg_ack;
         monitor_req = reg_req;
@@ -1482,6 +1555,7 @@ module dpde_tb;
     wait_frame(frames_before, 1);
     expect_status(BUSY | DONE | SINGULAR, DONE | (32'(case_singular[0][7:0]) << 8),
                   "STATUS after the estimate that followed the resets");
+    test_mode_checks();
   endtask
 
   task automatic wait_frame_words(input int words);
@@ -1653,12 +1727,14 @@ module dpde_tb;
     expect_status(BUSY | START_REFUSED, START_REFUSED, "START after BIST without a reload");
     clear_sticky();
     load_coupling();
+    arbiter_trials();
     ready_mode = READY_TOGGLE;
-    run_estimate("estimate after BIST and reload");
+    set_phase("estimate after the arbiter trials", 20000.0);
+    run_estimate("estimate after BIST, arbiter trials and reload");
   endtask
 
   // ---------------------------------------------------------------------
-  // run: START and MBIST_RUN meeting at the arbiter
+  // START and MBIST_RUN meeting at the arbiter, at the end of the collisions run
 
   // Update-IR of MBIST_RUN lands 'offset_ns' after the reg_clk edge that
   // raises the COMMAND request; returns 1 when BIST won, 0 when START won
@@ -1723,15 +1799,12 @@ module dpde_tb;
       fail("Capture-IR low bits are not 01");
   endtask
 
-  task automatic test_arbiter();
+  task automatic arbiter_trials();
     real low;
     real high;
     bit  won_low;
     bit  won_high;
     bit  won;
-    power_up();
-    load_case("single");
-    load_coupling();
     // binary search for the offset at which the winner changes
     low = -40.0;
     high = 24.0;
@@ -1753,8 +1826,6 @@ module dpde_tb;
       end
       note($sformatf("winner changes between offsets %0.2f and %0.2f ns", low, high));
     end
-    set_phase("estimate after the arbiter trials", 20000.0);
-    run_estimate("estimate after the arbiter trials");
   endtask
 
   // ---------------------------------------------------------------------
@@ -1873,7 +1944,7 @@ module dpde_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // run: test mode through the TAP
+  // test mode through the TAP, at the end of the resets run
 
   // reg_clk edges from reg_rst_n falling until reg_irq is seen low
   task automatic reg_reset_delay(output int edges);
@@ -1890,6 +1961,7 @@ module dpde_tb;
     #(REG_RESET_CYCLES * REG_PERIOD_NS);
     reg_rst_n = 1'b1;
     wait_reg(3);
+    @(negedge reg_clk);
     reg_in_reset = 1'b0;
     monitor_ack = reg_ack;
   endtask
@@ -1898,15 +1970,15 @@ module dpde_tb;
     reg_write32(ADDR_IRQ_ENABLE, 32'h2);
     reg_write32(ADDR_COMMAND, 32'h0);
     wait_reg(4);
+    @(negedge reg_clk);
     if (reg_irq !== 1'b1)
       fail("reg_irq low after a refused START with IRQ_ENABLE bit 1");
   endtask
 
-  task automatic test_scan();
+  task automatic test_mode_checks();
     int          functional_edges;
     int          test_edges;
     logic [31:0] value;
-    power_up();
     set_phase("test mode", 100000.0);
 
     // functional: the reset passes two synchronizer stages
@@ -1950,24 +2022,29 @@ module dpde_tb;
     // a scan load and capture with the clocks running leaves test mode on
     checks_on = 1'b0;
     @(posedge clk);
-    scan_en <= 1'b1;
-    scan_in <= 16'hFFFF;
+    #(0.25 * period_ns);
+    scan_en = 1'b1;
+    scan_in = 16'hFFFF;
     wait_reg(20);
     @(posedge clk);
-    scan_en <= 1'b0;
+    #(0.25 * period_ns);
+    scan_en = 1'b0;
     wait_clk(2);
     @(posedge clk);
-    scan_en <= 1'b1;
-    scan_in <= 16'h0;
+    #(0.25 * period_ns);
+    scan_en = 1'b1;
+    scan_in = 16'h0;
     wait_reg(20);
     @(posedge clk);
-    scan_en <= 1'b0;
+    #(0.25 * period_ns);
+    scan_en = 1'b0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     wait_reg(REG_RESET_CYCLES + 2);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     wait_reg(4);
+    @(negedge reg_clk);
     monitor_ack = reg_ack;
     monitor_req = reg_req;
     link_prev_valid = 1'b0;
@@ -2045,6 +2122,8 @@ module dpde_tb;
     ready_stall = 0;
     ready_toggle = 1'b0;
     hold_last_cycles = 0;
+    mixed_pattern = 0;
+    mixed_left = 0;
     frame_open = 1'b0;
     link_idle_expected = 1'b1;
     word_index = 0;
@@ -2104,12 +2183,12 @@ module dpde_tb;
 
     case (test_name)
       "workload":   test_workload();
+      "single":     test_single();
       "cases":      test_cases();
+      "link":       test_link();
       "resets":     test_resets();
       "collisions": test_collisions();
-      "arbiter":    test_arbiter();
       "tap":        test_tap();
-      "scan":       test_scan();
       default:      fail({"unknown test ", test_name});
     endcase
     wait_clk(20);
