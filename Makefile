@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final cases bench ci early check-floorplan equivalence signoff clean FORCE
+.PHONY: all synth floorplan bumps place cts route final cases bench ci early check-floorplan equivalence signoff clean FORCE
 
 BUILD := build/dpde
 PYTHON ?= python3
@@ -44,7 +44,17 @@ $(BUILD)/2_floorplan.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash
 	$(call layout,floorplan,2_floorplan)
 
+$(BUILD)/2_floorplan.def: $(BUILD)/2_floorplan.odb
+
 floorplan: $(BUILD)/2_floorplan.odb
+
+# IR sources under the bumps, from the floorplan's supply straps; make bumps
+# copies them to the committed file that sign-off reads
+$(BUILD)/dpde_bumps.toml: $(BUILD)/2_floorplan.def scripts/power_bumps.py
+	$(PYTHON) scripts/power_bumps.py $< $@
+
+bumps: $(BUILD)/dpde_bumps.toml
+	cp $< signoff/dpde_bumps.toml
 
 # global placement, scan stitching, repair and detailed placement
 $(BUILD)/3_place.hash: $(BUILD)/2_floorplan.odb
@@ -124,7 +134,7 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off, from a clean build to the final layout
-signoff: $(BUILD)/6_final.def
+signoff: $(BUILD)/6_final.def $(BUILD)/dpde_bumps.toml
 	signoff run -j 4 signoff/dpde.toml
 
 clean:

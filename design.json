@@ -76,7 +76,13 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases",
+      "+test=resets",
+      "+test=collisions",
+      "+test=arbiter",
+      "+test=tap",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+"""Write the IR sources for sign-off: the points on the top-layer supply straps under each VDD and VSS bump.
+
+VDD and VSS bumps each stand on a 50 um pitch from the die's lower left corner, the VSS grid shifted by 25 um in x
+and y from the VDD grid, with the first VDD bump 25 um in from the corner. A bump feeds every strap of its net that
+crosses its pad, at the pad's centre line.
+"""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+PITCH = 50.0
+FIRST = {"VDD": 25.0, "VSS": 50.0}
+PAD = 16.0
+
+
+def read_def(path):
+    """Die box in um, and {net: [(layer, x1, y1, x2, y2, width)]} of the special wires."""
+    text = Path(path).read_text()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)[1])
+    die = [float(value) / units for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M).groups()]
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)[1]
+    wires = {}
+    for block in re.split(r"^\s*- ", section, flags=re.M)[1:]:
+        net = block.split()[0]
+        for layer, width, points in re.findall(r"(?:ROUTED|NEW) (\w+) (\d+)[^(]*((?:\( [-\d*]+ [-\d*]+(?: [-\d]+)? \) ?)+)", block):
+            coordinates = re.findall(r"\( ([-\d*]+) ([-\d*]+)", points)
+            if len(coordinates) != 2:
+                continue
+            (x1, y1), (x2, y2) = coordinates
+            x2, y2 = (x1 if x2 == "*" else x2), (y1 if y2 == "*" else y2)
+            wires.setdefault(net, []).append((layer, *(float(value) / units for value in (x1, y1, x2, y2, width))))
+    return die, wires
+
+
+def feed_points(die, straps, first):
+    """Points on the straps under each bump of one net's grid."""
+    points = []
+    x = die[0] + first
+    while x <= die[2]:
+        y = die[1] + first
+        while y <= die[3]:
+            under = []
+            for layer, x1, y1, x2, y2, _ in straps:
+                if x1 == x2 and abs(x1 - x) <= PAD / 2 and min(y1, y2) <= y <= max(y1, y2):
+                    under.append((layer, x1, y))
+                elif y1 == y2 and abs(y1 - y) <= PAD / 2 and min(x1, x2) <= x <= max(x1, x2):
+                    under.append((layer, x, y1))
+            points += under
+            y += PITCH
+        x += PITCH
+    return points
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("out")
+    parser.add_argument("--layer", default="M9", help="the supply layer that the bumps land on")
+    args = parser.parse_args()
+
+    die, wires = read_def(args.def_file)
+    count = 0
+    lines = [f"# IR sources under the supply bumps, written by scripts/power_bumps.py from the layout's {args.layer} straps",
+             f"# die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um; regenerate with make bumps after the outline or grid changes",
+             "[power.sources]"]
+    for net, first in FIRST.items():
+        straps = [wire for wire in wires.get(net, []) if wire[0] == args.layer]
+        points = feed_points(die, straps, first)
+        if not points:
+            print(f"no {args.layer} strap of {net} lies under any bump")
+            return 1
+        count += len(points)
+        entries = ", ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for layer, x, y in points)
+        lines.append(f"{net} = [{entries}]")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"{args.out}: {count} feed points")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
