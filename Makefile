@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan bumps place cts route final cases bench ci early check-floorplan equivalence signoff clean FORCE
+.PHONY: all synth floorplan bumps place vt-mix cts route final cases bench ci early check-floorplan equivalence signoff clean FORCE
 
 BUILD := build/dpde
 PYTHON ?= python3
@@ -94,10 +94,16 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.def
 
-# equivalence of the placed netlist with the RTL
+# netlist of the placed design, its cells by unit and its Vt mix
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 	$(call layout_netlist,$<,$@)
 
+$(BUILD)/reports/3_place_units.txt: $(BUILD)/3_place.v scripts/unit_cells.py
+	@$(PYTHON) scripts/unit_cells.py $< $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $@
+
+vt-mix: $(BUILD)/reports/3_place_units.txt
+
+# equivalence of the placed netlist with the RTL
 $(BUILD)/equivalence.hash: $(BUILD)/3_place.v
 $(BUILD)/equivalence.hash: STAGE_INPUTS = $(BUILD)/3_place.v $(RTL_FILES) $(EQUIV_INPUTS)
 

@@ -18,6 +18,7 @@
     "rtl/dpde_mem_1r1w.sv",
     "rtl/dpde_mem_1rw.sv",
     "rtl/dpde_multiplier.sv",
+    "rtl/dpde_product_sum.sv",
     "rtl/dpde_read_fanin.sv",
     "rtl/dpde_reflect_lane.sv",
     "rtl/dpde_regs.sv",

@@ -1,37 +1,51 @@
 #!/bin/bash
-# The CI sequence: sign-off's quick checks, the flow through placement, the
-# equivalence of the placed netlist, the early sign-off and the floorplan
-# check. Every step runs; the last line counts them.
+# The CI sequence: sign-off's quick checks, the flow through placement and its
+# Vt mix, the equivalence of the placed netlist, the early sign-off and the
+# floorplan check. Every step runs unless a step it needs has failed; the last
+# line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+declare -A outcome
 log_dir=build/ci
 mkdir -p "$log_dir"
 
+# step NAME NEEDED_STEPS COMMAND..
 step() {
-  local name=$1
-  shift
+  local name=$1 needed=$2
+  shift 2
+  for other in $needed; do
+    if [ "${outcome[$other]}" != pass ]; then
+      failed=$((failed + 1))
+      outcome[$name]=fail
+      echo "FAIL $name (not run: $other failed)"
+      return
+    fi
+  done
   local start=$SECONDS
   if "$@" > "$log_dir/$name.log" 2>&1; then
     passed=$((passed + 1))
+    outcome[$name]=pass
     echo "PASS $name ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
+    outcome[$name]=fail
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
     tail -25 "$log_dir/$name.log" | sed 's/^/    /'
   fi
 }
 
-step design-files python3 scripts/design_files.py --check
-step signoff-quick signoff run -j 4 signoff/dpde.toml --only lock,design,bench
-step synthesis make synth
-step floorplan make floorplan
-step placement make place
-step equivalence make equivalence
-step signoff-early make early
-step floorplan-targets make check-floorplan
+step design-files "" python3 scripts/design_files.py --check
+step signoff-quick "" signoff run -j 4 signoff/dpde.toml --only lock,design,bench
+step synthesis "" make synth
+step floorplan "synthesis" make floorplan
+step placement "floorplan" make place
+step vt-mix "placement" make vt-mix
+step equivalence "placement" make equivalence
+step signoff-early "placement" make early
+step floorplan-targets "placement" make check-floorplan
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Cells and area of a flat netlist by unit, from the module path that starts each instance name, and its Vt mix."""
+"""Cells and area of a flat netlist by unit, from the module path that starts each instance name, and its Vt mix.
+
+Tap, fill and decap cells carry no logic and are left out. The run fails when SLVT passes 32% of the cells.
+"""
 import argparse
 import collections
 import gzip
@@ -28,6 +31,7 @@ UNITS = [
     ("reset synchronizers", ("u_core_reset", "u_reg_reset")),
 ]
 SLVT_LIMIT = 0.32
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
 def liberty_areas(paths):
@@ -72,6 +76,8 @@ def main():
     macros, flavours, unknown = collections.Counter(), collections.Counter(), set()
     for cell, name in instances(args.netlist):
         if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        if cell.startswith(PHYSICAL):
             continue
         if cell not in areas:
             unknown.add(cell)
