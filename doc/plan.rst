@@ -46,6 +46,13 @@ fill. The goal is 55,500 cycles, which leaves 204 cycles for the fill and
 rules out one lane (110,592 cycles). Three lanes (S = 18) meet the goal with
 more area.
 
+The first synthesis of the whole block (SS corner, before scan) gave 34,680
+standard cells at two lanes and 38,982 at three, against the estimate of
+about 50,000. Three lanes come nearest, so ``GRAM_LANES`` is 3: a slot is 18
+cycles and one capture accumulates in 2,048 x 18 + 25 = 36,889 cycles. The
+cell count per unit is in the run record of the first synthesis
+(``runs/01_first_synthesis.rst``).
+
 Number formats
 ==============
 

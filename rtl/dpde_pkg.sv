@@ -1,7 +1,7 @@
 package dpde_pkg;
 
   // sizing
-  parameter int GRAM_LANES = 2;
+  parameter int GRAM_LANES = 3;
   localparam int SLOT_CYCLES = (54 + GRAM_LANES - 1) / GRAM_LANES;
 
   localparam int PAS = 8;
