@@ -125,21 +125,28 @@ module dpde_tb;
     deadline = $realtime + limit_ns;
   endtask
 
-  // random numbers, one stream per user so that their patterns stay apart
-  logic [63:0] rng_main;
-  logic [63:0] rng_ready;
-  logic [63:0] rng_dfe;
-  logic [63:0] rng_host;
+  // random numbers, one stream per user so that their patterns stay apart;
+  // the states sit in one array because a simulator's optimizer once made
+  // a scalar state local to each process, which restarted it on every edge
+  localparam int RNG_MAIN = 0;
+  localparam int RNG_READY = 1;
+  localparam int RNG_DFE = 2;
+  localparam int RNG_HOST = 3;
 
-  function automatic logic [31:0] next_random(inout logic [63:0] state);
+  logic [63:0] rng_state [4];
+
+  function automatic logic [31:0] next_random(input int stream);
+    logic [63:0] state;
+    state = rng_state[stream];
     state = state ^ (state << 13);
     state = state ^ (state >> 7);
     state = state ^ (state << 17);
+    rng_state[stream] = state;
     return state[31:0];
   endfunction
 
   function automatic int random_below(input int limit);
-    return int'(next_random(rng_main) % limit);
+    return int'(next_random(RNG_MAIN) % limit);
   endfunction
 
   // The bench drives its clk-domain inputs and samples every output on the
@@ -367,7 +374,7 @@ module dpde_tb;
     rdata = reg_rdata;
     reg_ack_wait = waited;
     reg_ack_cycle = clk_cycle;
-    repeat (next_random(rng_host) % 3) begin
+    repeat (next_random(RNG_HOST) % 3) begin
       @(negedge reg_clk);
       if (reg_ack !== 1'b1)
         fail("reg_ack dropped while the request was held");
@@ -541,7 +548,7 @@ module dpde_tb;
   always @(negedge clk) begin
     logic        beat;
     logic [31:0] noise;
-    noise = next_random(rng_dfe);
+    noise = next_random(RNG_DFE);
     dfe_phase += dfe_rate;
     beat = 1'b0;
     // a due beat is held back one cycle now and then, as a DFE's rate adapter does
@@ -618,7 +625,7 @@ module dpde_tb;
 
   function automatic logic next_ready();
     logic [31:0] r;
-    r = next_random(rng_ready);
+    r = next_random(RNG_READY);
     if (hold_last_cycles > 0 && word_index == COEF_WORDS - 1) begin
       if (dfe_coef_valid)
         hold_last_cycles--;
@@ -1601,7 +1608,7 @@ module dpde_tb;
     for (int i = 0; i < 4; i++) begin
       logic [9:0] address;
       address = (i % 2 == 0) ? 10'(8 + random_below(248)) : 10'(512 + random_below(512));
-      reg_write32(address, next_random(rng_main));
+      reg_write32(address, next_random(RNG_MAIN));
       reg_expect(address, 32'h0, '1, $sformatf("unlisted address 0x%03h", address));
     end
     reg_write32(ADDR_ACCUM_CYCLES, 32'hFFFF_FFFF);
@@ -1847,7 +1854,7 @@ module dpde_tb;
 
     // IDCODE register is 32 bits long
     tap_instruction(IR_IDCODE);
-    pattern = next_random(rng_main);
+    pattern = next_random(RNG_MAIN);
     tap_shift_dr(64, {96'h0, pattern}, bits);
     if (bits[31:0] !== IDCODE_VALUE || bits[63:32] !== pattern)
       fail($sformatf("IDCODE shift gave 0x%016h", bits[63:0]));
@@ -2160,11 +2167,11 @@ module dpde_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    rng_main = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
-    rng_ready = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) << 17);
-    rng_dfe = 64'hA076_1D64_78BD_642F ^ (64'(seed) << 33);
-    rng_host = 64'hE703_7ED1_A0B4_28DB ^ (64'(seed) << 9);
-    void'(next_random(rng_main));
+    rng_state[RNG_MAIN] = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    rng_state[RNG_READY] = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) << 17);
+    rng_state[RNG_DFE] = 64'hA076_1D64_78BD_642F ^ (64'(seed) << 33);
+    rng_state[RNG_HOST] = 64'hE703_7ED1_A0B4_28DB ^ (64'(seed) << 9);
+    void'(next_random(RNG_MAIN));
     clk_high_ns = $rtoi(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
     dfe_rate = 0.49152 * period_ns;
