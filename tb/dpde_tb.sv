@@ -1562,7 +1562,6 @@ module dpde_tb;
     wait_frame(frames_before, 1);
     expect_status(BUSY | DONE | SINGULAR, DONE | (32'(case_singular[0][7:0]) << 8),
                   "STATUS after the estimate that followed the resets");
-    test_mode_checks();
   endtask
 
   task automatic wait_frame_words(input int words);
@@ -1734,14 +1733,12 @@ module dpde_tb;
     expect_status(BUSY | START_REFUSED, START_REFUSED, "START after BIST without a reload");
     clear_sticky();
     load_coupling();
-    arbiter_trials();
     ready_mode = READY_TOGGLE;
-    set_phase("estimate after the arbiter trials", 20000.0);
-    run_estimate("estimate after BIST, arbiter trials and reload");
+    run_estimate("estimate after BIST and reload");
   endtask
 
   // ---------------------------------------------------------------------
-  // START and MBIST_RUN meeting at the arbiter, at the end of the collisions run
+  // run: START and MBIST_RUN meeting at the arbiter
 
   // Update-IR of MBIST_RUN lands 'offset_ns' after the reg_clk edge that
   // raises the COMMAND request; returns 1 when BIST won, 0 when START won
@@ -1833,6 +1830,16 @@ module dpde_tb;
       end
       note($sformatf("winner changes between offsets %0.2f and %0.2f ns", low, high));
     end
+  endtask
+
+  task automatic test_arbiter();
+    power_up();
+    load_case("single");
+    load_coupling();
+    arbiter_trials();
+    ready_mode = READY_TOGGLE;
+    set_phase("estimate after the arbiter trials", 20000.0);
+    run_estimate("estimate after the arbiter trials");
   endtask
 
   // ---------------------------------------------------------------------
@@ -1951,7 +1958,7 @@ module dpde_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // test mode through the TAP, at the end of the resets run
+  // run: test mode through the TAP
 
   // reg_clk edges from reg_rst_n falling until reg_irq is seen low
   task automatic reg_reset_delay(output int edges);
@@ -1982,10 +1989,11 @@ module dpde_tb;
       fail("reg_irq low after a refused START with IRQ_ENABLE bit 1");
   endtask
 
-  task automatic test_mode_checks();
+  task automatic test_scan();
     int          functional_edges;
     int          test_edges;
     logic [31:0] value;
+    power_up();
     set_phase("test mode", 100000.0);
 
     // functional: the reset passes two synchronizer stages
@@ -2195,7 +2203,9 @@ module dpde_tb;
       "link":       test_link();
       "resets":     test_resets();
       "collisions": test_collisions();
+      "arbiter":    test_arbiter();
       "tap":        test_tap();
+      "scan":       test_scan();
       default:      fail({"unknown test ", test_name});
     endcase
     wait_clk(20);
