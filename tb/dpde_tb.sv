@@ -1211,6 +1211,7 @@ module dpde_tb;
 
   int sweep_refused;
   int sweep_served;
+  int sweep_refused_written;
 
   // rst_n over a coupling write or read, asserted 'offset' clk cycles after the request
   task automatic core_reset_in_transfer(input int offset, input bit write, input int word);
@@ -1249,6 +1250,8 @@ module dpde_tb;
         fail($sformatf("rst_n at cycle %0d: write not refused, but the word reads 0x%08h", offset, readback));
       if (readback !== data && readback !== original)
         fail($sformatf("rst_n at cycle %0d: cut write left 0x%08h", offset, readback));
+      if (status[2] && readback === data)
+        sweep_refused_written++;
     end else begin
       if (status[2] && value !== 32'h0)
         fail($sformatf("rst_n at cycle %0d: refused read returned 0x%08h", offset, value));
@@ -1378,8 +1381,8 @@ module dpde_tb;
       core_reset_in_transfer(offset, 1'b1, (offset * 37 + 11) % COUPLING_WORDS);
     for (int offset = 0; offset <= transfer_cycles; offset++)
       core_reset_in_transfer(offset, 1'b0, (offset * 53 + 5) % COUPLING_WORDS);
-    note($sformatf("rst_n over coupling transfers: %0d refused, %0d served, offsets 0 to %0d",
-                   sweep_refused, sweep_served, transfer_cycles));
+    note($sformatf("rst_n over coupling transfers: %0d refused (%0d of them writes that still changed the word), %0d served, offsets 0 to %0d",
+                   sweep_refused, sweep_refused_written, sweep_served, transfer_cycles));
 
     // a COUPLING access while rst_n is held is refused
     set_phase("coupling access in rst_n", 20000.0);
@@ -2110,7 +2113,7 @@ module dpde_tb;
     host_op = HOST_IDLE;
     scan_op = SCAN_IDLE;
     reg_latency_check = 1'b0;
-    reg_local_wait_min = 2;
+    reg_local_wait_min = 3;
     reg_local_wait_max = 4;
     reg_coupling_wait_max = 24;
     reg_in_reset = 1'b1;
@@ -2166,6 +2169,7 @@ module dpde_tb;
       expect_coef[i] = '0;
     sweep_refused = 0;
     sweep_served = 0;
+    sweep_refused_written = 0;
     phase = "set-up";
     deadline = 1.0e9;
 
