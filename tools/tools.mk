@@ -18,7 +18,7 @@ STD_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_22012
 MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
 
 # synthesis: 1_synth.v, its stages for the equivalence check, and the log
-SYNTH_INPUTS = tools/synth.tcl
+SYNTH_INPUTS = tools/synth.tcl tools/bindings/dpde_icg.sv
 define synthesize
 gatesyn tools/synth.tcl $(BUILD) $(RTL_FILES) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/logs/1_synth.log; exit 1; }
 grep -E '^(Note|Warning|ERROR): \[(FLOW-04|PROOF|SV-|SDC-)' $(BUILD)/logs/1_synth.log || true
@@ -35,7 +35,7 @@ STAGE_DB=$(1) NETLIST=$(2) laypnr -exit -no_splash -log $(BUILD)/logs/$(notdir $
 endef
 
 # equivalence of a layout stage's netlist with the RTL
-EQUIV_INPUTS = tools/equivalence.sh tools/write_netlist.tcl
+EQUIV_INPUTS = tools/equivalence.sh tools/write_netlist.tcl tools/bindings/dpde_icg.sv
 define prove_equivalent
 tools/equivalence.sh $(1) $(BUILD)/equivalence $(RTL_FILES)
 endef
