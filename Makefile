@@ -16,6 +16,7 @@ BENCH_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('design.jso
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 MACRO_MODELS := $(shell $(PYTHON) -c "import json; print(' '.join(m['model'] for m in json.load(open('design.json'))['macros']))")
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# layout files that every stage sources; a new shared one belongs here
 FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/scan.tcl
 
 all: place
@@ -27,7 +28,7 @@ $(BUILD)/%.hash: FORCE
 	@$(PYTHON) scripts/stage_hash.py $@ $(STAGE_INPUTS) --text "$(TOOL_VERSIONS)" --text "$(STAGE_SETTINGS)"
 
 # synthesis
-$(BUILD)/1_synth.hash: STAGE_INPUTS = design.json $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_INPUTS) scripts/unit_cells.py
+$(BUILD)/1_synth.hash: STAGE_INPUTS = $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_INPUTS) scripts/unit_cells.py
 $(BUILD)/1_synth.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(SYNTH_THREADS)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
@@ -137,7 +138,7 @@ $(BUILD)/bench/files.f: design.json
 
 # the CI sequence, as .ci/run calls it
 ci:
-	scripts/ci.sh
+	@scripts/ci.sh
 
 # the whole sign-off, from a clean build to the final layout
 signoff: $(BUILD)/6_final.def $(BUILD)/dpde_bumps.toml
