@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 
 # Outline: the die is the 1.6:1 rectangle, and the core inside its margin
 # holds cells and macros at the starting utilization.
+# With the die W = r H, (r H - 2m)(H - 2m) = A gives its height.
 set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
 set margin2 [expr {2.0 * $core_margin}]
 set a $outline_ratio
@@ -63,8 +64,7 @@ set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set rows [expr {round(($die_height - $margin2) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round(($core_height + $margin2) * $outline_ratio - $margin2) / $site_width}]
-set sites [expr {round($sites)}]
+set sites [expr {round((($core_height + $margin2) * $outline_ratio - $margin2) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + $margin2}]
 set die_height [expr {$core_height + $margin2}]
@@ -87,10 +87,10 @@ set core_y0 $core_margin
 set core_x1 [expr {$core_margin + $core_width}]
 set core_y1 [expr {$core_margin + $core_height}]
 
-proc find_macros {master_name {pattern *}} {
+proc find_macros {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [scan_plain_name [$inst getName]]]} {
+    if {[[$inst getMaster] getName] eq $master_name} {
       lappend found $inst
     }
   }
@@ -145,7 +145,6 @@ if {[llength $capture] != 8} {
 set capture [lsort -command {apply {{a b} {expr {[macro_index $a gen_capture_mem] - [macro_index $b gen_capture_mem]}}}} $capture]
 set capture_master [[lindex $capture 0] getMaster]
 set capture_width [expr {double([$capture_master getWidth]) / $dbu}]
-set capture_height [expr {double([$capture_master getHeight]) / $dbu}]
 set pin_channel [expr {($core_width - 8 * $capture_width - 3 * $back_gap) / 4.0}]
 if {$pin_channel < $pin_channel_min} {
   flow_fail [format "capture pin channels of %.2f um, under %.2f um" $pin_channel $pin_channel_min]
