@@ -616,6 +616,7 @@ module dpde_tb;
   longint      frame_end_cycle;
   realtime     frame_end_time;
   logic [31:0] expect_coef [COEF_WORDS];
+  bit          check_coef_data;
   logic        link_prev_valid;
   logic        link_prev_ready;
   logic [33:0] link_prev_word;
@@ -687,7 +688,7 @@ module dpde_tb;
     end
     if (dfe_coef_last !== (word_index == COEF_WORDS - 1))
       fail($sformatf("dfe_coef_last is %b on word %0d", dfe_coef_last, word_index));
-    if (dfe_coef_data !== expect_coef[word_index])
+    if (check_coef_data && dfe_coef_data !== expect_coef[word_index])
       fail($sformatf("coefficient word %0d (PA %0d term %0d) is 0x%08h, expected 0x%08h",
                      word_index, word_index / TERMS, word_index % TERMS,
                      dfe_coef_data, expect_coef[word_index]));
@@ -1199,6 +1200,33 @@ module dpde_tb;
     wait_clk(200);
     if (words_taken != COEF_WORDS * frames_done)
       fail($sformatf("%0d words taken in %0d frames", words_taken, frames_done));
+  endtask
+
+  // Counts 2 and 3 take the first captures of the workload. The model gives
+  // no coefficients for them, so the frame is checked for its order, its
+  // timing against the captures sent, STATUS and the counters.
+  task automatic test_counts();
+    int          frames_before;
+    logic [31:0] accum;
+    logic [31:0] solve_time;
+    power_up();
+    load_case("workload");
+    load_coupling();
+    reg_write32(ADDR_LOADING, case_loading);
+    ready_mode = READY_RANDOM;
+    check_coef_data = 1'b0;
+    for (int count = 2; count <= 3; count++) begin
+      set_phase($sformatf("count %0d", count), 20000.0);
+      clear_sticky();
+      case_count = count;
+      frames_before = frames_done;
+      start_estimate(count);
+      wait_frame(frames_before, count);
+      set_phase($sformatf("count %0d results", count), 20000.0);
+      expect_status(BUSY | DONE | START_REFUSED, DONE, $sformatf("STATUS after an estimate of %0d captures", count));
+      check_counters(count, accum, solve_time);
+      note($sformatf("count %0d: accumulation %0d, solve and return %0d cycles", count, accum, solve_time));
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -1929,19 +1957,20 @@ module dpde_tb;
     mbist_set_mode(13'h0);
     mbist_run(14'h0, -1, 8'h0, "clean");
 
-    // injected faults: a capture, the coupling, a Gram and the solver macro
-    mbist_set_mode({8'h5A, 4'd3, 1'b1});
-    mbist_run(14'h0008, 3, 8'h5A, "fault in capture macro 3");
-    mbist_set_mode({8'hC3, 4'd8, 1'b1});
-    mbist_run(14'h0100, 8, 8'hC3, "fault in the coupling macro");
-    mbist_set_mode({8'h41, 4'd10, 1'b1});
-    mbist_run(14'h0400, 10, 8'h41, "fault in Gram macro 1");
-    mbist_set_mode({8'h2B, 4'd13, 1'b1});
-    mbist_run(14'h2000, 13, 8'h2B, "fault in the solver macro");
-    mbist_set_mode({8'h00, 4'd0, 1'b1});
-    mbist_run(14'h0001, 0, 8'h00, "fault at address 0 of capture macro 0");
-    mbist_set_mode({8'h7F, 4'd12, 1'b1});
-    mbist_run(14'h1000, 12, 8'h7F, "fault at the top of Gram macro 3");
+    // a fault in every macro, twice at complementary addresses so that every
+    // bit of each first failing address is seen both set and clear
+    for (int macro = 0; macro < MACROS; macro++) begin
+      int          depth;
+      logic [7:0]  address;
+      depth = (macro < MACRO_GRAM) ? 256 : (macro < MACRO_SOLVER) ? 128 : 64;
+      address = 8'((8'h5A ^ 8'(macro * 8'h29)) & 8'(depth - 1));
+      for (int pass = 0; pass < 2; pass++) begin
+        mbist_set_mode({address, 4'(macro), 1'b1});
+        mbist_run(14'(1) << macro, macro, address,
+                  $sformatf("fault at address 0x%02h of macro %0d", address, macro));
+        address = address ^ 8'(depth - 1);
+      end
+    end
 
     // trst_n during a run: the run goes on to its end, clean again
     mbist_set_mode(13'h0);
@@ -2167,6 +2196,7 @@ module dpde_tb;
     end
     for (int i = 0; i < COEF_WORDS; i++)
       expect_coef[i] = '0;
+    check_coef_data = 1'b1;
     sweep_refused = 0;
     sweep_served = 0;
     sweep_refused_written = 0;
@@ -2204,6 +2234,7 @@ module dpde_tb;
       "workload":   test_workload();
       "single":     test_single();
       "cases":      test_cases();
+      "counts":     test_counts();
       "link":       test_link();
       "resets":     test_resets();
       "collisions": test_collisions();
