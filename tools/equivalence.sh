@@ -70,7 +70,7 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 1800
+budget_wall_s: 600
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
