@@ -306,11 +306,12 @@ proc scan_stitch {table_file} {
     set tail [lindex $order end]
     if {[string match $sync_first_stage_pattern [scan_plain_name [$tail getName]]]} {
       set index [expr {[llength $order] - 2}]
-      while {$index >= 0 && [string match $sync_first_stage_pattern [scan_plain_name [[lindex $order $index] getName]]]} {
+      while {$index >= 0 && ([string match $sync_first_stage_pattern [scan_plain_name [[lindex $order $index] getName]]] \
+          || [dict get $clock_of [lindex $order $index]] ne [dict get $clock_of $tail])} {
         incr index -1
       }
       if {$index < 0} {
-        error "scan: chain $chain holds only first synchronizer stages"
+        error "scan: chain $chain ends in first synchronizer stages of one clock only"
       }
       set swap [lindex $order $index]
       set order [lreplace $order $index $index $tail]
