@@ -78,7 +78,10 @@
     ],
     "plusargs": [
       "+test=workload",
+      "+test=single",
       "+test=cases",
+      "+test=counts",
+      "+test=link",
       "+test=resets",
       "+test=collisions",
       "+test=arbiter",
