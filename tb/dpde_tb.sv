@@ -78,6 +78,7 @@ module dpde_tb;
 
   localparam int ACCUM_NOMINAL = PAS * SAMPLES * SLOT_CYCLES;
   localparam int ARM_MARGIN = 400;
+  localparam int ACCUM_SLACK = 32;
   localparam real REG_PERIOD_NS = 4.0;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam int CORE_RESET_CYCLES = 8;
@@ -1089,6 +1090,9 @@ module dpde_tb;
 
   task automatic test_workload();
     int          frames_before;
+    logic [31:0] second_load;
+    logic [31:0] first_accum;
+    longint      accum_gap;
     logic [31:0] load;
     logic [31:0] last_load;
     logic [31:0] accum;
@@ -1113,7 +1117,22 @@ module dpde_tb;
     if (reg_irq !== 1'b0)
       fail("reg_irq high before the estimate ended");
     set_phase("workload accumulation", 4 * (ACCUM_NOMINAL + 3000) * period_ns);
+    // The second capture was armed LOAD_CYCLES before its last beat, right
+    // after the first accumulation ended, so ACCUM_CYCLES is bounded by the
+    // time from the first capture's last beat to that arming. ACCUM_CYCLES
+    // counts while an accumulation runs, so it is read during the load.
+    wait (stream_capture_id == 1);
+    wait_reg(20);
+    reg_read32(ADDR_ACCUM_CYCLES, first_accum);
     wait (captures_sent >= 2);
+    wait_reg(30);
+    reg_read32(ADDR_LOAD_CYCLES, second_load);
+    accum_gap = beat_last_cycle[1] - second_load - beat_last_cycle[0] - first_accum;
+    note($sformatf("first accumulation %0d cycles, %0d cycles short of the span from its last beat to the next arming",
+                   first_accum, accum_gap));
+    if (accum_gap < 0 || accum_gap > ACCUM_SLACK)
+      fail($sformatf("ACCUM_CYCLES %0d against %0d cycles from the last beat to the next arming",
+                     first_accum, beat_last_cycle[1] - second_load - beat_last_cycle[0]));
     wait_clk(ACCUM_NOMINAL / 2);
     expect_status(BUSY | DONE | START_REFUSED | ACCESS_ERROR, BUSY, "busy in the second accumulation");
     wait_frame(frames_before, case_count);
