@@ -1887,9 +1887,7 @@ module dpde_tb;
     load_case("single");
     load_coupling();
     arbiter_trials();
-    ready_mode = READY_TOGGLE;
-    set_phase("estimate after the arbiter trials", 20000.0);
-    run_estimate("estimate after the arbiter trials");
+    expect_status(BUSY | BIST_BUSY | COUPLING_STALE, 32'h0, "idle with the coupling reloaded after the trials");
   endtask
 
   // ---------------------------------------------------------------------
