@@ -1,8 +1,8 @@
 #!/bin/bash
-# The CI sequence: sign-off's quick checks, the flow through placement and its
-# Vt mix, the equivalence of the placed netlist, the early sign-off and the
-# floorplan check. Every step runs unless a step it needs has failed; the last
-# line counts them.
+# The CI sequence: sign-off's quick checks with the mutants, the flow through
+# placement and its Vt mix, the equivalence of the placed netlist, the early
+# sign-off and the floorplan check. Every step runs unless a step it needs
+# has failed; the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,7 +38,7 @@ step() {
 }
 
 step design-files "" python3 scripts/design_files.py --check
-step signoff-quick "" signoff run -j 4 signoff/dpde.toml --only lock,design,bench
+step signoff-quick "" signoff run -j 4 signoff/dpde.toml --only lock,design,bench,mutants
 step synthesis "" make synth
 step floorplan "synthesis" make floorplan
 step placement "floorplan" make place
