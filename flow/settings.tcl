@@ -130,3 +130,28 @@ set place_seed 1
 
 # pictures
 set picture_width 920
+
+# FF corner: 0.77 V, 0 C, for hold; the macros have one view for both
+set fast_libs {}
+foreach lib $slow_libs {
+  lappend fast_libs [string map {_SS_ _FF_} $lib]
+}
+set layout_threads 8
+
+# clock tree (ps)
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set tree_max_skew 50
+set macro_clock_pins {clk rclk wclk}
+set port_buffer BUFx4_ASAP7_75t_L
+
+# The macros' clock pins arrive this much before the mean register clock,
+# so the 50 ps hold at their inputs needs few delay cells.
+set macro_clock_lead 40
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# repair (ps)
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_share 10
