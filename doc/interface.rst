@@ -97,6 +97,12 @@ armed, it writes the next 256 beats as samples 0 to 255 of all eight PAs and
 disarms itself. Beats at any other time, and beats while ``rst_n`` is
 applied, are ignored.
 
+The capture unit is armed before the COMMAND write that starts an estimate
+is acknowledged. Each further capture of an estimate is armed within 32
+cycles after the previous accumulation ends, that is, at most
+8 x 256 x S + 32 cycles after that capture's 256th beat. The DFE has no
+signal that shows arming, so it must keep streaming while an estimate runs.
+
 Coefficient link
 ----------------
 
@@ -218,7 +224,8 @@ first capture-macro read through the last Gram store write, inclusive.
 SOLVE_CYCLES counts the cycles after the last accumulation's final Gram
 write, up to and including the cycle in which the 72nd word is taken. Each
 counter restarts with its phase, counts while it runs, saturates at
-0xFFFFF, holds its value afterwards and is cleared by ``rst_n``.
+0xFFFFF, holds its value afterwards and is cleared by ``rst_n``. A read during
+a phase returns the count so far.
 
 Estimate and access rules
 =========================
@@ -276,6 +283,12 @@ arbiter in the same cycle as a BIST request is refused. An MBIST_RUN update
 while a BIST run is active is held and starts a second run when the first
 one ends. START is refused while such a request is held. An MBIST_RUN update
 made while ``rst_n`` is applied is held and decided when the reset ends.
+
+A COUPLING access cut by ``rst_n`` either completes normally or is refused
+with access_error set, and a refused write may already have changed the
+word. Because ``rst_n`` sets coupling_stale, the matrix must be reloaded
+anyway. A COUPLING request raised at least three ``clk`` cycles after
+``rst_n`` rises is performed.
 
 While ``rst_n`` is applied the core answers every START and COUPLING request
 at once as refused. An answer it had already given is kept. ``rst_n`` never
