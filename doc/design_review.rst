@@ -33,9 +33,9 @@ top-level testbench.
 |     |          | every mode.                        | integration notes state the        |                          |
 |     |          |                                    | assumption.                        |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
-| R4  | high     | START and MBIST_RUN synchronized   | One arbiter in ``clk``. BIST wins  | ``collisions``           |
+| R4  | high     | START and MBIST_RUN synchronized   | One arbiter in ``clk``. BIST wins  | ``arbiter`` (the tie)    |
 |     |          | in the same cycle both start, and  | a tie, START is refused while BIST |                          |
-|     |          | the estimate reads March patterns. | runs or is pending, BIST is        |                          |
+|     |          | the estimate reads March patterns. | runs or is pending, BIST is        | and ``collisions``       |
 |     |          |                                    | refused while an estimate runs.    |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
 | R5  | high     | ``trst_n`` released through a      | The TAP flops take ``trst_n`` as a | ``tap``: a Shift-IR on   |
@@ -65,10 +65,10 @@ top-level testbench.
 |     |          | estimate changes C between         | while an estimate or BIST runs,    |                          |
 |     |          | captures.                          | with a sticky error bit.           |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
-| S1  | high     | Test mode passed through scanned   | Test mode comes straight from an   | ``shift``/``capture``    |
-|     |          | synchronizer flops, so a scan      | unscanned TAP flop and changes     | case analysis and the    |
-|     |          | pattern can switch it off and      | only while the scan clocks are     | ``resets`` run in test   |
-|     |          | reset the core during capture.     | stopped.                           | mode                     |
+| S1  | high     | Test mode passed through scanned   | Test mode comes straight from an   | ``scan``: test mode      |
+|     |          | synchronizer flops, so a scan      | unscanned TAP flop and changes     | survives a scan load and |
+|     |          | pattern can switch it off and      | only while the scan clocks are     | capture; the crossing    |
+|     |          | reset the core during capture.     | stopped.                           | check takes it as static |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
 | S2  | high     | An asynchronously asserted reset   | Both edges of every reset pass a   | ``resets`` (assertion    |
 |     |          | reaches the D pins of a write in   | two-stage synchronizer; the flops  | swept over a register    |
