@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan bumps place vt-mix cts route final cases bench ci early check-floorplan equivalence signoff clean FORCE
+.PHONY: all synth floorplan bumps place vt-mix cts route final cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
 
 BUILD := build/dpde
 PYTHON ?= python3
@@ -121,6 +121,25 @@ early: $(BUILD)/3_place.def
 # placed design and flow settings against the floorplan and scan targets
 check-floorplan: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def
+
+# gate-level checks on a layout stage's netlist (GATE_NETLIST=build/dpde/6_final.v
+# for the final one): scan shift through every chain, BIST through the TAP,
+# the four-state reset on the RTL and the netlist, and the checks' own faults
+GATE_NETLIST ?= $(BUILD)/3_place.v
+GATE_CHAINS ?= $(BUILD)/scan_chains.txt
+GATE_RUN = --sim tools/gate_sim.sh --netlist $(GATE_NETLIST)
+
+gate-scan: $(GATE_NETLIST)
+	$(PYTHON) scripts/gate_check.py scan $(GATE_RUN) --chains $(GATE_CHAINS) --out $(BUILD)/gate
+
+gate-bist: $(GATE_NETLIST)
+	$(PYTHON) scripts/gate_check.py bist $(GATE_RUN) --out $(BUILD)/gate
+
+gate-reset: $(GATE_NETLIST)
+	$(PYTHON) scripts/gate_check.py reset $(GATE_RUN) --rtl --out $(BUILD)/gate
+
+gate-faults: $(GATE_NETLIST)
+	$(PYTHON) scripts/gate_faults.py $(GATE_RUN) --chains $(GATE_CHAINS) --out $(BUILD)/gate/faults
 
 # test vectors from the reference model, and the model's own checks
 cases:
