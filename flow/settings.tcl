@@ -155,3 +155,23 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_share 10
+
+# routing
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set route_threads 8
+
+# final
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# M8 and M9 carry only the mesh, and the platform gives them no resistance;
+# these are the extraction rules' values (ohm per square)
+set mesh_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set layer_map $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach tag $vt_tags {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+
+# The kit's fake memories have no layout; they stay empty cells in the GDS.
+set empty_cells {fake(ram|regfile).*}

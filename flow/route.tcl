@@ -1,0 +1,86 @@
+# dpde global and detailed routing
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source $flow_dir/checks.tcl
+
+# design at SS and FF
+define_corners ss ff
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty -corner ss $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner ff $lib
+}
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $route_threads
+
+# global route
+# Without -allow_congestion the router stops the stage if overflow remains.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $report_dir/5_congestion.rpt
+write_db $build_dir/5_1_global.odb
+
+# repair at global route
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repaired.rpt
+check_legal_placement $report_dir/5_route_legal.rpt
+
+estimate_parasitics -global_routing
+set timing_report $report_dir/5_global_timing.rpt
+tee -file $timing_report {report_worst_slack -max -digits 1}
+tee -file $timing_report -append {report_tns -digits 1}
+tee -file $timing_report -append {report_worst_slack -min -digits 1}
+tee -file $timing_report -append {report_tns -min -digits 1}
+tee -file $timing_report -append {report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1}
+tee -file $timing_report -append {report_design_area}
+write_db $build_dir/5_2_repaired.odb
+
+# detailed route
+detailed_route -output_drc $report_dir/5_route_drc.rpt -top_routing_layer $top_signal_layer -verbose 1
+write_db $build_dir/5_3_detailed.odb
+
+# antennas; the kit has no antenna rules, so this normally finds nothing
+if {[check_antennas -report_file $report_dir/5_route_antenna.rpt] > 0} {
+  repair_antennas
+  detailed_route -output_drc $report_dir/5_route_drc.rpt -top_routing_layer $top_signal_layer -verbose 1
+}
+
+# fill
+filler_placement $filler_cells
+global_connect
+check_legal_placement $report_dir/5_route_legal.rpt
+
+# checks
+set drc_report $report_dir/5_route_drc.rpt
+set violations 0
+if {[file exists $drc_report]} {
+  set in [open $drc_report]
+  foreach line [split [read $in] "\n"] {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $in
+}
+set wiring_faults [check_wiring]
+puts "route: $violations router violations, $wiring_faults wiring faults"
+
+# The DEF and database are written before any extraction, which would drop
+# the router's patches.
+write_db $build_dir/5_route.odb
+write_def $build_dir/5_route.def
