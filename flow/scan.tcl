@@ -226,7 +226,7 @@ proc scan_place_port {name x} {
 # stitching
 proc scan_stitch {table_file} {
   global scan_chains scan_enable_port scan_group_size scan_buffer scan_root_buffer
-  global lockup_master sync_first_stage_pattern scan_clock_order
+  global lockup_master sync_first_stage_pattern scan_clock_order scan_out_gate
   set db [ord::get_db]
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -358,7 +358,19 @@ proc scan_stitch {table_file} {
     }
     set old_net [$out_bterm getNet]
     $out_bterm disconnect
-    $out_bterm connect $previous_net
+
+    # The chain's last flop is often a datapath register without reset, so
+    # scan_out is gated with scan_en to stay low in functional mode, as the
+    # RTL holds it.
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$chain"]
+    set gate_net [odb::dbNet_create $block "scan_out_gate_net_$chain"]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $gate_net
+    lassign [scan_centre $previous_inst] gate_x gate_y
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
+    $out_bterm connect $gate_net
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
       set driver [$old_net getFirstOutput]
       if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]] && [$old_net getITermCount] == 1} {

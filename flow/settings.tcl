@@ -120,6 +120,7 @@ set scan_enable_port scan_en
 set scan_group_size 24
 set scan_buffer BUFx4f_ASAP7_75t_L
 set scan_root_buffer BUFx12f_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L
 set lockup_master DLLx1_ASAP7_75t_L
 set inverter_master INVx1_ASAP7_75t_L
 

@@ -400,6 +400,8 @@ proc scan_next {net chain} {
         lappend found [list lockup $inst]
       } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
