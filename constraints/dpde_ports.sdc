@@ -47,6 +47,13 @@ set_input_delay {*}$clk_outside -min 0 $scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget [get_ports scan_out[*]]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out[*]]
 
+# The scan outputs are gated with scan_en after stitching. Every sign-off
+# mode holds scan_en by case analysis, so its path through those gates to
+# scan_out exists only in the flow, where scan_en is left free.
+if {$dpde_mode eq "flow"} {
+  set_false_path -from [get_ports scan_en] -to [get_ports scan_out[*]]
+}
+
 # TAP: tdo changes on the falling edge of tck, and the chip's TAP network
 # samples it on its own falling edge, so its budget counts from that edge.
 set_input_delay {*}$tck_outside -max 10000 [get_ports {tms tdi}]
