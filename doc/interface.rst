@@ -333,7 +333,13 @@ takes ``trst_n`` as a direct asynchronous clear.
 The minimum lengths cover the two synchronizer stages, one cycle for the
 synchronous clear and margin for the crossing handshakes. When ``rst_n`` and
 ``reg_rst_n`` are applied together, with any phase between them, the block
-comes out idle with coupling_stale set. After a reset ends, a transfer on the
+comes out idle with coupling_stale set. At power-up every flop is unknown, so
+``rst_n`` must stay low until ``reg_rst_n`` has been low for eight
+``reg_clk`` cycles. The core then leaves reset after the register side has
+cleared its request to the core. Released earlier, the core may take a
+request from the register side's unknown state, which at worst ends as a
+refused START or a COUPLING access of a matrix that coupling_stale already
+marks for reloading. After a reset ends, a transfer on the
 register port is accepted from the first cycle after release plus the
 two-stage synchronizer latency; a request raised earlier is held until then.
 

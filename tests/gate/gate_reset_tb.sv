@@ -145,7 +145,12 @@ module gate_reset_tb;
   bit host_applied;
   bit tap_applied;
 
-  // rst_n falls on a falling clk edge and rises after exactly eight rising edges
+  // rst_n falls on a falling clk edge and rises after eight rising edges,
+  // and at power-up not before reg_rst_n has been low for eight reg_clk
+  // cycles, so that the core leaves reset after the register side has
+  // cleared its request to the core
+  real host_fall_ns;
+
   task automatic core_reset(input real delay_ns);
     #(delay_ns);
     @(negedge clk);
@@ -153,6 +158,9 @@ module gate_reset_tb;
     core_applied = 1'b1;
     $display("resets: rst_n falls at %0.3f ns", $realtime);
     repeat (CORE_RESET_CYCLES)
+      @(posedge clk);
+    wait (host_applied);
+    while ($realtime < host_fall_ns + REG_RESET_CYCLES * REG_PERIOD_NS)
       @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -164,6 +172,7 @@ module gate_reset_tb;
     @(posedge reg_clk);
     #(1.0);
     reg_rst_n = 1'b0;
+    host_fall_ns = $realtime;
     host_applied = 1'b1;
     $display("resets: reg_rst_n falls at %0.3f ns", $realtime);
     #(REG_RESET_CYCLES * REG_PERIOD_NS);
@@ -263,7 +272,7 @@ module gate_reset_tb;
     tdi = 1'b0;
 
     // As at power-up, trst_n comes first, and rst_n falls at any phase
-    // while reg_rst_n is applied or about to be.
+    // while reg_rst_n is applied or about to be, and is released after it.
     tap_reset_pulse($urandom_range(2000) / 1000.0);
     fork
       core_reset($urandom_range(24000) / 1000.0);
