@@ -197,6 +197,24 @@ dict for {inst buffer} $buffers {
 close $out
 puts [read [open $lead_report]]
 
+# reg_clk in step with clk
+# In scan shift both clocks come from one tester clock, and every path
+# between them is timed. The register tree alone is far shorter than the
+# core tree, so buffers at its root delay it to the core's mean arrival.
+set lag [expr {[register_arrival clk] - [register_arrival reg_clk]}]
+set delays 0
+while {$lag > $reg_clk_step / 2.0 && $delays < 20} {
+  set port_net [[$block findBTerm reg_clk] getNet]
+  insert_buffer -buffer_cell $reg_clk_delay_buffer -net [get_nets [$port_net getName]] \
+    -buffer_name reg_clk_delay -net_name reg_clk_delay
+  estimate_parasitics -placement
+  set lag [expr {[register_arrival clk] - [register_arrival reg_clk]}]
+  incr delays
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: %d buffers delay reg_clk, which now arrives %.1f ps before clk" $delays $lag]
+
 # timing with the tree
 # The port budgets count from the mean register arrival, which exists only
 # now, so the constraints are read again.

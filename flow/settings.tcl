@@ -152,6 +152,10 @@ set port_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lead 40
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
+# reg_clk is delayed at its root in steps of about this much (ps)
+set reg_clk_delay_buffer BUFx4_ASAP7_75t_L
+set reg_clk_step 18
+
 # repair (ps)
 set setup_margin 10
 set hold_margin 5
