@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan bumps place vt-mix cts route final cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
+.PHONY: all synth floorplan bumps place vt-mix cts route final measure cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
 
 BUILD := build/dpde
 PYTHON ?= python3
@@ -91,9 +91,28 @@ $(BUILD)/6_final.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
 $(BUILD)/6_final.def: $(BUILD)/6_final.hash
 	$(call layout,final,6_final)
 
+# GDS: the final DEF with the cells' own layouts, streamed by KLayout
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $< $@ > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/6_gds.log
+
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
-final: $(BUILD)/6_final.def
+final: $(BUILD)/6_final.def $(BUILD)/6_final.gds
+
+# the final layout's timing in every mode at SS and FF, core skew, hold
+# buffer area and Vt mix, each in OpenROAD or Python; any that fails stops
+MODES := func shift capture mbist
+measure: $(BUILD)/6_final.def
+	@for mode in $(MODES); do for corner in ss ff; do \
+	  BUILD_DIR=$(BUILD) TIMING_MODE=$$mode TIMING_CORNER=$$corner openroad -exit -no_init -threads 4 scripts/mode_timing.tcl \
+	    > $(BUILD)/logs/6_timing_$${mode}_$$corner.log 2>&1 || { tail -5 $(BUILD)/logs/6_timing_$${mode}_$$corner.log; exit 1; }; \
+	  echo "$$mode $$corner: $$(head -4 $(BUILD)/reports/6_timing_$${mode}_$$corner.rpt | tr '\n' ' ')"; \
+	done; done
+	BUILD_DIR=$(BUILD) openroad -exit -no_init -threads 4 scripts/core_skew.tcl > $(BUILD)/logs/6_core_skew.log 2>&1 || { tail -3 $(BUILD)/logs/6_core_skew.log; exit 1; }
+	@tail -2 $(BUILD)/logs/6_core_skew.log
+	$(PYTHON) scripts/hold_share.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_hold_share.txt
+	$(PYTHON) scripts/unit_cells.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_final_units.txt | tail -1
 
 # netlist of the placed design, its cells by unit and its Vt mix
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb
@@ -160,7 +179,7 @@ ci:
 	@scripts/ci.sh
 
 # the whole sign-off, from a clean build to the final layout
-signoff: $(BUILD)/6_final.def $(BUILD)/dpde_bumps.toml
+signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/dpde_bumps.toml
 	signoff run -j 4 signoff/dpde.toml
 
 clean:
