@@ -22,6 +22,12 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x
 set_dont_use {DFFHQx4_* DFFLQx4_* SDF* DLL* DHL* ICGx*DC_*}
 set_thread_count 8
 
+# Each constant output gets a tie cell of its own. The scan outputs are held
+# low until the chains are stitched, and the stitching removes a port's own
+# tie cell; a shared tie cell behind buffers would leave buffers driving
+# nets named after the ports.
+set_tie_cells -per_port
+
 # Registers keep their names and polarity, so the RTL check can pair them.
 set_register_policy keep
 set_keep_registers
