@@ -24,6 +24,47 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $route_threads
 
+# macro pin columns
+# Where an M5 track runs through the middle of a macro's edge pins, the
+# router drops a via on each pin and patches M4 into the macro, which breaks
+# spacing to its rails. M5 and V4 blockages over each column of pins make it
+# enter them on M4 from the channel; they go again after routing.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set pin_blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set columns [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    dict lappend columns [list [$box xMin] [$box xMax]] [$box yMin] [$box yMax]
+  }
+  dict for {span ys} $columns {
+    if {[llength $ys] < 2 * $pin_column_least} {
+      continue
+    }
+    lassign $span x0 x1
+    foreach layer {M5 V4} {
+      lappend pin_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        $x0 [tcl::mathfunc::min {*}$ys] $x1 [tcl::mathfunc::max {*}$ys]]
+    }
+  }
+}
+puts "route: [llength $pin_blockages] blockages over macro pin columns"
+
+# The nets from the macro clock buffers took the tree's spacing rule, which
+# the pin columns have no room for.
+foreach net [$block getNets] {
+  if {[string match macro_clock* [$net getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # global route
 # Without -allow_congestion the router stops the stage if overflow remains.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -58,6 +99,10 @@ write_db $build_dir/5_3_detailed.odb
 if {[check_antennas -report_file $report_dir/5_route_antenna.rpt] > 0} {
   repair_antennas
   detailed_route -output_drc $report_dir/5_route_drc.rpt -top_routing_layer $top_signal_layer -verbose 1
+}
+
+foreach blockage $pin_blockages {
+  odb::dbObstruction_destroy $blockage
 }
 
 # fill

@@ -163,6 +163,9 @@ set hold_buffer_share 10
 
 # routing
 set routing_adjustment 0.25
+
+# a macro edge with at least this many pins in one column gets blockages
+set pin_column_least 10
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route_threads 8
 
