@@ -148,7 +148,7 @@ dict for {inst iterms} $macro_pins {
 }
 
 # The first hang guesses the buffer's delay. That measured, each macro
-# buffer tries the five best nets of its list in turn and keeps the one
+# buffer tries the ten best nets of its list in turn and keeps the one
 # that the timer puts nearest the aim.
 detailed_placement
 dict for {inst buffer} $buffers {
@@ -163,9 +163,9 @@ dict for {inst buffer} $buffers {
   set arrival [macro_arrival $inst $macro_pins]
   set delay [expr {$arrival - [get_property [pin_of $buffer A] arrival_max_rise]}]
   dict set best $inst [list [[$buffer findITerm A] getNet] [expr {abs($arrival - $aim)}]]
-  dict set tries $inst [lrange [ranked_nets $buffer $clk_nets $aim $delay] 0 4]
+  dict set tries $inst [lrange [ranked_nets $buffer $clk_nets $aim $delay] 0 9]
 }
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
   dict for {inst buffer} $buffers {
     set input [$buffer findITerm A]
     $input disconnect

@@ -75,7 +75,7 @@ write_db $build_dir/5_1_global.odb
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_share
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repaired.rpt

@@ -159,6 +159,10 @@ set reg_clk_step 18
 # repair (ps)
 set setup_margin 10
 set hold_margin 5
+
+# Extraction took up to 6 ps of hold from a DFE input path that repair on
+# the global routes had left 5 ps in hand, so repair there keeps 10.
+set route_hold_margin 10
 set hold_buffer_share 10
 
 # routing
