@@ -36,12 +36,6 @@ set_design_rules -same_polarity
 # Every module keeps its cells apart, so cells and area count per unit.
 set_keep_hierarchy -all -across
 
-# The reset synchronizers keep their ports and their test mode mux whole.
-# Built across its border, the mux took a consensus term (reset AND stage 2)
-# into the register block's logic, which let the raw reset reach its flops
-# whatever the test mode, and failed the reset crossing check.
-set_keep_hierarchy -ports dpde_reset_sync
-
 # The clock gate wrapper is written as a latch and a gate for simulation.
 # Here it becomes the kit's integrated clock gate, so that the tree builder
 # and the timer see one gating cell with its own checks.
@@ -50,6 +44,14 @@ set design_files [lsearch -all -inline -not -glob $rtl_files */dpde_icg.sv]
 lappend design_files $binding_dir/dpde_icg.sv
 
 read_rtl -top dpde {*}$design_files
+link_design dpde
+
+# The reset synchronizers keep the form of their test mode mux. Built
+# across the module border, the mux took a consensus term (raw reset AND
+# stage 2) into the register block's logic, which let the raw reset reach
+# its flops whatever the test mode and failed the reset crossing check.
+set_dont_touch [get_cells {u_core_reset u_reg_reset}]
+
 read_sdc -read_dir /opt/signoff constraints/dpde_flow.sdc
 
 synthesize -stages $build_dir/synth_stages
