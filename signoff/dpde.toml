@@ -72,14 +72,6 @@ scheme = "other"
 from = ["trst_n"]
 reason = "the TAP reset clears the TAP flops directly and asynchronously, with recovery and removal timed against tck, so that no TCK edge is lost after release"
 
-# scan outputs, which the last flop of each chain drives
-[[crossing]]
-scheme = "other"
-from = ["u_regs.*"]
-to = ["scan_out"]
-modes = ["func", "capture", "mbist"]
-reason = "the scan outputs are sampled by the tester only in shift, where clk and reg_clk are one clock in phase, so a chain that ends on a flop of the register block crosses nothing there"
-
 # handshakes between clk, reg_clk and tck
 [[crossing]]
 scheme = "synchroniser"
