@@ -1,5 +1,5 @@
 # dpde synthesis at the SS corner (0.63 V, 100 C)
-# gatesyn tools/synth.tcl BUILD_DIR RTL_FILE..
+# SYNTH_THREADS=N gatesyn tools/synth.tcl BUILD_DIR RTL_FILE..
 
 set build_dir [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]
@@ -20,7 +20,7 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x
 # DFFHQx4 and DFFLQx4 have no scan twin, and the layout puts in the scan
 # flops, lockup latches and clock gates itself.
 set_dont_use {DFFHQx4_* DFFLQx4_* SDF* DLL* DHL* ICGx*DC_*}
-set_thread_count 8
+set_thread_count $::env(SYNTH_THREADS)
 
 # Each constant output gets a tie cell of its own. The scan outputs are held
 # low until the chains are stitched, and the stitching removes a port's own

@@ -20,7 +20,7 @@ MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 
 # synthesis: 1_synth.v, its stages for the equivalence check, and the log
 SYNTH_INPUTS = tools/synth.tcl tools/bindings/dpde_icg.sv
 define synthesize
-gatesyn tools/synth.tcl $(BUILD) $(RTL_FILES) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/logs/1_synth.log; exit 1; }
+SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(BUILD) $(RTL_FILES) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/logs/1_synth.log; exit 1; }
 grep -E '^(Note|Warning|ERROR): \[(FLOW-04|PROOF|SV-|SDC-)' $(BUILD)/logs/1_synth.log || true
 endef
 
