@@ -35,6 +35,9 @@ WORKLOAD_RMS = 0.25
 PEAK = 0.9
 WORKLOAD_LOADING = 16
 
+# the envelope case is singular below a LOADING of about 32
+ENVELOPE_LOADING = 64
+
 
 def quantize(value):
     return max(-32768, min(32767, math.floor(value * FULL_SCALE + 0.5)))
@@ -160,6 +163,25 @@ def make_fullscale_capture(rng):
     return capture
 
 
+def make_envelope_capture(rng):
+    """Constant-envelope input at exactly full scale, random outputs.
+
+    With |x| = 1, m2 and m4 are 32768 and the scaled terms equal x, so
+    terms 0 to 2 (and 3 to 5) are identical and only LOADING keeps the
+    matrix solvable. The pivots then cancel to a few LOADING units, which
+    magnifies a one-LSB error anywhere in the solver.
+    """
+    corners = ((-32768, 0), (0, -32768))
+    capture = []
+    for _ in range(model.PAS):
+        samples = []
+        for _ in range(model.SAMPLES):
+            x_i, x_q = rng.choice(corners)
+            samples.append((x_i, x_q, rng.randint(-16384, 16383), rng.randint(-16384, 16383)))
+        capture.append(samples)
+    return capture
+
+
 def make_fullscale_coupling(rng):
     corners = (-32768, 32767)
     return [model.pack_iq(rng.choice(corners), rng.choice(corners)) for _ in range(256)]
@@ -185,10 +207,13 @@ def build_cases():
     rng = random.Random(4)
     cases["fullscale"] = (make_fullscale_coupling(rng), [make_fullscale_capture(rng)], 0xFFFFFFFF, None)
     cases["partial"] = workload_case(5, 1, silent=(3,), loading=0)
+    rng = random.Random(6)
+    coupling_words, _ = make_coupling(rng)
+    cases["envelope"] = (coupling_words, [make_envelope_capture(rng)], ENVELOPE_LOADING, None)
     return cases
 
 
-EXPECTED_SINGULAR = {"workload": 0x00, "single": 0x00, "zero": 0xFF, "partial": 0x08}
+EXPECTED_SINGULAR = {"workload": 0x00, "single": 0x00, "zero": 0xFF, "partial": 0x08, "envelope": 0x00}
 
 
 # files
