@@ -1173,15 +1173,16 @@ module dpde_tb;
     check_irq("single done");
   endtask
 
-  // singular bits go from all PAs to PA 3 alone to none
+  // singular bits go from all PAs to PA 3 alone to none; the envelope
+  // case is nearly singular, so its words show any rounding error of the solver
   task automatic test_cases();
-    string names [3];
-    int    patterns [3];
-    names = '{"zero", "partial", "fullscale"};
-    patterns = '{READY_TOGGLE, READY_SPARSE, READY_HIGH};
+    string names [4];
+    int    patterns [4];
+    names = '{"zero", "partial", "fullscale", "envelope"};
+    patterns = '{READY_TOGGLE, READY_SPARSE, READY_HIGH, READY_RANDOM};
     power_up();
     reg_write32(ADDR_IRQ_ENABLE, 32'h3);
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       load_case(names[i]);
       ready_mode = patterns[i];
       load_coupling();
@@ -1612,6 +1613,18 @@ module dpde_tb;
     wait_frame(frames_before, 1);
     expect_status(BUSY | DONE | SINGULAR, DONE | (32'(case_singular[0][7:0]) << 8),
                   "STATUS after the estimate that followed the resets");
+
+    // rst_n after a finished estimate must not set done again
+    set_phase("rst_n after an estimate", 20000.0);
+    reg_write32(ADDR_STATUS, DONE);
+    expect_status(DONE, 32'h0, "done cleared before rst_n");
+    core_reset(CORE_RESET_CYCLES, 0.3);
+    wait_core_release();
+    expect_status(BUSY | COUPLING_STALE, COUPLING_STALE, "stale after rst_n");
+    wait_reg(20);
+    status_read(status);
+    if (status[1])
+      fail($sformatf("rst_n after an estimate set done, STATUS 0x%08h", status));
   endtask
 
   task automatic wait_frame_words(input int words);
@@ -1973,6 +1986,12 @@ module dpde_tb;
     // clean run
     mbist_set_mode(13'h0);
     mbist_run(14'h0, -1, 8'h0, "clean");
+    for (int i = 0; i < 4; i++) begin
+      int word;
+      word = (i < 2) ? i : COUPLING_WORDS - 4 + i;
+      check_coupling_word(word, (word % 2 == 1) ? 32'h5555_5555 : 32'hAAAA_AAAA,
+                          "checkerboard left by BIST");
+    end
 
     // a fault in every macro, twice at complementary addresses so that every
     // bit of each first failing address is seen both set and clear
@@ -2038,10 +2057,13 @@ module dpde_tb;
       fail("reg_irq low after a refused START with IRQ_ENABLE bit 1");
   endtask
 
+  localparam int SCAN_LOAD_CYCLES = 150;
+
   task automatic test_scan();
     int          functional_edges;
     int          test_edges;
     logic [31:0] value;
+    bit          stitched;
     power_up();
     set_phase("test mode", 100000.0);
 
@@ -2083,13 +2105,19 @@ module dpde_tb;
     if (value !== 32'h0123_4567)
       fail($sformatf("coupling word 1 reads 0x%08h after rst_n in test mode", value));
 
-    // a scan load and capture with the clocks running leaves test mode on
+    // A scan load and capture with the clocks running leaves test mode on.
+    // Each load is longer than a chain, so a stitched netlist shows scan_in
+    // at scan_out in one of them, while the RTL holds scan_out low.
     checks_on = 1'b0;
+    stitched = 1'b0;
     @(posedge clk);
     #(0.25 * period_ns);
     scan_en = 1'b1;
     scan_in = 16'hFFFF;
-    wait_reg(20);
+    repeat (SCAN_LOAD_CYCLES) begin
+      @(negedge reg_clk);
+      stitched |= scan_out !== 16'h0;
+    end
     @(posedge clk);
     #(0.25 * period_ns);
     scan_en = 1'b0;
@@ -2098,7 +2126,10 @@ module dpde_tb;
     #(0.25 * period_ns);
     scan_en = 1'b1;
     scan_in = 16'h0;
-    wait_reg(20);
+    repeat (SCAN_LOAD_CYCLES) begin
+      @(negedge reg_clk);
+      stitched |= scan_out !== 16'h0;
+    end
     @(posedge clk);
     #(0.25 * period_ns);
     scan_en = 1'b0;
@@ -2129,6 +2160,47 @@ module dpde_tb;
       fail($sformatf("after trst_n reg_irq fell %0d edges after reg_rst_n, functional mode gave %0d",
                      test_edges, functional_edges));
     reg_expect(ADDR_ID, ID_VALUE, '1, "ID after the test-mode run");
+
+    if (stitched)
+      note("scan_out follows scan_in, so the chains are stitched and scan_en is not raised during BIST");
+    else
+      scan_en_in_bist();
+  endtask
+
+  // scan_en holds every macro's enables low: raised during the first March
+  // element (w0 upwards), it keeps the checkerboard of the run before in some
+  // words, which every macro must then report at the same first address. Two
+  // runs one cycle apart start the gap at an even and at an odd address.
+  task automatic scan_en_in_bist();
+    logic [127:0] bist;
+    int           first;
+    set_phase("scan_en during BIST", 200000.0);
+    mbist_set_mode(13'h0);
+    mbist_run(14'h0, -1, 8'h0, "clean, before scan_en");
+    for (int delay = 40; delay <= 41; delay++) begin
+      set_phase("scan_en during BIST", 200000.0);
+      tap_instruction(IR_MBIST_RUN);
+      wait_clk(delay);
+      #(0.25 * period_ns);
+      scan_en = 1'b1;
+      wait_clk(16);
+      #(0.25 * period_ns);
+      scan_en = 1'b0;
+      tap_instruction(IR_MBIST_STATUS);
+      mbist_wait_done(bist);
+      first = int'(bist[16 +: 8]);
+      note($sformatf("BIST with scan_en raised %0d cycles after MBIST_RUN: fail flags %014b, macro 0 first fails at %0d",
+                     delay, bist[15:2], first));
+      if (bist[1:0] !== 2'b01)
+        fail($sformatf("BIST with scan_en raised ended with done and refused %b", bist[1:0]));
+      if (first < 16 || first > 63)
+        fail($sformatf("BIST with scan_en raised: macro 0 first fails at %0d, outside 16 to 63", first));
+      for (int macro = 0; macro < MACROS; macro++) begin
+        if (bist[2 + macro] !== 1'b1 || bist[16 + 8 * macro +: 8] !== 8'(first))
+          fail($sformatf("BIST with scan_en raised: macro %0d fail %b at 0x%02h, macro 0 at 0x%02h",
+                         macro, bist[2 + macro], bist[16 + 8 * macro +: 8], first));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------
