@@ -197,18 +197,24 @@ dict for {inst buffer} $buffers {
 close $out
 puts [read [open $lead_report]]
 
-# reg_clk in step with clk
+# reg_clk just ahead of clk
 # In scan shift both clocks come from one tester clock, and every path
-# between them is timed. The register tree alone is far shorter than the
-# core tree, so buffers at its root delay it to the core's mean arrival.
+# between them is timed both ways, though the flow constraints leave their
+# hold to the synchronizers. The register tree alone is far shorter than
+# the core tree, so buffers at its root bring it to a small lead, which
+# leaves hold slack in both directions. The first buffer's delay is a guess,
+# and each later step takes the one before as measured.
 set lag [expr {[register_arrival clk] - [register_arrival reg_clk]}]
+set step $reg_clk_step
 set delays 0
-while {$lag > $reg_clk_step / 2.0 && $delays < 20} {
+while {abs($lag - $step - $reg_clk_lead) < abs($lag - $reg_clk_lead) && $delays < 20} {
   set port_net [[$block findBTerm reg_clk] getNet]
   insert_buffer -buffer_cell $reg_clk_delay_buffer -net [get_nets [$port_net getName]] \
     -buffer_name reg_clk_delay -net_name reg_clk_delay
   estimate_parasitics -placement
-  set lag [expr {[register_arrival clk] - [register_arrival reg_clk]}]
+  set new_lag [expr {[register_arrival clk] - [register_arrival reg_clk]}]
+  set step [expr {$lag - $new_lag}]
+  set lag $new_lag
   incr delays
 }
 detailed_placement

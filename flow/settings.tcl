@@ -152,9 +152,11 @@ set port_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lead 40
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
-# reg_clk is delayed at its root in steps of about this much (ps)
+# reg_clk is delayed at its root in steps of about this much (ps), to
+# arrive this far ahead of clk
 set reg_clk_delay_buffer BUFx4_ASAP7_75t_L
-set reg_clk_step 18
+set reg_clk_step 28
+set reg_clk_lead 15
 
 # repair (ps)
 set setup_margin 10
