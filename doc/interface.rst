@@ -309,18 +309,19 @@ takes ``trst_n`` as a direct asynchronous clear.
 | ``rst_n``     | 8 ``clk``       | the core returns to idle: an estimate or |
 |               | cycles          | BIST in progress is abandoned, the link  |
 |               |                 | drops valid at the third ``clk`` edge    |
-|               |                 | after ``rst_n`` falls, coupling_stale is set, the        |
-|               |                 | capture unit disarms. The register port  |
-|               |                 | keeps working. A COUPLING access in      |
-|               |                 | flight is finished as refused with       |
-|               |                 | access_error set. Register values on     |
-|               |                 | ``reg_clk`` are kept.                    |
+|               |                 | after ``rst_n`` falls, coupling_stale is |
+|               |                 | set, the capture unit disarms. The       |
+|               |                 | register port keeps working. A COUPLING  |
+|               |                 | access in flight completes or is refused |
+|               |                 | with access_error set. Register values   |
+|               |                 | on ``reg_clk`` are kept.                 |
 +---------------+-----------------+------------------------------------------+
 | ``reg_rst_n`` | 8 ``reg_clk``   | the registers return to their reset      |
 |               | cycles          | values, ``reg_ack`` and ``reg_irq`` go   |
 |               |                 | low at the third ``reg_clk`` edge after  |
-|               |                 | ``reg_rst_n`` falls. A running estimate continues. A   |
-|               |                 | coupling access in flight completes in   |
+|               |                 | ``reg_rst_n`` falls. A running estimate  |
+|               |                 | continues. A coupling access in flight   |
+|               |                 | completes in                             |
 |               |                 | the core and its answer is dropped.      |
 |               |                 | No transfer is acknowledged until the    |
 |               |                 | crossing handshake is idle again.        |

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 02: clock trees and routing, first GDS
-=========================================
+==========================================
 
 The three-lane netlist of run 01 (38,982 cells after synthesis) was taken
 from placement to GDS with ``make final measure BUILD=build/route`` at eight

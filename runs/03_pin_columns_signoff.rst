@@ -1,12 +1,15 @@
-==============================================
+================================================
 Run 03: macro pin columns and the first sign-off
-==============================================
+================================================
 
 Synthesis had meanwhile grown the netlist to 42,649 cells, and the
 floorplan grew with it (die 217.73 x 136.08 um). ``make final
 BUILD=build/dpde`` took this netlist from synthesis to GDS in about two and
-a half minutes at eight threads. Sign-off then ran in full
-(``signoff run signoff/dpde.toml --out build/signoff/full``, 29 minutes).
+a half minutes at eight threads. Sign-off then ran
+(``signoff run signoff/dpde.toml --out build/signoff/full``) for 29
+minutes. It was stopped in its equivalence item, because the layout files
+it was reading had been rebuilt under it, so it gave no verdict and wrote no
+report.json. The results below are what its checks had printed by then.
 
 Router violations at the Gram macros
 ====================================

@@ -2,11 +2,25 @@
 Runs
 ====
 
-One line per run that decided something. Slack and hold are at SS unless
-stated; a dash is a figure the run did not reach.
+One line per run that decided something. Setup slack is the worst over the
+modes at SS and hold the worst at FF; a dash is a figure the run did not
+reach. DRC counts the sign-off deck's markers.
 
-+-----+------------+-------------------+----------+---------+---------+----------+-----+---------------+----------------------------+
-| run | commit     | stage reached     | WNS (ps) | TNS (ns)| hold    | overflow | DRC | area (um2)    | record                     |
-+=====+============+===================+==========+=========+=========+==========+=====+===============+============================+
-| 01  | d735789    | synthesis         | -        | -       | -       | -        | -   | 5,192 cells   | ``01_first_synthesis.rst`` |
-+-----+------------+-------------------+----------+---------+---------+----------+-----+---------------+----------------------------+
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| run | commit  | stage       | WNS (ps) | TNS (ns)| hold    | overflow | DRC  | cells, area    | record                         |
+|     |         | reached     |          |         | (ps)    |          |      | (um2)          |                                |
++=====+=========+=============+==========+=========+=========+==========+======+================+================================+
+| 01  | d735789 | synthesis   | -        | -       | -       | -        | -    | 38,982, 5,192  | ``01_first_synthesis.rst``     |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| -   | d3e14d1 | placement   | -2.8     | -0.005  | -       | -        | -    | 46% start      | this table: the scan output    |
+|     |         |             |          |         |         |          |      |                | gates and the flow's false     |
+|     |         |             |          |         |         |          |      |                | path took WNS from -100.2      |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 02  | 238263b | GDS         | +53.1    | 0       | +4.5    | 0        | -    | 48,457, 6,610  | ``02_first_route.rst``         |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 03  | 08bd89e | GDS, most   | +38.2    | 0       | +6.7    | 0        | 116  | 51,577, 6,862  | ``03_pin_columns_signoff.rst`` |
+|     |         | of sign-off |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 04  | cef2357 | GDS,        | +57.2    | 0       | +7.0    | 0        | see  | 38,955 synth.  | ``04_signoff.rst``             |
+|     |         | sign-off    |          |         |         |          | 04   |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
