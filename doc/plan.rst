@@ -270,6 +270,17 @@ vectors are within 0.5% to 1.5% of the generating ones, and within 2.2e-4 to
 degrades to between 3.5% and 113%, so captures should be taken near
 -12 dBFS RMS. These figures are printed by ``model/make_cases.py``.
 
+RTL freeze
+==========
+
+The RTL in ``rtl/`` and ``macros/`` is frozen at commit dc83319, the last
+commit that changed it. Synthesis of the frozen RTL at SS gives 38,941
+standard cells (5,184 um2) and 7,327 um2 of macros by their LEF outlines.
+At 46% starting utilization and 1.6:1 this gives a core of 213.84 x
+132.84 um (45.9% after rounding to whole rows and sites) and a die of
+216.00 x 135.00 um. A later RTL change needs a reason from a report, a
+review or a failing test.
+
 Units
 =====
 

@@ -38,7 +38,7 @@ step() {
 }
 
 step design-files "" python3 scripts/design_files.py --check
-step signoff-quick "" signoff run -j 4 signoff/dpde.toml --only lock,design,bench,mutants
+step signoff-quick "" signoff run -j 4 signoff/dpde.toml --only lock,design,bench,coverage,mutants
 step synthesis "" make synth
 step floorplan "synthesis" make floorplan
 step placement "floorplan" make place
