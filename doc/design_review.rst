@@ -85,3 +85,9 @@ top-level testbench.
 |     |          | tell a cut frame from the next     | term 0 and restarts the DFE's      |                          |
 |     |          | good one.                          | word count.                        |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
+
+The bench's ``cases`` run also solves the ``envelope`` case, a
+constant-envelope capture whose repeated basis terms leave the diagonal
+loading alone to keep the matrix solvable, so that a one-bit error of the
+solver shows in its coefficients. The ``scan`` run checks that ``scan_en``
+holds every macro's enables low, by raising it during a BIST write pass.
