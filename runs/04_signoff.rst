@@ -1,0 +1,50 @@
+==========================================
+Run 04: whole sign-off of the routed block
+==========================================
+
+The routed layout of commit cef2357 (the frozen RTL, 38,941 cells after
+synthesis, 50,324 after routing) was measured with ``make final measure``
+and then signed off whole with ``signoff run signoff/dpde.toml --out
+build/signoff/full2``, nothing else running. ``make measure`` printed::
+
+    func ss: worst slack max 57.2 tns max 0.0 worst slack min 17.7 tns min 0.0
+    mbist ff: worst slack max 331.5 tns max 0.0 worst slack min 6.5 tns min 0.0
+    skew 36.8 ps (limit 80.0); latest late to earliest early, derated and without common path credit, 70.5 ps
+    hold buffers: 5960 cells, 498.9 um2 of 6756.2 um2 of standard cells, 7.4% (limit 10%)
+    Vt mix: L 46134, SL 4190; SLVT 8.3% of cells (limit 32%)
+
+Sign-off passed lock, rebuilt, design, bench, size, structure, coverage,
+grid, placement, crossings, LVS, parasitics, electrical, slack (96 of 96
+items, every mode at SS and FF), corners, routing, exceptions,
+constrained, clocks, sdc, equivalence, macros, mutants, gate simulation
+and power. DRC failed on one rule that stock blocks do not break::
+
+    FAIL  drc          3 of 4 items passed, 1474 s
+      fail rule/M6.W.2: 112 of 'Max. vertical width of M6 : 640nm' at (109.38, 90.58) in dpde, ...
+
+The markers are the M6 landings of the power grid's stacked vias from M5
+to M8, which take the width of the 1.6 um M8 strap. The fix belongs to the
+grid (``flow/floorplan.tcl``): a narrower landing or a via array limited
+to the M6 width. The IR drop of run 03 (23.7% on VDD) points at the same
+grid, which lacks M6 straps over the input band and capture row.
+
+The IR check and the RTL check had not reported when this record was
+written; their outcome is in the log of the run
+(``build/signoff/full2``) and stays open in ``signoff/pending`` until it
+is read.
+
++----------------------+--------------+--------------+
+| figure               | run 03       | run 04       |
++======================+==============+==============+
+| setup WNS, SS        | +38.2 ps     | +57.2 ps     |
++----------------------+--------------+--------------+
+| hold WNS, FF         | +6.7 ps      | +6.5 ps      |
++----------------------+--------------+--------------+
+| core skew            | not measured | 36.8 ps      |
++----------------------+--------------+--------------+
+| hold buffers         | 6.9%         | 7.4%         |
++----------------------+--------------+--------------+
+| router violations    | 0            | 0            |
++----------------------+--------------+--------------+
+| M6.W.2 markers       | 116          | 112          |
++----------------------+--------------+--------------+
