@@ -33,6 +33,13 @@ written; their outcome is in the log of the run
 (``build/signoff/full2``) and stays open in ``signoff/pending`` until it
 is read.
 
+The own gate-level checks ran on the final netlist
+(``make gate-scan gate-bist gate-reset GATE_NETLIST=build/dpde/6_final.v``)::
+
+    PASS gate scan: 1 runs (GATE PASS scan shift, 16 chains, 2862 shifts)
+    PASS gate bist: 1 runs (GATE PASS BIST, a clean run and a fault in each of 14 macros)
+    PASS gate reset: 6 runs (GATE PASS reset, every control output known after reset)
+
 +----------------------+--------------+--------------+
 | figure               | run 03       | run 04       |
 +======================+==============+==============+
