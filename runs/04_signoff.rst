@@ -28,10 +28,18 @@ grid (``flow/floorplan.tcl``): a narrower landing or a via array limited
 to the M6 width. The IR drop of run 03 (23.7% on VDD) points at the same
 grid, which lacks M6 straps over the input band and capture row.
 
-The IR check and the RTL check had not reported when this record was
-written; their outcome is in the log of the run
-(``build/signoff/full2``) and stays open in ``signoff/pending`` until it
-is read.
+The IR check failed on both rails and the RTL check passed. The verdict was
+``SIGNOFF FAIL``, with ir, drc and record failing::
+
+    fail drop/VDD: 23.783 % (at most 2.4), 166 mV at gen_capture_mem[7].u_mem.gen_macro_256x64.u_macro (206.54, 28.104)
+    fail drop/VSS: 13.551 % (at most 2.4), 94.9 mV at input6859 (4.455, 1.08)
+    figures: ... power_mw=109.88 period_ns=0.943 setup_slack_ns=0.064255 hold_slack_ns=0.006706 ...
+    SIGNOFF FAIL dpde (not signed off): 27 passed; failed: ir, drc, record; not applicable: frozen, antenna, levels, faults
+
+The record check failed because ``runs/signoff.csv`` does not exist yet; it
+is written by a run with ``--record``, which is to follow the grid fix. The
+workload's power is 109.9 mW, with the macros at the power the
+specification assumes, so the power and the drop are estimates.
 
 The own gate-level checks ran on the final netlist
 (``make gate-scan gate-bist gate-reset GATE_NETLIST=build/dpde/6_final.v``)::
