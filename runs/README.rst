@@ -21,6 +21,6 @@ reach. DRC counts the sign-off deck's markers.
 | 03  | 08bd89e | GDS, most   | +38.2    | 0       | +6.7    | 0        | 116  | 51,577, 6,862  | ``03_pin_columns_signoff.rst`` |
 |     |         | of sign-off |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
-| 04  | cef2357 | GDS,        | +64.3    | 0       | +6.7    | 0        | 112  | 38,955 synth.  | ``04_signoff.rst``             |
+| 04  | cef2357 | GDS,        | +64.3    | 0       | +6.7    | 0        | 112  | 38,941 synth.  | ``04_signoff.rst``             |
 |     |         | sign-off    |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
