@@ -81,3 +81,9 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_capture_cycles"
 max = 55500
+
+# outline at RTL freeze: 1.6:1 at 46% starting utilization gives a die of 216.00 x 135.00 um
+[[goal]]
+figure = "die_area_um2"
+min = 28870
+max = 29160
