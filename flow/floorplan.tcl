@@ -44,15 +44,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Outline: the die is the 1.6:1 rectangle, and the core inside its margin
-# holds cells and macros at the starting utilization.
-# With the die W = r H, (r H - 2m)(H - 2m) = A gives its height.
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set margin2 [expr {2.0 * $core_margin}]
-set a $outline_ratio
-set b [expr {-$margin2 * ($outline_ratio + 1.0)}]
-set c [expr {$margin2 * $margin2 - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+# Outline: frozen numbers. The core inside the margin must still hold the
+# cells and macros at the starting utilization.
+lassign $die_size die_width die_height
 set site_master {}
 foreach lib [$db getLibs] {
   set site_master [$lib findSite $site]
@@ -62,16 +56,20 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
-set rows [expr {round(($die_height - $margin2) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round((($core_height + $margin2) * $outline_ratio - $margin2) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + $margin2}]
-set die_height [expr {$core_height + $margin2}]
+set core_width [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
+set rows [expr {$core_height / $row_height}]
+if {abs($rows - round($rows)) > 1e-6} {
+  flow_fail [format "core height %.3f um is not a whole number of rows" $core_height]
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2 with scan flops, macros %.1f um2, core %.2f x %.2f um (%.1f%%), die %.2f x %.2f um (%.3f:1)" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}] \
   $die_width $die_height [expr {$die_width / $die_height}]]
+if {$utilization > $start_utilization + 0.005} {
+  flow_fail [format "cells and macros fill %.1f%% of the frozen core, over the starting %.0f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $start_utilization}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -232,31 +230,25 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M6 stays off the strip over the input band and the capture row, where
-# the DFE interleave is sorted on M6. A temporary obstruction cuts the
-# straps there; the strip is fed from M8 through the M5 straps.
-set m6 [[ord::get_db_tech] findLayer M6]
-set strip [odb::dbObstruction_create $block $m6 [um $core_x0] [um $core_y0] \
-  [um $core_x1] [um [expr {$capture_top + $sort_strip_margin}]]]
-
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $mesh_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing $macro_m5_spacing -pitch $macro_m5_pitch
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
 pdngen
-odb::dbObstruction_destroy $strip
 
 # pins
 proc bus {name width} {

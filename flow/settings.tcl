@@ -46,9 +46,11 @@ if {[info exists ::env(SDC_FILE)]} {
 # the flow itself.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
-# floorplan
+# floorplan: the outline frozen with the RTL, 1.6:1 at 46% starting
+# utilization of the frozen netlist with its scan flops
 set site asap7sc7p5t
 set start_utilization 0.46
+set die_size {216.00 135.00}
 set outline_ratio 1.6
 set core_margin 1.08
 set macro_halo 2.0
@@ -90,22 +92,33 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.3
-set m6_width 0.288
-set m6_spacing 0.096
-set m6_pitch 5.4
-set m6_offset 0.513
-set mesh_width 1.6
-set mesh_spacing 4.65
 
-# Bumps of each supply sit 50 um apart, so a 12.5 um mesh puts a strap of
-# the right net under every bump.
-set mesh_pitch 12.5
+# The M8/M9 mesh is as wide as the rules allow (2 um, 1 um apart), and M6
+# straps sit in the gaps between M8 straps. Offsets are strap centres.
+set mesh_pitch 6.0
 set mesh_offset 2.0
-set sort_strip_margin 1.0
+set mesh_width 2.0
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+set m6_width 0.288
+set m6_spacing [expr {$mesh_pitch / 2.0 - $m6_width}]
+set m6_offset [expr {$mesh_offset + $mesh_pitch / 4.0}]
+
+# Stacks from M5 to M8 land on M6 and M7 under the M8 strap; six rows of
+# cuts keep those landings under the 640 nm width rule.
+set stack_cut_pitch {0.08 0.08}
+set stack_cut_rows 6
+
+# Over the macros, whose M4 pins carry several milliamperes, M5 straps run
+# at a finer pitch and each gets its own stacks to M8.
+set macro_m5_pitch 2.16
+set macro_m5_spacing [expr {$macro_m5_pitch / 2.0 - $m5_width}]
 
 # pdngen's default via arrays above M6 break the cut spacing rules of the kit
-set stack_cut_pitch {0.08 0.08}
 set mesh_cut_pitch 0.114
+
+# The DFE sort crosses the input band and capture row on M6 and needs about
+# 256 free tracks across its worst cut.
+set sort_tracks 256
 
 # scan
 set scan_chains 16
