@@ -3,7 +3,7 @@
 
 VDD and VSS bumps each stand on a 50 um pitch from the die's lower left corner, the VSS grid shifted by 25 um in x
 and y from the VDD grid, with the first VDD bump 25 um in from the corner. A bump feeds every strap of its net that
-crosses its pad, at the pad's centre line.
+crosses its pad, at points 3 um apart along the strap inside the pad.
 """
 import argparse
 import re
@@ -13,6 +13,8 @@ from pathlib import Path
 PITCH = 50.0
 FIRST = {"VDD": 25.0, "VSS": 50.0}
 PAD = 16.0
+STEP = 3.0
+ALONG = (-2, -1, 0, 1, 2)
 
 
 def read_def(path):
@@ -43,10 +45,10 @@ def feed_points(die, straps, first):
         while y <= die[3]:
             under = []
             for layer, x1, y1, x2, y2, _ in straps:
-                if x1 == x2 and abs(x1 - x) <= PAD / 2 and min(y1, y2) <= y <= max(y1, y2):
-                    under.append((layer, x1, y))
-                elif y1 == y2 and abs(y1 - y) <= PAD / 2 and min(x1, x2) <= x <= max(x1, x2):
-                    under.append((layer, x, y1))
+                if x1 == x2 and abs(x1 - x) <= PAD / 2:
+                    under += [(layer, x1, y + k * STEP) for k in ALONG if min(y1, y2) <= y + k * STEP <= max(y1, y2)]
+                elif y1 == y2 and abs(y1 - y) <= PAD / 2:
+                    under += [(layer, x + k * STEP, y1) for k in ALONG if min(x1, x2) <= x + k * STEP <= max(x1, x2)]
             points += under
             y += PITCH
         x += PITCH
