@@ -171,8 +171,7 @@ foreach entry $gram {
 }
 verdict capture_row [expr {$faults eq {}}] [expr {$faults eq {} ? "PA0 to PA7 west to east, R180 and MX pairs, Gram store on the north edge" : [join $faults "; "]}]
 
-# Keep-outs: no cell within a halo of a macro, and no M6 strap over the
-# strip of the capture row and the input band.
+# Keep-outs: no cell within a halo of a macro
 set intruders 0
 set example ""
 set boxes {}
@@ -230,29 +229,136 @@ foreach blockage [$block getBlockages] {
 verdict channels [expr {[dict size $channels] == 6 && $loose eq {} && [lsort -unique [dict values $channels]] eq {1}}] \
   [expr {$loose eq {} ? "soft blockages in [dict size $channels] pin channels" : "soft blockages outside a channel: [join $loose {; }]"}]
 
-set strip_top [expr {[[[lindex $capture 0 1] getBBox] yMax] + round($sort_strip_margin * $dbu)}]
-set strip_straps 0
+# Supply over the sort strip: the DFE sort crosses the input band and the
+# capture row on M6, so the grid's M6 straps and stack landings there must
+# leave it sort_tracks free tracks at every vertical cut.
+set strip_top [[[lindex $capture 0 1] getBBox] yMax]
 set mesh_layers {}
+set m6_shapes {}
+set stacks [dict create]
+set m5_straps [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     continue
   }
+  set net_name [$net getName]
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        lassign [$wire getViaXY] via_x via_y
+        set layers {}
+        foreach box [$via getBoxes] {
+          set layer [[$box getTechLayer] getName]
+          lappend layers $layer
+          if {$layer eq "M6"} {
+            lappend m6_shapes [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+              [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+          }
+        }
+        if {[lsearch $layers V7] >= 0} {
+          dict lappend stacks "$net_name [expr {([$wire xMin] + [$wire xMax]) / 2}]" [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        }
         continue
       }
       set layer [[$wire getTechLayer] getName]
       if {[lsearch $mesh_layers $layer] < 0} {
         lappend mesh_layers $layer
       }
-      if {$layer eq "M6" && [$wire yMin] < $strip_top && [$wire yMax] > [$core yMin]} {
-        incr strip_straps
+      if {$layer eq "M6"} {
+        lappend m6_shapes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+      if {$layer eq "M5" && [$wire yMax] - [$wire yMin] > [$core dy] / 2} {
+        dict set m5_straps "$net_name [expr {([$wire xMin] + [$wire xMax]) / 2}]" 1
       }
     }
   }
 }
-verdict sort_strip [expr {$strip_straps == 0}] "$strip_straps M6 straps over the capture row and input band"
+
+set m6 [[ord::get_db_tech] findLayer M6]
+set track_ys {}
+foreach grid [$block getTrackGrids] {
+  if {[$grid getTechLayer] eq $m6} {
+    foreach y [$grid getGridY] {
+      if {$y > [$core yMin] && $y < $strip_top} {
+        lappend track_ys $y
+      }
+    }
+  }
+}
+set clearance [expr {[$m6 getWidth] / 2 + [$m6 getSpacing]}]
+set strip_shapes {}
+foreach shape $m6_shapes {
+  lassign $shape x0 y0 x1 y1
+  if {$y0 - $clearance < $strip_top && $y1 + $clearance > [$core yMin]} {
+    lappend strip_shapes [list $x0 $x1 [expr {$y0 - $clearance}] [expr {$y1 + $clearance}]]
+  }
+}
+
+# blocked tracks at one cut: merge the shapes' spans, then count tracks in them
+proc free_tracks {x} {
+  global strip_shapes track_ys
+  set spans {}
+  foreach shape $strip_shapes {
+    lassign $shape x0 x1 y0 y1
+    if {$x >= $x0 && $x <= $x1} {
+      lappend spans [list $y0 $y1]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set free 0
+  set index 0
+  foreach y $track_ys {
+    while {$index < [llength $spans] && [lindex $spans $index 1] <= $y} {
+      incr index
+    }
+    set hit 0
+    for {set j $index} {$j < [llength $spans] && [lindex $spans $j 0] < $y} {incr j} {
+      if {[lindex $spans $j 1] > $y} {
+        set hit 1
+        break
+      }
+    }
+    if {!$hit} {
+      incr free
+    }
+  }
+  return $free
+}
+
+set worst_free [llength $track_ys]
+set worst_x [$core xMin]
+for {set x [$core xMin]} {$x < [$core xMax]} {incr x [expr {round(0.25 * $dbu)}]} {
+  set free [free_tracks $x]
+  if {$free < $worst_free} {
+    set worst_free $free
+    set worst_x $x
+  }
+}
+verdict sort_strip [expr {$worst_free >= $sort_tracks && [llength $track_ys] > 0}] \
+  [format "%d of %d M6 tracks over the input band and capture row free of the grid at the worst cut (x %.2f um), at least %d needed" \
+    $worst_free [llength $track_ys] [um $worst_x] $sort_tracks]
+
+# Every M5 strap is fed from M8 at least once a mesh pitch along its length.
+set long_gaps 0
+set worst_gap 0
+dict for {strap -} $m5_straps {
+  set ys [list [$core yMin] [$core yMax]]
+  if {[dict exists $stacks $strap]} {
+    set ys [concat $ys [dict get $stacks $strap]]
+  }
+  set ys [lsort -integer $ys]
+  for {set i 1} {$i < [llength $ys]} {incr i} {
+    set gap [expr {[lindex $ys $i] - [lindex $ys [expr {$i - 1}]]}]
+    set worst_gap [expr {max($worst_gap, $gap)}]
+  }
+}
+verdict feeds [expr {[dict size $m5_straps] > 0 && $worst_gap <= round($mesh_pitch * $dbu)}] \
+  [format "%d M5 straps, longest run without a stack to M8 %.2f um (at most %.2f)" \
+    [dict size $m5_straps] [um $worst_gap] $mesh_pitch]
 
 # routing layers
 set faults {}
