@@ -63,6 +63,9 @@ printed::
     hold buffers: 4899 cells, 407.4 um2 of 6609.9 um2 of standard cells, 6.2% (limit 10%)
     Vt mix: L 43053, SL 5404; SLVT 11.2% of cells (limit 32%)
 
-Sign-off was not run on this layout, since build/dpde held another
-engineer's placement at the time. The GDS was streamed but checked only
-for its port labels (669 on M5) and vias.
+Sign-off was not run on this layout. Its configuration reads the layout
+from build/dpde, and another build of the flow was running in that folder
+at the same time, so this run was built in build/route and its layout was
+never in the folder that sign-off reads. A concurrent build in build/dpde
+later stopped the sign-off of run 03 as well. The GDS was streamed but
+checked only for its port labels (669 on M5) and vias.
