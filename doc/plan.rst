@@ -275,10 +275,8 @@ RTL freeze
 
 The RTL in ``rtl/`` and ``macros/`` is frozen at commit dc83319, the last
 commit that changed it. Synthesis of the frozen RTL at SS gives 38,941
-standard cells (5,184 um2) and 7,327 um2 of macros by their LEF outlines.
-At 46% starting utilization and 1.6:1 this gives a core of 213.84 x
-132.84 um (45.9% after rounding to whole rows and sites) and a die of
-216.00 x 135.00 um. A later RTL change needs a reason from a report, a
+standard cells (5,184 um2) and 7,327 um2 of macros by their LEF outlines,
+which fix the outline derived in the section Floorplan. A later RTL change needs a reason from a report, a
 review or a failing test.
 
 Units
@@ -359,10 +357,8 @@ because the chip's TAP network samples it on its own falling edge.
 
 Clock gates (``dpde_icg``, with the scan enable on the test pin) cover the
 capture registers, coefficient cache, reflection lanes, basis, Gram lanes,
-solver and BIST. Core skew must stay within 80 ps. The macros' clock pins
-hang on the register tree with a planned early offset of about 40 ps, so the
-macros' 55 ps hold requirement (50 ps plus the 10% derate) is met with few
-delay cells and read paths gain time. Hold buffers must stay under 10% of
+solver and BIST. The clock trees, the macros' early clock and the skew
+target are in the section Clock tree. Hold buffers must stay under 10% of
 the cell area. LVT is the base threshold, and SLVT is limited to 32% of the
 cells.
 
@@ -418,3 +414,324 @@ are blocked over the macros. The kit's Liberty for these macros is typical
 only (clock to output 218 ps, setup and hold 50 ps), so the constraints
 derate them by 10%, and every figure that rests on these models is an
 estimate. The project has its own behavioural model of each macro.
+
+Floorplan
+=========
+
+The floorplan follows the data from south to north. The DFE abuts the long
+south edge, so its pins, the input registers and the eight capture macros
+lie along that edge. The reflection lanes read every capture macro and the
+coupling macro, so they sit in the middle band just above the capture row.
+The Gram store and the solver only take the lanes' products and send 72
+words back, so they take the north band. The solver macro sits in the
+north-east corner, because the ``dfe_coef_*`` pins are at the east end of
+the DFE edge. The register port, clock, scan and TAP pins are on the north
+edge, away from the DFE.
+
+Outline
+-------
+
+The core holds the synthesized cells and the macros at 46% utilization.
+Every flop outside the TAP counts as its scan twin, because the swap comes
+after the outline is fixed. For the frozen RTL the floorplan stage reads
+5,721.2 um2 of cells with scan flops and 7,326.7 um2 of macros (their LEF
+outlines), so the core needs 13,047.9 / 0.46 = 28,365 um2.
+
+The die is a 1.6:1 rectangle with its long edge south, and the core sits
+1.08 um (four rows) inside it. For a die height H, (1.6 H - 2.16)(H - 2.16)
+= 28,365 um2 gives H = 134.90 um. The core height is rounded to whole rows
+of 0.27 um, which gives 492 rows, a core height of 132.84 um and a die
+height of 135.00 um. The die width is then 1.6 x 135.00 = 216.00 um, and
+the core width of 213.84 um is exactly 3,960 sites of 0.054 um. The core
+has 28,406.5 um2, so the starting utilization comes out at 45.9%.
+
+The outline is frozen at these numbers: die 216.00 x 135.00 um, core
+213.84 x 132.84 um. Sign-off holds the die area between 28,870 and
+29,160 um2 as a goal, so a netlist that moved the outline would fail there.
+
+Bands
+-----
+
+From south to north the core is cut into three bands. Heights are in um
+from the die's lower edge.
+
++--------------+-----------------+--------------------------------------------+
+| band         | y (um)          | contents                                   |
++==============+=================+============================================+
+| input band   | 1.08 to 7.27    | 23 rows (6.21 um) for the DFE input        |
+|              |                 | registers under their pins                 |
++--------------+-----------------+--------------------------------------------+
+| capture row  | 7.27 to 49.27   | the eight capture macros, 42.00 um high    |
++--------------+-----------------+--------------------------------------------+
+| middle band  | 49.27 to 100.32 | read-data registers above the capture row, |
+|              |                 | the coupling macro, coefficient cache,     |
+|              |                 | reflection lanes, basis and Gram lanes     |
++--------------+-----------------+--------------------------------------------+
+| north band   | 100.32 to       | Gram store and solver macro flush with the |
+|              | 133.92          | core's north edge, solver, register block  |
+|              |                 | and control                                |
++--------------+-----------------+--------------------------------------------+
+
+The input band is kept short so that each input register sits a few
+microns from its pin and from the capture macros. In run 04 it holds 493
+of the input flops, the input port buffers and about 2,200 hold buffers.
+The 512 data bits arrive interleaved across the eight PAs, and the sort
+into per-PA words runs on M6 above the capture row, where the macros
+block only M1 to M4. Up to 256 sorted wires cross the cut between PA3 and
+PA4.
+
+There are no fences. The placer pulls each unit towards the macros and
+pins it talks to. In the placed design of run 04 the units landed as
+below (the middle 80% of each unit's cells).
+
++----------------------+-----------------------------------------------------+
+| unit                 | placed at (um)                                      |
++======================+=====================================================+
+| read fan-in          | rows just above the capture row, y 52 to 58         |
++----------------------+-----------------------------------------------------+
+| reflection lanes     | around the coupling macro, x 28 to 64, y 59 to 112  |
++----------------------+-----------------------------------------------------+
+| coefficient cache    | west of the coupling macro, x 17 to 32              |
++----------------------+-----------------------------------------------------+
+| basis                | middle band, x 67 to 168, y 56 to 85                |
++----------------------+-----------------------------------------------------+
+| Gram lanes           | under the Gram store, x 102 to 156, y 63 to 97      |
++----------------------+-----------------------------------------------------+
+| solver               | around its macro, x 156 to 199, y 86 to 125         |
++----------------------+-----------------------------------------------------+
+| coefficient link     | near the east edge, x 200 to 209, y 63 to 69        |
++----------------------+-----------------------------------------------------+
+| control, registers   | north-west, under the register port pins            |
++----------------------+-----------------------------------------------------+
+
+Note that the coefficient cache landed behind the coupling macro, whose
+pins face east, so its 32 read wires pass round the macro.
+
+Macros
+------
+
+Every macro has its pins on one long edge on M4 (the left edge in R0), so
+each is turned to face that edge towards the logic it serves. Only R0, MX,
+MY and R180 are used. After placing a macro the floorplan moves it down by
+less than one M4 pitch so that its pins meet the M4 tracks.
+
++-------------------+--------+-------------------+---------------------------------+
+| macro             | orient | lower left (um)   | pins face                       |
++===================+========+===================+=================================+
+| capture PA0       | R180   | 1.080, 7.272      | east, into pair 0's channel     |
++-------------------+--------+-------------------+---------------------------------+
+| capture PA1       | MX     | 34.830, 7.272     | west, into pair 0's channel     |
++-------------------+--------+-------------------+---------------------------------+
+| capture PA2       | R180   | 55.566, 7.272     | east                            |
++-------------------+--------+-------------------+---------------------------------+
+| capture PA3       | MX     | 89.262, 7.272     | west                            |
++-------------------+--------+-------------------+---------------------------------+
+| capture PA4       | R180   | 109.998, 7.272    | east                            |
++-------------------+--------+-------------------+---------------------------------+
+| capture PA5       | MX     | 143.748, 7.272    | west                            |
++-------------------+--------+-------------------+---------------------------------+
+| capture PA6       | R180   | 164.484, 7.272    | east                            |
++-------------------+--------+-------------------+---------------------------------+
+| capture PA7       | MX     | 198.180, 7.272    | west                            |
++-------------------+--------+-------------------+---------------------------------+
+| coupling          | MY     | 40.392, 55.248    | east, to the reflection lanes   |
++-------------------+--------+-------------------+---------------------------------+
+| Gram 0            | MY     | 64.746, 100.320   | east, into the first channel    |
++-------------------+--------+-------------------+---------------------------------+
+| Gram 1            | R0     | 89.100, 100.320   | west, into the first channel    |
++-------------------+--------+-------------------+---------------------------------+
+| Gram 2            | MY     | 101.466, 100.320  | east, into the second channel   |
++-------------------+--------+-------------------+---------------------------------+
+| Gram 3            | R0     | 125.820, 100.320  | west, into the second channel   |
++-------------------+--------+-------------------+---------------------------------+
+| solver            | R0     | 206.550, 105.888  | west, to the solver             |
++-------------------+--------+-------------------+---------------------------------+
+
+The capture macros stand in four facing pairs, so two macros share one pin
+channel. In R0 the read data pins are at the bottom of the pin edge, so
+R180 and MX also turn each macro upside down. The write pins then face
+south towards the input band and ``rd_out`` faces north towards the read
+fan-in and the lanes. The Gram store forms two facing pairs with ``rdata``
+at the bottom, towards the Gram lanes. The bank is 4 x 8.36 + 2 x 16 + 4 =
+69.44 um wide and centred at 46% of the core width, a little west of the
+middle, which leaves the north-east corner to the solver.
+
+The coupling macro's pin edge is placed at 30% of the core width, west of
+the centre where the lanes start. At the frozen height, though, the macro
+reaches up beside the Gram store. Its top with the halo is at 99.27 um,
+above the Gram store's lower halo at 98.32 um. The floorplan then moves it
+west until its pins face a full 16 um channel in front of Gram 0, so its
+pin edge is at 48.75 um rather than 65.23 um.
+
+Channels and halos
+------------------
+
+Every macro has a 2 um halo without rows. Tapcell drops row pieces under
+14 um, because they would have no tap, so a gap between macros needs 18 um
+(14 um plus both halos) before it holds any row.
+
++----------------------------------+----------+------------------------------------+
+| gap                              | width    | from                               |
++==================================+==========+====================================+
+| capture pin channel (four)       | 17.02 um | (213.84 - 8 x 16.72 - 3 x 4) / 4   |
++----------------------------------+----------+------------------------------------+
+| between capture pairs (three)    | 4 um     | setting, the backs have no pins    |
++----------------------------------+----------+------------------------------------+
+| Gram pin channel (two)           | 16 um    | setting                            |
++----------------------------------+----------+------------------------------------+
+| between the Gram pairs           | 4 um     | setting                            |
++----------------------------------+----------+------------------------------------+
+| coupling pins to Gram 0          | 16 um    | as a Gram channel                  |
++----------------------------------+----------+------------------------------------+
+| capture row to coupling macro    | 6 um     | 2 um halo and a 4 um gap           |
++----------------------------------+----------+------------------------------------+
+
+The capture row fills the core width, so its pin channels share what the
+macros and the gaps between pairs leave over. The floorplan stops if that
+drops below 10 um. All pin channels of the frozen floorplan are under
+18 um, so they carry only wires. The read-data registers sit at the mouth
+of each capture channel, in the rows above the capture row. Each channel
+also gets a soft placement blockage that leaves 6 um at either end, which
+keeps its middle free for wires if a channel ever grows wide enough for
+rows.
+
+Pins
+----
+
+Pins are M5 shapes, 0.024 x 0.4 um, on slots of 0.384 um (eight M5
+tracks), with 2 um kept clear at each corner. The DFE needs 549 pins, and
+549 x 0.384 = 210.8 um fits the 212 um that the south edge leaves, so both
+edges have 552 slots starting at x = 2.220 um. If the DFE pins did not fit,
+the floorplan would lower the pitch by whole tracks down to 0.24 um.
+
++-------+------------------------------------------+--------------------+------------------+
+| edge  | pins, in order                           | slots              | x (um)           |
++=======+==========================================+====================+==================+
+| south | ``dfe_cap_valid``, ``dfe_cap_data[0]``   | 1 to 549, every    | 2.604 to 213.036 |
+|       | to ``[511]``, ``dfe_coef_ready``,        | slot, west to east |                  |
+|       | ``dfe_coef_valid``, ``dfe_coef_first``,  |                    |                  |
+|       | ``dfe_coef_last``, ``dfe_coef_data[0]``  |                    |                  |
+|       | to ``[31]``                              |                    |                  |
++-------+------------------------------------------+--------------------+------------------+
+| north | ``reg_clk``, ``reg_rst_n``, ``reg_req``, | even slots 0 to    | 2.220 to 62.892  |
+|       | ``reg_write``, ``reg_addr[0]`` to        | 158, west to east  |                  |
+|       | ``[9]``, ``reg_wdata[0]`` to ``[31]``,   |                    |                  |
+|       | ``reg_ack``, ``reg_rdata[0]`` to         |                    |                  |
+|       | ``[31]``, ``reg_irq``                    |                    |                  |
++-------+------------------------------------------+--------------------+------------------+
+| north | ``clk``, ``rst_n``, ``scan_en``          | 274, 276, 278      | 107.436 to       |
+|       |                                          |                    | 108.972          |
++-------+------------------------------------------+--------------------+------------------+
+| north | ``tdo``, ``tdi``, ``tms``, ``trst_n``,   | 550 down to 542,   | 213.420 to       |
+|       | ``tck``                                  | east to west       | 210.348          |
++-------+------------------------------------------+--------------------+------------------+
+| north | ``scan_in[N]``, ``scan_out[N]``          | odd slots          | chain N's stripe |
++-------+------------------------------------------+--------------------+------------------+
+
+The order is the DFE's own. The eight PAs' copies of one bit sit side by
+side (``dfe_cap_data[8k+p]`` is bit k of PA p), so each PA's word is spread
+over the whole edge at 3.072 um per bit, and the sort above the capture
+row gathers it. The north-edge groups take every other slot,
+which leaves the odd slots to the scan pins. These start evenly spread and
+move at stitching to a quarter and three quarters of their chain's stripe,
+so each chain's ends lie above its own flops. In run 04 they span x = 16.6
+to 205.8 um.
+
+Signals route on M2 to M7 and the clock trees on M4 to M7. M8 and M9 carry
+only the supply.
+
+Clock tree
+==========
+
+There are three trees, one per clock port. The tree builder builds each
+tree from LVT buffers (BUFx4, BUFx8, BUFx12f and BUFx16f,
+with BUFx16f at the root) with a skew limit of 50 ps. That leaves 30 ps of
+the 80 ps core skew target for routing, extraction and the derates.
+During the build, clock wires are estimated at M5's resistance, since the
+platform's default clock wire is about three times as resistive and would
+make the tree deeper than the routed tree needs.
+
++-------------+-------+---------+-------+----------------------+------------+
+| tree        | sinks | buffers | depth | latency at the build | skew       |
++=============+=======+=========+=======+======================+============+
+| ``clk``     | 7,178 | 346     | 5-7   | 220 to 242 ps        | 22.0 ps    |
++-------------+-------+---------+-------+----------------------+------------+
+| ``reg_clk`` | 199   | 7       | 2     | 78 ps, before the    | 1.0 ps     |
+|             |       |         |       | delay steps          |            |
++-------------+-------+---------+-------+----------------------+------------+
+| ``tck``     | 158   | 24      | 4-5   | 185 to 190 ps        | 4.9 ps     |
++-------------+-------+---------+-------+----------------------+------------+
+
+These figures are the tree builder's own at SS on placement estimates
+(``make final`` at commit cef2357, run 04).
+
+Macro clocks
+------------
+
+The 14 macros' clock pins hang on the ``clk`` tree 40 ps ahead of the mean
+register arrival. The macros' hold requirement is 55 ps (50 ps in their
+typical Liberty and the 10% derate). With the macro clock 40 ps early, a
+path from a register into a macro needs only 55 - 40 = 15 ps of its own
+delay, so that hold repair needs few delay cells at the 1,371 macro
+inputs. Read paths, which start with the macro's 218 ps clock to output, gain the same
+40 ps.
+
+The tree builder would give the macros a branch of their own, clocked far
+ahead of the registers, so their clock pins are taken off the net while
+the trees are built. Afterwards each macro gets a BUFx8 next to its clock
+pins, hung on the ``clk`` tree net that brings it closest to the aim. The
+tree's levels are about 30 ps apart, so each buffer tries the ten most
+promising nets and keeps the best. The aim is taken from the mean before
+the macro buffers load the tree, and their load moves it about 11 ps
+later.
+
+In run 04 the aim was 201.1 ps and the final mean register arrival
+252.1 ps at SS. The macros came out 22.0 to 68.2 ps ahead of it, 48.6 ps
+on average, with the solver macro least ahead and the coupling macro most.
+
+Register clock
+--------------
+
+In scan shift ``clk`` and ``reg_clk`` are one tester clock, and every path
+between them is timed both ways. The ``reg_clk`` tree alone is two levels
+deep and arrives about 160 ps before the ``clk`` tree, which failed shift
+hold at FF by 77.9 ps in run 02. BUFx4 delay steps of about 28 ps are
+therefore added at the ``reg_clk`` root, one at a time, as long as each
+brings the tree nearer a 15 ps lead over ``clk``. A lead rather than a
+level aim keeps the paths from ``clk`` into ``reg_clk`` clear, which failed
+by 4.6 ps when the tree came out 8.5 ps behind ``clk`` (run 03). In run 04
+six steps put ``reg_clk`` 17.0 ps ahead at the build.
+
+Measured
+--------
+
+Sign-off of run 04 passed its clock checks in every mode, on the routed
+layout with extracted parasitics. ``make measure`` times the core skew
+itself, as the spread of late arrivals at the ``clk`` flops at SS in the
+functional mode, with macros, clock gates and lockup latches left out.
+
++---------------------------------------+-----------+----------------------+
+| figure                                | target    | run 04               |
++=======================================+===========+======================+
+| core skew, own measure                | 80 ps     | 36.8 ps              |
++---------------------------------------+-----------+----------------------+
+| latest late against earliest early    |           | 70.5 ps              |
+| arrival, derated, no common path      |           |                      |
+| credit                                |           |                      |
++---------------------------------------+-----------+----------------------+
+| clock skew, sign-off figure           |           | 32.5 ps              |
++---------------------------------------+-----------+----------------------+
+| skew at the ``clk`` port registers,   | 47.15 ps  | 9.7 ps               |
+| SS, functional mode (600 registers)   |           |                      |
++---------------------------------------+-----------+----------------------+
+| clock slew at a register, TT          | 60 ps     | 29.75 ps             |
++---------------------------------------+-----------+----------------------+
+| ``reg_clk`` lead over ``clk``, mean   |           | 6.4 ps at SS         |
+| arrival                               |           |                      |
++---------------------------------------+-----------+----------------------+
+
+The ``reg_clk`` lead is smaller after routing than the 17.0 ps of the
+build, and shift hold at FF still passes both ways. In the flow report of
+run 04 the worst shift hold path from ``reg_clk`` into ``clk`` at FF
+(``u_regs.host_req`` into its synchronizer) keeps 10.0 ps, and no path
+that ends on a ``reg_clk`` flop keeps less than 7.4 ps.
