@@ -2,53 +2,235 @@
 Integration notes
 =================
 
-``dpde`` is one hardened block. The chip carries eight of them, one for each
-subarray. These notes list what the top level and the test team must provide
-and can expect.
+``dpde`` is one hardened block of 216.00 x 135.00 um, and the chip carries
+eight of them, one for each subarray. Signals use M1 to M7, and M8 and M9
+carry the block's supply mesh, which the top level joins with its bumps.
+The block's sign-off holds at the chip only if the top level meets the
+budgets, reset order and supply below.
 
 Placement and pins
 ==================
 
 The DFE abuts the long south edge. Its pins run west to east in the DFE's
-own order: ``dfe_cap_valid``, ``dfe_cap_data[0]`` to ``[511]`` (bit-interleaved
-across the eight PAs, bit 0 first), ``dfe_coef_ready``, ``dfe_coef_valid``,
-``dfe_coef_first``, ``dfe_coef_last`` and ``dfe_coef_data[0]`` to ``[31]``.
-The north edge carries the register port (west), ``clk`` and ``rst_n``
-(centre), the 16 scan pairs (one pair for each chain's stripe) and the TAP
-(east). Signals use M1 to M7; M8 and M9 carry the power mesh, which the top
-level joins with its bumps at a 50 um pitch.
+own order: ``dfe_cap_valid``, ``dfe_cap_data[0]`` to ``[511]``
+(bit-interleaved across the eight PAs, bit 0 first), ``dfe_coef_ready``,
+``dfe_coef_valid``, ``dfe_coef_first``, ``dfe_coef_last`` and
+``dfe_coef_data[0]`` to ``[31]``. The north edge carries the register port
+(west), ``clk``, ``rst_n`` and ``scan_en`` (centre), the 16 scan pairs (one
+pair above each chain's stripe) and the TAP (east). All pins are M5 shapes
+on a 0.384 um pitch, and their positions are in the block plan (section
+Floorplan, Pins).
 
-Timing assumptions
-==================
+Clocks
+======
 
-+-------------------+------------------------------------------------------+
-| interface         | assumption                                           |
-+===================+======================================================+
-| DFE ports         | 380 ps outside the block, of the 943 ps period,      |
-|                   | counted from the mean clock arrival at the block's   |
-|                   | registers                                            |
-+-------------------+------------------------------------------------------+
-| register port     | 2.0 ns outside, of 4 ns                              |
-+-------------------+------------------------------------------------------+
-| scan              | 5 ns outside, of the 10 ns shift clock               |
-+-------------------+------------------------------------------------------+
-| TAP               | 10 ns outside. ``tdo`` changes on the falling edge   |
-|                   | of ``tck``, and the chip's TAP network must sample   |
-|                   | it on its own falling edge, because the budget is    |
-|                   | set against that edge.                               |
-+-------------------+------------------------------------------------------+
+``clk``, ``reg_clk`` and ``tck`` are asynchronous to each other in every
+mode except scan shift. In shift, ``clk`` and ``reg_clk`` must come from
+one tester clock at 10 ns and reach the block's pins in phase, because
+every path between them is then timed with full setup and hold. In run 04
+the worst shift hold path from ``reg_clk`` into ``clk`` at FF keeps 10.0 ps,
+and no path that ends on a ``reg_clk`` flop keeps less than 7.4 ps (flow
+report), so the skew between the two pins in shift must stay well under
+7.4 ps.
 
-The three clocks are asynchronous. ``clk`` and ``reg_clk`` come from the
-tester at 10 ns and in phase during scan shift.
+The port budgets below count from the mean clock arrival at the block's
+registers, not from the clock pin. A DFE flop that talks to the block
+should therefore be clocked at the block's own insertion delay, which
+sign-off measured on the routed layout of run 04.
+
++-------------+-----------+-----------+-----------+
+| clock       | SS        | TT        | FF        |
++=============+===========+===========+===========+
+| ``clk``     | 220.5 ps  | 163.2 ps  | 131.8 ps  |
++-------------+-----------+-----------+-----------+
+| ``reg_clk`` | 214.0 ps  | 158.5 ps  | 125.8 ps  |
++-------------+-----------+-----------+-----------+
+| ``tck``     | 171.1 ps  | 127.3 ps  | 102.7 ps  |
++-------------+-----------+-----------+-----------+
+
+Port budgets
+============
+
+Each budget is the time outside the block, from the mean clock arrival to
+the pin for an input and from the pin to the capturing flop for an output.
+The earliest outside delay is zero for every port. An input must
+therefore stay stable until the block's clock arrives, and an output
+changes no earlier than that arrival, so a flop that captures it may need
+no hold time past the same edge. Inputs are timed as driven by a
+BUFx4_ASAP7_75t_L. Outputs are timed into 10 fF, and the ``dfe_coef_*``
+outputs into 4 fF, since the DFE abuts.
+
++------------------------------------+----------+------------------+------------------+
+| ports                              | clock    | func, capture,   | shift            |
+|                                    |          | mbist            |                  |
++====================================+==========+==================+==================+
+| ``dfe_cap_valid``,                 | clk      | 380 ps of 943 ps | 380 ps of 10 ns  |
+| ``dfe_cap_data``,                  |          |                  |                  |
+| ``dfe_coef_ready`` (in)            |          |                  |                  |
++------------------------------------+----------+------------------+------------------+
+| ``dfe_coef_valid``,                | clk      | 380 ps           | 380 ps           |
+| ``dfe_coef_first``,                |          |                  |                  |
+| ``dfe_coef_last``,                 |          |                  |                  |
+| ``dfe_coef_data`` (out)            |          |                  |                  |
++------------------------------------+----------+------------------+------------------+
+| ``reg_req``, ``reg_write``,        | reg_clk  | 2.0 ns of 4 ns   | 2.0 ns of 10 ns  |
+| ``reg_addr``, ``reg_wdata``,       |          |                  |                  |
+| ``reg_rst_n`` (in)                 |          |                  |                  |
++------------------------------------+----------+------------------+------------------+
+| ``reg_ack``, ``reg_rdata``,        | reg_clk  | 2.0 ns           | 2.0 ns           |
+| ``reg_irq`` (out)                  |          |                  |                  |
++------------------------------------+----------+------------------+------------------+
+| ``rst_n`` (in)                     | clk      | 377 ps (40%)     | 4.0 ns (40%)     |
++------------------------------------+----------+------------------+------------------+
+| ``scan_en``, ``scan_in`` (in),     | clk      | 377 ps (40%)     | 5.0 ns           |
+| ``scan_out`` (out)                 |          |                  |                  |
++------------------------------------+----------+------------------+------------------+
+| ``tms``, ``tdi`` (in)              | tck      | 10 ns of 20 ns   | 10 ns            |
++------------------------------------+----------+------------------+------------------+
+| ``trst_n`` (in)                    | tck      | 8.0 ns (40%)     | 8.0 ns           |
++------------------------------------+----------+------------------+------------------+
+| ``tdo`` (out)                      | tck,     | 10 ns            | 10 ns            |
+|                                    | falling  |                  |                  |
++------------------------------------+----------+------------------+------------------+
+
+The DFE budget is absolute, so it stays 380 ps in shift. A port that the
+specification gives no budget of its own gets 40% of its clock's period.
+``rst_n`` and ``reg_rst_n`` pass synchronizers in the functional modes and
+can then change at any time, but in scan test mode the synchronizers are
+bypassed and the tester must meet the budget. ``trst_n`` clears the TAP
+directly and is timed for recovery and removal against the rising edge of
+``tck``. Its release must fall between 0 and 8 ns after a rising edge, or
+come while ``tck`` is stopped.
+
+``tdo`` is launched on the falling edge of ``tck``. The chip's TAP network
+must sample it on its own next falling edge, a whole period later, because
+the 10 ns budget is set against that edge. Sampled on the rising edge
+instead, ``tdo`` would have half a period less and would miss in every
+mode.
+
+Resets
+======
+
+Every flop in ``clk`` and ``reg_clk`` is cleared synchronously through a
+two-stage synchronizer in its own domain, so both clocks must run while
+``rst_n`` and ``reg_rst_n`` are low. The TAP takes ``trst_n`` as an
+asynchronous clear. The effect of each reset alone is in the interface
+specification (section Resets).
+
++---------------+----------------------------------------+
+| reset         | minimum length                         |
++===============+========================================+
+| ``rst_n``     | 8 ``clk`` cycles (7.5 ns at 943 ps)    |
++---------------+----------------------------------------+
+| ``reg_rst_n`` | 8 ``reg_clk`` cycles (32 ns at 4 ns)   |
++---------------+----------------------------------------+
+| ``trst_n``    | 1 ``tck`` cycle (or 10 ns)             |
++---------------+----------------------------------------+
+
+At power-up every flop is unknown, and the top level must apply the
+resets in this order:
+
+1. Assert ``rst_n``, ``reg_rst_n`` and ``trst_n``, with ``clk`` and
+   ``reg_clk`` running.
+2. Keep ``rst_n`` low until ``reg_rst_n`` has been low for eight
+   ``reg_clk`` cycles, so that the register side has cleared its request
+   to the core before the core leaves reset.
+3. Release the three resets in any order once each has met its minimum
+   length.
+
+``trst_n`` must be asserted at power-up, because test mode and the BIST
+request are TAP flops. Left unknown, test mode could bypass the reset
+synchronizers. After a reset ends, a register transfer is accepted from
+the first cycle after the release plus the synchronizer's two cycles, and
+a request raised earlier is held until then. After ``rst_n`` the coupling
+memory must be reloaded, all 256 words in ascending order, before START is
+accepted.
 
 Coefficient link
 ================
 
 The DFE must restart its word count at a word with ``dfe_coef_first`` and
-discard an unfinished frame when it sees ``first``. A reset of the core alone
-can cut a frame short, and the next frame then starts with ``first``.
-``dfe_coef_ready`` drives only the select of the output buffer, so it may
-come late in the cycle.
+discard an unfinished frame when it sees ``first``. A reset of the core
+alone can cut a frame short, and the next frame then starts with
+``first``. ``dfe_coef_ready`` drives only the select of the output buffer,
+so it may come late in the cycle.
+
+Power and IR drop
+=================
+
+The testbench's workload run streams four captures, and the block's power
+is taken over the second capture's accumulation (34.7 us of the run), its
+busiest phase. Sign-off of run 04 measured it at TT with ``clk`` at 943 ps
+from the run's activity.
+
++----------------------+----------+
+| group                | power    |
++======================+==========+
+| macros               | 92.4 mW  |
++----------------------+----------+
+| combinational        | 9.2 mW   |
++----------------------+----------+
+| sequential           | 5.7 mW   |
++----------------------+----------+
+| clock                | 2.6 mW   |
++----------------------+----------+
+| **total**            | 109.9 mW |
++----------------------+----------+
+
+This is an estimate. The macros' power comes from the kit's typical-only
+Liberty and from the power the specification assumes for them (3 mW for
+each 256x64 macro and 2 mW for each other), and activity comes from a
+simulation without cell delays, so glitch power is left out. In scan shift
+``scripts/shift_power.tcl`` gave about 20 mW at TT, with no vectors, the
+scan inputs toggling at half the 100 MHz shift clock and the macros idle.
+That figure comes from the routed layout before run 04's and was not
+repeated on it.
+
+The specification allows a static drop of 3% per rail at 1.25 times the
+workload's power, from the block's bumps to its cells. Static drop scales
+with current, so that is 2.4% (16.8 mV of 0.7 V) at the workload's power,
+which is the limit that sign-off applies. The drop from the supply to the
+bumps is the chip's and adds to the block's, so the chip's IR budget must
+leave the block its 3% on each rail, in the functional mode and in scan
+shift.
+
+The block's figure assumes this bump map, from the die's lower left
+corner:
+
++------+----------------------------+----------------------+-------+
+| rail | bump centres (um)          | pitch                | bumps |
++======+============================+======================+=======+
+| VDD  | x = 25, 75, 125, 175,      | 50 um                | 12    |
+|      | y = 25, 75, 125            |                      |       |
++------+----------------------------+----------------------+-------+
+| VSS  | x = 50, 100, 150, 200,     | 50 um, offset 25 um  | 8     |
+|      | y = 50, 100                | from VDD in x and y  |       |
++------+----------------------------+----------------------+-------+
+
+Each bump has a 16 um pad, and the IR analysis puts an ideal source on
+every M9 strap of its rail that crosses the pad, at the pad's centre line.
+The M9 straps of each rail repeat every 12.5 um, so a pad at any position
+covers at least one strap of its rail. The top level may therefore move
+the bump grid, but the IR figure then needs ``make bumps`` and a new
+analysis.
+
+Run 04 missed the limit on both rails, with 23.8% on VDD (166 mV, at the
+capture macro of PA7) and 13.6% on VSS (94.9 mV, at an input buffer in
+the south-west corner). The drop in scan shift was not solved. Until the
+grid is fixed, the block takes far more than its share.
+
+Estimates
+=========
+
+The kit's macros have typical-only Liberty and no layout. These figures
+rest on those models and are estimates:
+
+- every timing path into or out of a macro, at SS and FF alike, where the
+  constraints derate the typical view by 10% in place of slow and fast
+  views
+- the macros' clock lead and the hold repair at their inputs
+- the workload's power and the IR drop
+- DRC and LVS, which take the macros as black boxes with their LEF pins
 
 Test
 ====
