@@ -14,7 +14,7 @@ DFE.
 The block is one flat hardened level, ``dpde``, in ASAP7. It is signed off at
 the SS corner (0.63 V, 100 C) at 943 ps with hold also checked at FF, and has
 full scan, March BIST of all 14 macros and an IEEE 1149.1 TAP. Ports and
-registers are specified in the interface specification (``doc/interface.rst``).
+registers are specified in the interface specification.
 
 Operation
 =========
@@ -50,8 +50,8 @@ The first synthesis of the whole block (SS corner, before scan) gave 34,680
 standard cells at two lanes and 38,982 at three, against the estimate of
 about 50,000. Three lanes come nearest, so ``GRAM_LANES`` is 3: a slot is 18
 cycles and one capture accumulates in 2,048 x 18 + 25 = 36,889 cycles. The
-cell count per unit is in the run record of the first synthesis
-(``runs/01_first_synthesis.rst``).
+cell count per unit is in the run record "Run 01: first synthesis,
+lanes".
 
 Number formats
 ==============
