@@ -452,8 +452,8 @@ The outline is frozen at these numbers: die 216.00 x 135.00 um, core
 Bands
 -----
 
-From south to north the core is cut into three bands. Heights are in um
-from the die's lower edge.
+The core is cut into bands from south to north. Positions are in um from
+the die's lower edge.
 
 +--------------+-----------------+--------------------------------------------+
 | band         | y (um)          | contents                                   |
@@ -474,7 +474,8 @@ from the die's lower edge.
 
 The input band is kept short so that each input register sits a few
 microns from its pin and from the capture macros. In run 04 it holds 493
-of the input flops, the input port buffers and about 2,200 hold buffers.
+of the capture unit's input flops, the input port buffers and about 2,200
+hold buffers.
 The 512 data bits arrive interleaved across the eight PAs, and the sort
 into per-PA words runs on M6 above the capture row, where the macros
 block only M1 to M4. Up to 256 sorted wires cross the cut between PA3 and
@@ -631,8 +632,8 @@ the floorplan would lower the pitch by whole tracks down to 0.24 um.
 The order is the DFE's own. The eight PAs' copies of one bit sit side by
 side (``dfe_cap_data[8k+p]`` is bit k of PA p), so each PA's word is spread
 over the whole edge at 3.072 um per bit, and the sort above the capture
-row gathers it. The north-edge groups take every other slot,
-which leaves the odd slots to the scan pins. These start evenly spread and
+row gathers it. The north-edge groups take every other slot, which leaves
+the odd slots to the scan pins. These start evenly spread and
 move at stitching to a quarter and three quarters of their chain's stripe,
 so each chain's ends lie above its own flops. In run 04 they span x = 16.6
 to 205.8 um.
@@ -644,8 +645,8 @@ Clock tree
 ==========
 
 There are three trees, one per clock port. The tree builder builds each
-tree from LVT buffers (BUFx4, BUFx8, BUFx12f and BUFx16f,
-with BUFx16f at the root) with a skew limit of 50 ps. That leaves 30 ps of
+tree from LVT buffers (BUFx4, BUFx8, BUFx12f and BUFx16f, with BUFx16f at
+the root) with a skew limit of 50 ps. That leaves 30 ps of
 the 80 ps core skew target for routing, extraction and the derates.
 During the build, clock wires are estimated at M5's resistance, since the
 platform's default clock wire is about three times as resistive and would
@@ -673,8 +674,8 @@ register arrival. The macros' hold requirement is 55 ps (50 ps in their
 typical Liberty and the 10% derate). With the macro clock 40 ps early, a
 path from a register into a macro needs only 55 - 40 = 15 ps of its own
 delay, so that hold repair needs few delay cells at the 1,371 macro
-inputs. Read paths, which start with the macro's 218 ps clock to output, gain the same
-40 ps.
+inputs. Read paths, which start with the macro's 218 ps clock to output,
+gain the same 40 ps.
 
 The tree builder would give the macros a branch of their own, clocked far
 ahead of the registers, so their clock pins are taken off the net while
@@ -731,7 +732,6 @@ functional mode, with macros, clock gates and lockup latches left out.
 +---------------------------------------+-----------+----------------------+
 
 The ``reg_clk`` lead is smaller after routing than the 17.0 ps of the
-build, and shift hold at FF still passes both ways. In the flow report of
-run 04 the worst shift hold path from ``reg_clk`` into ``clk`` at FF
-(``u_regs.host_req`` into its synchronizer) keeps 10.0 ps, and no path
-that ends on a ``reg_clk`` flop keeps less than 7.4 ps.
+build, and shift hold at FF still passes both ways. The margin that this
+leaves for skew between the two clock pins is in the integration notes
+(section Clocks).
