@@ -44,3 +44,10 @@ endef
 define simulate
 poppy sim -f $(1) --top $(BENCH_TOP) --seed 1 $(2)
 endef
+
+# hand-off views of the final layout: flow/SCRIPT.tcl, with its settings
+# as the third argument (VIEW_MODE=func VIEW_CORNER=ss)
+VIEW_THREADS ?= 4
+define layout_view
+$(3) BUILD_DIR=$(BUILD) laypnr -exit -no_splash -threads $(VIEW_THREADS) -log $(BUILD)/logs/$(2).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
+endef
