@@ -184,3 +184,5 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/dpde_bumps.toml
 
 clean:
 	rm -rf $(BUILD)
+
+include handoff.mk
