@@ -143,22 +143,25 @@ check-floorplan: $(BUILD)/3_place.def
 
 # gate-level checks on a layout stage's netlist (GATE_NETLIST=build/dpde/6_final.v
 # for the final one): scan shift through every chain, BIST through the TAP,
-# the four-state reset on the RTL and the netlist, and the checks' own faults
+# the four-state reset on the RTL and the netlist, and the checks' own faults.
+# The chains and TAP codes come from the hand-off scan definition and
+# instruction list.
 GATE_NETLIST ?= $(BUILD)/3_place.v
-GATE_CHAINS ?= $(BUILD)/scan_chains.txt
+GATE_SCAN_DEFINITION ?= $(BUILD)/handoff/dpde_scan.json
+GATE_TAP ?= $(BUILD)/handoff/dpde_tap.json
 GATE_RUN = --sim tools/gate_sim.sh --netlist $(GATE_NETLIST)
 
-gate-scan: $(GATE_NETLIST)
-	$(PYTHON) scripts/gate_check.py scan $(GATE_RUN) --chains $(GATE_CHAINS) --out $(BUILD)/gate
+gate-scan: $(GATE_NETLIST) $(GATE_SCAN_DEFINITION) $(GATE_TAP)
+	$(PYTHON) scripts/gate_check.py scan $(GATE_RUN) --scan-definition $(GATE_SCAN_DEFINITION) --tap $(GATE_TAP) --out $(BUILD)/gate
 
-gate-bist: $(GATE_NETLIST)
-	$(PYTHON) scripts/gate_check.py bist $(GATE_RUN) --out $(BUILD)/gate
+gate-bist: $(GATE_NETLIST) $(GATE_TAP)
+	$(PYTHON) scripts/gate_check.py bist $(GATE_RUN) --tap $(GATE_TAP) --out $(BUILD)/gate
 
-gate-reset: $(GATE_NETLIST)
-	$(PYTHON) scripts/gate_check.py reset $(GATE_RUN) --rtl --out $(BUILD)/gate
+gate-reset: $(GATE_NETLIST) $(GATE_TAP)
+	$(PYTHON) scripts/gate_check.py reset $(GATE_RUN) --tap $(GATE_TAP) --rtl --out $(BUILD)/gate
 
-gate-faults: $(GATE_NETLIST)
-	$(PYTHON) scripts/gate_faults.py $(GATE_RUN) --chains $(GATE_CHAINS) --out $(BUILD)/gate/faults
+gate-faults: $(GATE_NETLIST) $(GATE_SCAN_DEFINITION) $(GATE_TAP)
+	$(PYTHON) scripts/gate_faults.py $(GATE_RUN) --scan-definition $(GATE_SCAN_DEFINITION) --tap $(GATE_TAP) --out $(BUILD)/gate/faults
 
 # test vectors from the reference model, and the model's own checks
 cases:

@@ -69,65 +69,91 @@ def scan_width(netlist):
     return int(match.group(1)) + 1
 
 
-# Every line of the chain table must parse, every chain from 0 to the
-# width of scan_in must be listed once with all its positions, and the clock
+# The hand-off chain definition must list every chain from 0 to the width of
+# scan_in once, on its own ports, with all its positions, and its clock
 # counts must add up to the length.
-def read_chain_table(path, chains):
-    if not os.path.isfile(path):
-        raise CheckError(f"chain table {path} is missing")
-    lengths = {}
-    clock_counts = {}
-    positions = {}
+def read_scan_definition(path, chains):
+    try:
+        with open(path) as handle:
+            definition = json.load(handle)
+        listed = definition["chains"]
+        enable = definition["scan_enable"]
+        test_mode = definition["test_mode"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"scan definition {path} cannot be read: {error}")
     problems = []
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.split()
-            if not fields or fields[0].startswith("#"):
-                continue
-            if fields[0] == "chain" and len(fields) == 6 and fields[1].isdigit():
-                chain = int(fields[1])
-                if fields[2] != f"scan_in[{chain}]" or fields[3] != f"scan_out[{chain}]":
-                    problems.append(f"line {number}: chain {chain} names other ports")
-                if chain in lengths or not fields[4].isdigit():
-                    problems.append(f"line {number}: repeated chain or bad length")
-                    continue
-                lengths[chain] = int(fields[4])
-                counts = []
-                for item in fields[5].split(","):
-                    clock, _, count = item.partition(":")
-                    if not count.isdigit():
-                        problems.append(f"line {number}: bad clock count '{item}'")
-                        continue
-                    counts.append((clock, int(count)))
-                clock_counts[chain] = counts
-                positions[chain] = []
-            elif len(fields) == 4 and fields[0].isdigit() and fields[1] == "lockup":
-                continue
-            elif len(fields) == 4 and fields[0].isdigit() and fields[1].isdigit():
-                chain = int(fields[0])
-                if chain not in positions:
-                    problems.append(f"line {number}: position before its chain line")
-                    continue
-                positions[chain].append((int(fields[1]), fields[3]))
-            else:
-                problems.append(f"line {number}: not understood: {line.strip()}")
-
-    for chain in range(chains):
-        if chain not in lengths:
-            problems.append(f"chain {chain} is not listed")
-            continue
-        length = lengths[chain]
-        listed = sorted(position for position, _ in positions[chain])
-        if listed != list(range(length)):
-            problems.append(f"chain {chain}: {len(listed)} positions listed for length {length}")
-        if sum(count for _, count in clock_counts[chain]) != length:
-            problems.append(f"chain {chain}: clock counts {clock_counts[chain]} against length {length}")
-    for chain in lengths:
-        if chain >= chains:
-            problems.append(f"chain {chain} has no scan port")
+    chain_plusargs = {}
+    for chain in listed:
+        try:
+            number = chain["chain"]
+            length = chain["length"]
+            if number in chain_plusargs:
+                problems.append(f"chain {number} listed twice")
+            if chain["scan_in"] != f"scan_in[{number}]" or chain["scan_out"] != f"scan_out[{number}]":
+                problems.append(f"chain {number} names other ports")
+            positions = [flop["position"] for flop in chain["flops"]]
+            if positions != list(range(length)):
+                problems.append(f"chain {number}: {len(positions)} positions listed for length {length}")
+            if sum(clock["flops"] for clock in chain["clock_order"]) != length:
+                problems.append(f"chain {number}: clock counts against length {length}")
+            chain_plusargs[number] = [f"+length_{number}={length}",
+                                      f"+invert_{number}={int(bool(chain['scan_out_inverted']))}"]
+        except (KeyError, TypeError) as error:
+            problems.append(f"a chain entry lacks {error}")
+    for number in range(chains):
+        if number not in chain_plusargs:
+            problems.append(f"chain {number} is not listed")
+    for number in chain_plusargs:
+        if not isinstance(number, int) or not 0 <= number < chains:
+            problems.append(f"chain {number} has no scan port")
+    if enable.get("port") != "scan_en" or enable.get("active") not in ("high", "low"):
+        problems.append(f"scan enable {enable} is not scan_en, active high or low")
     if problems:
-        raise CheckError("chain table: " + "; ".join(problems))
-    return lengths
+        raise CheckError("scan definition: " + "; ".join(problems))
+    plusargs = [arg for number in sorted(chain_plusargs) for arg in chain_plusargs[number]]
+    plusargs += [f"+scan_enable_level={int(enable['active'] == 'high')}",
+                 f"+ir_length={test_mode['ir_length']}",
+                 f"+capture_ir={test_mode['capture_ir']}",
+                 f"+ir_scan_mode={test_mode['code']}"]
+    return plusargs
+
+
+# The instruction codes, register layouts, macro depths and run length of
+# the hand-off instruction list, as the benches take them.
+def tap_plusargs(path):
+    try:
+        with open(path) as handle:
+            tap = json.load(handle)
+        codes = {instruction["name"]: instruction["code"] for instruction in tap["instructions"]}
+        registers = {register["name"]: register for register in tap["registers"]}
+        status = {field["name"]: field for field in registers["MBIST_STATUS"]["fields"]}
+        mode = {field["name"]: field for field in registers["MBIST_MODE"]["fields"]}
+        macros = tap["macros"]
+        plusargs = [
+            f"+ir_length={tap['ir_length']}",
+            f"+capture_ir={tap['capture_ir']}",
+            f"+idcode={int(tap['idcode'], 16)}",
+            f"+idcode_length={registers['IDCODE']['length']}",
+            f"+ir_mbist_run={codes['MBIST_RUN']}",
+            f"+ir_mbist_status={codes['MBIST_STATUS']}",
+            f"+ir_mbist_mode={codes['MBIST_MODE']}",
+            f"+status_length={registers['MBIST_STATUS']['length']}",
+            f"+mode_length={registers['MBIST_MODE']['length']}",
+            f"+run_cycles={tap['bist']['run_cycles']}",
+            f"+macros={len(macros)}",
+            f"+done_bit={status['done']['lsb']}",
+            f"+refused_bit={status['refused']['lsb']}",
+            f"+fail_lsb={status['fail[0]']['lsb']}",
+            f"+address_lsb={status['first_fail[0]']['lsb']}",
+            f"+address_width={status['first_fail[0]']['width']}",
+            f"+inject_bit={mode['inject']['lsb']}",
+            f"+inject_macro_lsb={mode['macro']['lsb']}",
+            f"+inject_address_lsb={mode['address']['lsb']}",
+        ]
+        plusargs += [f"+depth_{macro['index']}={macro['depth']}" for macro in macros]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"TAP instruction list {path} cannot be read: {error}")
+    return plusargs
 
 
 def write_file_list(out_dir, design, cells, bench):
@@ -174,31 +200,51 @@ def simulate(simulator, file_list, top, seed, plusargs, log_path):
     return True, passed[-1]
 
 
+# Shift works with scan_en alone, so a wrong test-mode code would pass the
+# bench. The definition's code is held to the instruction list instead.
+def check_test_mode(definition_path, tap_path):
+    with open(definition_path) as handle:
+        test_mode = json.load(handle)["test_mode"]
+    try:
+        with open(tap_path) as handle:
+            tap = json.load(handle)
+        codes = {instruction["name"]: instruction["code"] for instruction in tap["instructions"]}
+        wanted = (codes["SCAN_MODE"], tap["ir_length"], tap["capture_ir"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"TAP instruction list {tap_path} cannot be read: {error}")
+    given = (test_mode["code"], test_mode["ir_length"], test_mode["capture_ir"])
+    if given != wanted:
+        raise CheckError(f"scan definition sets test mode with code, IR length and Capture-IR {given}, "
+                         f"the TAP instruction list gives {wanted} for SCAN_MODE")
+
+
 def run_scan(args, rtl, macros):
     chains = scan_width(args.netlist)
-    lengths = read_chain_table(args.chains, chains)
+    plusargs = read_scan_definition(args.scan_definition, chains)
+    check_test_mode(args.scan_definition, args.tap)
     out_dir = os.path.join(args.out, "scan")
     os.makedirs(out_dir, exist_ok=True)
     cells = cell_models(args.out)
     file_list = write_file_list(out_dir, macros + [os.path.abspath(args.netlist)], cells,
                                 "gate_scan_tb.sv")
-    plusargs = [f"+length_{chain}={lengths[chain]}" for chain in sorted(lengths)]
     plusargs.append(f"+seed={args.seed}")
     return [simulate(args.sim, file_list, "gate_scan_tb", args.seed, plusargs,
                      os.path.join(out_dir, "sim.log"))]
 
 
 def run_bist(args, rtl, macros):
+    plusargs = tap_plusargs(args.tap)
     out_dir = os.path.join(args.out, "bist")
     os.makedirs(out_dir, exist_ok=True)
     cells = cell_models(args.out)
     file_list = write_file_list(out_dir, macros + [os.path.abspath(args.netlist)], cells,
                                 "gate_bist_tb.sv")
-    return [simulate(args.sim, file_list, "gate_bist_tb", args.seed, [f"+seed={args.seed}"],
+    return [simulate(args.sim, file_list, "gate_bist_tb", args.seed, plusargs + [f"+seed={args.seed}"],
                      os.path.join(out_dir, "sim.log"))]
 
 
 def run_reset(args, rtl, macros):
+    plusargs = tap_plusargs(args.tap)
     targets = []
     if args.rtl:
         targets.append(("rtl", [], rtl + macros))
@@ -213,7 +259,7 @@ def run_reset(args, rtl, macros):
         file_list = write_file_list(out_dir, design, cells, "gate_reset_tb.sv")
         for seed in args.seeds:
             print(f"  {name}, seed {seed}")
-            results.append(simulate(args.sim, file_list, "gate_reset_tb", seed, [f"+seed={seed}"],
+            results.append(simulate(args.sim, file_list, "gate_reset_tb", seed, plusargs + [f"+seed={seed}"],
                                     os.path.join(out_dir, f"seed{seed}.log")))
     return results
 
@@ -224,7 +270,8 @@ def main():
     parser.add_argument("--sim", required=True, help="simulation command, given FILES TOP SEED PLUSARGS")
     parser.add_argument("--out", required=True, help="folder for file lists, models and logs")
     parser.add_argument("--netlist", help="netlist of a layout stage")
-    parser.add_argument("--chains", help="scan chain table of that layout")
+    parser.add_argument("--scan-definition", help="hand-off scan chain definition of that layout")
+    parser.add_argument("--tap", help="hand-off TAP instruction list")
     parser.add_argument("--rtl", action="store_true", help="reset check on the RTL as well")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
@@ -234,8 +281,10 @@ def main():
     try:
         if args.check in ("scan", "bist") and not args.netlist:
             raise CheckError("--netlist is needed")
-        if args.check == "scan" and not args.chains:
-            raise CheckError("--chains is needed")
+        if args.check == "scan" and not args.scan_definition:
+            raise CheckError("--scan-definition is needed")
+        if not args.tap:
+            raise CheckError("--tap is needed")
         if args.netlist and not os.path.isfile(args.netlist):
             raise CheckError(f"netlist {args.netlist} is missing")
         os.makedirs(args.out, exist_ok=True)

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Runs the gate-level checks on bad copies of a netlist and its chain table.
+"""Runs the gate-level checks on bad copies of a netlist and its scan chain definition.
 
-Each copy carries one fault that its check must report: a chain table one
-flop short, a scan input cut inside a chain, a memory whose write enable is
+Each copy carries one fault that its check must report: a chain definition
+one flop short, a scan input cut inside a chain, a memory whose write enable is
 cut, and the link's valid flop fed from its own output, so that no reset
 reaches it. The run passes when every check fails on its fault.
 """
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -16,34 +17,28 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
-def short_chain(table, out, chain):
-    lines = open(table).read().splitlines()
-    length = None
-    for index, line in enumerate(lines):
-        fields = line.split()
-        if len(fields) == 6 and fields[0] == "chain" and fields[1] == str(chain):
-            length = int(fields[4])
-            counts = fields[5].split(",")
-            clock, _, count = counts[-1].partition(":")
-            counts[-1] = f"{clock}:{int(count) - 1}"
-            fields[4] = str(length - 1)
-            fields[5] = ",".join(counts)
-            lines[index] = " ".join(fields)
-    if length is None:
-        sys.exit(f"chain {chain} not in {table}")
-    last = f"{chain} {length - 1} "
-    kept = [line for line in lines if not line.startswith(last)]
-    if len(kept) != len(lines) - 1:
-        sys.exit(f"chain {chain} has no single position {length - 1}")
+def short_chain(definition, out, chain):
+    with open(definition) as handle:
+        data = json.load(handle)
+    entry = next((item for item in data["chains"] if item["chain"] == chain), None)
+    if entry is None:
+        sys.exit(f"chain {chain} not in {definition}")
+    entry["length"] -= 1
+    entry["flops"].pop()
+    entry["clock_order"][-1]["flops"] -= 1
+    entry["scan_out_inverted"] = not entry["scan_out_inverted"]
     with open(out, "w") as handle:
-        handle.write("\n".join(kept) + "\n")
+        json.dump(data, handle, indent=1)
 
 
-def chain_flop(table, chain, position):
-    for line in open(table):
-        fields = line.split()
-        if len(fields) == 4 and fields[0] == str(chain) and fields[1] == str(position):
-            return fields[2]
+def chain_flop(definition, chain, position):
+    with open(definition) as handle:
+        data = json.load(handle)
+    for item in data["chains"]:
+        if item["chain"] == chain:
+            for flop in item["flops"]:
+                if flop["position"] == position:
+                    return flop["instance"]
     sys.exit(f"chain {chain} has no position {position}")
 
 
@@ -98,37 +93,40 @@ def main():
     parser.add_argument("--sim", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--scan-definition", required=True)
+    parser.add_argument("--tap", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     text = open(args.netlist).read()
     caught = []
 
-    # chain 3 one flop short in the table
-    table = os.path.join(args.out, "short_chain.txt")
-    short_chain(args.chains, table, 3)
-    caught.append(check(args, "short_chain", ["scan", "--netlist", args.netlist, "--chains", table],
+    # chain 3 one flop short in the definition
+    definition = os.path.join(args.out, "short_chain.json")
+    short_chain(args.scan_definition, definition, 3)
+    scan_args = ["--scan-definition", definition, "--tap", args.tap]
+    caught.append(check(args, "short_chain", ["scan", "--netlist", args.netlist] + scan_args,
                         "chain 3:"))
 
     # the scan input of chain 9's flop 200 tied low
     netlist = os.path.join(args.out, "cut_scan_in.v")
     with open(netlist, "w") as handle:
-        handle.write(tie(text, escaped(chain_flop(args.chains, 9, 200)), "SI", "1'b0"))
-    caught.append(check(args, "cut_scan_in", ["scan", "--netlist", netlist, "--chains", args.chains],
+        handle.write(tie(text, escaped(chain_flop(args.scan_definition, 9, 200)), "SI", "1'b0"))
+    scan_args = ["--scan-definition", args.scan_definition, "--tap", args.tap]
+    caught.append(check(args, "cut_scan_in", ["scan", "--netlist", netlist] + scan_args,
                         "chain 9:"))
 
     # the coupling macro never written
     netlist = os.path.join(args.out, "cut_write_enable.v")
     with open(netlist, "w") as handle:
         handle.write(tie(text, r"\\u_coupling_mem\S*u_macro ", "we_in", "1'b0"))
-    caught.append(check(args, "cut_write_enable", ["bist", "--netlist", netlist], "fail flags"))
+    caught.append(check(args, "cut_write_enable", ["bist", "--netlist", netlist, "--tap", args.tap], "fail flags"))
 
     # the link's valid flop loses its reset
     flop = r"\\u_coef_link\.dfe_coef_valid\S* "
     netlist = os.path.join(args.out, "lost_reset.v")
     with open(netlist, "w") as handle:
         handle.write(tie(text, flop, "D", pin_net(text, flop, "QN")))
-    caught.append(check(args, "lost_reset", ["reset", "--netlist", netlist, "--seeds", "3"],
+    caught.append(check(args, "lost_reset", ["reset", "--netlist", netlist, "--tap", args.tap, "--seeds", "3"],
                         "dfe_coef_valid unknown"))
 
     if all(caught):

@@ -244,12 +244,18 @@ module gate_reset_tb;
     end
   endtask
 
+  // IDCODE as the hand-off instruction list gives it
+  int idcode_length;
+  logic [31:0] idcode_value;
+
   initial begin
     logic [31:0] data;
     logic [127:0] idcode;
     logic out;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    idcode_length = int'(tap_plusarg("idcode_length"));
+    idcode_value = 32'(tap_plusarg("idcode"));
     void'($urandom(seed));
     clk_phase_ns = $urandom_range(943) / 1000.0;
     reg_phase_ns = $urandom_range(4000) / 1000.0;
@@ -295,9 +301,9 @@ module gate_reset_tb;
     if (data !== COUPLING_STALE)
       fail($sformatf("STATUS reads 0x%08h after reset, expected 0x%08h", data, COUPLING_STALE));
     tap_step(1'b0, 1'b0, out);
-    tap_data(32, '0, idcode);
-    if (idcode[31:0] !== IDCODE_VALUE)
-      fail($sformatf("IDCODE reads 0x%08h after reset", idcode[31:0]));
+    tap_data(idcode_length, '0, idcode);
+    if (idcode[31:0] !== idcode_value)
+      fail($sformatf("IDCODE reads 0x%08h after reset, the list gives 0x%08h", idcode[31:0], idcode_value));
     repeat (20)
       @(posedge reg_clk);
 

@@ -1,7 +1,9 @@
 `timescale 1ns / 1ps
 
 // Scan shift through every chain of the stitched netlist, with test mode set
-// through the TAP and the chain lengths given as +length_N=L.
+// through the TAP, as the hand-off chain definition gives them: +length_N=L
+// and +invert_N=0|1 for each chain, +ir_scan_mode, +ir_length, +capture_ir
+// and +scan_enable_level.
 module gate_scan_tb;
 
   localparam int CHAINS = 16;
@@ -77,6 +79,9 @@ module gate_scan_tb;
 
   // stimulus
   int length [CHAINS];
+  bit invert [CHAINS];
+  logic [IR_LENGTH_MAX-1:0] ir_scan_mode;
+  logic scan_enable_level;
   int longest;
   int window;
   int cycles;
@@ -123,9 +128,14 @@ module gate_scan_tb;
         fail($sformatf("chain %0d: length %0d out of range", chain, length[chain]));
         length[chain] = 0;
       end
+      if (!$value$plusargs($sformatf("invert_%0d=%%d", chain), invert[chain]))
+        fail($sformatf("no inversion given for chain %0d", chain));
       if (length[chain] > longest)
         longest = length[chain];
     end
+    tap_read_ir();
+    ir_scan_mode = IR_LENGTH_MAX'(tap_plusarg("ir_scan_mode", 1'b1));
+    scan_enable_level = tap_plusarg("scan_enable_level") != 0;
   endtask
 
   // shift and compare
@@ -137,7 +147,7 @@ module gate_scan_tb;
 
   // Sample out[t] on the falling edge after rising edge t, then drive in[t]
   // for edge t + 1. That bit reaches scan_out after edge t + L, so
-  // out[t + L] = in[t], inverted once per flop.
+  // out[t + L] = in[t], inverted as the definition says.
   task automatic shift_and_check();
     logic expected;
     logic observed;
@@ -148,7 +158,7 @@ module gate_scan_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         observed = scan_out[chain];
         if (length[chain] > 0 && t >= length[chain]) begin
-          expected = pattern[chain][t - length[chain]] ^ length[chain][0];
+          expected = pattern[chain][t - length[chain]] ^ invert[chain];
           checked[chain]++;
           if ($isunknown(observed)) begin
             unknowns[chain]++;
@@ -179,7 +189,7 @@ module gate_scan_tb;
       else if (measured[chain] < 0)
         fail($sformatf("chain %0d: the walking one never reached scan_out", chain));
       else if (measured[chain] != length[chain])
-        fail($sformatf("chain %0d: the walking one took %0d shifts, the table gives %0d", chain,
+        fail($sformatf("chain %0d: the walking one took %0d shifts, the definition gives %0d", chain,
                        measured[chain], length[chain]));
       $display("chain %2d: length %0d, measured %0d, %0d bits compared, %0d mismatches, %0d unknown",
                chain, length[chain], measured[chain], checked[chain], mismatches[chain],
@@ -204,15 +214,16 @@ module gate_scan_tb;
     tdi = 1'b0;
     trst_n = 1'b1;
     read_lengths();
+    scan_en = !scan_enable_level;
     build_patterns();
 
     // Test mode is set with the scan clocks stopped, as on the tester
     tap_reset();
-    tap_instruction(IR_SCAN_MODE, ir_ok);
+    tap_instruction(ir_scan_mode, ir_ok);
     if (!ir_ok)
-      fail("Capture-IR did not read back 01 while loading SCAN_MODE");
+      fail("Capture-IR did not read back its value while loading SCAN_MODE");
 
-    scan_en = 1'b1;
+    scan_en = scan_enable_level;
     #(SHIFT_PERIOD_NS);
     shift_clocks_on = 1'b1;
     shift_and_check();

@@ -1,12 +1,29 @@
 // TAP driver shared by the gate-level benches, included inside the bench module
 
-localparam logic [3:0] IR_SCAN_MODE    = 4'b0100;
-localparam logic [3:0] IR_MBIST_RUN    = 4'b0101;
-localparam logic [3:0] IR_MBIST_STATUS = 4'b0110;
-localparam logic [3:0] IR_MBIST_MODE   = 4'b0111;
-
-localparam logic [31:0] IDCODE_VALUE = 32'h1D9D_E001;
+// The instruction codes and register lengths come as plusargs from the
+// hand-off files, so that a wrong instruction list fails the bench.
 localparam real TCK_PERIOD_NS = 20.0;
+localparam int IR_LENGTH_MAX = 16;
+
+int ir_length;
+logic [IR_LENGTH_MAX-1:0] capture_ir;
+
+function automatic logic [127:0] tap_plusarg(input string name, input bit binary = 1'b0);
+  logic [127:0] value;
+  value = '0;
+  if (!$value$plusargs({name, binary ? "=%b" : "=%d"}, value))
+    fail($sformatf("no +%s given from the hand-off files", name));
+  return value;
+endfunction
+
+task automatic tap_read_ir();
+  ir_length = int'(tap_plusarg("ir_length"));
+  capture_ir = IR_LENGTH_MAX'(tap_plusarg("capture_ir", 1'b1));
+  if (ir_length < 2 || ir_length > IR_LENGTH_MAX) begin
+    fail($sformatf("instruction register length %0d out of range", ir_length));
+    ir_length = 2;
+  end
+endtask
 
 // tms and tdi change on the falling edge, tdo is read on the rising edge
 task automatic tap_step(input logic mode, input logic data, output logic out);
@@ -44,11 +61,13 @@ task automatic tap_scan(input bit instruction, input int length, input logic [12
   tap_step(1'b0, 1'b0, out);
 endtask
 
-// Capture-IR loads 0001, so the low two bits read back must be 01
-task automatic tap_instruction(input logic [3:0] code, output bit captured_ok);
+// The instruction register must shift out its Capture-IR value
+task automatic tap_instruction(input logic [IR_LENGTH_MAX-1:0] code, output bit captured_ok);
   logic [127:0] captured;
-  tap_scan(1'b1, 4, 128'(code), captured);
-  captured_ok = captured[1:0] === 2'b01;
+  logic [IR_LENGTH_MAX-1:0] mask;
+  tap_scan(1'b1, ir_length, 128'(code), captured);
+  mask = (IR_LENGTH_MAX'(1) << ir_length) - 1'b1;
+  captured_ok = (captured[IR_LENGTH_MAX-1:0] & mask) === (capture_ir & mask);
 endtask
 
 task automatic tap_data(input int length, input logic [127:0] data_in, output logic [127:0] data_out);
