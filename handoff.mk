@@ -1,7 +1,7 @@
-# Hand-off views of the final layout, for the chip and test teams. Included
-# at the end of the Makefile, whose variables it uses.
+# Hand-off views of the final layout, for the chip and test teams, and their
+# checks. Included at the end of the Makefile, whose variables it uses.
 
-.PHONY: handoff tap-table
+.PHONY: handoff handoff-check tap-table
 
 HANDOFF := $(BUILD)/handoff
 VIEWS := $(BUILD)/views
@@ -78,3 +78,19 @@ $(HANDOFF)/dpde_tap.json: $(TAP_LIST_INPUTS)
 # the TAP table of the integration notes, committed
 tap-table:
 	$(PYTHON) scripts/tap_list.py --rst doc/tap_instructions.rst
+
+# Each check prints its verdict line and keeps its output in
+# build/dpde/handoff_check; the target fails when any check fails.
+HANDOFF_CHECK := $(BUILD)/handoff_check
+handoff-check: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF_CHECK)
+	@failed=0; \
+	$(PYTHON) scripts/check_liberty.py --flat-timer tools/flat_timing.sh --handoff $(HANDOFF) --build $(BUILD) \
+	  --work $(HANDOFF_CHECK)/liberty --modes $(MODES) || failed=1; \
+	$(PYTHON) scripts/check_lef.py $(HANDOFF)/dpde.lef $(BUILD)/6_final.def || failed=1; \
+	$(PYTHON) scripts/tap_list.py --check-rst doc/tap_instructions.rst || failed=1; \
+	for check in scan bist; do \
+	  $(MAKE) --no-print-directory gate-$$check GATE_NETLIST=$(BUILD)/6_final.v > $(HANDOFF_CHECK)/gate_$$check.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL) gate' $(HANDOFF_CHECK)/gate_$$check.log || { echo "FAIL gate $$check: no verdict, see $(HANDOFF_CHECK)/gate_$$check.log"; failed=1; }; \
+	done; \
+	exit $$failed
