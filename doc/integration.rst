@@ -69,8 +69,8 @@ and the committed constraints and sources.
 +-----------------------------+-------------------------------+------------------------------------------+
 | file                        | view                          | use at the chip level                    |
 +=============================+===============================+==========================================+
-| ``dpde.gds``                | the final layout              | merged into the chip GDS; the 14 memories|
-|                             |                               | are empty cells that take the memory     |
+| ``dpde.gds``                | the final layout              | merged into the chip GDS, where the 14   |
+|                             |                               | memories, empty cells here, get their    |
 |                             |                               | layouts                                  |
 +-----------------------------+-------------------------------+------------------------------------------+
 | ``dpde.lef``                | abstract: 216 x 135 um, 669   | floorplan and routing of the chip; the   |
@@ -128,12 +128,11 @@ output delays. The late arrival is used for ``-max`` and the early one for
 ``-min``, as the timer takes them. For example, the 380 ps input budget of
 ``dfe_cap_data`` becomes a ``-max`` delay of 602.3 ps at SS and 512.7 ps at
 FF, and its 0 ps hold budget a ``-min`` delay of 186.2 ps and 112.5 ps.
-Every exception
-keeps the reason that the constraints give for it as a comment. The files
-also keep the case analysis on internal pins and the derates of the memory
-macros, which apply when the block is timed flat. A timer that reads them
-with the model warns that these pins and libraries are missing and can
-ignore them.
+Every exception keeps the reason that the constraints give for it as a
+comment. The files also keep the case analysis on internal pins and the
+derates of the memory macros, which apply when the block is timed flat. A
+timer that reads them with the model warns that these pins and libraries
+are missing, and the warnings can be ignored.
 
 Scan chain definition
 ---------------------
@@ -170,7 +169,7 @@ Checks of the views
 -------------------
 
 ``make handoff-check`` prints one verdict line per check and fails when any
-check fails. It runs in about a minute when the views are current.
+check fails. It takes about 30 s when the views are current.
 
 +----------------------+-------------------------------------------------+
 | check                | passes when                                     |
@@ -204,14 +203,13 @@ It leaves room for the interpolation of the model's tables over slew and
 load, but an error in the model's arcs or constraints is caught. The FF
 model checked as the SS one differed at 1,188 figures, by up to 193 ps,
 and an SS capture model with one setup table raised by 10 ps failed at
-that pin alone. Ports held by case analysis in a mode
-(``scan_en``) are left out. The flat side is timed by the layout tool
-because OpenSTA leaves registers behind a clock gate whose test enable is
-held at 1 untimed, which in shift leaves 12 of the 16 scan inputs without
-timing.
+that pin alone. Ports held by case analysis in a mode (``scan_en``) are
+left out. The flat side is timed by the layout tool because OpenSTA leaves
+registers behind a clock gate whose test enable is held at 1 untimed, which
+in shift leaves 12 of the 16 scan inputs without timing.
 
 On the final layout in ``build/dpde``, whose stage hashes match the sources
-of commit 74215db, every check passed. The largest difference between model and flat
-layout was 0.4 ps in all eight models (``reg_rdata`` early clock to output
-at SS, ``scan_out[4]`` in shift). The LEF matched 671 pins with 703 shapes,
+of commit 74215db, every check passed. The largest difference between model
+and flat layout was 0.4 ps in all eight models (``reg_rdata`` early clock
+to output at SS, ``scan_out[4]`` in shift). The LEF matched 671 pins with 703 shapes,
 and the gate-level scan (2,862 shifts) and BIST (16 runs) passed.
