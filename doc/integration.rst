@@ -197,9 +197,10 @@ check fails. It takes about 30 s when the views are current.
 |                      | of ``dpde_tap.json``                            |
 +----------------------+-------------------------------------------------+
 
-The Liberty tolerance of 2 ps is a quarter of the 8 ps hold uncertainty, so
-a model error stays small against the margin that the chip keeps for hold.
-It leaves room for the interpolation of the model's tables over slew and
+Both sides read the same SDC, so a difference in slack is a difference in
+the port's setup, hold or clock to output figure. The Liberty tolerance of
+2 ps is a quarter of the 8 ps hold uncertainty, so a model error stays
+small against the margin that the chip keeps for hold. It leaves room for the interpolation of the model's tables over slew and
 load, but an error in the model's arcs or constraints is caught. The FF
 model checked as the SS one differed at 1,188 figures, by up to 193 ps,
 and an SS capture model with one setup table raised by 10 ps failed at
