@@ -86,7 +86,9 @@ Ports
 The scan ports are declared in the RTL and connected when the chains are
 stitched. In the RTL ``scan_out`` is held low and ``scan_in`` is not read,
 and ``scan_en`` only enables the clock gates and holds the macros' enables
-low.
+low. A COUPLING read with ``scan_en`` high therefore does not reach the
+array and returns the coupling memory's last read data. In idle, after a
+COUPLING read and with no write in between, that is the word of that read.
 
 DFE capture
 -----------

@@ -2161,10 +2161,12 @@ module dpde_tb;
                      test_edges, functional_edges));
     reg_expect(ADDR_ID, ID_VALUE, '1, "ID after the test-mode run");
 
-    if (stitched)
+    if (stitched) begin
       note("scan_out follows scan_in, so the chains are stitched and scan_en is not raised during BIST");
-    else
+    end else begin
       scan_en_in_bist();
+      scan_en_in_coupling_read();
+    end
   endtask
 
   // scan_en holds every macro's enables low: raised during the first March
@@ -2201,6 +2203,32 @@ module dpde_tb;
                          macro, bist[2 + macro], bist[16 + 8 * macro +: 8], first));
       end
     end
+  endtask
+
+  // With scan_en high a COUPLING read leaves the macro idle and returns the
+  // data of its last read. Nothing may read the macro between the two
+  // accesses, an endless refill included.
+  task automatic scan_en_in_coupling_read();
+    localparam int FIRST = 32 * 5 + 9;
+    localparam int SECOND = 32 * 2 + 6;
+    logic [31:0] value;
+    set_phase("scan_en during a coupling read", 20000.0);
+    reg_write32(ADDR_COUPLING + 10'(FIRST), 32'h3C96_0F5A);
+    reg_write32(ADDR_COUPLING + 10'(SECOND), 32'h0F0F_A5C3);
+    check_coupling_word(FIRST, 32'h3C96_0F5A, "before scan_en");
+    wait_clk(200);
+    @(posedge clk);
+    #(0.25 * period_ns);
+    scan_en = 1'b1;
+    reg_read32(ADDR_COUPLING + 10'(SECOND), value);
+    @(posedge clk);
+    #(0.25 * period_ns);
+    scan_en = 1'b0;
+    if (value !== 32'h3C96_0F5A)
+      fail($sformatf("coupling word %0d read with scan_en high gave 0x%08h, not the last read word 0x3c960f5a",
+                     SECOND, value));
+    check_coupling_word(SECOND, 32'h0F0F_A5C3, "after scan_en");
+    expect_status(ACCESS_ERROR, 32'h0, "coupling reads around scan_en");
   endtask
 
   // ---------------------------------------------------------------------
