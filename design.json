@@ -86,7 +86,8 @@
       "+test=collisions",
       "+test=arbiter",
       "+test=tap",
-      "+test=scan"
+      "+test=scan",
+      "+test=shift_power +period_ns=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -79,7 +79,6 @@ module dpde_tb;
   localparam int ACCUM_NOMINAL = PAS * SAMPLES * SLOT_CYCLES;
   localparam int ARM_MARGIN = 400;
   localparam int ACCUM_SLACK = 32;
-  localparam real REG_PERIOD_NS = 4.0;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int REG_RESET_CYCLES = 8;
@@ -88,6 +87,7 @@ module dpde_tb;
   string   test_name;
   int      seed;
   real     period_ns;
+  real     reg_period_ns;
   real     clk_high_ns;
   real     clk_low_ns;
   int      error_count;
@@ -159,6 +159,8 @@ module dpde_tb;
   realtime tck_fall_time;
   realtime trst_fall_time;
   bit      tck_pause;
+  bit      clocks_in_phase;
+  bit      scan_clocks_stopped;
   real     tck_phase_ns;
   real     reg_phase_ns;
 
@@ -171,23 +173,32 @@ module dpde_tb;
   always @(negedge tck) tck_fall_time = $realtime;
   always @(negedge trst_n) trst_fall_time = $realtime;
 
+  // In shift reg_clk is the same waveform as clk. Both may be stopped low
+  // while test mode changes.
   task automatic run_clk();
     #(clk_low_ns);
     forever begin
       clk = 1'b1;
+      if (clocks_in_phase)
+        reg_clk = 1'b1;
       #(clk_high_ns);
       clk = 1'b0;
+      if (clocks_in_phase)
+        reg_clk = 1'b0;
+      wait (!scan_clocks_stopped);
       #(clk_low_ns);
     end
   endtask
 
   task automatic run_reg_clk();
+    if (clocks_in_phase)
+      return;
     #(reg_phase_ns);
     forever begin
       reg_clk = 1'b1;
-      #(REG_PERIOD_NS / 2.0);
+      #(reg_period_ns / 2.0);
       reg_clk = 1'b0;
-      #(REG_PERIOD_NS / 2.0);
+      #(reg_period_ns / 2.0);
     end
   endtask
 
@@ -409,7 +420,7 @@ module dpde_tb;
       if (host_op == HOST_ACCESS) begin
         host_transfer(host_write, host_addr, host_data, host_result);
       end else begin
-        limit = $realtime + host_limit * REG_PERIOD_NS;
+        limit = $realtime + host_limit * reg_period_ns;
         forever begin
           host_transfer(1'b0, ADDR_STATUS, 32'h0, status);
           if ((status & host_mask) == host_data)
@@ -545,6 +556,7 @@ module dpde_tb;
   realtime beat_last_time [4];
   int      captures_sent;
   bit      stream_abort;
+  bit      dfe_quiet;
 
   always @(negedge clk) begin
     logic        beat;
@@ -570,6 +582,9 @@ module dpde_tb;
         captures_sent = stream_capture_id + 1;
         stream_capture_id = -1;
       end
+    end else if (dfe_quiet) begin
+      dfe_cap_valid = 1'b0;
+      dfe_cap_data = '0;
     end else begin
       dfe_cap_valid = beat && junk_on;
       dfe_cap_data = {16{noise}};
@@ -777,7 +792,7 @@ module dpde_tb;
     @(posedge reg_clk);
     #(1.0);
     reg_reset_assert();
-    #(cycles * REG_PERIOD_NS);
+    #(cycles * reg_period_ns);
     reg_rst_n = 1'b1;
     reg_in_reset = 1'b0;
   endtask
@@ -1330,7 +1345,7 @@ module dpde_tb;
     reg_reset_assert();
     if (!hold_request)
       reg_req = 1'b0;
-    #(REG_RESET_CYCLES * REG_PERIOD_NS);
+    #(REG_RESET_CYCLES * reg_period_ns);
     reg_rst_n = 1'b1;
     @(negedge reg_clk);
     reg_in_reset = 1'b0;
@@ -1482,7 +1497,7 @@ module dpde_tb;
     @(posedge reg_clk);
     #(1.0);
     reg_reset_assert();
-    #(REG_RESET_CYCLES * REG_PERIOD_NS);
+    #(REG_RESET_CYCLES * reg_period_ns);
     reg_rst_n = 1'b1;
     // the request stays high through the reset and is served after it
     wait (reg_ack === 1'b1);
@@ -1575,7 +1590,7 @@ module dpde_tb;
         #(random_below(30000) / 1000.0);
         reg_reset_assert();
         reg_req = 1'b0;
-        #(REG_RESET_CYCLES * REG_PERIOD_NS);
+        #(REG_RESET_CYCLES * reg_period_ns);
         reg_rst_n = 1'b1;
         @(negedge reg_clk);
         reg_in_reset = 1'b0;
@@ -1814,7 +1829,7 @@ module dpde_tb;
     clear_sticky();
     tap_instruction(IR_IDCODE);
     @(posedge reg_clk);
-    request_time = $realtime + 100 * REG_PERIOD_NS;
+    request_time = $realtime + 100 * reg_period_ns;
     update_time = request_time + offset_ns;
     fork
       begin
@@ -2040,7 +2055,7 @@ module dpde_tb;
       #(0.1);
       edges++;
     end
-    #(REG_RESET_CYCLES * REG_PERIOD_NS);
+    #(REG_RESET_CYCLES * reg_period_ns);
     reg_rst_n = 1'b1;
     wait_reg(3);
     @(negedge reg_clk);
@@ -2232,6 +2247,127 @@ module dpde_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // scan shift with random chain data, for shift power
+
+  localparam int SHIFT_CYCLES = 3000;
+  localparam int SHIFT_COMPARED = 1000;
+
+  logic [15:0] shift_in [SHIFT_CYCLES];
+  logic [15:0] shift_out [SHIFT_CYCLES];
+
+  // test mode may change only while clk and reg_clk are stopped low
+  task automatic stop_scan_clocks();
+    @(posedge clk);
+    scan_clocks_stopped = 1'b1;
+    @(negedge clk);
+  endtask
+
+  task automatic test_shift_power();
+    int          test_edges;
+    logic [2:0]  outputs;
+    bit          quiet;
+    bit          stitched;
+    bit          found;
+    int          length;
+    realtime     shift_from;
+    realtime     shift_to;
+    logic        out;
+    power_up();
+    set_phase("shift set-up", 20000.0);
+    dfe_quiet = 1'b1;
+    ready_mode = READY_LOW;
+
+    stop_scan_clocks();
+    tap_instruction(IR_SCAN_MODE);
+    scan_clocks_stopped = 1'b0;
+
+    // SCAN_MODE bypasses the reset synchronizers
+    raise_error_irq();
+    reg_reset_delay(test_edges);
+    if (test_edges != 1)
+      fail($sformatf("reg_irq fell %0d reg_clk edges after reg_rst_n under SCAN_MODE", test_edges));
+
+    // A stitched netlist scrambles every flop outside the TAP here, so only
+    // the TAP checks stay on.
+    set_phase("shift", (SHIFT_CYCLES + 200) * period_ns);
+    checks_on = 1'b0;
+    @(negedge clk);
+    outputs = {dfe_coef_valid, reg_ack, reg_irq};
+    quiet = 1'b1;
+    scan_en = 1'b1;
+    shift_from = $realtime;
+    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+      shift_in[cycle] = 16'(next_random(RNG_MAIN));
+      scan_in = shift_in[cycle];
+      @(negedge clk);
+      shift_out[cycle] = scan_out;
+      quiet &= {dfe_coef_valid, reg_ack, reg_irq} === outputs;
+    end
+    shift_to = $realtime;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // resets act directly in test mode, and trst_n ends it
+    set_phase("after shift", 20000.0);
+    wait_clk(2);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_reg(REG_RESET_CYCLES + 2);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_reg(4);
+    stop_scan_clocks();
+    @(negedge tck);
+    trst_n = 1'b0;
+    #(TCK_PERIOD_NS);
+    trst_n = 1'b1;
+    scan_clocks_stopped = 1'b0;
+    tap_step(1'b0, 1'b0, out);
+    wait_reg(2);
+    @(negedge reg_clk);
+    monitor_ack = reg_ack;
+    monitor_req = reg_req;
+    link_prev_valid = 1'b0;
+    checks_on = 1'b1;
+    reg_expect(ADDR_ID, ID_VALUE, '1, "ID after shift");
+    expect_status('1, COUPLING_STALE, "STATUS after shift and reset");
+    tap_check_idcode("after shift and trst_n");
+
+    // The RTL holds scan_out low and its idle outputs still. A stitched
+    // netlist must give back each chain's input after a fixed length.
+    stitched = 1'b0;
+    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++)
+      stitched |= shift_out[cycle] !== 16'h0;
+    if (!stitched) begin
+      if (!quiet)
+        fail("dfe_coef_valid, reg_ack or reg_irq changed during shift");
+    end else begin
+      for (int chain = 0; chain < 16; chain++) begin
+        found = 1'b0;
+        for (int delay = 0; delay < SHIFT_CYCLES - SHIFT_COMPARED && !found; delay++) begin
+          for (int inverted = 0; inverted < 2 && !found; inverted++) begin
+            found = 1'b1;
+            for (int cycle = delay; cycle < SHIFT_CYCLES && found; cycle++)
+              found = shift_out[cycle][chain] === (shift_in[cycle - delay][chain] ^ inverted[0]);
+            length = delay + 1;
+          end
+        end
+        if (found)
+          note($sformatf("chain %0d gives back scan_in after %0d shift cycles", chain, length));
+        else
+          fail($sformatf("scan_out[%0d] does not follow scan_in[%0d] at any length", chain, chain));
+      end
+    end
+
+    $display("FIGURE shift_from_ns %0d", longint'(shift_from));
+    $display("FIGURE shift_to_ns %0d", longint'(shift_to));
+    if (stitched)
+      note($sformatf("%0d shift cycles at %0.3f ns through stitched chains", SHIFT_CYCLES, period_ns));
+    else
+      note($sformatf("%0d shift cycles at %0.3f ns with scan_out held low", SHIFT_CYCLES, period_ns));
+  endtask
+
+  // ---------------------------------------------------------------------
   // main
 
   initial begin
@@ -2271,11 +2407,14 @@ module dpde_tb;
     tck_fall_time = 0.0;
     trst_fall_time = 0.0;
     tck_pause = 1'b0;
+    clocks_in_phase = 1'b0;
+    scan_clocks_stopped = 1'b0;
     tap_update_time = 0.0;
     tap_state = TAP_RESET;
     stream_capture_id = -1;
     stream_beat = 0;
     stream_abort = 1'b0;
+    dfe_quiet = 1'b0;
     junk_on = 1'b1;
     dfe_phase = 0.0;
     captures_sent = 0;
@@ -2333,6 +2472,8 @@ module dpde_tb;
     void'(next_random(RNG_MAIN));
     clk_high_ns = $rtoi(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
+    clocks_in_phase = test_name == "shift_power";
+    reg_period_ns = clocks_in_phase ? period_ns : 4.0;
     dfe_rate = 0.49152 * period_ns;
     reg_phase_ns = 0.5 + random_below(3000) / 1000.0;
     tck_phase_ns = 1.0 + random_below(9000) / 1000.0;
@@ -2348,17 +2489,18 @@ module dpde_tb;
     join_none
 
     case (test_name)
-      "workload":   test_workload();
-      "single":     test_single();
-      "cases":      test_cases();
-      "counts":     test_counts();
-      "link":       test_link();
-      "resets":     test_resets();
-      "collisions": test_collisions();
-      "arbiter":    test_arbiter();
-      "tap":        test_tap();
-      "scan":       test_scan();
-      default:      fail({"unknown test ", test_name});
+      "workload":    test_workload();
+      "single":      test_single();
+      "cases":       test_cases();
+      "counts":      test_counts();
+      "link":        test_link();
+      "resets":      test_resets();
+      "collisions":  test_collisions();
+      "arbiter":     test_arbiter();
+      "tap":         test_tap();
+      "scan":        test_scan();
+      "shift_power": test_shift_power();
+      default:       fail({"unknown test ", test_name});
     endcase
     wait_clk(20);
     finish_run();
