@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan bumps place vt-mix cts route final measure cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
+.PHONY: all synth floorplan bumps place vt-mix cts route final measure ir-steps cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
 
 BUILD := build/dpde
 PYTHON ?= python3
@@ -113,6 +113,15 @@ measure: $(BUILD)/6_final.def
 	@tail -2 $(BUILD)/logs/6_core_skew.log
 	$(PYTHON) scripts/hold_share.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_hold_share.txt
 	$(PYTHON) scripts/unit_cells.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_final_units.txt | tail -1
+
+# the static drop split into the grid's steps, from the activity of a
+# sign-off run (IR_RUN, its output folder)
+IR_RUN ?= build/signoff/dpde
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LS]*_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+ir-steps: $(BUILD)/6_final.def
+	$(PYTHON) scripts/ir_steps.py --layout $< --lef $(LAYOUT_LEFS) --power $(IR_RUN)/power/instances.tsv \
+	  --bumps signoff/dpde_bumps.toml --out $(BUILD)/ir_steps
 
 # netlist of the placed design, its cells by unit and its Vt mix
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb
