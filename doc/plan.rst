@@ -423,9 +423,12 @@ south edge, so its pins, the input registers and the eight capture macros
 lie along that edge. The reflection lanes read every capture macro and the
 coupling macro, so they sit in the middle band just above the capture row.
 The Gram store and the solver only take the lanes' products and send 72
-words back, so they take the north band. The solver macro sits in the
-north-east corner, because the ``dfe_coef_*`` pins are at the east end of
-the DFE edge. The register port, clock, scan and TAP pins are on the north
+words back, so they take the north band, with the solver at its east end,
+because the ``dfe_coef_*`` pins are at the east end of the DFE edge. The
+solver macro draws the most current of any macro (about 11 mA in the IR
+analysis), so it stands at the north edge between the supply bump columns
+at x 175 um (VDD) and 200 um (VSS), centred at x 187.5 um, and not in the
+corner, 35 um from the nearest VDD bump. The register port, clock, scan and TAP pins are on the north
 edge, away from the DFE.
 
 Outline
@@ -545,7 +548,7 @@ less than one M4 pitch so that its pins meet the M4 tracks.
 +-------------------+--------+-------------------+---------------------------------+
 | Gram 3            | R0     | 125.820, 100.320  | west, into the second channel   |
 +-------------------+--------+-------------------+---------------------------------+
-| solver            | R0     | 206.550, 105.888  | west, to the solver             |
+| solver            | R0     | 183.330, 105.888  | west, to the solver             |
 +-------------------+--------+-------------------+---------------------------------+
 
 The capture macros stand in four facing pairs, so two macros share one pin
@@ -555,7 +558,7 @@ south towards the input band and ``rd_out`` faces north towards the read
 fan-in and the lanes. The Gram store forms two facing pairs with ``rdata``
 at the bottom, towards the Gram lanes. The bank is 4 x 8.36 + 2 x 16 + 4 =
 69.44 um wide and centred at 46% of the core width, a little west of the
-middle, which leaves the north-east corner to the solver.
+middle, which leaves the east end of the band to the solver.
 
 The coupling macro's pin edge is placed at 30% of the core width, west of
 the centre where the lanes start. At the frozen height, though, the macro

@@ -186,7 +186,7 @@ if {[llength $solver] != 1} {
 }
 set solver_master [[lindex $solver 0] getMaster]
 place_memory [lindex $solver 0] \
-  [expr {$core_x1 - double([$solver_master getWidth]) / $dbu}] \
+  [expr {$solver_centre - double([$solver_master getWidth]) / $dbu / 2.0}] \
   [expr {$core_y1 - double([$solver_master getHeight]) / $dbu}] R0
 
 # Middle band: coupling macro west of centre, pins facing east to the

@@ -65,6 +65,11 @@ set short_row_limit 14.0
 set gram_channel 16.0
 set gram_centre 0.46
 set coupling_edge 0.30
+
+# The solver macro draws the most current of any macro. It stands between
+# the supply bump columns at x 175 (VDD) and 200 um (VSS), not in the
+# corner 35 um from the nearest VDD bump.
+set solver_centre 187.5
 set middle_gap 4.0
 set channel_mouth 6.0
 set macro_pin_track {0.012 0.048}

@@ -271,8 +271,8 @@ foreach net [$block getNets] {
       if {$layer eq "M6"} {
         lappend m6_shapes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
       }
-      if {$layer eq "M5" && [$wire yMax] - [$wire yMin] > [$core dy] / 2} {
-        dict set m5_straps "$net_name [expr {([$wire xMin] + [$wire xMax]) / 2}]" 1
+      if {$layer eq "M5" && [$wire yMax] - [$wire yMin] > [$wire xMax] - [$wire xMin]} {
+        dict lappend m5_straps "$net_name [expr {([$wire xMin] + [$wire xMax]) / 2}]" [list [$wire yMin] [$wire yMax]]
       }
     }
   }
@@ -343,22 +343,33 @@ verdict sort_strip [expr {$worst_free >= $sort_tracks && [llength $track_ys] > 0
     $worst_free [llength $track_ys] [um $worst_x] $sort_tracks]
 
 # Every M5 strap is fed from M8 at least once a mesh pitch along its length.
-set long_gaps 0
+set pieces 0
 set worst_gap 0
-dict for {strap -} $m5_straps {
-  set ys [list [$core yMin] [$core yMax]]
-  if {[dict exists $stacks $strap]} {
-    set ys [concat $ys [dict get $stacks $strap]]
-  }
-  set ys [lsort -integer $ys]
-  for {set i 1} {$i < [llength $ys]} {incr i} {
-    set gap [expr {[lindex $ys $i] - [lindex $ys [expr {$i - 1}]]}]
-    set worst_gap [expr {max($worst_gap, $gap)}]
+set worst_strap ""
+dict for {strap spans} $m5_straps {
+  set strap_stacks [expr {[dict exists $stacks $strap] ? [dict get $stacks $strap] : {}}]
+  foreach span $spans {
+    lassign $span y0 y1
+    incr pieces
+    set ys [list $y0 $y1]
+    foreach y $strap_stacks {
+      if {$y >= $y0 && $y <= $y1} {
+        lappend ys $y
+      }
+    }
+    set ys [lsort -integer $ys]
+    for {set i 1} {$i < [llength $ys]} {incr i} {
+      set gap [expr {[lindex $ys $i] - [lindex $ys [expr {$i - 1}]]}]
+      if {$gap > $worst_gap} {
+        set worst_gap $gap
+        set worst_strap [format "%s at x %.2f from y %.2f" [lindex $strap 0] [um [lindex $strap 1]] [um [lindex $ys [expr {$i - 1}]]]]
+      }
+    }
   }
 }
-verdict feeds [expr {[dict size $m5_straps] > 0 && $worst_gap <= round($mesh_pitch * $dbu)}] \
-  [format "%d M5 straps, longest run without a stack to M8 %.2f um (at most %.2f)" \
-    [dict size $m5_straps] [um $worst_gap] $mesh_pitch]
+verdict feeds [expr {$pieces > 0 && $worst_gap <= round($mesh_pitch * $dbu)}] \
+  [format "%d M5 strap pieces, longest run without a stack to M8 %.2f um (%s; at most %.2f)" \
+    $pieces [um $worst_gap] $worst_strap $mesh_pitch]
 
 # routing layers
 set faults {}
