@@ -237,6 +237,7 @@ set mesh_layers {}
 set m6_shapes {}
 set stacks [dict create]
 set m5_straps [dict create]
+set pin_vias {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     continue
@@ -258,6 +259,9 @@ foreach net [$block getNets] {
             lappend m6_shapes [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
               [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
           }
+        }
+        if {[lsearch $layers V4] >= 0} {
+          lappend pin_vias [list $net_name $via_x $via_y]
         }
         if {[lsearch $layers V7] >= 0} {
           dict lappend stacks "$net_name [expr {([$wire xMin] + [$wire xMax]) / 2}]" [expr {([$wire yMin] + [$wire yMax]) / 2}]
@@ -370,6 +374,41 @@ dict for {strap spans} $m5_straps {
 verdict feeds [expr {$pieces > 0 && $worst_gap <= round($mesh_pitch * $dbu)}] \
   [format "%d M5 strap pieces, longest run without a stack to M8 %.2f um (%s; at most %.2f)" \
     $pieces [um $worst_gap] $worst_strap $mesh_pitch]
+
+# Every M4 supply pin of every macro reaches the M5 straps at several
+# crossings: vias from M4 to M5 in each pin row, counted per macro and net.
+set least_vias {}
+set short_rows {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set rows [dict create]
+    foreach via $pin_vias {
+      lassign $via via_net x y
+      if {$via_net eq $net_name && $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        dict incr rows $y
+      }
+    }
+    set pin_rows 0
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "M4"} {
+          incr pin_rows
+        }
+      }
+    }
+    set counts [lsort -integer [dict values $rows]]
+    set least [expr {[llength $counts] ? [lindex $counts 0] : 0}]
+    if {$least_vias eq {} || $least < [lindex $least_vias 0]} {
+      set least_vias [list $least "[plain [$inst getName]] $net_name"]
+    }
+    if {[dict size $rows] < $pin_rows} {
+      lappend short_rows "[plain [$inst getName]] $net_name: [dict size $rows] of $pin_rows pins"
+    }
+  }
+}
+verdict macro_pins [expr {$short_rows eq {} && [lindex $least_vias 0] >= 3}] \
+  [expr {$short_rows eq {} ? "every M4 supply pin of the [llength $macros] macros has at least [lindex $least_vias 0] vias to M5 (fewest at [lindex $least_vias 1])" : [join [lrange $short_rows 0 4] "; "]}]
 
 # routing layers
 set faults {}
