@@ -29,6 +29,14 @@ define layout
 BUILD_DIR=$(BUILD) laypnr -exit -no_splash -threads $(LAYOUT_THREADS) -log $(BUILD)/logs/$(2).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
 endef
 
+# measurement scripts on a layout's DEF: $(1) the script, $(2) the log
+# name, with the script's own variables set in front of the call
+MEASURE_THREADS ?= 4
+MEASURE_TOOL = laypnr -exit -no_init -no_splash -threads $(MEASURE_THREADS)
+define measure_layout
+BUILD_DIR=$(BUILD) $(MEASURE_TOOL) -log $(BUILD)/logs/$(2).log $(1) > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
+endef
+
 # netlist of a layout stage, for the equivalence check
 define layout_netlist
 STAGE_DB=$(1) NETLIST=$(2) laypnr -exit -no_splash -log $(BUILD)/logs/$(notdir $(2)).log tools/write_netlist.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/$(notdir $(2)).log; exit 1; }
