@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan bumps place vt-mix cts route final measure cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
+.PHONY: all synth floorplan bumps place vt-mix cts route final measure picture cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
 
 BUILD := build/dpde
 PYTHON ?= python3
@@ -113,6 +113,15 @@ measure: $(BUILD)/6_final.def
 	@tail -2 $(BUILD)/logs/6_core_skew.log
 	$(PYTHON) scripts/hold_share.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_hold_share.txt
 	$(PYTHON) scripts/unit_cells.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_final_units.txt | tail -1
+
+# layout picture of the final DEF; make picture copies it to the committed
+# doc/layout.png that the README shows
+$(BUILD)/layout.png: $(BUILD)/6_final.def scripts/layout_picture.py flow/settings.tcl
+	$(PYTHON) scripts/layout_picture.py $< $@ > $(BUILD)/logs/layout_picture.log 2>&1 || { tail -5 $(BUILD)/logs/layout_picture.log; exit 1; }
+	@tail -1 $(BUILD)/logs/layout_picture.log
+
+picture: $(BUILD)/layout.png
+	cp $< doc/layout.png
 
 # netlist of the placed design, its cells by unit and its Vt mix
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb

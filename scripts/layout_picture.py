@@ -1,0 +1,166 @@
+#!/usr/bin/env python3
+"""Draws the layout picture for the README from a DEF with KLayout."""
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+SETTINGS = ("tech_lef", "cell_lefs", "macro_lefs", "macro_masters", "filler_cells", "picture_width")
+
+# colours
+BACKGROUND = "#ffffff"
+CELL = 0x9a9a9a
+MACRO_FILL = 0x2b4c7e
+MACRO_FRAME = 0x10203a
+LABEL = 0xffffff
+LABEL_HEIGHT_UM = 5.0
+DIE = 0x000000
+STRAPS = {"M8": 0xd04020, "M9": 0x208040}
+
+# stipples of KLayout's default set
+SOLID = 0
+HOLLOW = 1
+DOTTED = 2
+
+
+def layout_settings(settings_file, build_dir):
+    """The lists of flow/settings.tcl that the picture needs."""
+    script = f"source {settings_file}\n" + "".join(f"puts [join [concat {name} ${name}] \\t]\n" for name in SETTINGS)
+    environment = dict(os.environ, BUILD_DIR=build_dir)
+    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=environment,
+                          check=True).stdout
+    values = {}
+    for line in text.splitlines():
+        name, *items = line.split("\t")
+        values[name] = items
+    missing = [name for name in SETTINGS if not values.get(name)]
+    if missing:
+        sys.exit(f"layout_picture: {settings_file} gives no {', '.join(missing)}")
+    return values
+
+
+def macro_label(name):
+    """Short name of a macro by its place in the data flow."""
+    for pattern, label in ((r"gen_capture_mem\\?\[(\d+)", "PA{}"), (r"gen_gram_mem\\?\[(\d+)", "Gram {}")):
+        match = re.match(pattern, name)
+        if match:
+            return label.format(match.group(1))
+    if name.startswith("u_coupling_mem"):
+        return "coupling"
+    if name.startswith("u_solver_mem"):
+        return "solver"
+    return name.split(".")[0]
+
+
+def add_layer(view, layer, fill, frame, stipple, width=1):
+    node = lay.LayerPropertiesNode()
+    node.source_layer_index = layer
+    node.fill_color = fill
+    node.frame_color = frame
+    node.dither_pattern = stipple
+    node.width = width
+    view.insert_layer(view.end_layers(), node)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("png_file")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--width", type=int, help="picture width in pixels (default: picture_width of the settings)")
+    args = parser.parse_args()
+
+    settings = layout_settings(args.settings, os.path.dirname(os.path.abspath(args.def_file)))
+    macro_masters = set(settings["macro_masters"])
+    filler_cells = set(settings["filler_cells"])
+    width = args.width or int(settings["picture_width"][0])
+
+    # Cells come as their outlines and the supply as its special wiring;
+    # signal routing, pins and vias would only cover them at this scale.
+    options = db.LoadLayoutOptions()
+    lefdef = options.lefdef_config
+    lefdef.lef_files = settings["tech_lef"] + settings["cell_lefs"] + settings["macro_lefs"]
+    lefdef.macro_resolution_mode = 1
+    lefdef.instance_property_name = "name"
+    lefdef.produce_cell_outlines = True
+    lefdef.cell_outline_layer = "OUTLINE"
+    lefdef.produce_special_routing = True
+    lefdef.produce_routing = False
+    lefdef.produce_pins = False
+    lefdef.produce_lef_pins = False
+    lefdef.produce_via_geometry = False
+    lefdef.produce_obstructions = False
+    lefdef.produce_blockages = False
+    lefdef.produce_placement_blockages = False
+    lefdef.produce_regions = False
+    lefdef.produce_labels = False
+    lefdef.produce_lef_labels = False
+    lefdef.produce_fills = False
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.top_cell()
+    outline = layout.find_layer(db.LayerInfo("OUTLINE"))
+    if outline is None:
+        sys.exit(f"layout_picture: no cell outlines read from {args.def_file}")
+
+    # Fill closes every row, so it is left out to show where cells stand. The
+    # die area comes on the outline layer too and is drawn as a frame.
+    for cell in layout.each_cell():
+        if cell.name in filler_cells:
+            cell.clear(outline)
+    die_layer = layout.layer(db.LayerInfo("DIE"))
+    top.shapes(die_layer).insert(top.shapes(outline))
+    top.clear(outline)
+
+    macro_layer = layout.layer(db.LayerInfo("MACRO"))
+    label_layer = layout.layer(db.LayerInfo("MACRO_LABEL"))
+    font = db.TextGenerator.default_generator()
+    macros = 0
+    for instance in top.each_inst():
+        master = instance.cell
+        if master.name not in macro_masters:
+            continue
+        box = instance.bbox()
+        top.shapes(macro_layer).insert(box)
+        label = macro_label(instance.property("name") or master.name)
+        # Names are drawn as polygons of KLayout's own font, so the picture
+        # needs no system font; a name wider than its macro is written upright.
+        glyphs = font.text(label, layout.dbu, LABEL_HEIGHT_UM / font.dheight())
+        if glyphs.bbox().width() > 0.9 * box.width():
+            glyphs.transform(db.Trans.R90)
+        glyphs.move(box.center() - glyphs.bbox().center())
+        top.shapes(label_layer).insert(glyphs)
+        macros += 1
+    if macros == 0:
+        sys.exit(f"layout_picture: no macros of {sorted(macro_masters)} in {args.def_file}")
+
+    view = lay.LayoutView()
+    view.set_config("background-color", BACKGROUND)
+    view.set_config("grid-visible", "false")
+    view.set_config("bitmap-oversampling", "2")
+    view.show_layout(layout, False)
+    view.max_hier_levels = 2
+    view.clear_layers()
+    add_layer(view, outline, CELL, CELL, SOLID)
+    add_layer(view, die_layer, DIE, DIE, HOLLOW, width=2)
+    for name, colour in STRAPS.items():
+        layer = layout.find_layer(db.LayerInfo(name))
+        if layer is None:
+            sys.exit(f"layout_picture: no {name} straps in {args.def_file}")
+        add_layer(view, layer, colour, colour, DOTTED)
+    add_layer(view, macro_layer, MACRO_FILL, MACRO_FRAME, SOLID, width=2)
+    add_layer(view, label_layer, LABEL, LABEL, SOLID)
+
+    view.zoom_box(top.dbbox().enlarged(2.0))
+    height = round(width * top.dbbox().height() / top.dbbox().width())
+    view.save_image(args.png_file, width, height)
+    print(f"layout_picture: {args.png_file}, {width} x {height} px, {macros} macros named")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
