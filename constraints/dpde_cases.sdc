@@ -3,8 +3,8 @@
 
 # scan enable
 if {$scan_enable ne "free"} {
-  # The scan enable is a mode pin: it holds the chains in shift and the
-  # functional paths everywhere else.
+  # The scan enable is a mode pin that holds the functional paths in func,
+  # capture and mbist. Shift leaves it free, so its tree is timed there.
   set_case_analysis $scan_enable [get_ports scan_en]
 }
 

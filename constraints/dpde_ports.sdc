@@ -47,11 +47,20 @@ set_input_delay {*}$clk_outside -min 0 $scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget [get_ports scan_out[*]]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out[*]]
 
-# The scan outputs are gated with scan_en after stitching. Every sign-off
-# mode holds scan_en by case analysis, so its path through those gates to
-# scan_out exists only in the flow, where scan_en is left free.
+# The scan outputs are gated with scan_en after stitching. The flow times
+# at the functional clocks, where that path through the gates does not
+# exist, so it is cut there and timed in shift alone.
 if {$dpde_mode eq "flow"} {
   set_false_path -from [get_ports scan_en] -to [get_ports scan_out[*]]
+}
+
+# In shift the input and output budgets of scan_en and scan_out take the
+# whole period, so their combinational path through the gates gets two
+# cycles. The tester never strobes scan_out within one shift period after
+# scan_en changes, as tests/gate/scan_enable_protocol.sv asserts.
+if {$dpde_mode eq "shift"} {
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports scan_out[*]]
+  set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports scan_out[*]]
 }
 
 # TAP: tdo changes on the falling edge of tck, and the chip's TAP network

@@ -1,6 +1,8 @@
 # dpde constraints: scan shift
 set dpde_mode shift
-set scan_enable 1
+# scan_en is left free, so that its tree to the SE pins, the clock gates
+# and the scan output gates is timed against the shift clocks
+set scan_enable free
 set test_mode 1
 set bist_active free
 set constraints_dir [file dirname [file normalize [info script]]]
