@@ -101,16 +101,16 @@ route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
 # the final layout's timing in every mode at SS and FF, core skew, hold
-# buffer area and Vt mix, each in OpenROAD or Python; any that fails stops
+# buffer area and Vt mix, each in the layout tool or Python; any that fails
+# stops
 MODES := func shift capture mbist
 measure: $(BUILD)/6_final.def
 	@for mode in $(MODES); do for corner in ss ff; do \
-	  BUILD_DIR=$(BUILD) TIMING_MODE=$$mode TIMING_CORNER=$$corner openroad -exit -no_init -threads 4 scripts/mode_timing.tcl \
-	    > $(BUILD)/logs/6_timing_$${mode}_$$corner.log 2>&1 || { tail -5 $(BUILD)/logs/6_timing_$${mode}_$$corner.log; exit 1; }; \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner $(call measure_layout,scripts/mode_timing.tcl,6_timing_$${mode}_$$corner); \
 	  echo "$$mode $$corner: $$(head -4 $(BUILD)/reports/6_timing_$${mode}_$$corner.rpt | tr '\n' ' ')"; \
 	done; done
-	BUILD_DIR=$(BUILD) openroad -exit -no_init -threads 4 scripts/core_skew.tcl > $(BUILD)/logs/6_core_skew.log 2>&1 || { tail -3 $(BUILD)/logs/6_core_skew.log; exit 1; }
-	@tail -2 $(BUILD)/logs/6_core_skew.log
+	@$(call measure_layout,scripts/core_skew.tcl,6_core_skew)
+	@grep -E '^(skew|core skew)' $(BUILD)/logs/6_core_skew.log
 	$(PYTHON) scripts/hold_share.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_hold_share.txt
 	$(PYTHON) scripts/unit_cells.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_final_units.txt | tail -1
 
@@ -148,7 +148,7 @@ early: $(BUILD)/3_place.def
 
 # placed design and flow settings against the floorplan and scan targets
 check-floorplan: $(BUILD)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def --tool "$(MEASURE_TOOL)"
 
 # gate-level checks on a layout stage's netlist (GATE_NETLIST=build/dpde/6_final.v
 # for the final one): scan shift through every chain, BIST through the TAP,
