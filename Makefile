@@ -101,8 +101,8 @@ route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
 # the final layout's timing in every mode at SS and FF, core skew, the scan
-# enable tree, hold buffer area and Vt mix, each in the layout tool or
-# Python; any that fails stops
+# enable tree, hold buffer area and classes, and Vt mix, each in the layout
+# tool or Python; any that fails stops
 MODES := func shift capture mbist
 measure: $(BUILD)/6_final.def
 	@for mode in $(MODES); do for corner in ss ff; do \
@@ -115,6 +115,8 @@ measure: $(BUILD)/6_final.def
 	  TIMING_CORNER=$$corner $(call measure_layout,scripts/scan_enable_timing.tcl,6_scan_enable_$$corner); \
 	  cat $(BUILD)/reports/6_scan_enable_$$corner.rpt; \
 	done
+	@$(call measure_layout,scripts/hold_classes.tcl,6_hold_classes)
+	@cat $(BUILD)/reports/6_hold_classes.txt
 	$(PYTHON) scripts/hold_share.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_hold_share.txt
 	$(PYTHON) scripts/unit_cells.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_final_units.txt | tail -1
 
