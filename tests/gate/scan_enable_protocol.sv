@@ -1,9 +1,6 @@
 `timescale 1ns / 1ps
 
-// Tester rule behind the two-cycle path from scan_en to scan_out in the
-// shift constraints: scan_out is never strobed within one shift period after
-// scan_en changes. A bench instantiates this on its scan_en and calls
-// strobe() each time it samples scan_out.
+// scan_out is never strobed within one shift period after scan_en changes
 module scan_enable_protocol #(
   parameter real SHIFT_PERIOD_NS = 10.0
 ) (
@@ -20,6 +17,7 @@ module scan_enable_protocol #(
     changed = 1'b1;
   end
 
+  // the bench calls this each time it samples scan_out
   task automatic strobe();
     strobes++;
     if (changed && $realtime - changed_at < SHIFT_PERIOD_NS) begin
