@@ -63,7 +63,7 @@ Scan enable
 
 ``scan_en`` switches every scan flop from its functional input to the
 chain, holds the clock gates open and lets the 16 ``scan_out`` pins follow
-their chains (they are held low otherwise). It drives 7,374 SE pins of scan
+their chains instead of staying low. It drives 7,374 SE pins of scan
 flops, the test pins of 67 clock gates and the 16 output AND gates through a
 buffer tree that the layout flow builds while stitching (a root buffer for
 each chain stripe and one buffer for every 24 flops), and repair sizes it.
