@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan bumps place vt-mix cts route final measure ir-steps cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
+.PHONY: all synth floorplan bumps place vt-mix cts route final measure ir-steps picture cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
 
 BUILD := build/dpde
 PYTHON ?= python3
@@ -100,17 +100,23 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
-# the final layout's timing in every mode at SS and FF, core skew, hold
-# buffer area and Vt mix, each in OpenROAD or Python; any that fails stops
+# the final layout's timing in every mode at SS and FF, core skew, the scan
+# enable tree, hold buffer area and classes, and Vt mix, each in the layout
+# tool or Python; any that fails stops
 MODES := func shift capture mbist
 measure: $(BUILD)/6_final.def
 	@for mode in $(MODES); do for corner in ss ff; do \
-	  BUILD_DIR=$(BUILD) TIMING_MODE=$$mode TIMING_CORNER=$$corner openroad -exit -no_init -threads 4 scripts/mode_timing.tcl \
-	    > $(BUILD)/logs/6_timing_$${mode}_$$corner.log 2>&1 || { tail -5 $(BUILD)/logs/6_timing_$${mode}_$$corner.log; exit 1; }; \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner $(call measure_layout,scripts/mode_timing.tcl,6_timing_$${mode}_$$corner); \
 	  echo "$$mode $$corner: $$(head -4 $(BUILD)/reports/6_timing_$${mode}_$$corner.rpt | tr '\n' ' ')"; \
 	done; done
-	BUILD_DIR=$(BUILD) openroad -exit -no_init -threads 4 scripts/core_skew.tcl > $(BUILD)/logs/6_core_skew.log 2>&1 || { tail -3 $(BUILD)/logs/6_core_skew.log; exit 1; }
-	@tail -2 $(BUILD)/logs/6_core_skew.log
+	@$(call measure_layout,scripts/core_skew.tcl,6_core_skew)
+	@grep -E '^(skew|core skew)' $(BUILD)/logs/6_core_skew.log
+	@for corner in ss ff; do \
+	  TIMING_CORNER=$$corner $(call measure_layout,scripts/scan_enable_timing.tcl,6_scan_enable_$$corner); \
+	  cat $(BUILD)/reports/6_scan_enable_$$corner.rpt; \
+	done
+	@$(call measure_layout,scripts/hold_classes.tcl,6_hold_classes)
+	@cat $(BUILD)/reports/6_hold_classes.txt
 	$(PYTHON) scripts/hold_share.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_hold_share.txt
 	$(PYTHON) scripts/unit_cells.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_final_units.txt | tail -1
 
@@ -122,6 +128,15 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM
 ir-steps: $(BUILD)/6_final.def
 	$(PYTHON) scripts/ir_steps.py --layout $< --lef $(LAYOUT_LEFS) --power $(IR_RUN)/power/instances.tsv \
 	  --bumps signoff/dpde_bumps.toml --out $(BUILD)/ir_steps
+
+# layout picture of the final DEF; make picture copies it to the committed
+# doc/layout.png that the README shows
+$(BUILD)/layout.png: $(BUILD)/6_final.def scripts/layout_picture.py flow/settings.tcl
+	$(PYTHON) scripts/layout_picture.py $< $@ > $(BUILD)/logs/layout_picture.log 2>&1 || { tail -5 $(BUILD)/logs/layout_picture.log; exit 1; }
+	@tail -1 $(BUILD)/logs/layout_picture.log
+
+picture: $(BUILD)/layout.png
+	cp $< doc/layout.png
 
 # netlist of the placed design, its cells by unit and its Vt mix
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb
@@ -148,7 +163,7 @@ early: $(BUILD)/3_place.def
 
 # placed design and flow settings against the floorplan and scan targets
 check-floorplan: $(BUILD)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def --tool "$(MEASURE_TOOL)"
 
 # gate-level checks on a layout stage's netlist (GATE_NETLIST=build/dpde/6_final.v
 # for the final one): scan shift through every chain, BIST through the TAP,
