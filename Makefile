@@ -123,7 +123,7 @@ measure: $(BUILD)/6_final.def
 # the static drop split into the grid's steps, from the activity of a
 # sign-off run (IR_RUN, its output folder)
 IR_RUN ?= build/signoff/dpde
-LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LS]*_1x_220121a.lef) \
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 ir-steps: $(BUILD)/6_final.def
 	$(PYTHON) scripts/ir_steps.py --layout $< --lef $(LAYOUT_LEFS) --power $(IR_RUN)/power/instances.tsv \

@@ -430,20 +430,34 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+# Signal wires, on a routed layout, are read from the DEF's NETS section:
+# the database gives no layer per wire shape in this tool.
+set above {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+    lappend above [$layer getName]
+  }
+}
+set def_channel [open $placed_def]
+set in_nets 0
+set net_name ""
+while {[gets $def_channel line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS \d+ ;} $line]
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend faults "net [$net getName] on [[$shape getTechLayer] getName]"
-        break
-      }
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  regexp {^\s*- (\S+)} $line -> net_name
+  if {[regexp {(?:ROUTED|NEW) (\w+) } $line -> layer] && [lsearch -exact $above $layer] >= 0} {
+    lappend faults "net $net_name on $layer"
+    if {[llength $faults] > 9} {
+      break
     }
   }
 }
+close $def_channel
 verdict layers [expr {$faults eq {}}] [expr {$faults eq {} ? "signals up to $top_signal_layer, supply on [lsort $mesh_layers]" : [join [lrange $faults 0 9] "; "]}]
 
 # pins

@@ -156,11 +156,11 @@ def tap_plusargs(path):
     return plusargs
 
 
-def write_file_list(out_dir, design, cells, bench):
+def write_file_list(out_dir, design, cells, bench, helpers=()):
     path = os.path.join(out_dir, "files.f")
     with open(path, "w") as handle:
         handle.write(f"+incdir+{BENCH_DIR}\n")
-        for name in cells + design + [os.path.join(BENCH_DIR, bench)]:
+        for name in cells + design + [os.path.join(BENCH_DIR, helper) for helper in helpers] + [os.path.join(BENCH_DIR, bench)]:
             handle.write(name + "\n")
     return path
 
@@ -226,7 +226,7 @@ def run_scan(args, rtl, macros):
     os.makedirs(out_dir, exist_ok=True)
     cells = cell_models(args.out)
     file_list = write_file_list(out_dir, macros + [os.path.abspath(args.netlist)], cells,
-                                "gate_scan_tb.sv")
+                                "gate_scan_tb.sv", ["scan_enable_protocol.sv"])
     plusargs.append(f"+seed={args.seed}")
     return [simulate(args.sim, file_list, "gate_scan_tb", args.seed, plusargs,
                      os.path.join(out_dir, "sim.log"))]

@@ -41,6 +41,9 @@ module gate_scan_tb;
 
   dpde dut (.*);
 
+  // the tester's rule behind the shift mode's two-cycle scan_en to scan_out path
+  scan_enable_protocol #(.SHIFT_PERIOD_NS(SHIFT_PERIOD_NS)) protocol (.scan_en(scan_en));
+
   `include "gate_tap.svh"
 
   int error_count;
@@ -155,6 +158,7 @@ module gate_scan_tb;
       measured[chain] = -1;
     for (int t = 0; t < cycles; t++) begin
       @(negedge clk);
+      protocol.strobe();
       for (int chain = 0; chain < CHAINS; chain++) begin
         observed = scan_out[chain];
         if (length[chain] > 0 && t >= length[chain]) begin
