@@ -644,6 +644,120 @@ to 205.8 um.
 Signals route on M2 to M7 and the clock trees on M4 to M7. M8 and M9 carry
 only the supply.
 
+Power grid
+==========
+
+The block draws about 157 mA from each rail at the workload's 109.9 mW
+(run 04's power estimate), and most of it where the macros are: the
+sign-off analysis puts each macro at its Liberty power plus the
+specification's assumed 3 mW (capture) or 2 mW (the others), about 6 mW for
+a capture macro and 7.9 mW for a Gram or the solver macro. The chip's bumps
+of each rail stand on a 50 um pitch, VDD from (25, 25) um and VSS from
+(50, 50) um, so the block sees 12 VDD and 8 VSS bumps. Each bump's 16 um
+pad touches every M9 strap of its net that it covers, and the IR analysis
+feeds each such strap at five points 3 um apart inside the pad (165 VDD and
+110 VSS points in ``signoff/dpde_bumps.toml``, made by ``make bumps``).
+
+The limit is 3% per rail at 1.25 times the workload's power, which is 2.4%
+(16.8 mV) at the workload's power. We aim at 2.0% (14 mV) so that a change
+of the power estimate does not reopen the check.
+
+Structure
+---------
+
++---------+-------------------------------+---------------------------------+
+| layer   | straps                        | connection down                 |
++=========+===============================+=================================+
+| M9      | vertical, 2.0 um wide, VDD    | to M8 at every crossing, 17 x   |
+|         | and VSS alternating every     | 18 cuts at a 0.114 um pitch     |
+|         | 3 um (each net every 6 um)    |                                 |
++---------+-------------------------------+---------------------------------+
+| M8      | horizontal, as M9             | to M5 at every crossing with an |
+|         |                               | M5 strap of its net: a stack of |
+|         |                               | six V5, V6 and V7 cuts at       |
+|         |                               | 0.08 um under the M8 strap      |
++---------+-------------------------------+---------------------------------+
+| M6      | horizontal, 0.288 um, each    | to M5 at every crossing         |
+|         | net every 6 um, in the 1 um   |                                 |
+|         | gaps between M8 straps        |                                 |
++---------+-------------------------------+---------------------------------+
+| M5      | vertical, 0.12 um, each net   | to the M2 rails at every        |
+|         | every 5.4 um; over the macros | crossing; over the macros to    |
+|         | each net every 2.16 um        | their M4 supply pins            |
++---------+-------------------------------+---------------------------------+
+| M1, M2  | rails along the rows, 18 nm   | to each other                   |
++---------+-------------------------------+---------------------------------+
+
+M8 and M9 carry only the supply, so their straps are as wide as the rules
+allow (2 um, with 1 um between wide straps). The M6 landing of an M5 to M8
+stack is as tall as the cut array, and rule M6.W.2 allows 640 nm, so each
+stack has six rows of cuts (a 0.454 um landing) and sits under its M8
+strap, where no M6 strap runs.
+
+The sign-off's resistances are the kit's: 0.463 ohm a square on M5, 0.38
+on M6, 0.401 on M7 and, since the kit gives M8 and M9 none, M7's 0.401 on
+M8 and M9 too. Cuts are 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm
+(V8). With 0.401 ohm a square, one net's mesh has an effective sheet
+resistance of 1.2 ohm a square in each direction, so the mesh is a real
+step of the drop. At the extraction rules' 8.4 mohm a square it would be
+negligible, but the IR item does not use those.
+
+Budget
+------
+
+``make ir-steps`` makes each step ideal in turn, from the bumps down, and
+gives the drop that goes away: at the rail's worst pin, and as the mean over
+all pins. The grid of run 04 had no M6 over the input band and the capture
+row (the sort strip), so no stack could land there and the strip, a third
+of the core's height, was fed sideways along the 0.12 um M5 straps. Its
+mesh was 1.6 um straps every 12.5 um for each net.
+
++----------------------------------+------------------------+------------------------+
+| step                             | run 04 grid, VDD / VSS | this grid, VDD / VSS   |
+|                                  | at the worst pin (mV)  | at the worst pin (mV)  |
++==================================+========================+========================+
+| bump and M9/M8 mesh              | 60.6 / 41.3            | 2.5 / 4.0              |
++----------------------------------+------------------------+------------------------+
+| M8 to M5 stacks                  | 1.9 / 2.1              | 1.7 / 2.3              |
++----------------------------------+------------------------+------------------------+
+| M5/M6 straps                     | 103.3 / 50.5           | 2.4 / 3.4              |
++----------------------------------+------------------------+------------------------+
+| M5 to M2 stacks and macro pins   | 0.7 / 0.5              | 3.1 / 2.0              |
++----------------------------------+------------------------+------------------------+
+| M1/M2 rails                      | 0.0 / 0.5              | 0.0 / 0.0              |
++----------------------------------+------------------------+------------------------+
+| total (sign-off's IR item)       | 166.5 / 94.9           | 9.6 / 11.7             |
+|                                  | (23.8% / 13.6%)        | (1.37% / 1.67%)        |
++----------------------------------+------------------------+------------------------+
+| worst pin                        | PA7 capture macro /    | solver macro, both     |
+|                                  | a DFE input register   | rails                  |
++----------------------------------+------------------------+------------------------+
+
+The mean over all pins fell from 61.1 to 1.8 mV on VDD (51.3 to 1.3 mV of it
+in the mesh) and from 29.7 to 2.5 mV on VSS. The figures of this grid come
+from ``make ir-steps IR_RUN=build/signoff/ir2`` on the layout of commit
+37d8d96, with the activity of ``signoff run --only power,ir`` on it; those of
+run 04 from the same script on run 04's layout, activity and bump file.
+
+In run 04 the strip's sideways feed along M5 took 103 mV at the worst pin.
+The rest of the core lost 51 mV on average in the mesh, whose 1.6 um
+straps every 12.5 um made 3.1 ohm a square for each net, and only 160 of
+its crossings with the M5 straps of each net had a stack to M5. The solver macro
+is now the worst pin of both rails. It draws about 11 mA through 8.36 um of
+M4 pins, which is why the macros get M5 straps at 2.16 um and why the macro
+stands between the bump columns.
+
+Sort strip
+----------
+
+The DFE interleave is sorted on M6 over the input band and the capture
+row, and needs about 256 tracks across its worst cut (design review, finding
+R2). The strip is 48 um high and has 753 M6 tracks. The grid of run 04 left
+all 753 free and fed the strip badly; the new grid's M6 straps and stack
+landings leave 593 free at the worst cut (``make check-floorplan``, item
+``sort_strip``). The routed sort uses at most 162 M6 tracks across one cut
+(``scripts/sort_strip_usage.py``).
+
 Clock tree
 ==========
 
