@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan bumps place vt-mix cts route final measure ir-steps picture cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
+.PHONY: all synth floorplan bumps place vt-mix cts route final measure core-skew hold-share vt-share check-final checks ir-steps picture cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
 
 BUILD := build/dpde
 PYTHON ?= python3
@@ -92,8 +92,12 @@ $(BUILD)/6_final.def: $(BUILD)/6_final.hash
 	$(call layout,final,6_final)
 
 # GDS: the final DEF with the cells' own layouts, streamed by KLayout
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
-	$(PYTHON) scripts/merge_gds.py $< $@ > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
+$(BUILD)/6_gds.hash: $(BUILD)/6_final.def
+$(BUILD)/6_gds.hash: STAGE_INPUTS = $(BUILD)/6_final.def scripts/merge_gds.py flow/settings.tcl
+$(BUILD)/6_gds.hash: STAGE_SETTINGS = $(PLATFORM_DIR)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_gds.hash
+	$(PYTHON) scripts/merge_gds.py $(BUILD)/6_final.def $@ > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
 	@tail -1 $(BUILD)/logs/6_gds.log
 
 cts: $(BUILD)/4_cts.odb
@@ -104,21 +108,37 @@ final: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 # enable tree, hold buffer area and classes, and Vt mix, each in the layout
 # tool or Python; any that fails stops
 MODES := func shift capture mbist
-measure: $(BUILD)/6_final.def
+measure: $(BUILD)/6_final.def core-skew hold-share vt-share
 	@for mode in $(MODES); do for corner in ss ff; do \
 	  TIMING_MODE=$$mode TIMING_CORNER=$$corner $(call measure_layout,scripts/mode_timing.tcl,6_timing_$${mode}_$$corner); \
 	  echo "$$mode $$corner: $$(head -4 $(BUILD)/reports/6_timing_$${mode}_$$corner.rpt | tr '\n' ' ')"; \
 	done; done
-	@$(call measure_layout,scripts/core_skew.tcl,6_core_skew)
-	@grep -E '^(skew|core skew)' $(BUILD)/logs/6_core_skew.log
 	@for corner in ss ff; do \
 	  TIMING_CORNER=$$corner $(call measure_layout,scripts/scan_enable_timing.tcl,6_scan_enable_$$corner); \
 	  cat $(BUILD)/reports/6_scan_enable_$$corner.rpt; \
 	done
 	@$(call measure_layout,scripts/hold_classes.tcl,6_hold_classes)
 	@cat $(BUILD)/reports/6_hold_classes.txt
+
+# the specification's targets that sign-off does not measure, one each
+core-skew: $(BUILD)/6_final.def
+	@$(call measure_layout,scripts/core_skew.tcl,6_core_skew)
+	@grep -E '^(skew|core skew)' $(BUILD)/logs/6_core_skew.log
+
+hold-share: $(BUILD)/6_final.def
 	$(PYTHON) scripts/hold_share.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_hold_share.txt
+
+vt-share: $(BUILD)/6_final.def
 	$(PYTHON) scripts/unit_cells.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_final_units.txt | tail -1
+
+# the floorplan and scan targets on the final layout
+check-final: $(BUILD)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/6_final.def --tool "$(MEASURE_TOOL)"
+
+# the project's own checks of the final layout and the views, a verdict
+# line each; fails when any fails
+checks: $(BUILD)/6_final.def $(BUILD)/6_final.gds
+	@scripts/own_checks.sh $(BUILD)/checks
 
 # the static drop split into the grid's steps, from the activity of a
 # sign-off run (IR_RUN, its output folder)
@@ -205,9 +225,19 @@ $(BUILD)/bench/files.f: design.json
 ci:
 	@scripts/ci.sh
 
-# the whole sign-off, from a clean build to the final layout
+# The whole sign-off from committed files: the final layout and its GDS,
+# the sign-off command (SIGNOFF_FLAGS=--record renews runs/signoff.csv), its
+# power and drop in scan shift, then the project's own checks and the
+# hand-off views. Each prints its verdict lines; any failure fails the target.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/dpde_bumps.toml
-	signoff run -j 4 signoff/dpde.toml
+	@failed=0; \
+	signoff run -j 4 signoff/dpde.toml $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 || failed=1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/logs/signoff.log || { echo "FAIL sign-off: no verdict, see $(BUILD)/logs/signoff.log"; failed=1; }; \
+	signoff run -j 4 signoff/dpde_shift.toml --only power,ir --out build/signoff/dpde_shift > $(BUILD)/logs/signoff_shift.log 2>&1 || failed=1; \
+	grep -E '^(PASS|FAIL|OPEN) +(power|ir)|^ +(fail|pass) |^SIGNOFF' $(BUILD)/logs/signoff_shift.log || { echo "FAIL shift sign-off: no verdict, see $(BUILD)/logs/signoff_shift.log"; failed=1; }; \
+	scripts/own_checks.sh $(BUILD)/checks || failed=1; \
+	exit $$failed
 
 clean:
 	rm -rf $(BUILD)
