@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan bumps place vt-mix cts route final measure core-skew hold-share vt-share check-final checks ir-steps picture cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
+.PHONY: all synth floorplan bumps place vt-mix cts route eco final measure core-skew hold-share vt-share check-final checks ir-steps picture cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
 
 BUILD := build/dpde
 PYTHON ?= python3
@@ -84,8 +84,16 @@ $(BUILD)/5_route.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
 $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 	$(call layout,route,5_route)
 
-$(BUILD)/6_final.hash: $(BUILD)/5_route.odb
-$(BUILD)/6_final.hash: STAGE_INPUTS = $(BUILD)/5_route.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl
+# hold ECO on the routed database
+$(BUILD)/5_eco.hash: $(BUILD)/5_route.odb
+$(BUILD)/5_eco.hash: STAGE_INPUTS = $(BUILD)/5_route.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl
+$(BUILD)/5_eco.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco.hash
+	$(call layout,eco,5_eco)
+
+$(BUILD)/6_final.hash: $(BUILD)/5_eco.odb
+$(BUILD)/6_final.hash: STAGE_INPUTS = $(BUILD)/5_eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl
 $(BUILD)/6_final.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
 
 $(BUILD)/6_final.def: $(BUILD)/6_final.hash
@@ -102,6 +110,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_gds.hash
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
 # the final layout's timing in every mode at SS and FF, core skew, the scan

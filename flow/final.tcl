@@ -14,7 +14,7 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner ff $lib
 }
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]

@@ -183,6 +183,11 @@ set hold_margin 5
 # Extraction took up to 6 ps of hold from a DFE input path that repair on
 # the global routes had left 5 ps in hand, so repair there keeps 10.
 set route_hold_margin 10
+
+# The ECO after routing repairs hold to this margin (ps) on the extracted
+# wires, under the functional mode's constraints.
+set eco_hold_margin 4
+set eco_sdc_file $repo_dir/constraints/dpde_func.sdc
 set hold_buffer_share 10
 
 # routing
