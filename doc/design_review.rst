@@ -20,12 +20,14 @@ top-level testbench.
 |     |          | single-port macros.                | specification. One Gram lane would |                          |
 |     |          |                                    | miss the goal.                     |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
-| R2  | high     | 256 sorted DFE wires cross the cut | The sort runs on M6 above the      | congestion map and       |
-|     |          | between PA3 and PA4; a 6 um band   | capture row with M6 straps kept    | overflow of the placed   |
-|     |          | holds about 207 tracks. Write pins | off that strip. Pairs are placed   | run                      |
-|     |          | at the top of an R0 macro make     | R180 (west) and MX (east) with     |                          |
-|     |          | every write wire climb past the    | write pins south.                  |                          |
-|     |          | read pins.                         |                                    |                          |
+| R2  | high     | 256 sorted DFE wires cross the cut | The sort runs on M6 above the      | ``make check-floorplan`` |
+|     |          | between PA3 and PA4; a 6 um band   | capture row, 48 um high. The grid  | item ``sort_strip``,     |
+|     |          | holds about 207 tracks. Write pins | puts M6 straps and stack landings  | ``scripts/               |
+|     |          | at the top of an R0 macro make     | there (the strip needs its feed)   | sort_strip_usage.py``,   |
+|     |          | every write wire climb past the    | and leaves 593 of its 753 M6       | router overflow of run   |
+|     |          | read pins.                         | tracks free at the worst cut.      | 05                       |
+|     |          |                                    | Pairs are placed R180 (west) and   |                          |
+|     |          |                                    | MX (east) with write pins south.   |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
 | R3  | high     | ``tdo`` launched on the falling    | ``tdo`` changes on the falling     | ``tdo`` setup at SS in   |
 |     |          | edge against a budget on the       | edge and its output delay is set   | every mode; ``tap``      |

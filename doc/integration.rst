@@ -415,24 +415,24 @@ early for the earliest, is:
 +--------+---------------+-----------------+----------------------+
 | corner | latest SE pin | earliest SE pin | ``scan_out`` gates   |
 +========+===============+=================+======================+
-| SS     | 273 ps        | 96 ps           | 49 to 167 ps         |
+| SS     | 281 ps        | 98 ps           | 65 to 166 ps         |
 +--------+---------------+-----------------+----------------------+
-| FF     | 177 ps        | 60 ps           | 33 to 102 ps         |
+| FF     | 179 ps        | 61 ps           | 39 to 105 ps         |
 +--------+---------------+-----------------+----------------------+
 
 For an at-speed capture, ``scan_en`` must fall and settle at every SE pin
 between the last shift edge and the launch edge. The tester may change
 ``scan_en`` up to 5 ns after a shift edge, as the scan budget allows. The
-worst setup slack from ``scan_en`` in shift is then 4,277 ps at SS (at the
+worst setup slack from ``scan_en`` in shift is then 4,292 ps at SS (at the
 test pin of a clock gate, whose clock arrives early), so the tester must
-leave at least 10 - 4.277 = 5.72 ns between the last shift edge and the
-launch edge (5.54 ns at FF). This includes the 300 ps setup uncertainty of
+leave at least 10 - 4.292 = 5.71 ns between the last shift edge and the
+launch edge (5.53 ns at FF). This includes the 300 ps setup uncertainty of
 the shift clocks. A tester that drops ``scan_en`` on the shift edge itself
-still needs 0.72 ns. The same gap is needed between the capture edge and
+still needs 0.71 ns. The same gap is needed between the capture edge and
 the first shift edge of the unload, when ``scan_en`` rises again. One whole
-shift period (10 ns) leaves 4.28 ns in hand and is what we recommend.
+shift period (10 ns) leaves 4.29 ns in hand and is what we recommend.
 ``scan_en`` may change as early as the shift edge, since its hold slack at
-the SE pins is 57.5 ps at SS and 38.2 ps at FF.
+the SE pins is 50.2 ps at SS and 24.2 ps at FF.
 
 ``scan_out`` follows a change of ``scan_en`` through the output gates in the
 same cycle, and the two scan budgets of 5 ns leave that path no time at
@@ -442,5 +442,5 @@ must not strobe ``scan_out`` within one shift period (10 ns) after
 comes no sooner than 10 ns after ``scan_en`` rises.
 
 These figures come from ``make measure`` (``reports/6_scan_enable_ss.rpt``
-and ``_ff.rpt``) on the routed layout of run 04 (commit cef2357) with the
-shift constraints of commit 07131a4, which leave ``scan_en`` free.
+and ``_ff.rpt``) on the routed layout of commit fe6b56e (run 05), whose shift
+constraints leave ``scan_en`` free.
