@@ -339,7 +339,9 @@ synchronous clear and margin for the crossing handshakes. When ``rst_n`` and
 comes out idle with coupling_stale set. At power-up every flop is unknown, so
 ``rst_n`` must stay low until ``reg_rst_n`` has been low for eight
 ``reg_clk`` cycles. The core then leaves reset after the register side has
-cleared its request to the core. Released earlier, the core may take a
+cleared its request to the core. ``trst_n`` must be asserted at power-up
+too, because test mode and the BIST request are TAP flops, and an unknown
+test mode could bypass the reset synchronizers. Released earlier, the core may take a
 request from the register side's unknown state, which at worst ends as a
 refused START or a COUPLING access of a matrix that coupling_stale already
 marks for reloading. After a reset ends, a transfer on the
