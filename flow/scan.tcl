@@ -301,21 +301,26 @@ proc scan_stitch {table_file} {
       set order [concat $order $part]
     }
 
-    # The chain must not end on the first stage of a synchronizer, because
-    # scan_out would then be timed from a metastable stage.
-    set tail [lindex $order end]
-    if {[string match $sync_first_stage_pattern [scan_plain_name [$tail getName]]]} {
-      set index [expr {[llength $order] - 2}]
-      while {$index >= 0 && ([string match $sync_first_stage_pattern [scan_plain_name [[lindex $order $index] getName]]] \
-          || [dict get $clock_of [lindex $order $index]] ne [dict get $clock_of $tail])} {
+    # Neither the chain nor a clock's part of it may end on the first stage
+    # of a synchronizer, because scan_out or the lockup latch after it would
+    # then take a metastable stage's output.
+    foreach domain $domains {
+      lassign $domain domain_clock start count
+      set last [expr {$start + $count - 1}]
+      set tail [lindex $order $last]
+      if {![string match $sync_first_stage_pattern [scan_plain_name [$tail getName]]]} {
+        continue
+      }
+      set index [expr {$last - 1}]
+      while {$index >= $start && [string match $sync_first_stage_pattern [scan_plain_name [[lindex $order $index] getName]]]} {
         incr index -1
       }
-      if {$index < 0} {
-        error "scan: chain $chain ends in first synchronizer stages of one clock only"
+      if {$index < $start} {
+        error "scan: chain $chain has only first synchronizer stages of $domain_clock at a part's end"
       }
       set swap [lindex $order $index]
       set order [lreplace $order $index $index $tail]
-      set order [lreplace $order end end $swap]
+      set order [lreplace $order $last $last $swap]
     }
 
     # chain wires
