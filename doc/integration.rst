@@ -160,8 +160,9 @@ Power and IR drop
 
 The testbench's workload run streams four captures, and the block's power
 is taken over the second capture's accumulation (34.7 us of the run), its
-busiest phase. Sign-off of run 04 measured it at TT with ``clk`` at 943 ps
-from the run's activity.
+busiest phase. Sign-off measured it at TT with ``clk`` at 943 ps from the
+run's activity. The figures below are of run 04; on the layout of run 05
+the total was 109.7 mW.
 
 +----------------------+----------+
 | group                | power    |
@@ -178,13 +179,14 @@ from the run's activity.
 +----------------------+----------+
 
 This is an estimate. The macros' power comes from the kit's typical-only
-Liberty and from the power the specification assumes for them (3 mW for
-each 256x64 macro and 2 mW for each other), and activity comes from a
-simulation without cell delays, so glitch power is left out. In scan shift
-``scripts/shift_power.tcl`` gave about 20 mW at TT, with no vectors, the
-scan inputs toggling at half the 100 MHz shift clock and the macros idle.
-That figure comes from the routed layout before run 04's and was not
-repeated on it.
+Liberty plus the power the specification assumes for them (3 mW for each
+256x64 macro and 2 mW for each other), which sign-off adds on top of the
+Liberty figure, and activity comes from a simulation without cell delays,
+so glitch power is left out. In scan shift the bench's ``shift_power`` run
+shifts random data through every chain at 100 MHz, and sign-off
+(``signoff/dpde_shift.toml``) gives 46.8 mW, of which 42.9 mW is the
+macros, most of it the assumed power, although the macros are disabled in
+shift.
 
 The specification allows a static drop of 3% per rail at 1.25 times the
 workload's power, from the block's bumps to its cells. Static drop scales
@@ -207,17 +209,27 @@ corner:
 |      | y = 50, 100                | from VDD in x and y  |       |
 +------+----------------------------+----------------------+-------+
 
-Each bump has a 16 um pad, and the IR analysis puts an ideal source on
-every M9 strap of its rail that crosses the pad, at the pad's centre line.
-The M9 straps of each rail repeat every 12.5 um, so a pad at any position
-covers at least one strap of its rail. The top level may therefore move
+Each bump has a 16 um pad, and the IR analysis puts an ideal source at
+five points 3 um apart on every M9 strap of its rail that the pad covers.
+The M9 straps of each rail repeat every 6 um, so a pad at any position
+covers two or three straps of its rail. The top level may therefore move
 the bump grid, but the IR figure then needs ``make bumps`` and a new
 analysis.
 
-Run 04 missed the limit on both rails, with 23.8% on VDD (166 mV, at the
-capture macro of PA7) and 13.6% on VSS (94.9 mV, at an input buffer in
-the south-west corner). The drop in scan shift was not solved. Until the
-grid is fixed, the block takes far more than its share.
++-----------------------+-------------------+-------------------+
+| case                  | VDD               | VSS               |
++=======================+===================+===================+
+| workload, 109.7 mW    | 1.37% (9.6 mV)    | 1.67% (11.7 mV)   |
++-----------------------+-------------------+-------------------+
+| scan shift, 46.8 mW   | 0.50% (3.5 mV)    | 0.77% (5.4 mV)    |
++-----------------------+-------------------+-------------------+
+
+Both are within the block's 2.4%, and the workload's worst pin is the
+solver macro on both rails. The workload figures are sign-off's of run 06
+and the shift figures those of ``signoff/dpde_shift.toml`` in run 05 and
+06. At 1.25 times the power the block takes 1.7% and 2.1% of the supply, so
+the chip's grid above the bumps may take the rest of its budget. The plan's
+Power grid section splits the drop into the grid's steps.
 
 Estimates
 =========
