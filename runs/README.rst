@@ -24,3 +24,12 @@ reach. DRC counts the sign-off deck's markers.
 | 04  | cef2357 | GDS,        | +64.3    | 0       | +6.7    | 0        | 112  | 38,941 synth.  | ``04_signoff.rst``             |
 |     |         | sign-off    |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 05  | fe6b56e | GDS; IR at  | +12.8    | 0       | +9.4    | 0        | 0 at | 6,126 hold     | ``05_power_grid.rst``          |
+|     |         | 37d8d96,    | (flow)   |         | (flow)  |          | 82a7 | buffers, 7.6%  |                                |
+|     |         | DRC at      |          |         |         |          | 206  |                |                                |
+|     |         | 82a7206     |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 06  | 0906fa8 | GDS, whole  | +41.6    | 0       | +7.3    | 0        | 0    | 38,941 synth., | ``06_signoff.rst``             |
+|     |         | sign-off,   |          |         |         |          |      | 6,721.5 cell   |                                |
+|     |         | PASS        |          |         |         |          |      | area           |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
