@@ -250,7 +250,7 @@ Test
 Scan and BIST are controlled through the TAP. Load SCAN_MODE before a scan
 session and keep it until the session ends; change it only while the scan
 clocks are stopped. The chain definition and the TAP instruction list are
-hand-off files (see the README).
+hand-off files (see Hand-off views below).
 
 Hand-off views
 ==============

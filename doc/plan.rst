@@ -383,7 +383,11 @@ stitched by placement after the first global placement. Each chain owns a
 vertical stripe of the die, runs south from its ``scan_in`` pin on the north
 edge and back, and never runs along the DFE edge. A chain visits its ``clk``
 flops first and its ``reg_clk`` flops last, with a lockup latch at the one
-crossing. In shift every macro's chip and write enables are held low.
+crossing, and neither part ends on a synchronizer's first stage. In shift
+every macro's chip and write enables are held low. The scan chain
+definition and the TAP instruction list are handed off as files built from
+the final layout; the TAP list has one committed source,
+``doc/tap_instructions.toml`` (integration notes, section Hand-off views).
 
 MBIST runs March C- with a solid and a checkerboard background on all 14
 macros in parallel at the core clock, 20 operations per word over 256
