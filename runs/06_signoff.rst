@@ -6,8 +6,10 @@ A fresh clone of commit 0906fa8, with an empty build folder, ran ``make
 signoff SIGNOFF_FLAGS=--record`` once: synthesis to GDS, the whole sign-off
 with ``--record``, the power and drop in scan shift
 (``signoff/dpde_shift.toml``), the project's own checks and the hand-off
-views. The flow took about five minutes and the sign-off 71 minutes at
-``-j 4``, with other runs sharing the machine. Its final DEF is byte for byte the one that ``make final`` built
+views. It took 88 minutes with other runs sharing the machine: about five
+for the flow, 71 for the sign-off at ``-j 4``, ten for the shift
+configuration and five for the own checks and views, and it ended with
+exit status 0. Its final DEF is byte for byte the one that ``make final`` built
 in the working tree at the same commit.
 
 The sign-off's verdict::
@@ -32,7 +34,7 @@ The items that decided the earlier runs read::
 The scan-shift configuration gave 46.79 mW and 0.496% on VDD and 0.773%
 on VSS (3.48 and 5.41 mV at the capture macros of PA7 and PA0).
 
-The own checks, on the same layout::
+The own checks, as ``make signoff`` printed them::
 
     PASS scan_shift: gate scan: 1 runs (GATE PASS scan shift, 16 chains, 2862 shifts)
     PASS bist: gate bist: 1 runs (GATE PASS BIST, a clean run and a fault in each of 14 macros)
