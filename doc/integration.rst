@@ -27,26 +27,45 @@ Clocks
 ``clk``, ``reg_clk`` and ``tck`` are asynchronous to each other in every
 mode except scan shift. In shift, ``clk`` and ``reg_clk`` must come from
 one tester clock at 10 ns and reach the block's pins in phase, because
-every path between them is then timed with full setup and hold. In run 04
-the worst shift hold path from ``reg_clk`` into ``clk`` at FF keeps 10.0 ps,
-and no path that ends on a ``reg_clk`` flop keeps less than 7.4 ps (flow
-report), so the skew between the two pins in shift must stay well under
-7.4 ps.
+every path between them is then timed with full setup and hold. FF is the
+tight corner. On the layout of release 1.0 the crossing paths keep this
+much hold slack in shift:
+
++--------------------------------+---------------------+
+| path in shift, FF              | release 1.0, run 06 |
++================================+=====================+
+| ``reg_clk`` flop to ``clk``    | 31.2 ps             |
+| flop                           |                     |
++--------------------------------+---------------------+
+| ``clk`` flop to ``reg_clk``    | 16.1 ps             |
+| flop                           |                     |
++--------------------------------+---------------------+
+
+If the ``reg_clk`` edge reaches its pin later than the ``clk`` edge, the
+difference comes off the second row, and a late ``clk`` edge comes off the
+first. The skew between the two pins in shift must therefore stay well under
+16 ps. The figures come from the layout tool's timer on the final layout
+and SPEF of run 06, with the shift constraints at FF. Sign-off's own shift
+timing at FF on the same layout agrees within 2 ps (29.3 and 17.7 ps at the
+worst endpoints of each crossing). At SS both crossings keep more than
+40 ps.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. A DFE flop that talks to the block
 should therefore be clocked at the block's own insertion delay, which
-sign-off measured on the routed layout of run 04.
+sign-off measured on the routed layout with extracted parasitics. The
+figures are sign-off's mean arrival over each clock's registers in run 06
+(``clock_arrival`` in its report), and they are the same in all four modes.
 
-+-------------+-----------+-----------+-----------+
-| clock       | SS        | TT        | FF        |
-+=============+===========+===========+===========+
-| ``clk``     | 220.5 ps  | 163.2 ps  | 131.8 ps  |
-+-------------+-----------+-----------+-----------+
-| ``reg_clk`` | 214.0 ps  | 158.5 ps  | 125.8 ps  |
-+-------------+-----------+-----------+-----------+
-| ``tck``     | 171.1 ps  | 127.3 ps  | 102.7 ps  |
-+-------------+-----------+-----------+-----------+
++-------------+-------------+----------+----------+----------+
+| release     | clock       | SS       | TT       | FF       |
++=============+=============+==========+==========+==========+
+| 1.0         | ``clk``     | 230.8 ps | 169.7 ps | 136.0 ps |
+| (run 06)    +-------------+----------+----------+----------+
+|             | ``reg_clk`` | 218.0 ps | 161.3 ps | 128.1 ps |
+|             +-------------+----------+----------+----------+
+|             | ``tck``     | 166.7 ps | 125.7 ps | 103.0 ps |
++-------------+-------------+----------+----------+----------+
 
 Port budgets
 ============
