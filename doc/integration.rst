@@ -180,21 +180,21 @@ Power and IR drop
 The testbench's workload run streams four captures, and the block's power
 is taken over the second capture's accumulation (34.7 us of the run), its
 busiest phase. Sign-off measured it at TT with ``clk`` at 943 ps from the
-run's activity. The figures below are of run 04; on the layout of run 05
-the total was 109.7 mW.
+run's activity. The figures below are sign-off's of run 06, on the layout
+of release 1.0.
 
 +----------------------+----------+
 | group                | power    |
 +======================+==========+
 | macros               | 92.4 mW  |
 +----------------------+----------+
-| combinational        | 9.2 mW   |
+| combinational        | 9.3 mW   |
 +----------------------+----------+
 | sequential           | 5.7 mW   |
 +----------------------+----------+
 | clock                | 2.6 mW   |
 +----------------------+----------+
-| **total**            | 109.9 mW |
+| **total**            | 110.0 mW |
 +----------------------+----------+
 
 This is an estimate. The macros' power comes from the kit's typical-only
@@ -238,7 +238,7 @@ analysis.
 +-----------------------+-------------------+-------------------+
 | case                  | VDD               | VSS               |
 +=======================+===================+===================+
-| workload, 109.7 mW    | 1.37% (9.6 mV)    | 1.67% (11.7 mV)   |
+| workload, 110.0 mW    | 1.37% (9.6 mV)    | 1.67% (11.7 mV)   |
 +-----------------------+-------------------+-------------------+
 | scan shift, 46.8 mW   | 0.50% (3.5 mV)    | 0.77% (5.4 mV)    |
 +-----------------------+-------------------+-------------------+
@@ -323,8 +323,8 @@ Each model is written in a session of its own for one mode and one corner,
 from the final database with its extracted parasitics. The model holds
 the setup and hold arcs of every input, the clock to output arcs, the clock
 tree delays and the pin loads. Its arcs include the block's own clock
-tree, which brings ``clk`` to the registers about 204 ps after the port at
-SS and 123 ps at FF (the mean of early and late arrival at the reference
+tree, which brings ``clk`` to the registers about 210 ps after the port at
+SS and 125 ps at FF (the mean of early and late arrival at the reference
 register).
 
 The constraints of each mode are read without their ``set_driving_cell``
@@ -339,8 +339,9 @@ budget is written as a plain delay from the clock port, with that corner's
 arrival at the reference register added to input delays and taken from
 output delays. The late arrival is used for ``-max`` and the early one for
 ``-min``, as the timer takes them. For example, the 380 ps input budget of
-``dfe_cap_data`` becomes a ``-max`` delay of 602.3 ps at SS and 512.7 ps at
-FF, and its 0 ps hold budget a ``-min`` delay of 186.2 ps and 112.5 ps.
+``dfe_cap_data`` becomes a ``-max`` delay of 607.3 ps at SS and 514.2 ps at
+FF, and its 0 ps hold budget a ``-min`` delay of 192.0 ps and 115.0 ps
+(release 1.0, the views of run 06).
 Every exception keeps the reason that the constraints give for it as a
 comment. The files also keep the case analysis on internal pins and the
 derates of the memory macros, which apply when the block is timed flat. A
@@ -422,11 +423,12 @@ left out. The flat side is timed by the layout tool because OpenSTA leaves
 registers behind a clock gate whose test enable is held at 1 untimed, which
 in shift leaves 12 of the 16 scan inputs without timing.
 
-On the final layout in ``build/dpde``, whose stage hashes match the sources
-of commit 74215db, every check passed. The largest difference between model
-and flat layout was 0.4 ps in all eight models (``reg_rdata`` early clock
-to output at SS, ``scan_out[4]`` in shift). The LEF matched 671 pins with 703 shapes,
-and the gate-level scan (2,862 shifts) and BIST (16 runs) passed.
+In run 06 every check passed on the layout of release 1.0. The largest
+difference between model and flat layout was 0.5 ps (late clock to output
+of ``dfe_coef_data[25]`` at SS, ``scan_out[2]`` and ``scan_out[11]`` in
+shift at SS). The LEF matched 671 pins with 740 shapes, and the gate-level
+scan (2,862 shifts) and BIST (a clean run and a fault in each of the 14
+macros) passed.
 
 Scan enable
 ===========
@@ -446,24 +448,24 @@ early for the earliest, is:
 +--------+---------------+-----------------+----------------------+
 | corner | latest SE pin | earliest SE pin | ``scan_out`` gates   |
 +========+===============+=================+======================+
-| SS     | 281 ps        | 98 ps           | 65 to 166 ps         |
+| SS     | 310 ps        | 71 ps           | 113 to 253 ps        |
 +--------+---------------+-----------------+----------------------+
-| FF     | 179 ps        | 61 ps           | 39 to 105 ps         |
+| FF     | 180 ps        | 47 ps           | 72 to 153 ps         |
 +--------+---------------+-----------------+----------------------+
 
 For an at-speed capture, ``scan_en`` must fall and settle at every SE pin
 between the last shift edge and the launch edge. The tester may change
 ``scan_en`` up to 5 ns after a shift edge, as the scan budget allows. The
-worst setup slack from ``scan_en`` in shift is then 4,292 ps at SS (at the
+worst setup slack from ``scan_en`` in shift is then 4,280 ps at SS (at the
 test pin of a clock gate, whose clock arrives early), so the tester must
-leave at least 10 - 4.292 = 5.71 ns between the last shift edge and the
-launch edge (5.53 ns at FF). This includes the 300 ps setup uncertainty of
+leave at least 10 - 4.280 = 5.72 ns between the last shift edge and the
+launch edge (5.54 ns at FF). This includes the 300 ps setup uncertainty of
 the shift clocks. A tester that drops ``scan_en`` on the shift edge itself
-still needs 0.71 ns. The same gap is needed between the capture edge and
+still needs 0.72 ns. The same gap is needed between the capture edge and
 the first shift edge of the unload, when ``scan_en`` rises again. One whole
-shift period (10 ns) leaves 4.29 ns in hand and is what we recommend.
+shift period (10 ns) leaves 4.28 ns in hand and is what we recommend.
 ``scan_en`` may change as early as the shift edge, since its hold slack at
-the SE pins is 50.2 ps at SS and 24.2 ps at FF.
+the SE pins is 40.8 ps at SS and 26.5 ps at FF.
 
 ``scan_out`` follows a change of ``scan_en`` through the output gates in the
 same cycle, and the two scan budgets of 5 ns leave that path no time at
@@ -472,6 +474,8 @@ must not strobe ``scan_out`` within one shift period (10 ns) after
 ``scan_en`` changes. In the unload after a capture, the first strobe
 comes no sooner than 10 ns after ``scan_en`` rises.
 
-These figures come from ``make measure`` (``reports/6_scan_enable_ss.rpt``
-and ``_ff.rpt``) on the routed layout of commit fe6b56e (run 05), whose shift
-constraints leave ``scan_en`` free.
+These figures come from the scan enable step of ``make measure``
+(``scripts/scan_enable_timing.tcl``, which writes
+``reports/6_scan_enable_ss.rpt`` and ``_ff.rpt``), run on the final layout
+and SPEF of run 06, the layout of release 1.0. Its shift constraints leave
+``scan_en`` free.
