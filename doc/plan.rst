@@ -651,11 +651,11 @@ only the supply.
 Power grid
 ==========
 
-The block draws about 157 mA from each rail at the workload's 109.9 mW
-(run 04's power estimate), and most of it where the macros are: the
-sign-off analysis puts each macro at its Liberty power plus the
-specification's assumed 3 mW (capture) or 2 mW (the others), about 6 mW for
-a capture macro and 7.9 mW for a Gram or the solver macro. The chip's bumps
+The block draws about 157 mA from each rail at the workload's 110.0 mW
+(sign-off's power estimate of run 06), and most of it where the macros are:
+the sign-off analysis puts each macro at its Liberty power plus the
+specification's assumed 3 mW (capture) or 2 mW (the others), 6.0 mW for a
+capture macro, 7.9 mW for a Gram macro and 7.8 mW for the solver macro. The chip's bumps
 of each rail stand on a 50 um pitch, VDD from (25, 25) um and VSS from
 (50, 50) um, so the block sees 12 VDD and 8 VSS bumps. Each bump's 16 um
 pad touches every M9 strap of its net that it covers, and the IR analysis
@@ -776,16 +776,18 @@ make the tree deeper than the routed tree needs.
 +-------------+-------+---------+-------+----------------------+------------+
 | tree        | sinks | buffers | depth | latency at the build | skew       |
 +=============+=======+=========+=======+======================+============+
-| ``clk``     | 7,178 | 346     | 5-7   | 220 to 242 ps        | 22.0 ps    |
+| ``clk``     | 7,178 | 341     | 6-7   | 231 to 250 ps        | 19.3 ps    |
 +-------------+-------+---------+-------+----------------------+------------+
-| ``reg_clk`` | 199   | 7       | 2     | 78 ps, before the    | 1.0 ps     |
-|             |       |         |       | delay steps          |            |
+| ``reg_clk`` | 199   | 6       | 2     | 80 to 81 ps, before  | 1.1 ps     |
+|             |       |         |       | the delay steps      |            |
 +-------------+-------+---------+-------+----------------------+------------+
-| ``tck``     | 158   | 24      | 4-5   | 185 to 190 ps        | 4.9 ps     |
+| ``tck``     | 158   | 18      | 4-5   | 180 to 185 ps        | 5.0 ps     |
 +-------------+-------+---------+-------+----------------------+------------+
 
-These figures are the tree builder's own at SS on placement estimates
-(``make final`` at commit cef2357, run 04).
+These figures are the tree builder's own at SS on placement estimates, from
+the clock tree stage of run 06 (``make signoff`` from a clean checkout of
+commit 0906fa8), whose layout is release 1.0. The macro clock buffers
+below are not in them.
 
 Macro clocks
 ------------
@@ -807,9 +809,22 @@ promising nets and keeps the best. The aim is taken from the mean before
 the macro buffers load the tree, and their load moves it about 11 ps
 later.
 
-In run 04 the aim was 201.1 ps and the final mean register arrival
-252.1 ps at SS. The macros came out 22.0 to 68.2 ps ahead of it, 48.6 ps
-on average, with the solver macro least ahead and the coupling macro most.
+In run 06 the aim was 209.1 ps and the mean register arrival after the
+macro buffers 258.4 ps at SS, on placement estimates
+(``reports/4_cts_macro_clock.rpt``). The macros came out 17.2 to 53.9 ps
+ahead of it, 40.2 ps on average, with capture PA4 least ahead and Gram 0
+most. On the routed layout with its SPEF (functional mode, SS) they lead
+the mean register arrival by 14.9 to 58.8 ps, 42.6 ps on average.
+
+The buffers' load is not spread evenly. Each macro buffer takes the net
+that best meets the aim, whatever else hangs there, and every register
+below that net arrives later by the added wire and pin load. In run 06
+eleven of the 14 buffers hung under one of the three branches of the root,
+and its registers arrived up to 35 ps later, while the solver's 1,662
+registers under another branch did not move. This took the core skew from
+20 ps after the tree build to 53 ps on the same placement estimates, and
+routing left it there (52.5 ps). The run record of run 06 (section Core
+skew) gives the figures.
 
 Register clock
 --------------
@@ -821,38 +836,41 @@ hold at FF by 77.9 ps in run 02. BUFx4 delay steps of about 28 ps are
 therefore added at the ``reg_clk`` root, one at a time, as long as each
 brings the tree nearer a 15 ps lead over ``clk``. A lead rather than a
 level aim keeps the paths from ``clk`` into ``reg_clk`` clear, which failed
-by 4.6 ps when the tree came out 8.5 ps behind ``clk`` (run 03). In run 04
-six steps put ``reg_clk`` 17.0 ps ahead at the build.
+by 4.6 ps when the tree came out 8.5 ps behind ``clk`` (run 03). In run 06
+six steps put ``reg_clk`` 20.6 ps ahead at the build.
 
 Measured
 --------
 
-Sign-off of run 04 passed its clock checks in every mode, on the routed
-layout with extracted parasitics. ``make measure`` times the core skew
-itself, as the spread of late arrivals at the ``clk`` flops at SS in the
-functional mode, with macros, clock gates and lockup latches left out.
+Sign-off of run 06 passed its clock checks in every mode, on the routed
+layout of release 1.0 with extracted parasitics. The own check
+``core_skew`` (``make core-skew``) times the core skew itself, as the
+spread of late arrivals at the ``clk`` flops at SS in the functional mode,
+with macros, clock gates and lockup latches left out.
 
 +---------------------------------------+-----------+----------------------+
-| figure                                | target    | run 04               |
+| figure                                | target    | run 06               |
 +=======================================+===========+======================+
-| core skew, own measure                | 80 ps     | 36.8 ps              |
+| core skew, own measure                | 80 ps     | 52.5 ps              |
 +---------------------------------------+-----------+----------------------+
-| latest late against earliest early    |           | 70.5 ps              |
+| latest late against earliest early    |           | 88.4 ps              |
 | arrival, derated, no common path      |           |                      |
 | credit                                |           |                      |
 +---------------------------------------+-----------+----------------------+
-| clock skew, sign-off figure           |           | 32.5 ps              |
+| clock skew, sign-off figure           |           | 53.4 ps              |
 +---------------------------------------+-----------+----------------------+
-| skew at the ``clk`` port registers,   | 47.15 ps  | 9.7 ps               |
-| SS, functional mode (600 registers)   |           |                      |
+| skew at the ``clk`` port registers,   | 47.15 ps  | 16.9 ps              |
+| SS, functional mode (601 registers)   |           |                      |
 +---------------------------------------+-----------+----------------------+
-| clock slew at a register, TT          | 60 ps     | 29.75 ps             |
+| clock slew at a register, TT          | 60 ps     | 29.9 ps              |
 +---------------------------------------+-----------+----------------------+
-| ``reg_clk`` lead over ``clk``, mean   |           | 6.4 ps at SS         |
-| arrival                               |           |                      |
+| ``reg_clk`` lead over ``clk``, mean   |           | 12.8 ps at SS,       |
+| arrival                               |           | 7.9 ps at FF         |
 +---------------------------------------+-----------+----------------------+
 
-The ``reg_clk`` lead is smaller after routing than the 17.0 ps of the
-build, and shift hold at FF still passes both ways. The margin that this
+The core skew of run 04 was 36.8 ps and that of run 05 29.8 ps. Most of
+the 52.5 ps comes from the macro clock buffers (see Macro clocks above).
+The ``reg_clk`` lead, taken from sign-off's mean arrivals, is smaller
+after routing than the 20.6 ps of the build, and shift hold at FF still passes both ways. The margin that this
 leaves for skew between the two clock pins is in the integration notes
 (section Clocks).
