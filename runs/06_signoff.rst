@@ -87,5 +87,93 @@ What the run did not cover: DRC ran on 62 of the die's 308 windows, as
 sign-off draws them; the RTL check rests 635 of 24,037 compare points on
 20,000 random cycles instead of a proof; the macros are black boxes with
 typical-only timing, so their paths, the power and the drop are estimates.
-The core skew rose from 29.8 to 52.5 ps with the new chain order, and was
-not looked into, since the limit is 80 ps.
+The core skew rose from 29.8 ps (run 05) to 52.5 ps; the next section gives
+the cause.
+
+Core skew
+=========
+
+The core skew of run 06 is 52.5 ps, against 36.8 ps in run 04 and 29.8 ps
+in run 05. It stays within the 80 ps target, but it rose by 23 ps from
+run 05 without any change to the clock scripts, so we looked for the
+cause. The own check printed::
+
+    clk flops: 7175 at SS, mode func
+    latest     283.7 ps  gen_capture_mem[2].u_mem.bist_write$_DFF_P_/CLK
+    earliest   231.2 ps  u_solver.copy_reading$_DFFE_PP_/CLK (late)
+    skew 52.5 ps (limit 80.0); latest late to earliest early, derated and without common path credit, 88.4 ps
+
+The late registers are the BIST registers of capture macros PA1 and PA2
+(66 flops, 275 to 284 ps) and the read fan-in registers of PA2 and PA3
+(128 flops, 265 to 276 ps), at x 32 to 92 um on both sides of the capture
+row. All of them hang below one branch of the root, ``clkbuf_leaf_0_clk``
+and then ``clkbuf_3_3__f_clk``. The early ones are the solver's 1,662
+registers (231 to 245 ps, x 148 to 197 um, y 78 to 122 um) behind its
+clock gate ``u_solver.u_icg``, on another root branch. The path to the
+latest register, with the arrival at each input (layout tool's timer on the
+final layout and SPEF, functional mode, SS)::
+
+    clkbuf_0_clk         BUFx16f (104.5, 87.3)   17.2 ps
+    clkbuf_leaf_0_clk    BUFx16f (106.2, 58.7)   55.2 ps  320 um net, buffers of Gram 0 and Gram 2
+    clkbuf_3_3__f_clk    BUFx12f ( 61.5, 51.4)  106.3 ps  206 um net, buffers of capture PA0, PA1, coupling
+    clkbuf_leaf_15_clk   BUFx4   ( 66.1,  5.0)  156.7 ps
+    PA2 BIST clock gate  ICGx1   ( 66.1,  4.5)  196.9 ps
+    clkbuf_0_...         BUFx16f ( 66.4,  4.2)  224.5 ps  58 um net, back across the capture row
+    clkbuf_leaf_2_...    BUFx12f ( 70.0, 54.7)  260.0 ps
+    bist_write           flop    ( 69.7, 52.0)  283.7 ps
+
+The flow hangs a BUFx8 for each macro's clock pins on a ``clk`` tree net
+after the tree is built (plan, section Macro clocks). Each buffer takes the
+net that brings its macro nearest the aimed arrival, and nothing counts the
+wire and pin load that it adds to the registers below that net, nor does
+anything balance the tree again afterwards. In run 06 eleven of the 14
+buffers landed below ``clkbuf_leaf_0_clk``: two on that net itself, three
+on ``clkbuf_3_3__f_clk`` and five on ``clkbuf_3_2__f_clk``, a BUFx12f in
+the input band whose 140 um net runs along the capture macros' clock pins.
+No buffer hangs on the path to the solver's registers. To measure the
+effect we timed the clock tree stage's databases with placement estimates,
+once as they are and once with the 14 macro buffers disconnected:
+
++-------------------------------------------+-----------+-----------+-----------+
+| core skew                                 | run 04    | run 05    | run 06    |
++===========================================+===========+===========+===========+
+| tree builder's figure at the build        | 22.0 ps   | 16.3 ps   | 19.3 ps   |
++-------------------------------------------+-----------+-----------+-----------+
+| after repair, estimates, macro buffers    | 23.3 ps   | 17.2 ps   | 20.2 ps   |
+| disconnected                              |           |           |           |
++-------------------------------------------+-----------+-----------+-----------+
+| the same with the macro buffers           | 38.5 ps   | 30.0 ps   | 52.9 ps   |
++-------------------------------------------+-----------+-----------+-----------+
+| routed, own check                         | 36.9 ps   | 29.8 ps   | 52.5 ps   |
++-------------------------------------------+-----------+-----------+-----------+
+| macro buffers below the fullest root      | 7 of 14   | 8 of 14   | 11 of 14  |
+| branch                                    |           |           |           |
++-------------------------------------------+-----------+-----------+-----------+
+| most that the buffers delay a register    | 21.7 ps   | 26.2 ps   | 34.7 ps   |
++-------------------------------------------+-----------+-----------+-----------+
+
+In run 06 the buffers delay the registers below ``clkbuf_3_3__f_clk`` by
+26 to 35 ps and the solver's not at all, which accounts for the whole rise
+from 20 to 53 ps. Routing adds nothing: the routed skew is within 0.4 ps of
+the estimate. That also rules out the power grid of run 05, whose M6
+straps over the whole core might have pushed the clock wires over the
+capture row to other layers, and the solver macro's move. Run 05 had both
+and the lowest skew of the three.
+
+The difference between runs 05 and 06 lies in the tree builder. The two
+placements differ in seven cells at the end of the ``clk`` part of chain
+2: the synchronizer stage that commit 0906fa8 moved in the chain, the
+lockup latch, two more flops and an inverter moved by at most 0.9 um, and
+two buffers swapped names. From this the tree builder made a different
+tree (341 buffers instead of 327), and in that tree the nets that best meet
+the aim for the macros all lie in one branch. The figures of run 04 come
+from run 04's routed layout, measured again with today's constraints
+(36.9 ps, where its record gives 36.8 ps).
+
+We made no change to the flow, because the skew meets its target and the
+release is frozen. The 33 ps that the buffers add in run 06 is what a flow
+change could win back, for example by weighing the load on each net when a
+macro buffer is hung on it, or by balancing the tree again afterwards. The
+split rests on placement estimates and was
+not repeated on a routed database without the macro buffers. The scripts
+that made it were run by hand and are not part of the flow.
