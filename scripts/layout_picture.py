@@ -19,12 +19,10 @@ MACRO_FRAME = 0x10203a
 LABEL = 0xffffff
 LABEL_HEIGHT_UM = 5.0
 DIE = 0x000000
-STRAPS = {"M8": 0xd04020, "M9": 0x208040}
 
 # stipples of KLayout's default set
 SOLID = 0
 HOLLOW = 1
-DOTTED = 2
 
 
 def layout_settings(settings_file, build_dir):
@@ -79,8 +77,8 @@ def main():
     filler_cells = set(settings["filler_cells"])
     width = args.width or int(settings["picture_width"][0])
 
-    # Cells come as their outlines and the supply as its special wiring;
-    # signal routing, pins and vias would only cover them at this scale.
+    # Cells come as their outlines. The supply mesh, signal routing, pins and
+    # vias would cover the placement at this scale, so they are left out.
     options = db.LoadLayoutOptions()
     lefdef = options.lefdef_config
     lefdef.lef_files = settings["tech_lef"] + settings["cell_lefs"] + settings["macro_lefs"]
@@ -88,7 +86,7 @@ def main():
     lefdef.instance_property_name = "name"
     lefdef.produce_cell_outlines = True
     lefdef.cell_outline_layer = "OUTLINE"
-    lefdef.produce_special_routing = True
+    lefdef.produce_special_routing = False
     lefdef.produce_routing = False
     lefdef.produce_pins = False
     lefdef.produce_lef_pins = False
@@ -148,11 +146,6 @@ def main():
     view.clear_layers()
     add_layer(view, outline, CELL, CELL, SOLID)
     add_layer(view, die_layer, DIE, DIE, HOLLOW, width=2)
-    for name, colour in STRAPS.items():
-        layer = layout.find_layer(db.LayerInfo(name))
-        if layer is None:
-            sys.exit(f"layout_picture: no {name} straps in {args.def_file}")
-        add_layer(view, layer, colour, colour, DOTTED)
     add_layer(view, macro_layer, MACRO_FILL, MACRO_FRAME, SOLID, width=2)
     add_layer(view, label_layer, LABEL, LABEL, SOLID)
 
