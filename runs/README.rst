@@ -4,7 +4,10 @@ Runs
 
 One line per run that decided something. Setup slack is the worst over the
 modes at SS and hold the worst at FF; a dash is a figure the run did not
-reach. DRC counts the sign-off deck's markers.
+reach. DRC counts the sign-off deck's markers. Cells and area are the
+standard cells of the final layout (of the synthesized netlist for run 01),
+macros left out. Those of run 05 were counted on a clean rebuild of
+fe6b56e, which has the record's 6,126 hold buffers.
 
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
 | run | commit  | stage       | WNS (ps) | TNS (ns)| hold    | overflow | DRC  | cells, area    | record                         |
@@ -21,15 +24,15 @@ reach. DRC counts the sign-off deck's markers.
 | 03  | 08bd89e | GDS, most   | +38.2    | 0       | +6.7    | 0        | 116  | 51,577, 6,862  | ``03_pin_columns_signoff.rst`` |
 |     |         | of sign-off |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
-| 04  | cef2357 | GDS,        | +64.3    | 0       | +6.7    | 0        | 112  | 38,941 synth.  | ``04_signoff.rst``             |
+| 04  | cef2357 | GDS,        | +64.3    | 0       | +6.7    | 0        | 112  | 50,324, 6,756  | ``04_signoff.rst``             |
 |     |         | sign-off    |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
-| 05  | fe6b56e | GDS; IR at  | +12.8    | 0       | +9.4    | 0        | 0 at | 6,126 hold     | ``05_power_grid.rst``          |
-|     |         | 37d8d96,    | (flow)   |         | (flow)  |          | 82a7 | buffers, 7.6%  |                                |
+| 05  | fe6b56e | GDS; IR at  | +12.8    | 0       | +9.4    | 0        | 0 at | 50,072, 6,739  | ``05_power_grid.rst``          |
+|     |         | 37d8d96,    | (flow)   |         | (flow)  |          | 82a7 |                |                                |
 |     |         | DRC at      |          |         |         |          | 206  |                |                                |
 |     |         | 82a7206     |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
-| 06  | 0906fa8 | GDS, whole  | +41.6    | 0       | +7.3    | 0        | 0    | 38,941 synth., | ``06_signoff.rst``             |
-|     |         | sign-off,   |          |         |         |          |      | 6,721.5 cell   |                                |
-|     |         | PASS        |          |         |         |          |      | area           |                                |
+| 06  | 0906fa8 | GDS, whole  | +41.6    | 0       | +7.3    | 0        | 0    | 49,958, 6,721  | ``06_signoff.rst``             |
+|     |         | sign-off,   |          |         |         |          |      |                |                                |
+|     |         | PASS        |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
