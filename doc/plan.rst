@@ -823,8 +823,8 @@ eleven of the 14 buffers hung under one of the three branches of the root,
 and its registers arrived up to 35 ps later, while the solver's 1,662
 registers under another branch did not move. This took the core skew from
 20 ps after the tree build to 53 ps on the same placement estimates, and
-routing left it there (52.5 ps). The run record of run 06 (section Core
-skew) gives the figures.
+routing left it there (52.5 ps). The run record "Run 06: make signoff from
+a clean checkout" (section Core skew) gives the figures.
 
 Register clock
 --------------

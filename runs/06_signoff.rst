@@ -123,7 +123,7 @@ final layout and SPEF, functional mode, SS)::
     bist_write           flop    ( 69.7, 52.0)  283.7 ps
 
 The flow hangs a BUFx8 for each macro's clock pins on a ``clk`` tree net
-after the tree is built (plan, section Macro clocks). Each buffer takes the
+after the tree is built (block plan, section Macro clocks). Each buffer takes the
 net that brings its macro nearest the aimed arrival, and nothing counts the
 wire and pin load that it adds to the registers below that net, nor does
 anything balance the tree again afterwards. In run 06 eleven of the 14
