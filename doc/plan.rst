@@ -806,8 +806,8 @@ the trees are built. Afterwards each macro gets a BUFx8 next to its clock
 pins, hung on the ``clk`` tree net that brings it closest to the aim. The
 tree's levels are about 30 ps apart, so each buffer tries the ten most
 promising nets and keeps the best. The aim is taken from the mean before
-the macro buffers load the tree, and their load moves it about 11 ps
-later.
+the macro buffers load the tree, and their load moves it about 10 ps
+later (9.3 ps in run 06).
 
 In run 06 the aim was 209.1 ps and the mean register arrival after the
 macro buffers 258.4 ps at SS, on placement estimates
