@@ -655,12 +655,13 @@ The block draws about 157 mA from each rail at the workload's 110.0 mW
 (sign-off's power estimate of run 06), and most of it where the macros are:
 the sign-off analysis puts each macro at its Liberty power plus the
 specification's assumed 3 mW (capture) or 2 mW (the others), 6.0 mW for a
-capture macro, 7.9 mW for a Gram macro and 7.8 mW for the solver macro. The chip's bumps
-of each rail stand on a 50 um pitch, VDD from (25, 25) um and VSS from
-(50, 50) um, so the block sees 12 VDD and 8 VSS bumps. Each bump's 16 um
-pad touches every M9 strap of its net that it covers, and the IR analysis
-feeds each such strap at five points 3 um apart inside the pad (165 VDD and
-110 VSS points in ``signoff/dpde_bumps.toml``, made by ``make bumps``).
+capture macro, 7.9 mW for a Gram macro and 7.8 mW for the solver macro.
+The chip's bumps of each rail stand on a 50 um pitch, VDD from (25, 25) um
+and VSS from (50, 50) um, so the block sees 12 VDD and 8 VSS bumps. Each
+bump's 16 um pad touches every M9 strap of its net that it covers, and the
+IR analysis feeds each such strap at five points 3 um apart inside the pad
+(165 VDD and 110 VSS points in ``signoff/dpde_bumps.toml``, made by ``make
+bumps``).
 
 The limit is 3% per rail at 1.25 times the workload's power, which is 2.4%
 (16.8 mV) at the workload's power. We aim at 2.0% (14 mV) so that a change
@@ -871,6 +872,6 @@ with macros, clock gates and lockup latches left out.
 The core skew of run 04 was 36.8 ps and that of run 05 29.8 ps. Most of
 the 52.5 ps comes from the macro clock buffers (see Macro clocks above).
 The ``reg_clk`` lead, taken from sign-off's mean arrivals, is smaller
-after routing than the 20.6 ps of the build, and shift hold at FF still passes both ways. The margin that this
-leaves for skew between the two clock pins is in the integration notes
-(section Clocks).
+after routing than the 20.6 ps of the build, and shift hold at FF still
+passes both ways. The margin that this leaves for skew between the two
+clock pins is in the integration notes (section Clocks).
