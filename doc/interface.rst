@@ -6,6 +6,10 @@ This is what the ports and registers of ``dpde`` do, in enough detail to
 verify the block from outside. The arithmetic is in the block plan
 (``doc/plan.rst``, "Number formats").
 
+The text is for release 1.1, which adds the abort command. Release 1.0
+differs only there: it ignores COMMAND bit 31, STATUS bit 6 reads zero, and
+an estimate that the DFE stops taking words from ends only by ``rst_n``.
+
 Clocks
 ======
 
@@ -111,7 +115,8 @@ Coefficient link
 A word is transferred in a cycle in which ``dfe_coef_valid`` and
 ``dfe_coef_ready`` are both high. ``dfe_coef_valid``, ``dfe_coef_first``,
 ``dfe_coef_last`` and ``dfe_coef_data`` come from registers and hold their
-values while valid is high and ready is low. The 72 words of an estimate go
+values while valid is high and ready is low, with one exception: an abort
+withdraws a word on offer (see "Abort"). The 72 words of an estimate go
 in the order PA 0 terms 0 to 8, PA 1 terms 0 to 8, and so on. ``first`` is
 high with PA 0 term 0 and ``last`` with PA 7 term 8. The DFE must start its
 word count at a word with ``first`` and discard any unfinished frame when it
@@ -146,7 +151,9 @@ six to seven. A new transfer is taken only when the core handshake of the
 previous one has closed. The status copies are refreshed by a snapshot
 handshake that repeats about every six ``reg_clk`` cycles. Until the first
 snapshot after ``reg_rst_n`` arrives, STATUS reads with coupling_stale set
-and the counters read zero. COMMAND bits 31:3 are ignored. When a sticky
+and the counters read zero. COMMAND bits 30:3 are ignored, and so are bits
+2:0 of an abort. An abort is acknowledged after about five cycles, like a
+START. When a sticky
 bit's event and its write-1-to-clear land in the same cycle, the bit stays
 set. ``reg_irq`` follows the sticky bits one ``reg_clk`` cycle later.
 
@@ -160,8 +167,10 @@ Addresses are word addresses on ``reg_addr``.
 +=============+==============+======+==========================================+
 | 0x000       | ID           | RO   | 0x44504445                               |
 +-------------+--------------+------+------------------------------------------+
-| 0x001       | COMMAND      | WO   | a write starts an estimate; bits 2:0 are |
-|             |              |      | the capture count, 1 to 4. Reads zero.   |
+| 0x001       | COMMAND      | WO   | a write with bit 31 clear starts an      |
+|             |              |      | estimate; bits 2:0 are the capture       |
+|             |              |      | count, 1 to 4. A write with bit 31 set   |
+|             |              |      | is an abort. Reads zero.                 |
 +-------------+--------------+------+------------------------------------------+
 | 0x002       | LOADING      | RW   | diagonal loading, unsigned 32-bit, in    |
 |             |              |      | Gram units                               |
@@ -200,18 +209,21 @@ STATUS:
 | 2    | access_error    | sticky: a COUPLING access was refused; write 1  |
 |      |                 | to clear                                        |
 +------+-----------------+-------------------------------------------------+
-| 3    | start_refused   | sticky: a COMMAND was refused; write 1 to clear |
+| 3    | start_refused   | sticky: a START was refused; write 1 to clear   |
 +------+-----------------+-------------------------------------------------+
 | 4    | bist_busy       | BIST is granted and running                     |
 +------+-----------------+-------------------------------------------------+
 | 5    | coupling_stale  | the coupling memory must be loaded before START |
++------+-----------------+-------------------------------------------------+
+| 6    | aborted         | sticky: an abort ended an estimate; write 1 to  |
+|      |                 | clear                                           |
 +------+-----------------+-------------------------------------------------+
 | 15:8 | singular        | PA p's bit is set when its last estimate met a  |
 |      |                 | non-positive pivot and sent zeros               |
 +------+-----------------+-------------------------------------------------+
 
 ``reg_irq`` is high while (done and IRQ_ENABLE bit 0) or ((access_error or
-start_refused) and IRQ_ENABLE bit 1).
+start_refused) and IRQ_ENABLE bit 1). aborted raises no interrupt.
 
 Status bits 0, 4, 5 and 15:8 and the cycle counters are copies taken from
 ``clk``. They follow the core within about ten ``reg_clk`` cycles, and an
@@ -227,7 +239,11 @@ SOLVE_CYCLES counts the cycles after the last accumulation's final Gram
 write, up to and including the cycle in which the 72nd word is taken. Each
 counter restarts with its phase, counts while it runs, saturates at
 0xFFFFF, holds its value afterwards and is cleared by ``rst_n``. A read during
-a phase returns the count so far.
+a phase returns the count so far. After an abort every counter holds: the
+counter of the phase that was running stops by the time the abort is
+acknowledged, at a count no larger than the cycles from its phase's start
+to that acknowledge, and a phase that had not started keeps the count of
+the previous estimate.
 
 Estimate and access rules
 =========================
@@ -273,8 +289,86 @@ When requests meet on one resource the outcome is:
 +--------------------------------------+-----------------------------------+
 | ``dfe_coef_ready`` low               | the word is held; the estimate    |
 |                                      | stays busy until the 72nd word    |
-|                                      | is taken                          |
+|                                      | is taken or an abort ends it      |
 +--------------------------------------+-----------------------------------+
+| abort while an estimate runs, in any | the estimate ends, aborted set,   |
+| phase, from the first cycle after    | done not set                      |
+| its START was acknowledged           |                                   |
++--------------------------------------+-----------------------------------+
+| abort while idle, while BIST runs or | nothing changes, nothing is set   |
+| is pending, or after the 72nd word   |                                   |
+| was taken                            |                                   |
++--------------------------------------+-----------------------------------+
+| abort that meets the 72nd word (the  | the estimate ends as done; the    |
+| word is taken up to two ``clk``      | abort changes nothing             |
+| cycles after the abort reaches the   |                                   |
+| core)                                |                                   |
++--------------------------------------+-----------------------------------+
+| START written while an abort is in   | taken after the abort's           |
+| flight                               | acknowledge, under the usual      |
+|                                      | rules: accepted if nothing else   |
+|                                      | stops it                          |
++--------------------------------------+-----------------------------------+
+| abort written while a START is in    | taken after the START's           |
+| flight                               | acknowledge; it ends the estimate |
+|                                      | that START began                  |
++--------------------------------------+-----------------------------------+
+| COUPLING access and abort            | the register port takes them one  |
+|                                      | after the other; the access is    |
+|                                      | refused if an estimate runs when  |
+|                                      | it reaches the core               |
++--------------------------------------+-----------------------------------+
+| MBIST_RUN while an abort is in       | refused as during an estimate;    |
+| progress in the core                 | MBIST_RUN after the abort's       |
+|                                      | acknowledge is granted            |
++--------------------------------------+-----------------------------------+
+| abort while ``rst_n`` is applied     | answered at once, nothing changes |
++--------------------------------------+-----------------------------------+
+| ``rst_n`` applied while an abort is  | the reset ends the estimate, the  |
+| in progress in the core              | abort is answered as refused and  |
+|                                      | aborted is not set                |
++--------------------------------------+-----------------------------------+
+| ``reg_rst_n`` applied while an abort | the estimate either ends by the   |
+| is in flight                         | abort or runs on; aborted stays   |
+|                                      | clear                             |
++--------------------------------------+-----------------------------------+
+
+Abort
+-----
+
+An abort is a COMMAND write with bit 31 set. It never starts an estimate and
+never sets start_refused, whatever bits 2:0 hold. The register port passes
+it to the core like a START, and the core answers it once the core is idle,
+so a START written after the abort's ``reg_ack`` is judged by the usual
+rules and is accepted when the coupling memory is loaded and no BIST is
+requested.
+
+An abort that reaches the core while an estimate runs ends it in whatever
+phase it is: waiting for or taking a capture, accumulating, solving or
+offering words. Within three ``clk`` cycles the capture unit disarms, the
+accumulation and the solver stop, and ``dfe_coef_valid`` falls, which
+withdraws a word on offer. This is the one exception to the link's hold
+rule. The frame stays unfinished, as after ``rst_n``, and the DFE discards
+it at the next ``dfe_coef_first``. No word is offered after the abort's
+``reg_ack``. busy falls, done is not set and aborted is set. aborted is set
+in the same ``reg_clk`` cycle as the ``reg_ack`` of the abort, while busy in
+STATUS follows within the usual ten ``reg_clk`` cycles.
+
+The DFE can still take words between the COMMAND write and the moment the
+abort takes effect. If it takes the 72nd word before the abort takes effect,
+the estimate ends normally with done set, and the abort changes nothing. So
+after an abort of a running estimate exactly one of done and aborted is
+set, and aborted means that the 72nd word was not taken.
+
+An abort that reaches the core while it is idle, while BIST runs or is
+pending, or after the 72nd word was taken, changes nothing and sets
+nothing. While ``rst_n`` is applied an abort is answered at once and
+changes nothing.
+
+An abort keeps the coupling memory, coupling_stale and the LOADING register
+as they were. The cycle counters hold the counts reached, ``reg_irq`` is not
+changed by the abort, and the singular bits show what the aborted estimate
+had found, which is meaningful only after done.
 
 Requests that meet on the arbiter
 ---------------------------------

@@ -326,6 +326,63 @@ A Gram entry recurs every S cycles. The read-modify-write pipeline is
 shorter than 18 cycles, so an entry is always written back before it is read
 again, even at three lanes.
 
+Abort (release 1.1)
+===================
+
+Release 1.1 adds an abort command, so that software can end an estimate that
+the DFE has stopped taking words from without ``rst_n``, which would also
+mark the coupling memory stale. The interface specification gives what is
+seen outside (section "Abort"). Release 1.1 is made as an ECO of the
+released layout, so the change keeps to a few registers in each unit and
+adds no path through the datapath.
+
+The register block sends an abort to the core over the existing host
+handshake, as a fourth request kind next to START and the two COUPLING
+kinds. Its answer sets the sticky aborted bit when it comes back not
+refused. The core answers refused when the abort changed nothing.
+
+In the control unit an abort is taken in the first cycle the request is
+seen (cycle c) if an estimate runs and the link did not report the 72nd
+word in that cycle. A one-cycle pulse ``abort`` leaves the control unit at
+the next edge and reaches every unit in cycle c+1, and the units stop at the
+edge that ends c+1. The DFE can still take a word at the edges that end c
+and c+1, so the control unit waits until cycle c+2 and then decides. If the
+link has reported the 72nd word by then, the estimate ends as done and the
+abort is answered as refused. Otherwise the sequencer returns to idle and
+the abort is answered as not refused. From c to c+2 the sequencer takes no
+phase step, so no arm, accumulate or solve start is issued. The host
+handshake waits in a fourth state until c+2, which is why the answer comes
+only when the core is idle.
+
+Each unit ends its work on the pulse:
+
++------------------+--------------------------------------------------------+
+| unit             | on abort                                               |
++==================+========================================================+
+| capture          | disarms; a beat already on its way may still be        |
+|                  | written, and the next arm restarts the address         |
++------------------+--------------------------------------------------------+
+| accumulation     | the slot counter stops; busy stays high for 127 more   |
+| schedule         | cycles, so that samples in flight finish their Gram    |
+|                  | writes before the unit clock gates close               |
++------------------+--------------------------------------------------------+
+| solver           | the sequencer returns to idle, the word on offer is    |
+|                  | withdrawn, and the copy pipeline and macro requests    |
+|                  | are cleared                                            |
++------------------+--------------------------------------------------------+
+| coefficient link | both entries are emptied, so ``dfe_coef_valid`` falls  |
++------------------+--------------------------------------------------------+
+| cycle counters   | a counter stops once the estimate is idle              |
++------------------+--------------------------------------------------------+
+
+Operations still inside the solver's float units stay there behind its
+closed clock gate. They finish in the first cycles of the next copy phase,
+which issues no operation, and they write only working registers that the
+program writes again before reading. Gram words that the drained samples
+write are overwritten by the first capture of the next estimate, which
+writes without reading. The next START can reach the accumulation no sooner
+than 256 beats after it is accepted, long after the drain has ended.
+
 Clocking and modes
 ==================
 
