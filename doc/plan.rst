@@ -339,49 +339,114 @@ adds no path through the datapath.
 The register block sends an abort to the core over the existing host
 handshake, as a fourth request kind next to START and the two COUPLING
 kinds. Its answer sets the sticky aborted bit when it comes back not
-refused. The core answers refused when the abort changed nothing.
+refused. The core answers refused when the abort changed nothing. The
+register port takes a new transfer only after the core handshake of the
+previous one has closed, so an abort never meets a START or a COUPLING
+access in the core.
 
 In the control unit an abort is taken in the first cycle the request is
 seen (cycle c) if an estimate runs and the link did not report the 72nd
-word in that cycle. A one-cycle pulse ``abort`` leaves the control unit at
-the next edge and reaches every unit in cycle c+1, and the units stop at the
-edge that ends c+1. The DFE can still take a word at the edges that end c
-and c+1, so the control unit waits until cycle c+2 and then decides. If the
-link has reported the 72nd word by then, the estimate ends as done and the
-abort is answered as refused. Otherwise the sequencer returns to idle and
-the abort is answered as not refused. From c to c+2 the sequencer takes no
-phase step, so no arm, accumulate or solve start is issued. The host
-handshake waits in a fourth state until c+2, which is why the answer comes
-only when the core is idle.
+word in that cycle. The link reports it with ``frame_taken`` one cycle after
+the word's transfer, and this decides the race with the 72nd word. A
+one-cycle pulse ``abort`` leaves the control unit at the next edge and
+reaches every unit in cycle c+1, and the units stop at the edge that ends
+c+1. The DFE can still take a word at the edges that end c and c+1, which
+the link reports in c+1 or c+2, so the control unit waits until cycle c+2
+and then decides. If the link has reported the 72nd word by then, the
+estimate ends as done and the abort is answered as refused. Otherwise the
+sequencer returns to idle and the abort is answered as not refused. From c
+to c+2 the sequencer takes no phase step, so no arm, accumulate or solve
+start is issued. The host handshake waits in a fourth state until c+2,
+which is why the answer comes only when the core is idle.
+
+For example, if the 72nd word is on offer with ready high in cycle c+1, the
+DFE takes it at the edge that ends c+1, the link is emptied at the same
+edge, ``frame_taken`` is high in c+2 and the estimate ends as done. One
+cycle later the word would no longer be on offer, and the estimate would
+end aborted.
 
 Each unit ends its work on the pulse:
 
 +------------------+--------------------------------------------------------+
 | unit             | on abort                                               |
 +==================+========================================================+
-| capture          | disarms; a beat already on its way may still be        |
-|                  | written, and the next arm restarts the address         |
+| capture          | disarms at the edge that ends c+1. A beat on the pins  |
+|                  | in c+1 is still written in c+2, so the aborted capture |
+|                  | takes writes up to two cycles after c. The write is    |
+|                  | enabled only while the unit is armed, and the next arm |
+|                  | restarts the address at zero.                          |
 +------------------+--------------------------------------------------------+
-| accumulation     | the slot counter stops; busy stays high for 127 more   |
+| accumulation     | the slot counter stops. busy stays high for 127 more   |
 | schedule         | cycles, so that samples in flight finish their Gram    |
 |                  | writes before the unit clock gates close               |
 +------------------+--------------------------------------------------------+
-| solver           | the sequencer returns to idle, the word on offer is    |
-|                  | withdrawn, and the copy pipeline and macro requests    |
-|                  | are cleared                                            |
+| solver           | the sequencer returns to idle and its clock gate       |
+|                  | closes. The word on offer is withdrawn, and the copy   |
+|                  | pipeline, the loads in flight and the macro requests   |
+|                  | are cleared.                                           |
 +------------------+--------------------------------------------------------+
-| coefficient link | both entries are emptied, so ``dfe_coef_valid`` falls  |
+| coefficient link | both entries are emptied, so ``dfe_coef_valid`` falls. |
+|                  | The clear wins over a word that the solver hands over  |
+|                  | in the same cycle, and that word is dropped.           |
 +------------------+--------------------------------------------------------+
-| cycle counters   | a counter stops once the estimate is idle              |
+| coefficient      | a refill already started runs on to its 32nd word. A   |
+| cache            | COUPLING access in that time takes the macro port      |
+|                  | first, and the refill skips that cycle's word.         |
++------------------+--------------------------------------------------------+
+| cycle counters   | a counter stops once the estimate is idle.             |
+|                  | SOLVE_CYCLES also stops on ``frame_taken`` as before,  |
+|                  | so an abort that loses the race keeps its normal count |
 +------------------+--------------------------------------------------------+
 
-Operations still inside the solver's float units stay there behind its
-closed clock gate. They finish in the first cycles of the next copy phase,
-which issues no operation, and they write only working registers that the
-program writes again before reading. Gram words that the drained samples
-write are overwritten by the first capture of the next estimate, which
-writes without reading. The next START can reach the accumulation no sooner
-than 256 beats after it is accepted, long after the drain has ended.
+Nothing that an aborted estimate leaves behind reaches the next one, because
+every START restarts the counters that the abort leaves where they stood.
+START clears the control unit's capture count and arms the capture unit,
+which restarts the write address. The accumulation start restarts the
+sample counter, whose top bits are the PA, and the Gram slot counters, and
+the pass begins with the preload slot that refills the coefficient cache
+with PA 0's words. The solver's start restarts its PA counter and the copy
+counters and clears the scoreboard, and each PA's send phase restarts the
+term counter. The next capture writes all 256 sample words before the
+accumulation reads one, and Gram words that the drained samples write are
+overwritten by the first capture of the next estimate, which writes without
+reading.
+
+An abort during a factorization can leave operations inside the solver's
+float units. They stop with its clock gate and go on when the next START
+opens it. They write only working registers, and the solver macro is
+written only by store operations and the copy pipeline, which the abort
+clears. The deepest float unit is the reciprocal, 26 cycles from issue to
+write-back (the multiplier takes three and the adder four). The copy phase
+at the start of every estimate issues no operation for at least 59 cycles
+(54 Gram reads and its five pipeline stages), so a leftover result lands
+before the program issues its first operation.
+
+The drain length of 127 cycles comes from the pipeline behind the schedule.
+No slot starts after the pulse, so the last slot strobe comes in the
+pulse's cycle at the latest. Its sample's terms load 21 cycles after the
+strobe (``TERM_AT``), its Gram slot takes 18 cycles at three lanes, and the
+Gram lane's read-modify-write adds four stages before the macro write, so
+the last Gram write comes 43 cycles after that strobe. A looser bound, which
+also counts a whole 18-cycle slot before the strobe and gives the
+read-modify-write the 18 cycles that section Schedule allows it, is
+18 + 21 + 18 + 18 = 75 cycles. The drain counter has seven bits and starts
+at 127, its largest value, which covers both. The next START reaches the
+accumulation no sooner than 256 beats after it is accepted, long after the
+drain has ended.
+
+The core is idle from cycle c+3, so an MBIST_RUN can be granted while the
+Gram lanes still drain. This is safe because every macro wrapper
+(``dpde_mem_1r1w`` for the Gram store) drives its macro from the BIST
+broadcast while BIST is active and ignores the functional ports. A lane
+write in the few cycles between the grant and that switch is overwritten by
+the first March element, which writes every word.
+
+The change adds ten flops: ``abort`` and ``abort_late`` in the control
+unit, aborted in the register block and the seven-bit drain counter. The
+other new states fit the existing state registers. Each new flop is a scan
+flop, and the ECO puts it into the chain of the nearest flop on its clock,
+one new flop per chain. The chains grow from 460 or 461 flops to at most
+462 and stay within 1% of each other.
 
 Clocking and modes
 ==================
