@@ -115,14 +115,14 @@ Coefficient link
 A word is transferred in a cycle in which ``dfe_coef_valid`` and
 ``dfe_coef_ready`` are both high. ``dfe_coef_valid``, ``dfe_coef_first``,
 ``dfe_coef_last`` and ``dfe_coef_data`` come from registers and hold their
-values while valid is high and ready is low, with one exception: an abort
-withdraws a word on offer (see "Abort"). The 72 words of an estimate go
-in the order PA 0 terms 0 to 8, PA 1 terms 0 to 8, and so on. ``first`` is
-high with PA 0 term 0 and ``last`` with PA 7 term 8. The DFE must start its
-word count at a word with ``first`` and discard any unfinished frame when it
-sees ``first``. ``ready`` may change in any cycle and may be high when no
-word is offered. No word is lost or repeated under any pattern of
-``ready``.
+values while valid is high and ready is low, except that ``rst_n`` and an
+abort withdraw a word on offer (sections "Resets" and "Abort"). The 72
+words of an estimate go in the order PA 0 terms 0 to 8, PA 1 terms 0 to 8,
+and so on. ``first`` is high with PA 0 term 0 and ``last`` with PA 7
+term 8. The DFE must start its word count at a word with ``first`` and
+discard any unfinished frame when it sees ``first``. ``ready`` may change in
+any cycle and may be high when no word is offered. No word is lost or
+repeated under any pattern of ``ready``.
 
 Register port
 -------------
@@ -136,26 +136,42 @@ A transfer is four-phase on ``reg_clk``:
 4. the block drops ``reg_ack``, and the next transfer may start.
 
 The request fields must stay stable while ``reg_req`` is high. ``reg_rdata``
-holds its value while ``reg_ack`` is high. Accesses to registers on
-``reg_clk`` are acknowledged two to three cycles after ``reg_req`` rises.
-Coupling memory accesses cross to ``clk`` and take about ten ``reg_clk``
-cycles. Reads of unlisted addresses return zero, and writes to them are
-ignored; both are acknowledged.
+holds its value while ``reg_ack`` is high. Reads of unlisted addresses
+return zero, and writes to them are ignored. Both are acknowledged.
 
 Register port timing
 --------------------
 
-Local registers acknowledge two ``reg_clk`` cycles after ``reg_req`` rises.
-An accepted or refused START takes about five cycles and a COUPLING access
-six to seven. A new transfer is taken only when the core handshake of the
-previous one has closed. The status copies are refreshed by a snapshot
-handshake that repeats about every six ``reg_clk`` cycles. Until the first
-snapshot after ``reg_rst_n`` arrives, STATUS reads with coupling_stale set
-and the counters read zero. COMMAND bits 30:3 are ignored, and so are bits
-2:0 of an abort. An abort is acknowledged after about five cycles, like a
-START. When a sticky
-bit's event and its write-1-to-clear land in the same cycle, the bit stays
-set. ``reg_irq`` follows the sticky bits one ``reg_clk`` cycle later.
+A transfer is taken only when the core handshake of the previous one has
+closed, so the port serves one request at a time and two requests never
+meet in the core. Local registers are answered on ``reg_clk``, and the
+other transfers cross to ``clk``. Counted from the rise of ``reg_req`` at an
+idle port, ``reg_ack`` rises within these numbers of ``reg_clk`` cycles:
+
++-------------------------------------------+-------------+
+| transfer                                  | ``reg_ack`` |
+|                                           | within      |
++===========================================+=============+
+| local register, or a START refused for    | 2 cycles    |
+| its capture count                         |             |
++-------------------------------------------+-------------+
+| START passed to the core                  | 6 cycles    |
++-------------------------------------------+-------------+
+| COUPLING access                           | 7 cycles    |
++-------------------------------------------+-------------+
+| abort                                     | 10 cycles   |
++-------------------------------------------+-------------+
+
+While ``rst_n`` is applied the core answers a START, a COUPLING access or an
+abort at once, and the transfer takes no longer than a START. COMMAND bits
+30:3 are ignored, and so are bits 2:0 of an abort.
+
+The status copies are refreshed by a snapshot handshake that repeats every
+six ``reg_clk`` cycles. Until the first snapshot after ``reg_rst_n``
+arrives, STATUS reads with coupling_stale set and the counters read zero.
+When a sticky bit's event and its write-1-to-clear land in the same cycle,
+the bit stays set. ``reg_irq`` follows the sticky bits one ``reg_clk`` cycle
+later.
 
 Registers
 =========
@@ -201,10 +217,12 @@ STATUS:
 +------+-----------------+-------------------------------------------------+
 | bit  | name            | meaning                                         |
 +======+=================+=================================================+
-| 0    | busy            | an estimate runs: from an accepted COMMAND to   |
-|      |                 | the 72nd word taken                             |
+| 0    | busy            | an estimate runs, from an accepted START until  |
+|      |                 | the 72nd word is taken or an abort or ``rst_n`` |
+|      |                 | ends it                                         |
 +------+-----------------+-------------------------------------------------+
-| 1    | done            | sticky: an estimate has ended; write 1 to clear |
+| 1    | done            | sticky: an estimate ended with its 72nd word    |
+|      |                 | taken; write 1 to clear                         |
 +------+-----------------+-------------------------------------------------+
 | 2    | access_error    | sticky: a COUPLING access was refused; write 1  |
 |      |                 | to clear                                        |
@@ -225,9 +243,12 @@ STATUS:
 ``reg_irq`` is high while (done and IRQ_ENABLE bit 0) or ((access_error or
 start_refused) and IRQ_ENABLE bit 1). aborted raises no interrupt.
 
-Status bits 0, 4, 5 and 15:8 and the cycle counters are copies taken from
-``clk``. They follow the core within about ten ``reg_clk`` cycles, and an
-event that sets a sticky bit is seen in STATUS within the same time.
+Status bits 0, 4, 5 and 15:8, the cycle counters and the event that sets
+done are taken from ``clk`` by the status copy. A read whose ``reg_req``
+rises ten ``reg_clk`` cycles or more after a change in the core returns the
+new value, and done is set within the same ten cycles after the 72nd word
+is taken. access_error, start_refused and aborted are set on ``reg_clk`` at
+the ``reg_ack`` of the transfer that sets them.
 
 Cycle counters
 --------------
@@ -239,11 +260,17 @@ SOLVE_CYCLES counts the cycles after the last accumulation's final Gram
 write, up to and including the cycle in which the 72nd word is taken. Each
 counter restarts with its phase, counts while it runs, saturates at
 0xFFFFF, holds its value afterwards and is cleared by ``rst_n``. A read during
-a phase returns the count so far. After an abort every counter holds: the
-counter of the phase that was running stops by the time the abort is
-acknowledged, at a count no larger than the cycles from its phase's start
-to that acknowledge, and a phase that had not started keeps the count of
-the previous estimate.
+a phase returns the count so far.
+
+After an abort every counter holds. The counter of the phase that was
+running stops by the time the abort is acknowledged, at a count no larger
+than the cycles from its phase's start to that acknowledge. A counter whose
+phase had not started in the current capture keeps its last count, which
+can belong to an earlier capture of the same estimate. For example, an
+abort while capture 2 loads leaves ACCUM_CYCLES at capture 1's count and
+SOLVE_CYCLES at the previous estimate's. When the 72nd word is taken before
+the abort's ``reg_ack``, the estimate ends normally and SOLVE_CYCLES stops
+on that word as usual.
 
 Estimate and access rules
 =========================
@@ -289,47 +316,45 @@ When requests meet on one resource the outcome is:
 +--------------------------------------+-----------------------------------+
 | ``dfe_coef_ready`` low               | the word is held; the estimate    |
 |                                      | stays busy until the 72nd word    |
-|                                      | is taken or an abort ends it      |
+|                                      | is taken, or an abort or          |
+|                                      | ``rst_n`` ends it                 |
 +--------------------------------------+-----------------------------------+
-| abort while an estimate runs, in any | the estimate ends, aborted set,   |
-| phase, from the first cycle after    | done not set                      |
-| its START was acknowledged           |                                   |
+| abort while an estimate runs, in any | if the 72nd word was taken before |
+| phase, from the ``reg_ack`` of its   | the abort's ``reg_ack``, the      |
+| START on                             | estimate ends as done and aborted |
+|                                      | stays clear. Otherwise it ends    |
+|                                      | with aborted set and done clear.  |
 +--------------------------------------+-----------------------------------+
 | abort while idle, while BIST runs or | nothing changes, nothing is set   |
 | is pending, or after the 72nd word   |                                   |
 | was taken                            |                                   |
 +--------------------------------------+-----------------------------------+
-| abort that meets the 72nd word (the  | the estimate ends as done; the    |
-| word is taken up to two ``clk``      | abort changes nothing             |
-| cycles after the abort reaches the   |                                   |
-| core)                                |                                   |
+| START, COUPLING access and abort     | the port takes each one after the |
+| written one after another, in any    | previous one's ``reg_ack``, so    |
+| order                                | they never meet in the core. Each |
+|                                      | is judged by the usual rules: a   |
+|                                      | START after an abort's            |
+|                                      | ``reg_ack`` is accepted if        |
+|                                      | nothing else stops it, and an     |
+|                                      | abort after an accepted START's   |
+|                                      | ``reg_ack`` ends that estimate.   |
 +--------------------------------------+-----------------------------------+
-| START written while an abort is in   | taken after the abort's           |
-| flight                               | acknowledge, under the usual      |
-|                                      | rules: accepted if nothing else   |
-|                                      | stops it                          |
-+--------------------------------------+-----------------------------------+
-| abort written while a START is in    | taken after the START's           |
-| flight                               | acknowledge; it ends the estimate |
-|                                      | that START began                  |
-+--------------------------------------+-----------------------------------+
-| COUPLING access and abort            | the register port takes them one  |
-|                                      | after the other; the access is    |
-|                                      | refused if an estimate runs when  |
-|                                      | it reaches the core               |
-+--------------------------------------+-----------------------------------+
-| MBIST_RUN while an abort is in       | refused as during an estimate;    |
-| progress in the core                 | MBIST_RUN after the abort's       |
-|                                      | acknowledge is granted            |
+| MBIST_RUN updated around an abort of | refused if updated before the     |
+| a running estimate                   | abort's ``reg_req`` rises,        |
+|                                      | granted if updated after its      |
+|                                      | ``reg_ack``, either in between    |
 +--------------------------------------+-----------------------------------+
 | abort while ``rst_n`` is applied     | answered at once, nothing changes |
 +--------------------------------------+-----------------------------------+
-| ``rst_n`` applied while an abort is  | the reset ends the estimate, the  |
-| in progress in the core              | abort is answered as refused and  |
-|                                      | aborted is not set                |
+| ``rst_n`` applied between an abort's | the estimate ends and             |
+| ``reg_req`` and its ``reg_ack``      | ``dfe_coef_valid`` falls. aborted |
+|                                      | may be set or clear. done stays   |
+|                                      | clear unless the 72nd word was    |
+|                                      | taken before the ``reg_ack``, and |
+|                                      | then it may be set or clear.      |
 +--------------------------------------+-----------------------------------+
 | ``reg_rst_n`` applied while an abort | the estimate either ends by the   |
-| is in flight                         | abort or runs on; aborted stays   |
+| waits for its ``reg_ack``            | abort or runs on; aborted stays   |
 |                                      | clear                             |
 +--------------------------------------+-----------------------------------+
 
@@ -337,38 +362,41 @@ Abort
 -----
 
 An abort is a COMMAND write with bit 31 set. It never starts an estimate and
-never sets start_refused, whatever bits 2:0 hold. The register port passes
-it to the core like a START, and the core answers it once the core is idle,
-so a START written after the abort's ``reg_ack`` is judged by the usual
-rules and is accepted when the coupling memory is loaded and no BIST is
-requested.
+never sets start_refused, whatever bits 2:0 hold. The core answers it only
+once it is idle, and the answer still comes within the time given in
+section "Register port timing". A START written after the abort's
+``reg_ack`` is therefore judged by the usual rules and is accepted when the
+coupling memory is loaded and no BIST is requested.
 
-An abort that reaches the core while an estimate runs ends it in whatever
-phase it is: waiting for or taking a capture, accumulating, solving or
-offering words. Within three ``clk`` cycles the capture unit disarms, the
-accumulation and the solver stop, and ``dfe_coef_valid`` falls, which
-withdraws a word on offer. This is the one exception to the link's hold
-rule. The frame stays unfinished, as after ``rst_n``, and the DFE discards
-it at the next ``dfe_coef_first``. No word is offered after the abort's
-``reg_ack``. busy falls, done is not set and aborted is set. aborted is set
-in the same ``reg_clk`` cycle as the ``reg_ack`` of the abort, while busy in
-STATUS follows within the usual ten ``reg_clk`` cycles.
+An abort of a running estimate ends it in whatever phase it is: waiting for
+or taking a capture, accumulating, solving or offering words. By the abort's
+``reg_ack`` the capture unit takes no more beats and ``dfe_coef_valid`` has
+fallen, which withdraws a word on offer without a transfer, and no word is
+offered after it. The frame stays unfinished, as after ``rst_n``, and the
+DFE discards it at the next ``dfe_coef_first``.
 
-The DFE can still take words between the COMMAND write and the moment the
-abort takes effect. If it takes the 72nd word before the abort takes effect,
-the estimate ends normally with done set, and the abort changes nothing. So
-after an abort of a running estimate exactly one of done and aborted is
-set, and aborted means that the 72nd word was not taken.
+The DFE can still take words until the abort takes effect in the core. done
+is set exactly when the 72nd word was taken before the abort's ``reg_ack``,
+and the abort then changes nothing. Otherwise the estimate ends with aborted
+set and done clear. An abort of a running estimate therefore sets exactly
+one of the two, and aborted means that the 72nd word was not taken.
 
-An abort that reaches the core while it is idle, while BIST runs or is
-pending, or after the 72nd word was taken, changes nothing and sets
-nothing. While ``rst_n`` is applied an abort is answered at once and
-changes nothing.
+aborted is set at the same ``reg_clk`` edge as the abort's ``reg_ack``. done
+comes through the status copy and can be set up to ten ``reg_clk`` cycles
+after that ``reg_ack``, and busy falls in STATUS within the same time.
+Software that wants the outcome reads STATUS with a ``reg_req`` that rises at
+least ten ``reg_clk`` cycles after the abort's ``reg_ack``, or repeats the
+read until done or aborted is set.
+
+An abort written while no estimate runs (the core is idle, BIST runs or is
+pending, or the 72nd word was taken) changes nothing and sets nothing. While
+``rst_n`` is applied an abort is answered at once and changes nothing.
 
 An abort keeps the coupling memory, coupling_stale and the LOADING register
-as they were. The cycle counters hold the counts reached, ``reg_irq`` is not
-changed by the abort, and the singular bits show what the aborted estimate
-had found, which is meaningful only after done.
+as they were. The cycle counters hold the counts reached (section "Cycle
+counters"), ``reg_irq`` is not changed by the abort, and the singular bits
+show what the aborted estimate had found, which is meaningful only after
+done.
 
 Requests that meet on the arbiter
 ---------------------------------
@@ -386,10 +414,10 @@ word. Because ``rst_n`` sets coupling_stale, the matrix must be reloaded
 anyway. A COUPLING request raised at least three ``clk`` cycles after
 ``rst_n`` rises is performed.
 
-While ``rst_n`` is applied the core answers every START and COUPLING request
-at once as refused. An answer it had already given is kept. ``rst_n`` never
-sets done. An estimate that ends less than about ten ``reg_clk`` cycles
-before ``rst_n`` is applied may leave done clear.
+While ``rst_n`` is applied the core answers every START, COUPLING access and
+abort at once as refused. An answer it had already given is kept. ``rst_n``
+never sets done. An estimate whose 72nd word is taken less than ten
+``reg_clk`` cycles before ``rst_n`` is applied may leave done clear.
 
 Resets
 ======
