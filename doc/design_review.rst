@@ -93,3 +93,119 @@ constant-envelope capture whose repeated basis terms leave the diagonal
 loading alone to keep the matrix solvable, so that a one-bit error of the
 solver shows in its coefficients. The ``scan`` run checks that ``scan_en``
 holds every macro's enables low, by raising it during a BIST write pass.
+
+Release 1.1: abort
+==================
+
+The abort of release 1.1 (plan, section "Abort (release 1.1)", and the
+interface specification, section "Abort") was reviewed in the same way,
+with concrete cases worked through the requirements and the plan on paper.
+Each finding changed the plan or the specification, and none changed the
+RTL. The runs named are those of release 1.1's bench: ``abort_phases``
+aborts in each phase, ``abort_edges`` in the first cycle of each phase and
+against the 72nd word, ``abort_stuck`` holds ready low, aborts and starts
+again at once with the coefficients checked against the model, and
+``abort_collisions`` aborts while idle and against ``rst_n``,
+``reg_rst_n``, MBIST_RUN, a START in flight and a COUPLING access. Their
+results are given in the ECO's run record.
+
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| id  | severity | failing case                       | fix                                | covered by               |
++=====+==========+====================================+====================================+==========================+
+| A1  | high     | An abort in mid-accumulation       | The plan states that every START   | ``abort_phases``;        |
+|     |          | leaves the sample, PA and capture  | restarts each of them, as the RTL  | ``abort_stuck`` (START   |
+|     |          | counters, the solver's PA and term | does, and that the next capture    | at once, coefficients    |
+|     |          | counters and the cache refill      | and the first Gram pass overwrite  | against the model)       |
+|     |          | where they stood. The plan did not | what the abort left.               |                          |
+|     |          | say that the next START restarts   |                                    |                          |
+|     |          | them, so state of the aborted      |                                    |                          |
+|     |          | estimate could leak into the next. |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| A2  | medium   | An abort during a factorization    | They write only working registers, | ``abort_phases`` (abort  |
+|     |          | leaves operations in the solver's  | and the solver macro is written    | while solving)           |
+|     |          | float units, whose results might   | only by stores and the copy        |                          |
+|     |          | reach the next estimate.           | pipeline, which the abort clears.  |                          |
+|     |          |                                    | The reciprocal (26 cycles) is      |                          |
+|     |          |                                    | shorter than the copy phase (at    |                          |
+|     |          |                                    | least 59), so a leftover lands     |                          |
+|     |          |                                    | before the next program issues.    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| A3  | low      | A beat can still be written into   | Stated in the plan. The write is   | ``abort_edges`` (first   |
+|     |          | the aborted capture up to two      | enabled only while armed, and the  | load cycle) and          |
+|     |          | cycles after the abort, until the  | next arm restarts the address, so  | ``abort_phases``         |
+|     |          | arm clears.                        | no stale beat is used.             |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| A4  | low      | A word that the solver hands to    | The link's clear wins over the     | ``abort_phases`` (abort  |
+|     |          | the link in the abort's cycle      | push and the word is dropped.      | while words are offered) |
+|     |          | could stay on offer.               | Stated in the plan.                | and ``abort_edges``      |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| A5  | low      | The plan did not say when          | It arrives one cycle after the     | ``abort_edges`` (against |
+|     |          | ``frame_taken`` reaches the        | word's transfer. The plan counts   | the 72nd word)           |
+|     |          | control unit, which decides the    | the race from it and gives an      |                          |
+|     |          | race between an abort and the 72nd | example.                           |                          |
+|     |          | word.                              |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| A6  | low      | SOLVE_CYCLES stops on              | Not a fault: an abort that loses   | ``abort_edges`` (against |
+|     |          | ``frame_taken`` as well as at the  | the race leaves the normal count.  | the 72nd word)           |
+|     |          | end of the estimate, which looked  | The plan and the specification say |                          |
+|     |          | like a conflict with the abort.    | so.                                |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| A7  | medium   | done reaches STATUS through the    | The specification gives this       | ``abort_edges`` (against |
+|     |          | status copy up to ten ``reg_clk``  | settle bound where it tells        | the 72nd word)           |
+|     |          | cycles after the abort's           | software when to read STATUS.      |                          |
+|     |          | ``reg_ack``, so a read right after |                                    |                          |
+|     |          | it can show neither done nor       |                                    |                          |
+|     |          | aborted.                           |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| A8  | medium   | The abort's races were timed at    | Rewritten at the ports: done       | ``abort_collisions`` and |
+|     |          | internal events (the abort         | exactly when the 72nd word was     | ``abort_edges``          |
+|     |          | reaching the core, two ``clk``     | taken before the abort's           |                          |
+|     |          | cycles), which a testbench cannot  | ``reg_ack``. MBIST_RUN before its  |                          |
+|     |          | see.                               | ``reg_req`` is refused, after its  |                          |
+|     |          |                                    | ``reg_ack`` granted, either in     |                          |
+|     |          |                                    | between. ``rst_n`` in between      |                          |
+|     |          |                                    | leaves aborted either way and done |                          |
+|     |          |                                    | clear unless the 72nd word was     |                          |
+|     |          |                                    | taken. The abort is acknowledged   |                          |
+|     |          |                                    | within 10 ``reg_clk`` cycles       |                          |
+|     |          |                                    | (about 7 at worst).                |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| A9  | low      | Older text defined busy and done   | Definitions and the exception      | ``abort_phases``         |
+|     |          | without the abort, named the abort | corrected, the acknowledge times   | (ACCUM_CYCLES after an   |
+|     |          | as the link's only exception to    | given once in a table, the counter | abort in capture 2),     |
+|     |          | its hold rule although ``rst_n``   | case given as an example.          | ``resets`` (``rst_n``    |
+|     |          | also drops ``dfe_coef_valid``,     |                                    | drops valid); the rest   |
+|     |          | gave acknowledge times as "two to  |                                    | is text only             |
+|     |          | three" and "about ten" cycles      |                                    |                          |
+|     |          | against other figures, and said    |                                    |                          |
+|     |          | ACCUM_CYCLES keeps the previous    |                                    |                          |
+|     |          | estimate's count after an abort in |                                    |                          |
+|     |          | capture 2, where it holds capture  |                                    |                          |
+|     |          | 1's.                               |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| A10 | medium   | The core is idle while the Gram    | Safe, because the macro wrapper    | ``abort_collisions``     |
+|     |          | lanes still drain after an abort,  | ``dpde_mem_1r1w`` switches its     | (MBIST_RUN)              |
+|     |          | so BIST can be granted with lane   | macro to the BIST broadcast while  |                          |
+|     |          | writes still due.                  | BIST is active, and the first      |                          |
+|     |          |                                    | March element writes every word.   |                          |
+|     |          |                                    | Stated in the plan.                |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| A11 | low      | The plan did not say where the     | Each of the ten new flops is a     | no bench run; the ECO's  |
+|     |          | change's new flops go, while the   | scan flop, one to a chain, so the  | chain table and scan     |
+|     |          | chains must stay within 1%.        | chains go from 460 or 461 flops to | shift simulation         |
+|     |          |                                    | at most 462.                       |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| A12 | low      | The drain count of 127 cycles was  | The last Gram write comes 43       | ``abort_phases`` (abort  |
+|     |          | not derived.                       | cycles after the last slot strobe  | while accumulating)      |
+|     |          |                                    | (21 to the term load, an 18-cycle  |                          |
+|     |          |                                    | Gram slot, four lane stages). The  |                          |
+|     |          |                                    | looser bound 18 + 21 + 18 + 18 =   |                          |
+|     |          |                                    | 75 is also below 127, the largest  |                          |
+|     |          |                                    | value of the 7-bit counter.        |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| A13 | low      | Rows for a START in flight in the  | Replaced by one row for requests   | ``abort_collisions``     |
+|     |          | core at the same time as an abort  | written one after another. The     | (START in flight); the   |
+|     |          | described a case that cannot       | timing section states the          | wording is text only     |
+|     |          | occur, because the register port   | serialization.                     |                          |
+|     |          | serializes requests.               |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
