@@ -7,14 +7,15 @@ SHELL := /bin/bash
 .PHONY: all synth floorplan bumps place vt-mix cts route eco final measure core-skew hold-share vt-share check-final checks ir-steps picture cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
 
 BUILD := build/dpde
+DESIGN := design.json
 PYTHON ?= python3
 
 include tools/tools.mk
 
-RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['bench']['top'])")
-BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-MACRO_MODELS := $(shell $(PYTHON) -c "import json; print(' '.join(m['model'] for m in json.load(open('design.json'))['macros']))")
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+BENCH_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN)'))['bench']['top'])")
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['bench']['files']))")
+MACRO_MODELS := $(shell $(PYTHON) -c "import json; print(' '.join(m['model'] for m in json.load(open('$(DESIGN)'))['macros']))")
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 # layout files that every stage sources; a new shared one belongs here
 FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/scan.tcl
@@ -77,20 +78,33 @@ $(BUILD)/4_cts.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 	$(call layout,cts,4_cts)
 
+ifeq ($(ECO_START),)
 $(BUILD)/5_route.hash: $(BUILD)/4_cts.odb
 $(BUILD)/5_route.hash: STAGE_INPUTS = $(BUILD)/4_cts.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl
 $(BUILD)/5_route.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 	$(call layout,route,5_route)
+else
+# a functional ECO (eco.mk): the release's final database with the new
+# cones, placed in free sites and routed incrementally
+$(BUILD)/5_route.hash: $(ECO_START) $(BUILD)/eco_edits.tcl
+$(BUILD)/5_route.hash: STAGE_INPUTS = $(ECO_START) $(ECO_SCAN_TABLE) $(BUILD)/eco_edits.tcl $(CONSTRAINTS) $(FLOW_COMMON) flow/functional_eco.tcl
+$(BUILD)/5_route.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
 
-# hold ECO on the routed database
+$(BUILD)/5_route.odb: $(BUILD)/5_route.hash
+	ECO_START_DB=$(ECO_START) ECO_EDITS=$(BUILD)/eco_edits.tcl ECO_SCAN_TABLE=$(ECO_SCAN_TABLE) $(call layout,functional_eco,5_route)
+endif
+
+# hold ECO on the routed database; after a functional ECO the release's
+# cells stay locked through it and are released afterwards
 $(BUILD)/5_eco.hash: $(BUILD)/5_route.odb
-$(BUILD)/5_eco.hash: STAGE_INPUTS = $(BUILD)/5_route.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl
+$(BUILD)/5_eco.hash: STAGE_INPUTS = $(BUILD)/5_route.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl $(if $(ECO_START),flow/eco_release.tcl)
 $(BUILD)/5_eco.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco.hash
 	$(call layout,eco,5_eco)
+	$(if $(ECO_START),$(call layout,eco_release,5_eco_release))
 
 $(BUILD)/6_final.hash: $(BUILD)/5_eco.odb
 $(BUILD)/6_final.hash: STAGE_INPUTS = $(BUILD)/5_eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl
@@ -202,7 +216,7 @@ check-floorplan: $(BUILD)/3_place.def
 GATE_NETLIST ?= $(BUILD)/3_place.v
 GATE_SCAN_DEFINITION ?= $(BUILD)/handoff/dpde_scan.json
 GATE_TAP ?= $(BUILD)/handoff/dpde_tap.json
-GATE_RUN = --sim tools/gate_sim.sh --netlist $(GATE_NETLIST)
+GATE_RUN = --sim tools/gate_sim.sh --netlist $(GATE_NETLIST) --design $(DESIGN)
 
 gate-scan: $(GATE_NETLIST) $(GATE_SCAN_DEFINITION) $(GATE_TAP)
 	$(PYTHON) scripts/gate_check.py scan $(GATE_RUN) --scan-definition $(GATE_SCAN_DEFINITION) --tap $(GATE_TAP) --out $(BUILD)/gate
@@ -222,11 +236,11 @@ cases:
 	$(PYTHON) model/test_model.py
 
 # quick local bench run in the simulator; RUNS="+test=single" picks runs
-RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(repr(run) for run in json.load(open('design.json'))['bench'].get('plusargs') or ['']))")
+RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(repr(run) for run in json.load(open('$(DESIGN)'))['bench'].get('plusargs') or ['']))")
 bench: $(BUILD)/bench/files.f
 	@for run in $(RUNS); do echo "bench run: $$run"; $(call simulate,$<,$$run) || exit 1; done
 
-$(BUILD)/bench/files.f: design.json
+$(BUILD)/bench/files.f: $(DESIGN)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) > $@
 
@@ -238,17 +252,23 @@ ci:
 # the sign-off command (SIGNOFF_FLAGS=--record renews runs/signoff.csv), its
 # power and drop in scan shift, then the project's own checks and the
 # hand-off views. Each prints its verdict lines; any failure fails the target.
+# After release 1.0, the same steps run for the ECO layout of release 1.1
+# (eco.mk), which has its own configurations.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/dpde_bumps.toml
+SIGNOFF_CONFIG := signoff/dpde.toml
+SHIFT_CONFIG := signoff/dpde_shift.toml
+signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(if $(ECO_START),,$(BUILD)/dpde_bumps.toml)
 	@failed=0; \
-	signoff run -j 4 signoff/dpde.toml $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 || failed=1; \
+	signoff run -j 4 $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 || failed=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/logs/signoff.log || { echo "FAIL sign-off: no verdict, see $(BUILD)/logs/signoff.log"; failed=1; }; \
-	signoff run -j 4 signoff/dpde_shift.toml --only power,ir --out build/signoff/dpde_shift > $(BUILD)/logs/signoff_shift.log 2>&1 || failed=1; \
+	signoff run -j 4 $(SHIFT_CONFIG) --only power,ir --out build/signoff/$(basename $(notdir $(SHIFT_CONFIG))) > $(BUILD)/logs/signoff_shift.log 2>&1 || failed=1; \
 	grep -E '^(PASS|FAIL|OPEN) +(power|ir)|^ +(fail|pass) |^SIGNOFF' $(BUILD)/logs/signoff_shift.log || { echo "FAIL shift sign-off: no verdict, see $(BUILD)/logs/signoff_shift.log"; failed=1; }; \
-	scripts/own_checks.sh $(BUILD)/checks || failed=1; \
+	BUILD=$(BUILD) scripts/own_checks.sh $(BUILD)/checks || failed=1; \
+	$(if $(ECO_START),,echo "release 1.1 (ECO):"; $(MAKE) --no-print-directory eco-signoff || failed=1;) \
 	exit $$failed
 
 clean:
 	rm -rf $(BUILD)
 
 include handoff.mk
+include eco.mk

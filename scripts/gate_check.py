@@ -19,8 +19,8 @@ class CheckError(Exception):
     pass
 
 
-def design_files():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+def design_files(design_path="design.json"):
+    with open(os.path.join(ROOT, design_path)) as handle:
         design = json.load(handle)
     rtl = [os.path.join(ROOT, name) for name in design["files"]]
     macros = [os.path.join(ROOT, macro["model"]) for macro in design["macros"]]
@@ -273,6 +273,7 @@ def main():
     parser.add_argument("--scan-definition", help="hand-off scan chain definition of that layout")
     parser.add_argument("--tap", help="hand-off TAP instruction list")
     parser.add_argument("--rtl", action="store_true", help="reset check on the RTL as well")
+    parser.add_argument("--design", default="design.json", help="design description whose RTL the reset check reads")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
     args = parser.parse_args()
@@ -288,7 +289,7 @@ def main():
         if args.netlist and not os.path.isfile(args.netlist):
             raise CheckError(f"netlist {args.netlist} is missing")
         os.makedirs(args.out, exist_ok=True)
-        rtl, macros = design_files()
+        rtl, macros = design_files(args.design)
         runner = {"scan": run_scan, "bist": run_bist, "reset": run_reset}[args.check]
         results = runner(args, rtl, macros)
     except CheckError as error:

@@ -1,8 +1,9 @@
 #!/bin/bash
 # The project's own checks of the final layout and its views: one verdict
-# line each, and exit 1 when any fails. scripts/own_checks.sh LOG_DIR
+# line each, and exit 1 when any fails. [BUILD=build/dpde] scripts/own_checks.sh LOG_DIR
 set -uo pipefail
 log_dir=$1
+build=${BUILD:-build/dpde}
 mkdir -p "$log_dir"
 failed=0
 
@@ -24,7 +25,7 @@ check() {
   echo "$verdict $name: $detail"
 }
 
-final=GATE_NETLIST=build/dpde/6_final.v
+final=GATE_NETLIST=$build/6_final.v
 check scan_shift "gate-scan $final" '^(PASS|FAIL) gate scan'
 check bist "gate-bist $final" '^(PASS|FAIL) gate bist'
 check reset "gate-reset $final" '^(PASS|FAIL) gate reset'
@@ -35,7 +36,7 @@ check floorplan check-final '[0-9]+ passed, [0-9]+ failed'
 
 # the hand-off views and their checks, a line for each
 if make --no-print-directory handoff > "$log_dir/handoff.log" 2>&1; then
-  echo "PASS handoff: $(grep -c . "$log_dir/handoff.log") lines, views in build/dpde/handoff"
+  echo "PASS handoff: $(grep -c . "$log_dir/handoff.log") lines, views in $build/handoff"
 else
   echo "FAIL handoff: see $log_dir/handoff.log"
   failed=1
