@@ -1,8 +1,9 @@
 #!/bin/bash
 # The CI sequence: sign-off's quick checks with the mutants, the flow through
 # placement and its Vt mix, the equivalence of the placed netlist, the early
-# sign-off and the floorplan check. Every step runs unless a step it needs
-# has failed; the last line counts them.
+# sign-off and the floorplan check, then release 1.1's patched sources with
+# its configuration's lock, design and bench checks. Every step runs unless a
+# step it needs has failed; the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -46,6 +47,8 @@ step vt-mix "placement" make vt-mix
 step equivalence "placement" make equivalence
 step signoff-early "placement" make early
 step floorplan-targets "placement" make check-floorplan
+step eco-sources "" make eco-tree
+step eco-signoff-quick "eco-sources" signoff run -j 4 signoff/dpde_eco.toml --only lock,design,bench --out build/signoff/dpde_eco_ci
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
