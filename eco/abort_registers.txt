@@ -11,6 +11,7 @@ u_regs.reg_rdata[6]
 u_control.host_state[*
 u_control.host_ack
 u_control.host_refused
+u_control.host_rdata[*
 u_control.estimate_state[*
 u_control.capture[*
 u_control.arm
