@@ -259,6 +259,7 @@ SIGNOFF_CONFIG := signoff/dpde.toml
 SHIFT_CONFIG := signoff/dpde_shift.toml
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(if $(ECO_START),,$(BUILD)/dpde_bumps.toml)
 	@failed=0; \
+	$(if $(ECO_START),$(MAKE) --no-print-directory frozen-check || failed=1;) \
 	signoff run -j 4 $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 || failed=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/logs/signoff.log || { echo "FAIL sign-off: no verdict, see $(BUILD)/logs/signoff.log"; failed=1; }; \
 	signoff run -j 4 $(SHIFT_CONFIG) --only power,ir --out build/signoff/$(basename $(notdir $(SHIFT_CONFIG))) > $(BUILD)/logs/signoff_shift.log 2>&1 || failed=1; \

@@ -18,6 +18,16 @@ $(BUILD)/eco_edits.tcl: $(BUILD)/1_synth.v $(ECO_RELEASE)/1_synth.v $(ECO_REGIST
 	$(PYTHON) scripts/eco_cones.py --old $(ECO_RELEASE)/1_synth.v --new $(BUILD)/1_synth.v \
 	  --registers $(ECO_REGISTERS) --lef $(LAYOUT_LEFS) --out $@ > $(BUILD)/logs/eco_cones.log 2>&1 || { tail -20 $(BUILD)/logs/eco_cones.log; exit 1; }
 	@tail -1 $(BUILD)/logs/eco_cones.log
+
+# the cells that the ECO removed, as sign-off's frozen exceptions: make
+# eco-frozen-list writes them into the committed configuration, and the
+# ECO's sign-off checks them first
+.PHONY: frozen-list frozen-check
+frozen-list: $(BUILD)/6_final.def
+	$(PYTHON) scripts/eco_frozen_except.py --changes $(BUILD)/reports/5_eco_changes.txt --config $(SIGNOFF_CONFIG)
+
+frozen-check: $(BUILD)/6_final.def
+	@$(PYTHON) scripts/eco_frozen_except.py --changes $(BUILD)/reports/5_eco_changes.txt --config $(SIGNOFF_CONFIG) --check
 endif
 
 # the patched copy of the sources and its design.json

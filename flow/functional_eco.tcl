@@ -43,6 +43,9 @@ foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 puts "eco: [dict size $start_places] cells in the release"
+set handle [open $build_dir/eco_release_cells.txt w]
+puts $handle [join [dict keys $start_places] "\n"]
+close $handle
 
 remove_fillers
 global_route -start_incremental
@@ -150,7 +153,9 @@ proc eco_net {reference} {
       set net [lindex [eco_deepest [$bterm getNet]] 0]
     }
     output {
-      set net NULL
+      # The module's one output leaves from a gate. Its flops' outputs also
+      # leave it, but only into the scan chain.
+      set outputs [dict create]
       foreach inst [$block getInsts] {
         if {![string match "$name.*" [$inst getName]]} {
           continue
@@ -160,15 +165,16 @@ proc eco_net {reference} {
             continue
           }
           foreach load [[$iterm getNet] getITerms] {
-            if {![string match "$name.*" [[$load getInst] getName]]} {
-              set net [$iterm getNet]
+            if {![string match "$name.*" [[$load getInst] getName]] && [[$load getMTerm] getName] ne "SI"} {
+              dict set outputs [[$iterm getNet] getName] [$iterm getNet]
             }
           }
         }
       }
-      if {$net eq "NULL"} {
-        error "eco: no output of $name"
+      if {[dict size $outputs] != 1} {
+        error "eco: $name has [dict size $outputs] outputs, [dict keys $outputs]"
       }
+      set net [lindex [dict values $outputs] 0]
     }
     default {
       error "eco: reference $reference"

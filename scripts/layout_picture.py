@@ -19,6 +19,7 @@ MACRO_FRAME = 0x10203a
 LABEL = 0xffffff
 LABEL_HEIGHT_UM = 5.0
 DIE = 0x000000
+MARK = 0xd62728
 
 # stipples of KLayout's default set
 SOLID = 0
@@ -70,6 +71,7 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--width", type=int, help="picture width in pixels (default: picture_width of the settings)")
+    parser.add_argument("--mark-all-but", help="file of cell names, one a line: every other cell but fill is drawn in red (an ECO's new cells)")
     args = parser.parse_args()
 
     settings = layout_settings(args.settings, os.path.dirname(os.path.abspath(args.def_file)))
@@ -115,6 +117,18 @@ def main():
     top.shapes(die_layer).insert(top.shapes(outline))
     top.clear(outline)
 
+    marked = 0
+    mark_layer = layout.layer(db.LayerInfo("MARK"))
+    if args.mark_all_but:
+        with open(args.mark_all_but) as handle:
+            kept = {line.strip().replace("\\", "") for line in handle if line.strip()}
+        for instance in top.each_inst():
+            name = (instance.property("name") or "").replace("\\", "")
+            if instance.cell.name in filler_cells or instance.cell.name in macro_masters or name in kept:
+                continue
+            top.shapes(mark_layer).insert(instance.bbox())
+            marked += 1
+
     macro_layer = layout.layer(db.LayerInfo("MACRO"))
     label_layer = layout.layer(db.LayerInfo("MACRO_LABEL"))
     font = db.TextGenerator.default_generator()
@@ -148,11 +162,14 @@ def main():
     add_layer(view, die_layer, DIE, DIE, HOLLOW, width=2)
     add_layer(view, macro_layer, MACRO_FILL, MACRO_FRAME, SOLID, width=2)
     add_layer(view, label_layer, LABEL, LABEL, SOLID)
+    if args.mark_all_but:
+        add_layer(view, mark_layer, MARK, MARK, SOLID)
 
     view.zoom_box(top.dbbox().enlarged(2.0))
     height = round(width * top.dbbox().height() / top.dbbox().width())
     view.save_image(args.png_file, width, height)
-    print(f"layout_picture: {args.png_file}, {width} x {height} px, {macros} macros named")
+    print(f"layout_picture: {args.png_file}, {width} x {height} px, {macros} macros named"
+          + (f", {marked} cells marked" if args.mark_all_but else ""))
 
 
 if __name__ == "__main__":

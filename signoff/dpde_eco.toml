@@ -11,21 +11,234 @@ gds = "build/dpde_eco/6_final.gds"
 # the release's final layout, of which the ECO changes only the new and
 # changed cells and the nets they touch
 [frozen]
-start = "build/dpde/6_final.odb"
+start = "build/dpde/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = []
-reason = ""
+# removed cells, written by scripts/eco_frozen_except.py from the ECO's change report
+except = [
+  "_2976_",
+  "hold13777",
+  "hold13808",
+  "rebuffer1364",
+  "rebuffer265",
+  "rebuffer4236",
+  "rebuffer7386",
+  "rebuffer7446",
+  "rebuffer7520",
+  "rebuffer7563",
+  "u_coef_link._247_",
+  "u_coef_link._248_",
+  "u_coef_link._249_",
+  "u_coef_link._251_",
+  "u_coef_link._252_",
+  "u_coef_link._253_",
+  "u_coef_link._255_",
+  "u_coef_link._256_",
+  "u_coef_link._257_",
+  "u_control._0392_",
+  "u_control._0393_",
+  "u_control._0407_",
+  "u_control._0408_",
+  "u_control._0409_",
+  "u_control._0410_",
+  "u_control._0411_",
+  "u_control._0413_",
+  "u_control._0414_",
+  "u_control._0415_",
+  "u_control._0416_",
+  "u_control._0417_",
+  "u_control._0418_",
+  "u_control._0419_",
+  "u_control._0420_",
+  "u_control._0421_",
+  "u_control._0422_",
+  "u_control._0423_",
+  "u_control._0424_",
+  "u_control._0425_",
+  "u_control._0426_",
+  "u_control._0427_",
+  "u_control._0428_",
+  "u_control._0429_",
+  "u_control._0430_",
+  "u_control._0431_",
+  "u_control._0432_",
+  "u_control._0433_",
+  "u_control._0434_",
+  "u_control._0435_",
+  "u_control._0436_",
+  "u_control._0437_",
+  "u_control._0438_",
+  "u_control._0439_",
+  "u_control._0440_",
+  "u_control._0441_",
+  "u_control._0442_",
+  "u_control._0443_",
+  "u_control._0444_",
+  "u_control._0603_",
+  "u_control._0604_",
+  "u_control._0605_",
+  "u_control._0606_",
+  "u_control._0607_",
+  "u_control._0608_",
+  "u_control._0609_",
+  "u_control._0610_",
+  "u_control._0611_",
+  "u_control._0612_",
+  "u_control._0613_",
+  "u_control._0614_",
+  "u_control._0615_",
+  "u_control._0616_",
+  "u_control._0617_",
+  "u_control._0618_",
+  "u_control._0619_",
+  "u_control._0620_",
+  "u_control._0621_",
+  "u_control._0622_",
+  "u_control._0623_",
+  "u_control._0624_",
+  "u_control._0625_",
+  "u_control._0626_",
+  "u_control._0627_",
+  "u_control._0628_",
+  "u_control._0629_",
+  "u_control._0630_",
+  "u_control._0680_",
+  "u_control._0681_",
+  "u_control._0686_",
+  "u_control._0687_",
+  "u_control._0688_",
+  "u_control._0689_",
+  "u_control._0692_",
+  "u_control._0693_",
+  "u_control._0694_",
+  "u_control.u_accum_cycles._179_",
+  "u_control.u_load_cycles._176_",
+  "u_control.u_load_cycles._177_",
+  "u_control.u_solve_cycles._161_",
+  "u_datapath.u_capture._0066_",
+  "u_datapath.u_seq._202_",
+  "u_datapath.u_seq._351_",
+  "u_datapath.u_seq._352_",
+  "u_datapath.u_seq._357_",
+  "u_regs._0550_",
+  "u_regs._0553_",
+  "u_regs._0554_",
+  "u_regs._0630_",
+  "u_regs._0631_",
+  "u_regs._0632_",
+  "u_regs._0633_",
+  "u_regs._0634_",
+  "u_regs._0635_",
+  "u_regs._0953_",
+  "u_regs._0954_",
+  "u_regs._0956_",
+  "u_regs._0957_",
+  "u_regs._0958_",
+  "u_regs._0959_",
+  "u_regs._0960_",
+  "u_regs._0961_",
+  "u_regs._0962_",
+  "u_regs._0963_",
+  "u_regs._0964_",
+  "u_regs._0974_",
+  "u_regs._0975_",
+  "u_regs._0977_",
+  "u_regs._0978_",
+  "u_regs._0979_",
+  "u_regs._0980_",
+  "u_regs._0981_",
+  "u_regs._0987_",
+  "u_regs._0988_",
+  "u_regs._0989_",
+  "u_regs._0990_",
+  "u_regs._0991_",
+  "u_solver._07020_",
+  "u_solver._07023_",
+  "u_solver._07028_",
+  "u_solver._07032_",
+  "u_solver._07033_",
+  "u_solver._07034_",
+  "u_solver._07035_",
+  "u_solver._07036_",
+  "u_solver._07037_",
+  "u_solver._07039_",
+  "u_solver._07040_",
+  "u_solver._07041_",
+  "u_solver._07042_",
+  "u_solver._07045_",
+  "u_solver._07046_",
+  "u_solver._07047_",
+  "u_solver._07048_",
+  "u_solver._07049_",
+  "u_solver._07121_",
+  "u_solver._07122_",
+  "u_solver._07123_",
+  "u_solver._07124_",
+  "u_solver._07125_",
+  "u_solver._07126_",
+  "u_solver._07127_",
+  "u_solver._07128_",
+  "u_solver._07129_",
+  "u_solver._07130_",
+  "u_solver._07136_",
+  "u_solver._07137_",
+  "u_solver._07138_",
+  "u_solver._07141_",
+  "u_solver._07142_",
+  "u_solver._07143_",
+  "u_solver._07144_",
+  "u_solver._07145_",
+  "u_solver._07146_",
+  "u_solver._07147_",
+  "u_solver._07148_",
+  "u_solver._07150_",
+  "u_solver._07151_",
+  "u_solver._07152_",
+  "u_solver._07153_",
+  "u_solver._07154_",
+  "u_solver._07155_",
+  "u_solver._07156_",
+  "u_solver._07157_",
+  "u_solver._07158_",
+  "u_solver._07159_",
+  "u_solver._07160_",
+  "u_solver._07161_",
+  "u_solver._07162_",
+  "u_solver._07164_",
+  "u_solver._07165_",
+  "u_solver._07166_",
+  "u_solver._07167_",
+  "u_solver._07168_",
+  "u_solver._07169_",
+  "u_solver._09582_",
+  "u_solver._09583_",
+  "u_solver._09584_",
+  "u_solver._09585_",
+  "u_solver._09622_",
+  "u_solver._09624_",
+  "u_solver._09625_",
+  "u_solver._09626_",
+  "u_solver._09627_",
+  "u_solver._09628_",
+  "u_solver._09629_",
+  "u_solver._09630_",
+  "u_solver._09631_",
+  "u_solver._09632_",
+  "u_solver._09633_",
+  "u_solver._09634_",
+]
+reason = "the ECO removes the gates and buffers that fed only the old next state of the registers it rebuilds; each is listed by name, and no other release cell moves or goes"
 
-# the ECO's plan: 57 registers rebuilt, 10 of them new, 722 gates of their
-# new fan-in copied in and 168 gates of their old fan-in swept, with room
-# for the repair and hold buffers of the new paths; no release cell moves
+# the ECO's plan: 89 registers rebuilt, 10 of them new, about 760 gates of
+# their new fan-in copied in and about 210 gates of their old fan-in swept,
+# with room for the repair and hold buffers of the new paths; no release
+# cell moves
 [[goal]]
 figure = "cells_added"
-max = 1200
+max = 1300
 
 [[goal]]
 figure = "cells_removed"
-max = 200
+max = 260
 
 [[goal]]
 figure = "cells_moved"
