@@ -1,31 +1,78 @@
-Abort bench runs (release 1.1)
+Abort bench run (release 1.1)
 
-We added four runs to the top-level testbench for the abort command. They were run in the simulator as
-make bench runs them (seed 1, four threads, files in design.json order), once on the release 1.1
-RTL (eco/abort_rtl.patch, then eco/abort_bench.patch) and once on the release 1.0 RTL (eco/abort_bench.patch
-alone). Both copies were taken from git archive HEAD. Simulated time is the last time that the run prints.
-Wall time includes compilation. The verdict is the run's last line (BENCH PASS, or BENCH FAIL lines). Note that
-the simulator exits 0 after BENCH FAIL, because the bench reports through $display.
+The abort command is tested by one run of the top-level testbench, +test=abort. It performs four parts in turn,
+abort_phases, abort_edges, abort_stuck and abort_collisions, and ends with a single BENCH PASS or BENCH FAIL
+line like the other runs. The parts were four runs of their own before, but the sign-off's design check allows
+at most 12 bench runs and release 1.0 already has 11. Each part begins as its own run did: the checks
+are switched off, the bench's run state (stream, link, abort and sweep bookkeeping) is set back to its values
+at time zero, and the part then calls power_up, loads its case and sets its IRQ enables and ready pattern. The
+clocks keep running between parts, and the error count carries over, so the run still stops after ten errors.
+Every check and tolerance is unchanged. No case was dropped and none was shortened. The four parts can still be
+run alone (+test=abort_phases and so on) when one of them needs debugging.
 
-Runs on the release 1.1 RTL (seed 1)
+The run was made in the simulator with the command of make bench (seed 1, files in design.json order), held to
+four threads, once on the release 1.1 RTL (eco/abort_rtl.patch, then eco/abort_bench.patch) and once on the
+release 1.0 RTL with the same bench. Both copies were taken from git archive HEAD. The Verilator figure comes
+from a build of the 1.1 copy with the command in tb/README.rst (-j 4 added), run single-threaded. Wall time in
+the simulator includes compilation. The Verilator build is not included.
 
-run                      result   simulated   wall (simulator)   wall (Verilator 5.046, built once)
-+test=abort_phases       pass     397 us      1.2 s              8.1 s
-+test=abort_edges        pass     1,353 us    2.9 s              19.7 s
-+test=abort_stuck        pass     139 us      0.6 s              1.7 s
-+test=abort_collisions   pass     589 us      1.2 s              7.0 s
+Result on the release 1.1 RTL (seed 1)
 
-The four runs also passed with +seed=2, 3, 4, 5 and 7. The eleven existing runs still pass on the 1.1 RTL with the
-new bench, and they also pass on the 1.0 RTL. The Verilator figures come from a build of the bench with the
-command in tb/README.rst.
+part               result   simulated (from, to)       end of part
+abort_phases       pass     0 to 397 us                7 unfinished frames, 38 words discarded
+abort_edges        pass     397 to 1,810 us            each two-outcome sweep saw both
+abort_stuck        pass     1,810 to 1,941 us          21-word frame discarded, next frame checked
+abort_collisions   pass     1,941 to 2,530 us          estimate after the collisions matched
+whole run          BENCH PASS   2,530 us
 
-What each run checks
+run            simulator wall          Verilator 5.046 wall
++test=abort    6.1 s (3.3 s rerun)     39.4 s
 
-+test=abort_phases: we abort a one-capture estimate (case single) in each phase. The phases are: armed with no
+The machine was shared with a sign-off run. Two later Verilator runs of the same run took 74 s and 67 s, and
+abort_phases alone took 11.9 s at that time against the 8.1 s measured for it before, so we take the 39.4 s of
+the first run as the figure to compare.
+
+The four separate runs took 36.5 s together in Verilator (8.1, 19.7, 1.7 and 7.0 s). The combined run does the
+same work, so it is no faster. Most of its time goes to the abort_edges sweeps and to the whole estimates that
+check the drain hazards named in the block plan. The run was not shortened, because no case may be dropped.
+With the eleven release 1.0 runs (about 38 s) the bench now takes about 77 s in Verilator, above the 40 s that
+the sign-off advises. This is left open.
+
+The combined run also passed with +seed=2, 3, 4, 5 and 7. The eleven release 1.0 runs still pass with the new
+bench, on the 1.1 RTL (make bench on the ECO tree made by scripts/eco_tree.py, all twelve runs) and on the
+1.0 RTL.
+
+Because the later parts start at a different simulated time, their random draws and the phase between clk
+and reg_clk differ from those of the former separate runs. The sweeps of abort_edges therefore place their
+change one clk cycle off from the separate run (between offsets 12 and 11 for the last beat, where the separate
+run saw 13 and 12), and each sweep still found both outcomes. The abort_phases part starts at time zero and
+prints the same notes as the former separate run (word 38 on offer mid-frame, 7 unfinished frames, 38 words
+discarded).
+
+Result on the release 1.0 RTL (must fail)
+
+run            result                             first failing messages
++test=abort    FAIL (stopped after 10 errors)     [abort while waiting for the capture] waiting for the capture:
+                                                  reg_irq went from 0 to 1 around the abort; STATUS 0x00000009
+                                                  right after the abort, expected aborted set, done clear,
+                                                  start_refused 0; busy falls after the abort ...; counters
+                                                  still move after the abort, LOAD 1391 to 1620
+
+The 1.0 RTL takes the abort as a START of count bits 2:0. That START is refused (start_refused, reg_irq) or, on
+idle with the memory loaded, accepted. aborted never sets, and the estimate runs on. The run reaches the
+bench's limit of ten errors in the first case of abort_phases, so the later parts do not run on the 1.0 RTL.
+Each part run alone on the 1.0 RTL with the new bench fails as well, each stopped after 10 errors. abort_edges
+fails first at [abort 0 reg_clk cycles after START] (reg_irq went from 0 to 1 around the abort), abort_stuck at
+[abort and START] (dfe_coef_valid high after the abort's reg_ack) and abort_collisions at [abort while idle and
+stale] (reg_irq went from 0 to 1 around the abort).
+
+What each part checks
+
+abort_phases: we abort a one-capture estimate (case single) in each phase. The phases are: armed with no
 beat yet, taking the capture (abort after beat 100), accumulating (2,000 cycles after the last beat), solving
 (2,000 cycles after the nominal end of the accumulation, with ACCUM_CYCLES read twice as stopped and no word
 offered yet), the first word on offer with ready low, mid-frame with valid high and ready low (word 38 on
-offer), and armed for the second capture of a two-capture estimate. After each abort the run checks the
+offer), and armed for the second capture of a two-capture estimate. After each abort the part checks the
 following. aborted is set in the first STATUS read after the acknowledge, while done and start_refused are
 clear (start_refused stays set where a refused START came before). busy is clear within 12 reg_clk cycles of
 the acknowledge. A W1C of the other bits keeps aborted, and a W1C of aborted clears it. reg_irq keeps its level
@@ -38,33 +85,33 @@ from the acknowledge on. A withdrawn word is allowed only between the request an
 solve abort and after the accumulation abort, a whole estimate follows and its 72 words must match the model.
 The bench's DFE drops the unfinished 38-word frame at the next dfe_coef_first.
 
-+test=abort_edges: after a reference estimate, the abort request is raised 1 ns after a chosen reg_clk edge.
+abort_edges: after a reference estimate, the abort request is raised 1 ns after a chosen reg_clk edge.
 The phase change is moved one clk cycle per trial by placing the first beat, the 256th beat or the 72nd word's
 ready on a chosen cycle. Offset means the change's cycle minus the request's cycle.
   - abort 0 to 4 reg_clk cycles after START's acknowledge (0 is the next transfer): aborted set, LOAD bound,
     ACCUM and SOLVE kept.
   - first beat, offsets -8..28: the legal outcome is the same either way. No port shows whether the beat was
     written, so this sweep checks only that outcome.
-  - last beat (accumulation start), -8..28: whether ACCUM_CYCLES restarted. The change lies between offsets 13
-    (before) and 12 (after).
-  - solve start, 8..16: ACCUM complete or partial, with SOLVE kept or bounded. The change lies between 14 and 13.
-  - first word, 8..16: whether valid was seen before the withdrawal. The change lies between 12 and 11.
-  - 72nd word, 8..16: exactly one of done and aborted. aborted must mean that the word was not taken, and no
-    word may be taken after the acknowledge. The word was taken with done at 9 and 8, and not taken with
-    aborted at 10 to 16.
+  - last beat (accumulation start), -8..28: whether ACCUM_CYCLES restarted. In the seed 1 run the change lies
+    between offsets 12 (before) and 11 (after).
+  - solve start, 7..15: ACCUM complete or partial, with SOLVE kept or bounded. The change lies between 14 and 13.
+  - first word, 7..15: whether valid was seen before the withdrawal. The change lies between 11 and 10.
+  - 72nd word, 7..15: exactly one of done and aborted. aborted must mean that the word was not taken, and no
+    word may be taken after the acknowledge. The word was taken with done at 7 to 10, and not taken with
+    aborted at 11 to 15.
   Each of the last four sweeps fails unless it shows both outcomes. The long sweeps start 4 steps on each side
   of the change that the last-beat sweep found, and they widen until both outcomes are seen. A whole estimate
-  checked against the model ends the run.
+  checked against the model ends the part.
 
-+test=abort_stuck: ready is held low with word 44 on offer for 3,000 cycles, and busy stays set. A START while
-busy is refused (start_refused set, reg_irq high with IRQ_ENABLE bit 1), and then cleared. The abort comes
-next, with START as the very next transfer. reg_irq is unchanged, aborted is set, START is accepted (busy, no
-start_refused), valid is low from the abort's acknowledge until the new frame, and all 72 words of the new
-estimate match the model through the normal word checker. The 44-word unfinished frame is discarded at
-dfe_coef_first. After that the run checks STATUS done and singular, the counters against the bench's own
-timing, and reg_irq high on done.
+abort_stuck: ready is held low with a word on offer (word 21 in the seed 1 run) for 3,000 cycles, and busy stays
+set. A START while busy is refused (start_refused set, reg_irq high with IRQ_ENABLE bit 1), and then cleared. The
+abort comes next, with START as the very next transfer. reg_irq is unchanged, aborted is set, START is accepted
+(busy, no start_refused), valid is low from the abort's acknowledge until the new frame, and all 72 words of the
+new estimate match the model through the normal word checker. The unfinished frame is discarded at
+dfe_coef_first. After that the part checks STATUS done and singular, the counters against the bench's own timing,
+and reg_irq high on done.
 
-+test=abort_collisions:
+abort_collisions:
   - idle with coupling_stale set, idle with the memory loaded (counts 1 to 4, which a START would take), and
     after the 72nd word with done set: COMMAND 0x80000000, 0x80000001, 0x80000004, 0x80000007 and 0xFFFFFFFF.
     STATUS is read four times and must equal the value before, the counters are unchanged, and reg_irq is
@@ -90,36 +137,9 @@ timing, and reg_irq high on done.
     an estimate that ran on is then ended by a second abort.
   A whole estimate after the collisions must match the model.
 
-Runs on the release 1.0 RTL (each must fail)
-
-run                      result                              first failing messages
-+test=abort_phases       FAIL (stopped after 10 errors)      [abort while waiting for the capture] waiting for the
-                                                             capture: reg_irq went from 0 to 1 around the abort;
-                                                             STATUS 0x00000009 right after the abort, expected
-                                                             aborted set, done clear, start_refused 0; busy falls
-                                                             after the abort: STATUS 0x00000009 ...; counters still
-                                                             move after the abort, LOAD 1391 to 1620
-+test=abort_edges        FAIL (stopped after 10 errors)      [abort 0 reg_clk cycles after START] reg_irq went from
-                                                             0 to 1 around the abort; STATUS 0x00000009 right after
-                                                             the abort, expected aborted set ...; counters still
-                                                             move after the abort, LOAD 317 to 546
-+test=abort_stuck        FAIL (stopped after 10 errors)      [abort and START] dfe_coef_valid high after the abort's
-                                                             reg_ack; stuck frame: reg_irq went from 0 to 1 around
-                                                             the abort; STATUS 0x00000009 after the abort and START,
-                                                             expected aborted set, start_refused and done clear
-+test=abort_collisions   FAIL (stopped after 10 errors)      [abort while idle and stale] reg_irq went from 0 to 1
-                                                             around the abort; STATUS 0x00000028 after COMMAND
-                                                             0x80000000, 0x00000020 before it; [abort while idle]
-                                                             idle, abort with count bits 1: STATUS 0x00000009 after
-                                                             COMMAND 0x80000001 (the 1.0 RTL started an estimate)
-
-The 1.0 RTL takes the abort as a START of count bits 2:0. That START is refused (start_refused, reg_irq) or, on
-idle with the memory loaded, accepted. aborted never sets, and the estimate runs on. Each 1.0 run stops at the
-bench's limit of ten errors, so only the first cases of each run are seen failing there.
-
 RTL failures
 
-None. Every check passed on the 1.1 RTL with seeds 1, 2, 3, 4, 5 and 7.
+None. Every check of the combined run passed on the 1.1 RTL with seeds 1, 2, 3, 4, 5 and 7.
 
 Collision table rows not tested, or tested only in part
 
@@ -158,13 +178,9 @@ Specification text that was ambiguous
 
 Other notes
 
-- Test time: the sign-off help asks that all bench runs together stay under 40 seconds in Verilator. The eleven
-  existing runs already take about 38 s (workload 3.6, cases 6.1, counts 5.7, link 1.8, resets 5.5, collisions
-  3.9, arbiter 3.6, tap 5.8, scan 0.7, shift_power 0.1, single 1.7). The four abort runs add 36.6 s, so the
-  total is about 75 s. To shorten them, we cut the long sweeps to a window around the change and reordered
-  abort_phases, which dropped a whole estimate. Going further would mean fewer whole estimates, which are
-  where the drain hazards named in the plan are checked.
 - The simulator exits 0 when a run prints BENCH FAIL, so make bench (which stops on the exit status) does not
   stop on a failing run. Sign-off judges the last line. This behaviour predates this change and was left as it
   is.
+- The Verilator command of tb/README.rst needs build/bench to exist. In a fresh copy it failed with "Can't
+  write file" until the folder was made.
 - Model: unchanged.
