@@ -174,12 +174,14 @@ ir-steps: $(BUILD)/6_final.def
 
 # layout picture of the final DEF; make picture copies it to the committed
 # doc/layout.png that the README shows
+# (after a functional ECO, doc/layout_eco.png with the ECO's cells in red)
+PICTURE := doc/layout.png
 $(BUILD)/layout.png: $(BUILD)/6_final.def scripts/layout_picture.py flow/settings.tcl
-	$(PYTHON) scripts/layout_picture.py $< $@ > $(BUILD)/logs/layout_picture.log 2>&1 || { tail -5 $(BUILD)/logs/layout_picture.log; exit 1; }
+	$(PYTHON) scripts/layout_picture.py $< $@ $(if $(ECO_START),--mark-all-but $(BUILD)/eco_release_cells.txt) > $(BUILD)/logs/layout_picture.log 2>&1 || { tail -5 $(BUILD)/logs/layout_picture.log; exit 1; }
 	@tail -1 $(BUILD)/logs/layout_picture.log
 
 picture: $(BUILD)/layout.png
-	cp $< doc/layout.png
+	cp $< $(PICTURE)
 
 # netlist of the placed design, its cells by unit and its Vt mix
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb

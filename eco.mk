@@ -14,7 +14,10 @@ ECO_RELEASE := build/dpde
 # each changed register's new fan-in cone from the patched synthesis.
 ECO_REGISTERS := eco/abort_registers.txt
 ifneq ($(ECO_START),)
-$(BUILD)/eco_edits.tcl: $(BUILD)/1_synth.v $(ECO_RELEASE)/1_synth.v $(ECO_REGISTERS) scripts/eco_cones.py
+$(BUILD)/eco_edits.hash: $(BUILD)/1_synth.v
+$(BUILD)/eco_edits.hash: STAGE_INPUTS = $(BUILD)/1_synth.v $(ECO_RELEASE)/1_synth.v $(ECO_REGISTERS) scripts/eco_cones.py
+
+$(BUILD)/eco_edits.tcl: $(BUILD)/eco_edits.hash
 	$(PYTHON) scripts/eco_cones.py --old $(ECO_RELEASE)/1_synth.v --new $(BUILD)/1_synth.v \
 	  --registers $(ECO_REGISTERS) --lef $(LAYOUT_LEFS) --out $@ > $(BUILD)/logs/eco_cones.log 2>&1 || { tail -20 $(BUILD)/logs/eco_cones.log; exit 1; }
 	@tail -1 $(BUILD)/logs/eco_cones.log
@@ -45,7 +48,7 @@ eco-tree: $(ECO_BUILD)/design.json
 # eco-gate-scan and so on
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=$(ECO_BUILD)/design.json \
   ECO_START=$(ECO_RELEASE)/6_final.odb ECO_SCAN_TABLE=$(ECO_RELEASE)/scan_chains.txt \
-  SIGNOFF_CONFIG=signoff/dpde_eco.toml SHIFT_CONFIG=signoff/dpde_eco_shift.toml
+  SIGNOFF_CONFIG=signoff/dpde_eco.toml SHIFT_CONFIG=signoff/dpde_eco_shift.toml PICTURE=doc/layout_eco.png
 
 eco-%: $(ECO_BUILD)/design.json $(ECO_RELEASE)/6_final.def FORCE
 	@$(ECO_MAKE) $(patsubst eco-%,%,$@)

@@ -124,7 +124,7 @@ def main():
             kept = {line.strip().replace("\\", "") for line in handle if line.strip()}
         for instance in top.each_inst():
             name = (instance.property("name") or "").replace("\\", "")
-            if instance.cell.name in filler_cells or instance.cell.name in macro_masters or name in kept:
+            if not name or instance.cell.name in filler_cells or instance.cell.name in macro_masters or name in kept:
                 continue
             top.shapes(mark_layer).insert(instance.bbox())
             marked += 1
