@@ -20,3 +20,24 @@ dpde,setup_slack_ns,0.041606
 dpde,synth_cells,38941
 dpde,timed_endpoints,72351
 dpde,wire_length_um,361415
+dpde_eco,bench_accum_from_ns,45819
+dpde_eco,bench_accum_to_ns,80511
+dpde_eco,bench_capture_cycles,36889
+dpde_eco,bench_load_cycles,579
+dpde_eco,bench_shift_from_ns,781
+dpde_eco,bench_shift_to_ns,30781
+dpde_eco,bench_solve_cycles,36452
+dpde_eco,cell_area_um2,6790.5
+dpde_eco,core_area_um2,28406.5
+dpde_eco,die_area_um2,29160
+dpde_eco,excepted_endpoints,2536
+dpde_eco,exceptions,13
+dpde_eco,hold_slack_ns,0.007275
+dpde_eco,max_delays_ns,10.943
+dpde_eco,multicycles,3
+dpde_eco,period_ns,0.943
+dpde_eco,power_mw,110.074
+dpde_eco,setup_slack_ns,0.04082
+dpde_eco,synth_cells,39171
+dpde_eco,timed_endpoints,72441
+dpde_eco,wire_length_um,372764
