@@ -155,8 +155,9 @@ vt-share: $(BUILD)/6_final.def
 	$(PYTHON) scripts/unit_cells.py $(BUILD)/6_final.v $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --out $(BUILD)/reports/6_final_units.txt | tail -1
 
 # the floorplan and scan targets on the final layout
+# (after a functional ECO, against the release's floorplan, which it keeps)
 check-final: $(BUILD)/6_final.def
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/6_final.def --tool "$(MEASURE_TOOL)"
+	$(if $(ECO_START),FLOORPLAN_DEF=$(ECO_RELEASE)/2_floorplan.def) $(PYTHON) scripts/check_floorplan.py $(BUILD)/6_final.def --tool "$(MEASURE_TOOL)"
 
 # the project's own checks of the final layout and the views, a verdict
 # line each; fails when any fails
