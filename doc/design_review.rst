@@ -101,13 +101,15 @@ The abort of release 1.1 (plan, section "Abort (release 1.1)", and the
 interface specification, section "Abort") was reviewed in the same way,
 with concrete cases worked through the requirements and the plan on paper.
 Each finding changed the plan or the specification, and none changed the
-RTL. The runs named are those of release 1.1's bench: ``abort_phases``
-aborts in each phase, ``abort_edges`` in the first cycle of each phase and
-against the 72nd word, ``abort_stuck`` holds ready low, aborts and starts
-again at once with the coefficients checked against the model, and
+RTL. The names in the last column are the four parts of the bench run
+``abort`` of release 1.1, which runs them in turn: ``abort_phases`` aborts
+in each phase, ``abort_edges`` in the first cycle of each phase and against
+the 72nd word, ``abort_stuck`` holds ready low, aborts and starts again at
+once with the coefficients checked against the model, and
 ``abort_collisions`` aborts while idle and against ``rst_n``,
-``reg_rst_n``, MBIST_RUN, a START in flight and a COUPLING access. Their
-results are given in the ECO's run record.
+``reg_rst_n``, MBIST_RUN, a START in flight and a COUPLING access. The run
+passed in the ECO's sign-off (run record "Run 07: release 1.1 as a
+functional ECO").
 
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
 | id  | severity | failing case                       | fix                                | covered by               |

@@ -8,6 +8,15 @@ carry the block's supply mesh, which the top level joins with its bumps.
 The block's sign-off holds at the chip only if the top level meets the
 budgets, reset order and supply below.
 
+Release 1.1 adds the abort command (interface specification, section
+"Abort") as a functional ECO on release 1.0's routed layout. Its pins, pin
+order, outline, supply grid and every release cell's place are unchanged,
+so the notes below hold for both releases, and where a figure moved both
+are given. The layout has no spare cells, so the ECO uses base layers: its
+1,007 new cells stand in free sites of the rows, and the 1,855 nets it
+touched were routed again on M1 to M7 (run record "Run 07: release 1.1 as a
+functional ECO").
+
 Placement and pins
 ==================
 
@@ -48,14 +57,18 @@ first. The skew between the two pins in shift must therefore stay well under
 and SPEF of run 06, with the shift constraints at FF. Sign-off's own shift
 timing at FF on the same layout agrees within 2 ps (29.3 and 17.7 ps at the
 worst endpoints of each crossing). At SS both crossings keep more than
-40 ps.
+40 ps. These two figures were not measured again on the layout of release
+1.1, whose worst hold in shift at FF is sign-off's 7.3 ps, as in release
+1.0.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. A DFE flop that talks to the block
 should therefore be clocked at the block's own insertion delay, which
 sign-off measured on the routed layout with extracted parasitics. The
 figures are sign-off's mean arrival over each clock's registers in run 06
-(``clock_arrival`` in its report), and they are the same in all four modes.
+for release 1.0 and in run 07 for release 1.1 (``clock_arrival`` in its
+report), and they are the same in all four modes. The ECO's new flops hang
+on the release's clock tree, which it left as it was.
 
 +-------------+-------------+----------+----------+----------+
 | release     | clock       | SS       | TT       | FF       |
@@ -65,6 +78,12 @@ figures are sign-off's mean arrival over each clock's registers in run 06
 |             | ``reg_clk`` | 218.0 ps | 161.3 ps | 128.1 ps |
 |             +-------------+----------+----------+----------+
 |             | ``tck``     | 166.7 ps | 125.7 ps | 103.0 ps |
++-------------+-------------+----------+----------+----------+
+| 1.1         | ``clk``     | 231.2 ps | 170.0 ps | 136.2 ps |
+| (run 07)    +-------------+----------+----------+----------+
+|             | ``reg_clk`` | 218.6 ps | 161.7 ps | 128.4 ps |
+|             +-------------+----------+----------+----------+
+|             | ``tck``     | 167.1 ps | 126.0 ps | 103.2 ps |
 +-------------+-------------+----------+----------+----------+
 
 Port budgets
@@ -181,7 +200,8 @@ The testbench's workload run streams four captures, and the block's power
 is taken over the second capture's accumulation (34.7 us of the run), its
 busiest phase. Sign-off measured it at TT with ``clk`` at 943 ps from the
 run's activity. The figures below are sign-off's of run 06, on the layout
-of release 1.0.
+of release 1.0. On release 1.1 (run 07) the total is 110.07 mW, and the
+drop on each rail is the same to 0.01%.
 
 +----------------------+----------+
 | group                | power    |
@@ -428,7 +448,11 @@ difference between model and flat layout was 0.5 ps (late clock to output
 of ``dfe_coef_data[25]`` at SS, ``scan_out[2]`` and ``scan_out[11]`` in
 shift at SS). The LEF matched 671 pins with 740 shapes, and the gate-level
 scan (2,862 shifts) and BIST (a clean run and a fault in each of the 14
-macros) passed.
+macros) passed. The views of release 1.1 are built the same way from the
+ECO layout (``make eco-handoff``, into ``build/dpde_eco/handoff/``). In run
+07 their checks passed too, with the largest difference again 0.5 ps and
+the gate-level scan taking 2,868 shifts through chains of 461 and 462
+flops.
 
 Scan enable
 ===========
