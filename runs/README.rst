@@ -36,3 +36,8 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | sign-off,   |          |         |         |          |      |                |                                |
 |     |         | PASS        |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 07  | 2c39a65 | functional  | +40.8    | 0       | +7.3    | 8 edges  | 0    | 50,755, 6,791  | ``07_abort_eco.rst``           |
+|     |         | ECO (1.1),  |          |         |         |          |      |                |                                |
+|     |         | GDS, whole  |          |         |         |          |      |                |                                |
+|     |         | sign-off    |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
