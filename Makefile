@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan bumps place vt-mix cts route eco final measure core-skew hold-share vt-share check-final checks ir-steps picture cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff clean FORCE
+.PHONY: all synth floorplan bumps place vt-mix cts route eco final measure core-skew hold-share vt-share check-final checks ir-steps picture cases bench ci early check-floorplan equivalence gate-scan gate-bist gate-reset gate-faults signoff signoff-level clean FORCE
 
 BUILD := build/dpde
 DESIGN := design.json
@@ -18,7 +18,17 @@ BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 MACRO_MODELS := $(shell $(PYTHON) -c "import json; print(' '.join(m['model'] for m in json.load(open('$(DESIGN)'))['macros']))")
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 # layout files that every stage sources; a new shared one belongs here
-FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/scan.tcl
+# (a speed grade adds its own settings, flow/settings_VARIANT.tcl)
+FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/scan.tcl $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl)
+
+# A speed grade (fast.mk) sets its core clock period and settings variant in
+# the environment, where the constraints and layout scripts read them.
+ifneq ($(DPDE_CLK_PERIOD),)
+export DPDE_CLK_PERIOD
+endif
+ifneq ($(FLOW_VARIANT),)
+export FLOW_VARIANT
+endif
 
 all: place
 
@@ -26,7 +36,8 @@ all: place
 # only when that content changes, so a stage is redone on content, not dates.
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	@$(PYTHON) scripts/stage_hash.py $@ $(STAGE_INPUTS) --text "$(TOOL_VERSIONS)" --text "$(STAGE_SETTINGS)"
+	@$(PYTHON) scripts/stage_hash.py $@ $(STAGE_INPUTS) --text "$(TOOL_VERSIONS)" --text "$(STAGE_SETTINGS)" \
+	  $(if $(FLOW_VARIANT),--text "$(FLOW_VARIANT) $(DPDE_CLK_PERIOD)")
 
 # synthesis
 $(BUILD)/1_synth.hash: STAGE_INPUTS = $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_INPUTS) scripts/unit_cells.py
@@ -205,7 +216,7 @@ equivalence: $(BUILD)/equivalence.pass
 
 # sign-off's constraint and tap checks on the placed design
 early: $(BUILD)/3_place.def
-	signoff run -j 4 signoff/dpde.toml --early $(BUILD)/3_place.def
+	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
 # placed design and flow settings against the floorplan and scan targets
 check-floorplan: $(BUILD)/3_place.def
@@ -255,12 +266,24 @@ ci:
 # the sign-off command (SIGNOFF_FLAGS=--record renews runs/signoff.csv), its
 # power and drop in scan shift, then the project's own checks and the
 # hand-off views. Each prints its verdict lines; any failure fails the target.
-# After release 1.0, the same steps run for the ECO layout of release 1.1
-# (eco.mk), which has its own configurations.
+# make signoff runs them for release 1.0, then for the ECO layout of release
+# 1.1 (eco.mk) and the speed grade of release 1.2 (fast.mk), each with its
+# own configurations; signoff-level, eco-signoff and fast-signoff run one.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/dpde.toml
 SHIFT_CONFIG := signoff/dpde_shift.toml
-signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(if $(ECO_START),,$(BUILD)/dpde_bumps.toml)
+ifeq ($(ECO_START)$(FLOW_VARIANT),)
+signoff:
+	@failed=0; \
+	echo "release 1.0 (dpde):"; $(MAKE) --no-print-directory signoff-level || failed=1; \
+	echo "release 1.1 (ECO, dpde_eco):"; $(MAKE) --no-print-directory eco-signoff || failed=1; \
+	echo "release 1.2 (speed grade, dpde_fast):"; $(MAKE) --no-print-directory fast-signoff || failed=1; \
+	exit $$failed
+else
+signoff: signoff-level
+endif
+
+signoff-level: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(if $(ECO_START),,$(BUILD)/dpde_bumps.toml)
 	@failed=0; \
 	$(if $(ECO_START),$(MAKE) --no-print-directory frozen-check || failed=1;) \
 	signoff run -j 4 $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 || failed=1; \
@@ -268,7 +291,6 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(if $(ECO_START),,$(BUILD)/d
 	signoff run -j 4 $(SHIFT_CONFIG) --only power,ir --out build/signoff/$(basename $(notdir $(SHIFT_CONFIG))) > $(BUILD)/logs/signoff_shift.log 2>&1 || failed=1; \
 	grep -E '^(PASS|FAIL|OPEN) +(power|ir)|^ +(fail|pass) |^SIGNOFF' $(BUILD)/logs/signoff_shift.log || { echo "FAIL shift sign-off: no verdict, see $(BUILD)/logs/signoff_shift.log"; failed=1; }; \
 	BUILD=$(BUILD) scripts/own_checks.sh $(BUILD)/checks || failed=1; \
-	$(if $(ECO_START),,echo "release 1.1 (ECO):"; $(MAKE) --no-print-directory eco-signoff || failed=1;) \
 	exit $$failed
 
 clean:
@@ -276,3 +298,4 @@ clean:
 
 include handoff.mk
 include eco.mk
+include fast.mk

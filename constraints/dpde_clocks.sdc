@@ -8,6 +8,12 @@ if {$dpde_mode eq "shift"} {
   set clk_period 943
   set reg_clk_period 4000
 }
+
+# The 1.2 GHz speed grade (dpde_fast) is the same block at 833 ps; its flow
+# and sign-off set DPDE_CLK_PERIOD in the environment.
+if {$dpde_mode ne "shift" && [info exists ::env(DPDE_CLK_PERIOD)]} {
+  set clk_period $::env(DPDE_CLK_PERIOD)
+}
 set tck_period 20000
 
 create_clock -name clk -period $clk_period [get_ports clk]

@@ -212,3 +212,8 @@ foreach tag $vt_tags {
 
 # The kit's fake memories have no layout; they stay empty cells in the GDS.
 set empty_cells {fake(ram|regfile).*}
+
+# A speed grade's own settings replace some of the above (fast.mk).
+if {[info exists ::env(FLOW_VARIANT)]} {
+  source $flow_dir/settings_$::env(FLOW_VARIANT).tcl
+}

@@ -1,0 +1,28 @@
+# Release 1.2: the 1.2 GHz speed grade dpde_fast, release 1.1's function
+# (the patched sources of eco.mk) synthesized and laid out anew at 833 ps
+# in release 1.0's outline, pins and mesh. The Makefile's own targets run
+# for it in build/dpde_fast with the core clock period and the settings
+# variant in the environment. Included at the end of the Makefile.
+
+.PHONY: fast-design
+
+FAST_BUILD := build/dpde_fast
+FAST_PERIOD_PS := 833
+
+$(FAST_BUILD)/design.hash: FORCE
+	@mkdir -p $(FAST_BUILD)/logs
+	@$(PYTHON) scripts/stage_hash.py $@ $(ECO_BUILD)/design.json scripts/speed_grade_design.py --text "$(FAST_PERIOD_PS)"
+
+$(FAST_BUILD)/design.json: $(ECO_BUILD)/design.json $(FAST_BUILD)/design.hash
+	$(PYTHON) scripts/speed_grade_design.py $(ECO_BUILD)/design.json $@ --period-ns $(shell $(PYTHON) -c "print($(FAST_PERIOD_PS) / 1000)")
+
+fast-design: $(FAST_BUILD)/design.json
+
+# any Makefile target on the speed grade: fast-final, fast-signoff,
+# fast-measure, fast-bench and so on
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) DESIGN=$(FAST_BUILD)/design.json \
+  DPDE_CLK_PERIOD=$(FAST_PERIOD_PS) FLOW_VARIANT=fast \
+  SIGNOFF_CONFIG=signoff/dpde_fast.toml SHIFT_CONFIG=signoff/dpde_fast_shift.toml PICTURE=doc/layout_fast.png
+
+fast-%: $(FAST_BUILD)/design.json FORCE
+	@$(FAST_MAKE) $(patsubst fast-%,%,$@)
