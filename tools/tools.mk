@@ -24,9 +24,11 @@ SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(BUILD) $(RTL_FILES) > $
 grep -E '^(Note|Warning|ERROR): \[(FLOW-04|PROOF|SV-|SDC-)' $(BUILD)/logs/1_synth.log || true
 endef
 
-# layout stages: flow/STAGE.tcl, with BUILD_DIR and PLATFORM_DIR
+# layout stages: flow/STAGE.tcl, with BUILD_DIR, PLATFORM_DIR and the hook
+# folder, whose files every stage reads
+LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 define layout
-BUILD_DIR=$(BUILD) laypnr -exit -no_splash -threads $(LAYOUT_THREADS) -log $(BUILD)/logs/$(2).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
+BUILD_DIR=$(BUILD) FLOW_HOOKS=tools/hooks laypnr -exit -no_splash -threads $(LAYOUT_THREADS) -log $(BUILD)/logs/$(2).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
 endef
 
 # measurement scripts on a layout's DEF: $(1) the script, $(2) the log
@@ -57,5 +59,5 @@ endef
 # as the third argument (VIEW_MODE=func VIEW_CORNER=ss)
 VIEW_THREADS ?= 4
 define layout_view
-$(3) BUILD_DIR=$(BUILD) laypnr -exit -no_splash -threads $(VIEW_THREADS) -log $(BUILD)/logs/$(2).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
+$(3) BUILD_DIR=$(BUILD) FLOW_HOOKS=tools/hooks laypnr -exit -no_splash -threads $(VIEW_THREADS) -log $(BUILD)/logs/$(2).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
 endef
