@@ -6,15 +6,19 @@ proc flow_fail {message} {
 }
 
 # A constraint whose object list comes back empty only warns, so the
-# reader's messages are caught and any such warning stops the flow.
+# reader's messages are caught and any such warning stops the flow. The
+# wording of those warnings comes from the hook (unmatched_messages).
+source $::env(FLOW_HOOKS)/constraint_messages.tcl
+
 proc read_constraints {file_name} {
+  global unmatched_messages
   if {![file exists $file_name]} {
     flow_fail "no constraints file $file_name"
   }
   tee -variable sdc_log [list read_sdc $file_name]
   set unmatched {}
   foreach line [split $sdc_log "\n"] {
-    if {[regexp {not found|does nothing|matches nothing|empty list} $line]} {
+    if {[regexp $unmatched_messages $line]} {
       lappend unmatched $line
     }
   }

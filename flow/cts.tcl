@@ -53,7 +53,8 @@ foreach inst [$block getInsts] {
 }
 
 # trees
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $tree_max_skew
+set hook_dir $::env(FLOW_HOOKS)
+source $hook_dir/clock_tree.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_db $build_dir/4_1_tree.odb

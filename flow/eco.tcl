@@ -46,6 +46,7 @@ if {$hold_before < $eco_hold_margin} {
   global_connect
   check_legal_placement $report_dir/5_eco_legal.rpt
 }
-set wiring_faults [check_wiring]
+set hook_dir $::env(FLOW_HOOKS)
+source $hook_dir/wiring_faults.tcl
 puts "eco: $wiring_faults wiring faults"
 write_db $build_dir/5_eco.odb

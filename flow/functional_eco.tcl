@@ -1,7 +1,8 @@
 # dpde functional ECO on the routed database of a release
 # ECO_START_DB is the released final database, ECO_EDITS the gates and
 # registers written by scripts/eco_cones.py, ECO_SCAN_TABLE the release's
-# chain table. The result is this build's 5_route.odb, so that the hold
+# chain table, FLOW_HOOKS the folder of the tool's own repair and wiring
+# check calls. The result is this build's 5_route.odb, so that the hold
 # ECO and final stages of the main flow follow unchanged.
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source $flow_dir/checks.tcl
@@ -460,9 +461,9 @@ global_route -end_incremental -congestion_report_file $report_dir/5_eco_congesti
 
 # repair of the new paths
 # Release cells keep their size, so that none has to move; repair buffers
-# and sizes only the new cells. Hold is repaired only where it misses, so
-# that the hold ECO after routing finds the new paths met.
-# The repair moves no cell and rebuilds no logic.
+# and sizes only the new cells. The repair hook moves no cell, rebuilds no
+# logic and repairs hold only where it misses, so that the hold ECO after
+# routing finds the new paths met.
 foreach inst [$block getInsts] {
   if {[dict exists $start_places [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -470,9 +471,8 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves -skip_placing_again \
-  -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_last_gasp
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_buffer_percent 1
+set hook_dir $::env(FLOW_HOOKS)
+source $hook_dir/functional_eco_repair.tcl
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
@@ -589,7 +589,7 @@ foreach name $removed {
   puts $summary "removed $name"
 }
 close $summary
-set wiring_faults [check_wiring]
+source $hook_dir/wiring_faults.tcl
 puts "eco: $wiring_faults wiring faults"
 
 # The hold repair that follows legalizes its buffers with the release's

@@ -20,7 +20,8 @@ set_thread_count $place_threads
 check_constrained $report_dir/3_place_setup.rpt
 
 # global placement
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+set hook_dir $::env(FLOW_HOOKS)
+source $hook_dir/global_placement.tcl
 write_db $build_dir/3_1_global.odb
 
 # scan chains

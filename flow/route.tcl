@@ -122,7 +122,8 @@ if {[file exists $drc_report]} {
   }
   close $in
 }
-set wiring_faults [check_wiring]
+set hook_dir $::env(FLOW_HOOKS)
+source $hook_dir/wiring_faults.tcl
 puts "route: $violations router violations, $wiring_faults wiring faults"
 
 # The DEF and database are written before any extraction, which would drop
