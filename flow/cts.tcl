@@ -1,6 +1,7 @@
 # dpde clock trees and timing repair
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source $flow_dir/checks.tcl
+source $flow_dir/scan.tcl
 
 # design at SS and FF
 define_corners ss ff
@@ -221,6 +222,13 @@ while {abs($lag - $step - $reg_clk_lead) < abs($lag - $reg_clk_lead) && $delays 
 detailed_placement
 estimate_parasitics -placement
 puts [format "cts: %d buffers delay reg_clk, which now arrives %.1f ps before clk" $delays $lag]
+
+# chain order by clock leaf
+if {$scan_order_by_leaf} {
+  scan_order_by_leaf $build_dir/3_scan_chains.txt $build_dir/scan_chains.txt
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # timing with the tree
 # The port budgets count from the mean register arrival, which exists only

@@ -26,6 +26,7 @@ write_db $build_dir/3_1_global.odb
 
 # scan chains
 scan_stitch $build_dir/scan_chains.txt
+file copy -force $build_dir/scan_chains.txt $build_dir/3_scan_chains.txt
 write_db $build_dir/3_2_stitched.odb
 
 # repair and legalize

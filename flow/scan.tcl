@@ -436,7 +436,7 @@ proc scan_stitch {table_file} {
 # chain table
 proc scan_write_table {file_name tables} {
   set out [open $file_name w]
-  puts $out "# scan chains of dpde, written by flow/place.tcl"
+  puts $out "# scan chains of dpde, written by the layout flow (flow/scan.tcl)"
   puts $out "# chain <n> <scan_in> <scan_out> <length> <clocks>"
   puts $out "# <n> <position> <instance> <clock>, shifted from scan_in; every scan flop inverts (QN)"
   puts $out "# <n> lockup <instance> <clock>, a latch open while <clock> is low"
@@ -452,4 +452,156 @@ proc scan_write_table {file_name tables} {
     }
   }
   close $out
+}
+
+# Chain order by clock leaf, after the tree is built. Each clock's part of a
+# chain keeps its flops, and is walked again so that the flops of one leaf
+# net follow each other: a shift path then has no skew to make up, except
+# where the chain passes from one leaf to the next. Buffers that repair put
+# on the old scan wires and that drive nothing afterwards are removed.
+proc scan_order_by_leaf {table_in table_out} {
+  global sync_first_stage_pattern
+  set block [ord::get_db_block]
+
+  # chains as written at stitching
+  set chains [dict create]
+  set lockups [dict create]
+  set stream [open $table_in]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^([0-9]+) ([0-9]+) (\S+) (\S+)$} $line -> chain position name clock]} {
+      dict lappend chains $chain [list $name $clock]
+    } elseif {[regexp {^([0-9]+) lockup (\S+) (\S+)$} $line -> chain name clock]} {
+      dict set lockups $chain $name
+    }
+  }
+  close $stream
+
+  set tables {}
+  set transitions 0
+  dict for {chain members} $chains {
+    set first_inst [$block findInst [lindex $members 0 0]]
+    set head_net [[$first_inst findITerm SI] getNet]
+
+    # parts by clock, in shift order
+    set parts {}
+    set clock_of [dict create]
+    foreach member $members {
+      lassign $member name clock
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan: chain $chain names $name, which the layout does not have"
+      }
+      dict set clock_of $inst $clock
+      if {$parts eq {} || [lindex $parts end 0] ne $clock} {
+        lappend parts [list $clock {}]
+      }
+      lset parts end 1 [concat [lindex $parts end 1] [list $inst]]
+    }
+
+    # each part walked leaf by leaf, nearest first, from where the chain stands
+    lassign [scan_centre $first_inst] x y
+    set order {}
+    set domains {}
+    foreach part $parts {
+      lassign $part clock insts
+      set leaves [dict create]
+      foreach inst $insts {
+        dict lappend leaves [[$inst findITerm CLK] getNet] [list $inst [scan_centre $inst]]
+      }
+      set walk {}
+      while {[dict size $leaves] > 0} {
+        set nearest {}
+        set nearest_distance -1
+        dict for {leaf items} $leaves {
+          foreach item $items {
+            lassign [lindex $item 1] ix iy
+            set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+            if {$nearest_distance < 0 || $distance < $nearest_distance} {
+              set nearest $leaf
+              set nearest_distance $distance
+            }
+          }
+        }
+        set run [scan_nearest_order [dict get $leaves $nearest] $x $y]
+        dict unset leaves $nearest
+        set walk [concat $walk $run]
+        lassign [scan_centre [lindex $walk end]] x y
+      }
+
+      # A part must not end on a synchronizer's first stage.
+      set last [expr {[llength $walk] - 1}]
+      if {[string match $sync_first_stage_pattern [scan_plain_name [[lindex $walk $last] getName]]]} {
+        set index [expr {$last - 1}]
+        while {$index >= 0 && [string match $sync_first_stage_pattern [scan_plain_name [[lindex $walk $index] getName]]]} {
+          incr index -1
+        }
+        if {$index < 0} {
+          error "scan: chain $chain has only first synchronizer stages of $clock"
+        }
+        set swap [lindex $walk $index]
+        set walk [lreplace $walk $index $index [lindex $walk $last]]
+        set walk [lreplace $walk $last $last $swap]
+      }
+      lappend domains [list $clock [llength $order] [llength $walk]]
+      set order [concat $order $walk]
+    }
+
+    # chain wires again
+    set previous_net $head_net
+    set previous_inst {}
+    set previous_clock [lindex $domains 0 0]
+    set rows {}
+    set position 0
+    foreach inst $order {
+      set clock [dict get $clock_of $inst]
+      if {$clock ne $previous_clock} {
+        set latch [$block findInst [dict get $lockups $chain]]
+        foreach {pin net} [list D $previous_net CLK [[$previous_inst findITerm CLK] getNet]] {
+          [$latch findITerm $pin] disconnect
+          [$latch findITerm $pin] connect $net
+        }
+        lassign [scan_centre $previous_inst] px py
+        lassign [scan_centre $inst] nx ny
+        $latch setLocation [expr {($px + $nx) / 2}] [expr {($py + $ny) / 2}]
+        lappend rows [list $chain lockup [scan_plain_name [$latch getName]] $previous_clock]
+        set previous_net [[$latch findITerm Q] getNet]
+      } elseif {$previous_inst ne {} && [[$inst findITerm CLK] getNet] ne [[$previous_inst findITerm CLK] getNet]} {
+        incr transitions
+      }
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous_net
+      set previous_net [[$inst findITerm QN] getNet]
+      set previous_clock $clock
+      set previous_inst $inst
+      lappend rows [list $chain $position [scan_plain_name [$inst getName]] $clock]
+      incr position
+    }
+    set gate_input [[$block findInst "scan_out_gate_$chain"] findITerm A]
+    $gate_input disconnect
+    $gate_input connect $previous_net
+    lappend tables [list $chain [llength $order] $domains $rows]
+  }
+
+  # buffers left driving nothing
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [$output getITermCount] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+      }
+    }
+  }
+
+  scan_write_table $table_out $tables
+  puts "scan: chains walked by clock leaf, $transitions changes of leaf along them, $removed idle buffers removed"
 }

@@ -140,6 +140,10 @@ set scan_buffer BUFx4f_ASAP7_75t_L
 set scan_root_buffer BUFx12f_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
 set lockup_master DLLx1_ASAP7_75t_L
+
+# Release 1.0 keeps the chain order of stitching; a later layout may walk
+# each chain again by clock leaf once the tree stands (scan_order_by_leaf).
+set scan_order_by_leaf 0
 set inverter_master INVx1_ASAP7_75t_L
 
 # placement
