@@ -18,8 +18,9 @@ BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 MACRO_MODELS := $(shell $(PYTHON) -c "import json; print(' '.join(m['model'] for m in json.load(open('$(DESIGN)'))['macros']))")
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 # layout files that every stage sources; a new shared one belongs here
-# (a speed grade adds its own settings, flow/settings_VARIANT.tcl)
-FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl)
+# (a speed grade adds its own settings, flow/settings_VARIANT.tcl, and the
+# released scan pins that they read)
+FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl $(wildcard flow/scan_pins_*.tcl))
 
 # A speed grade (fast.mk) sets its core clock period and settings variant in
 # the environment, where the constraints and layout scripts read them.

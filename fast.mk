@@ -26,3 +26,9 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) DESIGN=$(FAST_BUILD
 
 fast-%: $(FAST_BUILD)/design.json FORCE
 	@$(FAST_MAKE) $(patsubst fast-%,%,$@)
+
+# Release 1.0's scan pins, which the speed grade's settings read: make
+# scan-pins writes the committed flow/scan_pins_release_1_0.tcl
+.PHONY: scan-pins
+scan-pins: build/dpde/6_final.def
+	$(PYTHON) scripts/scan_pin_table.py $< flow/scan_pins_release_1_0.tcl --release "release 1.0"

@@ -223,10 +223,69 @@ proc scan_place_port {name x} {
   error "scan: no free place for $name on the north edge"
 }
 
+proc scan_place_port_at {name x} {
+  global pin_layer pin_depth
+  set block [ord::get_db_block]
+  set top [expr {double([[$block getDieArea] yMax]) / [$block getDbUnitsPerMicron]}]
+  place_pin -pin_name $name -layer $pin_layer -location [list $x [expr {$top - $pin_depth / 2.0}]] \
+    -pin_size [list 0.024 $pin_depth]
+}
+
+# With the scan pins at fixed places, a pin can stand just beyond its
+# stripe. The stripe then takes the neighbour's flop nearest the pin, on the
+# pin's side of it, and gives the neighbour its own flop nearest the border,
+# so the counts stay equal and the chain reaches under both its pins.
+proc scan_reach_pins {stripes} {
+  global scan_pin_x
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set top [[$block getDieArea] yMax]
+  set last [expr {[llength $stripes] - 1}]
+  for {set chain 0} {$chain <= $last} {incr chain} {
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set pin_x [expr {round([dict get $scan_pin_x $name] * $dbu)}]
+      set own [lsort -integer -index {1 0} [lindex $stripes $chain]]
+      if {$pin_x > [lindex $own end 1 0] && $chain < $last} {
+        set other [expr {$chain + 1}]
+        set east 1
+      } elseif {$pin_x < [lindex $own 0 1 0] && $chain > 0} {
+        set other [expr {$chain - 1}]
+        set east 0
+      } else {
+        continue
+      }
+      set best -1
+      set best_distance 0
+      set index 0
+      foreach entry [lindex $stripes $other] {
+        lassign [lindex $entry 1] x y
+        if {($east && $x >= $pin_x) || (!$east && $x <= $pin_x)} {
+          set distance [expr {abs($x - $pin_x) + abs($top - $y)}]
+          if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        incr index
+      }
+      if {$best < 0} {
+        error "scan: no flop of chain $other lies beyond $name"
+      }
+      set taken [lindex $stripes $other $best]
+      set given [lindex $own [expr {$east ? [llength $own] - 1 : 0}]]
+      lset stripes $other [lreplace [lindex $stripes $other] $best $best $given]
+      set own [lreplace $own [lsearch -exact $own $given] [lsearch -exact $own $given] $taken]
+      lset stripes $chain [lsort -integer -index {1 0} $own]
+      lset stripes $other [lsort -integer -index {1 0} [lindex $stripes $other]]
+    }
+  }
+  return $stripes
+}
+
 # stitching
 proc scan_stitch {table_file} {
   global scan_chains scan_enable_port scan_group_size scan_buffer scan_root_buffer
-  global lockup_master sync_first_stage_pattern scan_clock_order scan_out_gate
+  global lockup_master sync_first_stage_pattern scan_clock_order scan_out_gate scan_pin_x
   set db [ord::get_db]
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -249,19 +308,33 @@ proc scan_stitch {table_file} {
 
   # stripes of equal count, west to east
   set entries [lsort -integer -index {1 0} $entries]
+  set stripes {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {($chain * $total) / $scan_chains}]
+    set last [expr {(($chain + 1) * $total) / $scan_chains - 1}]
+    lappend stripes [lrange $entries $first $last]
+  }
+  if {[dict size $scan_pin_x] > 0} {
+    set stripes [scan_reach_pins $stripes]
+  }
+
   set tables {}
   set enable_net [scan_port_net $block $scan_enable_port]
   set lockups 0
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first [expr {($chain * $total) / $scan_chains}]
-    set last [expr {(($chain + 1) * $total) / $scan_chains - 1}]
-    set stripe [lrange $entries $first $last]
+    set stripe [lindex $stripes $chain]
     set stripe_west [lindex $stripe 0 1 0]
     set stripe_east [lindex $stripe end 1 0]
     set dbu [$block getDbUnitsPerMicron]
     set width [expr {double($stripe_east - $stripe_west) / $dbu}]
-    scan_place_port "scan_in\[$chain\]" [expr {double($stripe_west) / $dbu + 0.25 * $width}]
-    scan_place_port "scan_out\[$chain\]" [expr {double($stripe_west) / $dbu + 0.75 * $width}]
+    # A later layout of the block keeps the released scan pins (scan_pin_x).
+    foreach {name share} [list "scan_in\[$chain\]" 0.25 "scan_out\[$chain\]" 0.75] {
+      if {[dict exists $scan_pin_x $name]} {
+        scan_place_port_at $name [dict get $scan_pin_x $name]
+      } else {
+        scan_place_port $name [expr {double($stripe_west) / $dbu + $share * $width}]
+      }
+    }
     set middle_x [lindex $stripe [expr {[llength $stripe] / 2}] 1 0]
 
     # South down the west half, north up the east half, then the later clocks.

@@ -144,6 +144,10 @@ set lockup_master DLLx1_ASAP7_75t_L
 # Release 1.0 keeps the chain order of stitching; a later layout may walk
 # each chain again by clock leaf once the tree stands (scan_order_by_leaf).
 set scan_order_by_leaf 0
+
+# Scan pins go above their chain's stripe, unless a released layout's
+# places are given here (port name to x in um).
+set scan_pin_x [dict create]
 set inverter_master INVx1_ASAP7_75t_L
 
 # placement

@@ -6,3 +6,7 @@
 # two flops hang on different clock leaves. Each chain is walked again by
 # leaf after the tree is built.
 set scan_order_by_leaf 1
+
+# The speed grade is pin-compatible with release 1.0, so its scan pins stand
+# where release 1.0's do, whatever its own stripes.
+source $flow_dir/scan_pins_release_1_0.tcl
