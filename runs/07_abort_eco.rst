@@ -106,9 +106,9 @@ still apart) and ``--record``.
 
 The worst setup path is release 1.0's, the Gram lane write
 ``lane_old[32]`` to ``gen_gram[0].u_lane.wr_data[61]``, 0.8 ps slower on
-the ECO layout. Its cells are all release cells, and why it moved was not
-examined. No release cell changed size, so all 485 added SLVT cells are
-among the new ones.
+the ECO layout although its cells are all release cells (see "Why the
+worst setup path moved" below). No release cell changed size, so all 485
+added SLVT cells are among the new ones.
 
 In the whole sign-off every check passed but one: the design check counted
 15 bench runs against its limit of 12, because the patched bench had four
@@ -120,6 +120,90 @@ keeps release 1.0's floorplan, so the check now reads that DEF, and it passed
 
     PASS scan_cells: 7384 scan flops, 0 flops outside the TAP without scan
     PASS scan_chains: 16 chains of 461 to 462 flops (0.22%), lockup latch at every clock change
+
+Why the worst setup path moved
+==============================
+
+We compared the path stage by stage in sign-off's setup reports at SS
+(``timing/func/SS/setup.rpt``) of both layouts. They were made by
+``signoff run -j 4 signoff/dpde.toml --only slack`` and ``signoff run -j 4
+signoff/dpde_eco.toml --only slack``, each with an output folder of its
+own, run one after the other on layouts
+that ``make`` had rebuilt. Both passed 96 of 96 items. The rebuilt final
+DEFs of both levels have the same md5 sums as the released ones, so these
+are the released layouts byte for byte. The path is the worst
+in the functional, capture and MBIST modes, with the same figures in each.
+
+Every data stage has the same cell, load and delay to 0.1 ps. What moved
+is the launch clock. The branch of the ``clk`` tree that feeds the Gram
+store port's clock gate drives up to 0.34 fF more at each buffer, so the
+clock edge reaches ``lane_old[32]`` 0.6 ps later and 0.3 ps slower, and the
+flop itself takes 0.1 ps longer. The capture clock is 0.1 ps later too,
+which gives a little back, and clock reconvergence pessimism stays at
+6.7 ps::
+
+    release 1.0:  3   10.8711    0.0164    0.0264    0.1431 ^ clkbuf_leaf_23_clk/Y (BUFx16f_ASAP7_75t_L)
+    release 1.1:  3   11.2101    0.0167    0.0265    0.1434 ^ clkbuf_leaf_23_clk/Y (BUFx16f_ASAP7_75t_L)
+
++-----------------------------------------+-------------------+-------------------+
+| stage, at SS                            | release 1.0       | release 1.1       |
++=========================================+===================+===================+
+| ``clkbuf_leaf_1_clk``                   | 22.35 fF, 36.4 ps | 22.57 fF, 36.5 ps |
++-----------------------------------------+-------------------+-------------------+
+| ``clkbuf_3_4__f_clk``                   | 12.65 fF, 29.9 ps | 12.73 fF, 30.0 ps |
++-----------------------------------------+-------------------+-------------------+
+| ``clkbuf_leaf_23_clk``                  | 10.87 fF, 26.4 ps | 11.21 fF, 26.5 ps |
++-----------------------------------------+-------------------+-------------------+
+| port clock gate ``u_gate``              | 2.84 fF, 31.0 ps  | 2.84 fF, 31.2 ps  |
++-----------------------------------------+-------------------+-------------------+
+| port leaf buffer (``clkbuf_leaf_5``)    | 16.54 fF, 46.3 ps | 16.72 fF, 46.4 ps |
++-----------------------------------------+-------------------+-------------------+
+| launch clock at ``lane_old[32]``        | 257.7 ps,         | 258.3 ps,         |
+|                                         | slew 35.6 ps      | slew 35.9 ps      |
++-----------------------------------------+-------------------+-------------------+
+| ``lane_old[32]`` clock to QN            | 79.7 ps           | 79.8 ps           |
++-----------------------------------------+-------------------+-------------------+
+| data arrival at ``wr_data[61]``         | 1080.7 ps         | 1081.5 ps         |
++-----------------------------------------+-------------------+-------------------+
+| capture clock at ``wr_data[61]``        | 1158.7 ps         | 1158.8 ps         |
++-----------------------------------------+-------------------+-------------------+
+| slack                                   | 41.6 ps           | 40.8 ps           |
++-----------------------------------------+-------------------+-------------------+
+
+The reports round each stage to 0.1 ps. Timed again in OpenROAD with five
+digits (``report_checks -digits 5``) on sign-off's own database and SS
+parasitics of each run, the launch clock is 0.66 ps later, the launch flop
+and the data stages add 0.19 ps between them, mostly from the slower
+clock edge at the flop, and the capture side gives back 0.06 ps, which
+makes 0.79 ps.
+
+None of these clock nets was routed again. Their routes are the same line
+for line in the two DEFs, and so are those of the path's 25 data nets.
+The clock nets' extracted resistance is unchanged. The
+added load is coupling to the ECO's wires, in sign-off's SS parasitics.
+The largest share is on ``clknet_leaf_23_clk``, which gains 0.65 fF of
+coupling (0.34 fF net, since its fringe to ground falls) from ``net14227``.
+That net runs from ``load_slew14429``, a buffer added by the ECO's slew
+repair, to ``u_solver.load_valid``, one of the ECO's registers, and it uses
+the M7 track next to the clock net's M7 run for 5.1 um near x = 111 um.
+On ``clknet_leaf_1_clk`` the new solver nets ``eco_u_solver._01290_`` and
+``eco_u_solver._01615_`` and three repair buffer nets add 0.25 fF of
+coupling. On the port's leaf net the new nets, the release nets
+``u_solver._00944_`` and ``u_solver._00946_``, routed again because new
+gates joined them, and ``_0702_``, whose pins are the same but whose route
+the router changed, add 0.52 fF. Only 0.18 fF of it is left after the
+smaller fringe to ground and the release neighbours that the new wires now
+shield.
+
+The cause is therefore coupling to new and rerouted neighbours on the
+launch clock branch, not a change of the path's own cells or wires.
+Sign-off's timer counts coupling capacitance as load and runs no
+crosstalk analysis. The path keeps 40.8 ps and needs no fix. Note that the ECO's change report
+(``reports/5_eco_changes.txt``) lists cells only, and its count of nets
+routed again is 0, because the incremental global route had already taken
+their wires off (the log counts 1,451 touched nets), so the nets were
+compared in the two DEFs instead. The FF corner and any crosstalk delay
+of these couplings were not examined.
 
 What failed on the way
 ======================
