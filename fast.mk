@@ -22,7 +22,12 @@ fast-design: $(FAST_BUILD)/design.json
 # fast-measure, fast-bench and so on
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) DESIGN=$(FAST_BUILD)/design.json \
   DPDE_CLK_PERIOD=$(FAST_PERIOD_PS) FLOW_VARIANT=fast \
-  SIGNOFF_CONFIG=signoff/dpde_fast.toml SHIFT_CONFIG=signoff/dpde_fast_shift.toml PICTURE=doc/layout_fast.png
+  SIGNOFF_CONFIG=signoff/dpde_fast.toml SHIFT_CONFIG=signoff/dpde_fast_shift.toml PICTURE=doc/layout_fast.png \
+  LEF_REFERENCE=$(ECO_RELEASE)/handoff/dpde.lef
+
+# The speed grade's hand-off check compares its LEF with release 1.0's,
+# which these targets build first when it is missing.
+fast-signoff fast-checks fast-handoff-check: $(ECO_RELEASE)/handoff/dpde.lef
 
 fast-%: $(FAST_BUILD)/design.json FORCE
 	@$(FAST_MAKE) $(patsubst fast-%,%,$@)

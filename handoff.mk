@@ -81,10 +81,13 @@ tap-table:
 
 # Each check prints its verdict line and keeps its output in
 # build/dpde/handoff_check; the target fails when any check fails.
+# A later layout that must drop into release 1.0's place names release
+# 1.0's LEF as LEF_REFERENCE, and its pins and size are compared with it.
 HANDOFF_CHECK := $(BUILD)/handoff_check
 handoff-check: $(HANDOFF_FILES)
 	@mkdir -p $(HANDOFF_CHECK)
 	@failed=0; \
+	$(if $(LEF_REFERENCE),$(PYTHON) scripts/check_lef_pins.py $(LEF_REFERENCE) $(HANDOFF)/dpde.lef || failed=1;) \
 	$(PYTHON) scripts/check_liberty.py --flat-timer tools/flat_timing.sh --handoff $(HANDOFF) --build $(BUILD) \
 	  --work $(HANDOFF_CHECK)/liberty --modes $(MODES) || failed=1; \
 	$(PYTHON) scripts/check_lef.py $(HANDOFF)/dpde.lef $(BUILD)/6_final.def || failed=1; \
