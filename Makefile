@@ -271,6 +271,8 @@ ci:
 # 1.1 (eco.mk) and the speed grade of release 1.2 (fast.mk), each with its
 # own configurations; signoff-level, eco-signoff and fast-signoff run one.
 SIGNOFF_FLAGS ?=
+# parallel checks of the sign-off command; its results do not depend on it
+SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIG := signoff/dpde.toml
 SHIFT_CONFIG := signoff/dpde_shift.toml
 ifeq ($(ECO_START)$(FLOW_VARIANT),)
@@ -287,9 +289,9 @@ endif
 signoff-level: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(if $(ECO_START),,$(BUILD)/dpde_bumps.toml)
 	@failed=0; \
 	$(if $(ECO_START),$(MAKE) --no-print-directory frozen-check || failed=1;) \
-	signoff run -j 4 $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 || failed=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 || failed=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/logs/signoff.log || { echo "FAIL sign-off: no verdict, see $(BUILD)/logs/signoff.log"; failed=1; }; \
-	signoff run -j 4 $(SHIFT_CONFIG) --only power,ir --out build/signoff/$(basename $(notdir $(SHIFT_CONFIG))) > $(BUILD)/logs/signoff_shift.log 2>&1 || failed=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SHIFT_CONFIG) --only power,ir --out build/signoff/$(basename $(notdir $(SHIFT_CONFIG))) > $(BUILD)/logs/signoff_shift.log 2>&1 || failed=1; \
 	grep -E '^(PASS|FAIL|OPEN) +(power|ir)|^ +(fail|pass) |^SIGNOFF' $(BUILD)/logs/signoff_shift.log || { echo "FAIL shift sign-off: no verdict, see $(BUILD)/logs/signoff_shift.log"; failed=1; }; \
 	BUILD=$(BUILD) scripts/own_checks.sh $(BUILD)/checks || failed=1; \
 	exit $$failed
