@@ -2,8 +2,10 @@
 # The CI sequence: sign-off's quick checks with the mutants, the flow through
 # placement and its Vt mix, the equivalence of the placed netlist, the early
 # sign-off and the floorplan check, then release 1.1's patched sources with
-# its configuration's lock, design and bench checks. Every step runs unless a
-# step it needs has failed; the last line counts them.
+# its configuration's lock, design and bench checks, and the speed grade's
+# lock, design and bench checks and its flow through placement with the same
+# checks. Every step runs unless a step it needs has failed; the last line
+# counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -49,6 +51,12 @@ step signoff-early "placement" make early
 step floorplan-targets "placement" make check-floorplan
 step eco-sources "" make eco-tree
 step eco-signoff-quick "eco-sources" signoff run -j 4 signoff/dpde_eco.toml --only lock,design,bench --out build/signoff/dpde_eco_ci
+step fast-design "eco-sources" make fast-design
+step fast-signoff-quick "fast-design" signoff run -j 4 signoff/dpde_fast.toml --only lock,design,bench --out build/signoff/dpde_fast_ci
+step fast-placement "fast-design" make fast-place
+step fast-equivalence "fast-placement" make fast-equivalence
+step fast-signoff-early "fast-placement" make fast-early
+step fast-floorplan-targets "fast-placement" make fast-check-floorplan
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
