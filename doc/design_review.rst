@@ -211,3 +211,60 @@ functional ECO").
 |     |          | occur, because the register port   | serialization.                     |                          |
 |     |          | serializes requests.               |                                    |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
+
+Speed grade (release 1.2)
+=========================
+
+The speed grade's section of the plan (section "Speed grade (release 1.2)")
+was read against the requirements by a reviewer who had no part in it,
+with the first layouts of the speed grade (runs 08 and 09) at hand. Each
+finding changed the plan or the flow.
+
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| id  | severity | failing case                       | fix                                | covered by               |
++=====+==========+====================================+====================================+==========================+
+| F1  | high     | The scan pins are placed above     | The speed grade places its 32 scan | hand-off check           |
+|     |          | each chain's stripe when the       | pins at release 1.0's places       | ``lef_pins`` (every pin  |
+|     |          | chains are stitched, so the new    | (the settings file                 | of the speed grade's LEF |
+|     |          | netlist moved all 32 of them (for  | ``scan_pins_release_1_0.tcl``,     | against release 1.0's)   |
+|     |          | example ``scan_in[4]`` by          | written from release 1.0's DEF by  | and the floorplan check  |
+|     |          | -4.32 um) and changed the north    | ``scripts/scan_pin_table.py``),    | ``scan_pins``, run 10    |
+|     |          | edge's order at 33 places. The     | and each chain's stripe is still   |                          |
+|     |          | speed grade would not drop into    | its own. The LEF is compared pin   |                          |
+|     |          | release 1.0's place, and no check  | by pin with release 1.0's.         |                          |
+|     |          | compared its pins.                 |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| F2  | medium   | The plan said every DFE input goes | The plan gives the budget by port  | sign-off ``slack`` of    |
+|     |          | straight to a register. But        | class with its measured slack, and | run 10                   |
+|     |          | ``dfe_coef_ready`` enables the 32  | the share of the period as 833 -   |                          |
+|     |          | ``skid_data`` flops 68 um from its | 380 - 25 = 428 ps less the         |                          |
+|     |          | pin and keeps 98.5 ps at SS (run   | register's setup and the early     |                          |
+|     |          | 08). The block's share falls by    | derate on the clock, a fall of     |                          |
+|     |          | 107 ps, not 110, since uncertainty | 107 ps.                            |                          |
+|     |          | falls too.                         |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| F3  | medium   | The macros do not all lead the     | The plan gives the measured leads, | sign-off ``slack`` (hold |
+|     |          | registers by 40 ps: the leads run  | and that the 1,154 hold buffers at | at FF at every macro     |
+|     |          | from 13.3 ps (Gram 3) to 67.1 ps   | macro inputs make up the short     | pin), run 10; the leads  |
+|     |          | (Gram 2), 42.2 ps on average, so   | leads. No lead check was added:    | in                       |
+|     |          | Gram 3's inputs need 41.7 ps of    | hold and setup at every macro pin  | ``reports/4_cts_macro_   |
+|     |          | their own delay.                   | are sign-off's, at both corners.   | clock.rpt``              |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| F4  | medium   | The plan's figures of the chains   | The speed grade's build folder is  | run 10 (whole sign-off   |
+|     |          | by clock leaf came from a trial    | built from the committed settings  | and own checks)          |
+|     |          | layout that no make target or      | and signed off whole, with the     |                          |
+|     |          | sign-off configuration named, and  | scan shift simulation and the      |                          |
+|     |          | from the layout tool's timer only. | hand-off checks.                   |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| F5  | low      | Not every port budget is absolute: | The plan says so, and names the    | sign-off ``slack`` of    |
+|     |          | ``rst_n`` and the scan ports       | tightest such path (``rst_n`` to   | run 10                   |
+|     |          | outside shift have 40% of the core | ``u_control.host_rdata[29]`` in    |                          |
+|     |          | clock, 333 ps at 833 ps.           | capture, 46.6 ps at SS in run 08). |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+
+The reviewer also recomputed, and found within their limits: the static
+drop at the speed grade's power (1.55% on VDD and 1.89% on VSS in run 08's
+sign-off, as the plan's scaling predicts), the SLVT share, the hold buffer
+share, the core skew, the chains (lengths, lockup latches, no part ending
+on a synchronizer's first stage, the table against the netlist), the
+crossings at 833 ps, ``capture_cycles`` and the BIST length.

@@ -997,3 +997,213 @@ The ``reg_clk`` lead, taken from sign-off's mean arrivals, is smaller
 after routing than the 20.6 ps of the build, and shift hold at FF still
 passes both ways. The margin that this leaves for skew between the two
 clock pins is in the integration notes (section Clocks).
+
+Speed grade (release 1.2)
+=========================
+
+The radio unit's next variant clocks the estimator's core at 833 ps
+(1.2 GHz), so that an estimate of 36,889 cycles per capture takes 30.7 us
+instead of 34.8 us. The speed grade ``dpde_fast`` is the same block with
+release 1.1's function: release 1.0's RTL with the abort patch, synthesized
+and laid out anew at 833 ps. It keeps release 1.0's outline
+(216.00 x 135.00 um), pins and pin order, macros and their places, the
+M8/M9 mesh under the same 50 um bumps, the test modes, chains and TAP.
+Only ``clk`` changes. The register port stays at 250 MHz, TCK at 50 MHz
+and scan shift at 100 MHz. The budgets of the DFE, register port, TAP and
+scan ports in shift are absolute and stay as they are, while ``rst_n`` and
+the scan ports outside shift have 40% of the core clock, 333 ps instead of
+377 ps.
+
+The layout scripts are release 1.0's. ``fast.mk`` runs them in
+``build/dpde_fast`` with ``DPDE_CLK_PERIOD=833``, which the clock
+constraints read, and with the settings of ``flow/settings_fast.tcl`` on
+top of ``flow/settings.tcl``.
+
+Paths at 833 ps
+---------------
+
+We timed release 1.1's routed layout at 833 ps in the functional mode at
+SS with its extracted parasitics (``scripts/path_ends.tcl`` and
+``scripts/path_classes.py``). Setup fails at 463 endpoints, worst
+-89.1 ps. Every failing path stays inside one unit:
+
++-------------------------------------------+---------+-----------+
+| path class                                | failing | worst ps  |
++===========================================+=========+===========+
+| Gram lane accumulate (old word + product  | 27      | -89.1     |
+| to write data)                            |         |           |
++-------------------------------------------+---------+-----------+
+| solver control (step and phase decode)    | 52      | -70.8     |
++-------------------------------------------+---------+-----------+
+| reflection lane multiply                  | 88      | -62.6     |
++-------------------------------------------+---------+-----------+
+| Gram lane multiply, partial products      | 140     | -62.3     |
++-------------------------------------------+---------+-----------+
+| basis multiply                            | 61      | -53.9     |
++-------------------------------------------+---------+-----------+
+| solver floating-point units               | 42      | -46.8     |
++-------------------------------------------+---------+-----------+
+| Gram lane multiply, product sum           | 18      | -38.3     |
++-------------------------------------------+---------+-----------+
+| reflection lane accumulate (40-bit add    | 8       | -35.0     |
+| and select)                               |         |           |
++-------------------------------------------+---------+-----------+
+| solver control into its units             | 24      | -23.3     |
++-------------------------------------------+---------+-----------+
+| reflection output into the basis          | 3       | -7.0      |
++-------------------------------------------+---------+-----------+
+
+No class crosses a band or reaches a macro or a port. The macro inputs
+keep 45.5 ps and the ports 33.8 ps at 833 ps. The misses are logic depth
+that synthesis built for 943 ps, mostly with LVT cells (release 1.1's
+netlist has 15.9% SLVT cells). What each class needs:
+
+- The multipliers of the Gram lanes, reflection lanes, basis and solver
+  split their partial products over two register stages. At 833 ps each
+  stage needs 40 to 65 ps, which a compressor tree mapped for the shorter
+  clock and SLVT cells on its critical bits give.
+- The Gram lane accumulate adds the 32-bit rounded product to the old
+  word, which the Gram store port registered in the cycle before. It is a
+  carry chain of 32 bits and needs 89 ps, so it needs a faster adder
+  structure, not wire.
+- The solver's control decodes its step and phase registers into loop
+  counters and operand selects, with fan-out to about 60 registers. It
+  needs buffering and sizing on the decode nets as well as shallower
+  logic.
+- The reflection lane's 40-bit accumulate with its operand select is fixed
+  at one cycle. It needs 35 ps.
+
+How the speed grade answers them:
+
+- Synthesis runs at 833 ps with LVT and SLVT cells, and maps each class for
+  the shorter clock. It gave 39,668 cells and 21.8% SLVT, against 38,941
+  and 14.0% at 943 ps. On the first placement (run 08) 134 endpoints miss
+  with ideal clocks, worst -48.3 ps on ``scan_en`` paths, which the flow
+  constraints time at the core clock and sign-off times only in shift
+  (10 ns). Of the classes above, only the reflection accumulate (8 ends,
+  -28.2 ps) and single ends of three multipliers (-5.5 ps at most) still
+  miss there, and timing repair after the tree closes them.
+- The floorplan is release 1.0's. Every class is local to a unit, and the
+  outline, pins and macro places are fixed for pin compatibility, so no
+  band or macro moves. The scan pins, which release 1.0 placed above each
+  chain's stripe as the chains were stitched, take release 1.0's places
+  (Scan below).
+- The clock tree is built as in release 1.0. At the tree stage the chains
+  are walked again by clock leaf (Scan below), which takes hold buffers off
+  shift paths and leaves more room for setup repair.
+- SLVT is limited to 32% of the cells. Synthesis and repair choose it per
+  path, and the routed speed grade has 18.1% (run 10).
+
+The routed speed grade of run 10 meets setup at SS in every mode with
++23.1 ps in the layout tool's timer, and hold at FF with +9.3 ps. The
+slowest classes are the Gram multiply's partial products (+23.1 ps), the
+basis multiply (+25.3 ps), the reflection multiply (+28.5 ps) and the Gram
+lane accumulate (+39.4 ps). Sign-off's figures of the same layout are in
+the run record "Run 10: the speed grade signed off".
+
+Scan
+----
+
+In release 1.0, 2,639 of the 6,196 hold buffers sat on shift paths. A chain
+is stitched after global placement, before any clock tree exists, so two
+neighbours on a chain often hang on different leaves of the ``clk`` tree,
+and the skew between the leaves has to be made up by delay cells at the
+later flop's SI pin. The speed grade keeps the chains of stitching (their
+stripes, clock parts, lockup latches and scan pins) and, once the tree
+stands, walks each clock's part of a chain again: from where the chain
+stands, it takes the nearest flop, then every flop of that flop's leaf
+net, nearest first, then the nearest flop of another leaf, and so on. A
+part still never ends on a synchronizer's first stage. Buffers that
+repair had put on the old scan wires and that drive nothing afterwards are
+removed.
+
++----------------------------------+-------------------+-------------------+-------------------+
+| figure                           | run 08, chains of | run 09, chains    | run 10, chains by |
+|                                  | stitching         | by clock leaf     | leaf, released    |
+|                                  |                   | (trial)           | scan pins         |
++==================================+===================+===================+===================+
+| hold buffers, all                | 5,224 (6.4% of    | 3,306 (4.4%)      | 4,251 (5.5%)      |
+|                                  | cell area)        |                   |                   |
++----------------------------------+-------------------+-------------------+-------------------+
+| hold buffers on shift paths      | 2,472             | 343               | 325               |
++----------------------------------+-------------------+-------------------+-------------------+
+| setup, func, SS (layout tool)    | +28.7 ps          | +44.5 ps          | +23.1 ps          |
++----------------------------------+-------------------+-------------------+-------------------+
+| hold, FF (layout tool)           | +5.2 ps           | +5.9 ps           | +9.3 ps           |
++----------------------------------+-------------------+-------------------+-------------------+
+| core skew (own measure)          | 34.5 ps           | 36.5 ps           | 42.0 ps           |
++----------------------------------+-------------------+-------------------+-------------------+
+
+The chain lengths do not change (461 to 462 flops), and the chain
+definition for the test team is written from the new order.
+
+The 32 scan pins must stand where release 1.0 has them, although the
+speed grade's own netlist and placement shift each stripe by a few
+microns (run 08 had moved every scan pin, ``scan_in[4]`` by -4.32 um).
+Their places are a settings file, ``flow/scan_pins_release_1_0.tcl``,
+which ``make scan-pins`` writes from release 1.0's final DEF. Each chain
+still takes its own stripe of equal count, and the floorplan check holds
+every scan pair above its stripe. The hand-off check ``lef_pins`` compares
+every pin of the speed grade's LEF with release 1.0's.
+
+Clock tree and skew
+-------------------
+
+The skew target stays 80 ps. At 833 ps the sign-off limit for the
+registers on port paths is 5% of the period, 41.65 ps. Release 1.0's core
+skew of 52.5 ps came from the macro clock buffers (section Macro clocks).
+In the speed grade's new tree the same procedure gives 42.0 ps (run 10).
+
+The macro clock buffers aim at the same 40 ps lead as in release 1.0, but
+the tree's levels are about 30 ps apart, and the buffers' own load moves
+the mean register arrival about 10 ps later after the aim is taken. In run
+10 the leads came out from 13.8 ps (capture PA7) to 42.9 ps (Gram 0),
+27.3 ps on average, with the eight capture macros between 13.8 and 27.9 ps
+(``reports/4_cts_macro_clock.rpt``; run 09's trial had 13.3 to 67.1 ps). A
+short lead costs hold delay at that macro's inputs (PA7's need
+55 - 13.8 = 41.2 ps of their own delay), and a long one costs setup on its
+write paths. Hold repair makes up the difference (1,927 delay cells at
+macro inputs in run 10, against 1,098 in run 08), and sign-off checks
+setup and hold at every macro pin at both corners.
+
+Port budgets
+------------
+
+The DFE budgets are absolute (380 ps outside the block), so the block's
+own share of a DFE path shrinks with the period: an input has
+833 - 380 - 25.0 = 428 ps from its pin to its register, against
+943 - 380 - 28.3 = 535 ps at 943 ps, a fall of 107 ps. From these the
+register's setup time and the early derate on the clock at the register
+(5% of about 260 ps of insertion) still come off, because the budgets
+count from the mean clock arrival. Sign-off's setup slack by port class,
+at SS in the functional mode of run 08:
+
++----------------------------------------+----------+------------------------------------+
+| port class                             | slack ps | worst path                         |
++========================================+==========+====================================+
+| ``dfe_coef_ready`` into the link       | 98.5     | to the 32 ``skid_data`` enables,   |
+|                                        |          | 68 um from the pin                 |
++----------------------------------------+----------+------------------------------------+
+| ``dfe_cap_*`` into the input band      | 128.3    | through the port buffer and the    |
+|                                        |          | hold delay cells                   |
++----------------------------------------+----------+------------------------------------+
+| ``dfe_coef_*`` outputs                 | 242.2    | ``dfe_coef_valid``                 |
++----------------------------------------+----------+------------------------------------+
+| ``rst_n`` (40% of the core clock)      | 46.6     | to ``u_control.host_rdata[29]`` in |
+|                                        |          | capture, where test mode bypasses  |
+|                                        |          | the reset synchronizers            |
++----------------------------------------+----------+------------------------------------+
+
+The DFE capture inputs go straight to registers in the input band under
+their pins, but at FF the same short paths need hold delay cells, as in
+release 1.0 (1,450 of them in run 10), and these cost setup at SS.
+
+Power and IR drop
+-----------------
+
+Dynamic power scales with the clock, so the workload's power rises by
+about 943 / 833 = 1.13 times, and the assumed macro power with it (3.4 mW
+per capture macro, 2.27 mW per other macro). The static drop grows in the
+same ratio: release 1.0's 1.37% on VDD and 1.67% on VSS would become about
+1.55% and 1.89% against the limit of 2.4% at the workload's power. The
+grid below the mesh is therefore release 1.0's.
