@@ -41,3 +41,24 @@ dpde_eco,setup_slack_ns,0.04082
 dpde_eco,synth_cells,39171
 dpde_eco,timed_endpoints,72441
 dpde_eco,wire_length_um,372764
+dpde_fast,bench_accum_from_ns,41713
+dpde_fast,bench_accum_to_ns,72358
+dpde_fast,bench_capture_cycles,36889
+dpde_fast,bench_load_cycles,653
+dpde_fast,bench_shift_from_ns,781
+dpde_fast,bench_shift_to_ns,30781
+dpde_fast,bench_solve_cycles,36451
+dpde_fast,cell_area_um2,6684.65
+dpde_fast,core_area_um2,28406.5
+dpde_fast,die_area_um2,29160
+dpde_fast,excepted_endpoints,2542
+dpde_fast,exceptions,13
+dpde_fast,hold_slack_ns,0.008384
+dpde_fast,max_delays_ns,10.833
+dpde_fast,multicycles,3
+dpde_fast,period_ns,0.833
+dpde_fast,power_mw,124.397
+dpde_fast,setup_slack_ns,0.031272
+dpde_fast,synth_cells,39668
+dpde_fast,timed_endpoints,72449
+dpde_fast,wire_length_um,369331
