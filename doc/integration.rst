@@ -8,6 +8,10 @@ carry the block's supply mesh, which the top level joins with its bumps.
 The block's sign-off holds at the chip only if the top level meets the
 budgets, reset order and supply below.
 
+Release 1.2 is a 1.2 GHz speed grade of the same block, with release
+1.1's function, laid out anew. What the chip team must change for it is
+in the section Speed grade (release 1.2) below.
+
 Release 1.1 adds the abort command (interface specification, section
 "Abort") as a functional ECO on release 1.0's routed layout. Its pins, pin
 order, outline, supply grid and every release cell's place are unchanged,
@@ -37,29 +41,42 @@ Clocks
 mode except scan shift. In shift, ``clk`` and ``reg_clk`` must come from
 one tester clock at 10 ns and reach the block's pins in phase, because
 every path between them is then timed with full setup and hold. FF is the
-tight corner. On the layout of release 1.0 the crossing paths keep this
-much hold slack in shift:
+tight corner. On the final layouts the crossing paths keep this much hold
+slack in shift:
 
-+--------------------------------+---------------------+
-| path in shift, FF              | release 1.0, run 06 |
-+================================+=====================+
-| ``reg_clk`` flop to ``clk``    | 31.2 ps             |
-| flop                           |                     |
-+--------------------------------+---------------------+
-| ``clk`` flop to ``reg_clk``    | 16.1 ps             |
-| flop                           |                     |
-+--------------------------------+---------------------+
++-----------------------+-------------+-------------+-----------------+
+| path in shift, FF     | release 1.0 | release 1.1 | release 1.2     |
+|                       | (run 06)    | (run 07)    | (``dpde_fast``, |
+|                       |             |             | run 10)         |
++=======================+=============+=============+=================+
+| ``reg_clk`` flop to   | 31.2 ps     | 31.9 ps     | 27.7 ps         |
+| ``clk`` flop          |             |             |                 |
++-----------------------+-------------+-------------+-----------------+
+| ``clk`` flop to       | 16.1 ps     | 16.1 ps     | 15.0 ps         |
+| ``reg_clk`` flop      |             |             |                 |
++-----------------------+-------------+-------------+-----------------+
 
 If the ``reg_clk`` edge reaches its pin later than the ``clk`` edge, the
 difference comes off the second row, and a late ``clk`` edge comes off the
 first. The skew between the two pins in shift must therefore stay well under
-16 ps. The figures come from the layout tool's timer on the final layout
-and SPEF of run 06, with the shift constraints at FF. Sign-off's own shift
-timing at FF on the same layout agrees within 2 ps (29.3 and 17.7 ps at the
-worst endpoints of each crossing). At SS both crossings keep more than
-40 ps. These two figures were not measured again on the layout of release
-1.1, whose worst hold in shift at FF is sign-off's 7.3 ps, as in release
-1.0.
+15 ps. The figures come from the layout tool's timer on each final layout
+and its SPEF, with the shift constraints at FF, as
+``scripts/shift_crossing_hold.tcl`` reports them (``BUILD_DIR`` selects the
+layout). Only flop to flop paths count, so the lockup latches of the scan
+chains are left out. Release 1.2 is the 1.2 GHz speed grade, laid out anew.
+Shift runs at 10 ns in every release, so its core clock period does not
+enter these figures.
+
+Sign-off's own shift timing at FF agrees within 2 ps on releases 1.0 and
+1.1. At the worst endpoint of each crossing it gives 29.3 and 17.7 ps on
+release 1.0 and 30.3 and 17.1 ps on release 1.1 (``signoff run --only
+slack`` on each layout). In release 1.1 the worst ``reg_clk`` to ``clk``
+path ends at ``u_control.arm``, whose input logic the ECO rebuilt (44.6 ps
+in release 1.0), and the release's own worst path, ``host_wdata[8]`` to
+``cpl_wdata[8]``, has 32.7 ps there. At SS both crossings keep more than
+40 ps in release 1.0. SS was not measured again on the other two layouts.
+The speed grade's two figures were not compared path by path with its
+sign-off, whose worst hold in shift at FF over every path is 8.4 ps.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. A DFE flop that talks to the block
@@ -290,6 +307,77 @@ Scan and BIST are controlled through the TAP. Load SCAN_MODE before a scan
 session and keep it until the session ends; change it only while the scan
 clocks are stopped. The chain definition and the TAP instruction list are
 hand-off files (see Hand-off views below).
+
+Speed grade (release 1.2)
+=========================
+
+The speed grade ``dpde_fast`` clocks the core at 833 ps (1.2 GHz) and has
+release 1.1's function. It drops into the place of release 1.0 or 1.1
+unchanged: the outline, every pin's name, layer and shape, the pin order,
+the M8/M9 mesh and the bump map are the same, which the hand-off check
+``lef_pins`` shows by comparing its LEF with release 1.0's pin by pin. The
+chip team changes only the clock:
+
+- ``clk`` runs at 833 ps in the functional, capture and MBIST modes.
+  ``reg_clk`` (4 ns), ``tck`` (20 ns) and the 10 ns shift clocks stay.
+- The DFE, register port and TAP budgets keep their absolute values
+  (380 ps, 2.0 ns and 10 ns), and so do the scan ports in shift. ``rst_n``
+  and the scan ports outside shift have 40% of the core clock, 333 ps.
+- The views come from ``make fast-handoff`` in ``build/dpde_fast/handoff``,
+  under the same names as release 1.0's. The timing models, SDC and SPEF
+  are the speed grade's own and replace release 1.0's.
+- The chain definition differs from release 1.0's in the order of the
+  flops along each chain, which the speed grade walks by clock leaf, so
+  the test team must take the speed grade's ``dpde_scan.json``. The chain
+  lengths, scan pins, lockup latches and TAP instructions are the same.
+
+Sign-off's mean clock arrival over each clock's registers on the speed
+grade (run 10), the same in all four modes:
+
++-------------+----------+----------+----------+
+| clock       | SS       | TT       | FF       |
++=============+==========+==========+==========+
+| ``clk``     | 217.0 ps | 159.7 ps | 128.4 ps |
++-------------+----------+----------+----------+
+| ``reg_clk`` | 216.0 ps | 160.0 ps | 127.0 ps |
++-------------+----------+----------+----------+
+| ``tck``     | 173.5 ps | 130.4 ps | 106.4 ps |
++-------------+----------+----------+----------+
+
+The ``clk`` tree is 14 ps shorter at SS than release 1.0's, so a DFE flop
+balanced to release 1.0's insertion must be moved with it.
+
+Power on the workload rises with the clock, and the specification's
+assumed macro power is scaled with the access rate to 3.4 mW for each
+256x64 macro and 2.27 mW for each other. Sign-off gave on run 10:
+
++----------------------+----------+
+| group                | power    |
++======================+==========+
+| macros               | 104.4 mW |
++----------------------+----------+
+| combinational        | 10.6 mW  |
++----------------------+----------+
+| sequential           | 6.5 mW   |
++----------------------+----------+
+| clock                | 3.0 mW   |
++----------------------+----------+
+| **total**            | 124.4 mW |
++----------------------+----------+
+
++-----------------------+-------------------+-------------------+
+| case                  | VDD               | VSS               |
++=======================+===================+===================+
+| workload, 124.4 mW    | 1.55% (10.8 mV)   | 1.89% (13.3 mV)   |
++-----------------------+-------------------+-------------------+
+| scan shift, 51.7 mW   | 0.55% (3.9 mV)    | 0.86% (6.0 mV)    |
++-----------------------+-------------------+-------------------+
+
+Both are within the block's 2.4%. At 1.25 times the workload's power the
+block takes 1.9% and 2.4% of the supply, so the chip's grid above the
+bumps has 0.6 points less of the 3% on VSS than with release 1.0. The
+workload's worst pin is the solver macro on both rails, as in release 1.0.
+These figures are estimates, as release 1.0's (section Estimates).
 
 Hand-off views
 ==============
