@@ -1176,23 +1176,25 @@ own share of a DFE path shrinks with the period: an input has
 register's setup time and the early derate on the clock at the register
 (5% of about 260 ps of insertion) still come off, because the budgets
 count from the mean clock arrival. Sign-off's setup slack by port class,
-at SS in the functional mode of run 08:
+at SS in the functional mode (capture mode for ``rst_n``), from its timing
+report (``timing/MODE/SS/sta.tsv``):
 
-+----------------------------------------+----------+------------------------------------+
-| port class                             | slack ps | worst path                         |
-+========================================+==========+====================================+
-| ``dfe_coef_ready`` into the link       | 98.5     | to the 32 ``skid_data`` enables,   |
-|                                        |          | 68 um from the pin                 |
-+----------------------------------------+----------+------------------------------------+
-| ``dfe_cap_*`` into the input band      | 128.3    | through the port buffer and the    |
-|                                        |          | hold delay cells                   |
-+----------------------------------------+----------+------------------------------------+
-| ``dfe_coef_*`` outputs                 | 242.2    | ``dfe_coef_valid``                 |
-+----------------------------------------+----------+------------------------------------+
-| ``rst_n`` (40% of the core clock)      | 46.6     | to ``u_control.host_rdata[29]`` in |
-|                                        |          | capture, where test mode bypasses  |
-|                                        |          | the reset synchronizers            |
-+----------------------------------------+----------+------------------------------------+
++----------------------------------------+----------+----------+------------------------------------+
+| port class                             | run 08,  | run 10,  | worst path in run 10               |
+|                                        | slack ps | slack ps |                                    |
++========================================+==========+==========+====================================+
+| ``dfe_coef_ready`` into the link       | 98.5     | 62.4     | to the 32 ``skid_data`` enables,   |
+|                                        |          |          | about 68 um from the pin           |
++----------------------------------------+----------+----------+------------------------------------+
+| ``dfe_cap_*`` into the input band      | 128.3    | 133.0    | through the port buffer and the    |
+|                                        |          |          | hold delay cells                   |
++----------------------------------------+----------+----------+------------------------------------+
+| ``dfe_coef_*`` outputs                 | 242.2    | 227.5    | ``dfe_coef_data[0]``               |
++----------------------------------------+----------+----------+------------------------------------+
+| ``rst_n`` (40% of the core clock)      | 46.6     | 71.7     | to ``u_solver.phase[0]`` in        |
+|                                        |          |          | capture, where test mode bypasses  |
+|                                        |          |          | the reset synchronizers            |
++----------------------------------------+----------+----------+------------------------------------+
 
 The DFE capture inputs go straight to registers in the input band under
 their pins, but at FF the same short paths need hold delay cells, as in
@@ -1206,4 +1208,6 @@ about 943 / 833 = 1.13 times, and the assumed macro power with it (3.4 mW
 per capture macro, 2.27 mW per other macro). The static drop grows in the
 same ratio: release 1.0's 1.37% on VDD and 1.67% on VSS would become about
 1.55% and 1.89% against the limit of 2.4% at the workload's power. The
-grid below the mesh is therefore release 1.0's.
+grid below the mesh is therefore release 1.0's. Sign-off of run 10 gave
+124.4 mW and 1.55% (10.8 mV) on VDD and 1.89% (13.3 mV) on VSS, both at the
+solver macro, and 51.7 mW with 0.55% and 0.86% in scan shift.

@@ -41,3 +41,19 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | GDS, whole  |          |         |         |          |      |                |                                |
 |     |         | sign-off    |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 08  | 0f15c72 | speed grade | +41.3    | 0       | +5.8    | 0        | 0    | 50,383, 6,760  | ``08_speed_grade_first.rst``   |
+|     |         | at 833 ps,  |          |         |         |          |      |                |                                |
+|     |         | GDS,        |          |         |         |          |      |                |                                |
+|     |         | sign-off to |          |         |         |          |      |                |                                |
+|     |         | DRC         |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 09  | eac2017 | two trials, | +44.5    | 0       | +5.9    | 0        | -    | 48,437, 6,625  | ``09_chains_and_pins.rst``     |
+|     |         | GDS, no     | (flow)   |         | (flow)  |          |      | (first trial)  |                                |
+|     |         | sign-off    |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 10  | 6cd7246 | speed       | +31.3    | 0       | +8.4    | 0        | 0    | 49,115, 6,685  | ``10_speed_grade_signoff.rst`` |
+|     |         | grade, GDS, |          |         |         |          |      |                |                                |
+|     |         | whole       |          |         |         |          |      |                |                                |
+|     |         | sign-off,   |          |         |         |          |      |                |                                |
+|     |         | PASS        |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
