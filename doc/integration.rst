@@ -175,7 +175,8 @@ specification (section Resets).
 +---------------+----------------------------------------+
 | reset         | minimum length                         |
 +===============+========================================+
-| ``rst_n``     | 8 ``clk`` cycles (7.5 ns at 943 ps)    |
+| ``rst_n``     | 8 ``clk`` cycles (7.5 ns at 943 ps,    |
+|               | 6.7 ns at 833 ps)                      |
 +---------------+----------------------------------------+
 | ``reg_rst_n`` | 8 ``reg_clk`` cycles (32 ns at 4 ns)   |
 +---------------+----------------------------------------+

@@ -16,7 +16,8 @@ Clocks
 +-------------+---------+------------------------------------------------+
 | clock       | period  | use                                            |
 +=============+=========+================================================+
-| ``clk``     | 943 ps  | core, DFE ports, BIST; 10 ns in scan shift     |
+| ``clk``     | 943 ps  | core, DFE ports, BIST; 10 ns in scan shift;    |
+|             |         | 833 ps in the speed grade ``dpde_fast``        |
 +-------------+---------+------------------------------------------------+
 | ``reg_clk`` | 4.0 ns  | register port; 10 ns in scan shift, in phase   |
 |             |         | with ``clk``                                   |
