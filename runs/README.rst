@@ -57,3 +57,11 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | sign-off,   |          |         |         |          |      |                |                                |
 |     |         | PASS        |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 11  | 2fe0302 | release run | +31.3    | 0       | +8.4    | 0        | 0    | 49,115, 6,685  | ``11_release_run.rst``         |
+|     |         | of three    | (1.2)    |         | (1.2)   |          |      | (1.2)          |                                |
+|     |         | layouts;    |          |         |         |          |      |                |                                |
+|     |         | 1.0 and 1.2 |          |         |         |          |      |                |                                |
+|     |         | PASS, 1.1   |          |         |         |          |      |                |                                |
+|     |         | gatesim     |          |         |         |          |      |                |                                |
+|     |         | time-out    |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
