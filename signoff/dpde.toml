@@ -2,6 +2,13 @@
 include = ["signoff/dpde.limits.toml", "signoff/dpde_bumps.toml"]
 design = "design.json"
 
+# Every tool's time-out doubled, as for releases 1.1 and 1.2, whose bench adds
+# an abort run of four whole estimates from power-up; that run takes 19.0
+# minutes at gate level on release 1.1's final netlist alone on an idle
+# machine (run 11 record), against the default limit of 20 minutes, and at 12
+# parallel checks it ran out (run 11)
+patience = 2
+
 [files]
 synth = "build/dpde/1_synth.v"
 def = "build/dpde/6_final.def"

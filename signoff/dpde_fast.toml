@@ -3,6 +3,12 @@
 include = ["signoff/dpde_fast.limits.toml", "signoff/dpde_bumps.toml"]
 design = "build/dpde_fast/design.json"
 
+# Every tool's time-out doubled: the locked bench's abort run performs four
+# whole estimates from power-up, and its gate-level run on a final netlist
+# takes 19.0 minutes alone on an idle machine (run 11 record), against the
+# default limit of 20 minutes; at 12 parallel checks it ran out (run 11)
+patience = 2
+
 [files]
 synth = "build/dpde_fast/1_synth.v"
 def = "build/dpde_fast/6_final.def"
