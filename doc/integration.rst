@@ -333,7 +333,8 @@ chip team changes only the clock:
   lengths, scan pins, lockup latches and TAP instructions are the same.
 
 Sign-off's mean clock arrival over each clock's registers on the speed
-grade (run 10), the same in all four modes:
+grade (run 12, the release run, whose layout is byte for byte run 10's),
+the same in all four modes:
 
 +-------------+----------+----------+----------+
 | clock       | SS       | TT       | FF       |
@@ -342,7 +343,7 @@ grade (run 10), the same in all four modes:
 +-------------+----------+----------+----------+
 | ``reg_clk`` | 216.0 ps | 160.0 ps | 127.0 ps |
 +-------------+----------+----------+----------+
-| ``tck``     | 173.5 ps | 130.4 ps | 106.4 ps |
+| ``tck``     | 173.3 ps | 130.4 ps | 106.4 ps |
 +-------------+----------+----------+----------+
 
 The ``clk`` tree is 14 ps shorter at SS than release 1.0's, so a DFE flop
@@ -350,7 +351,8 @@ balanced to release 1.0's insertion must be moved with it.
 
 Power on the workload rises with the clock, and the specification's
 assumed macro power is scaled with the access rate to 3.4 mW for each
-256x64 macro and 2.27 mW for each other. Sign-off gave on run 10:
+256x64 macro and 2.27 mW for each other. Sign-off gave on run 12 (equal
+to run 10's):
 
 +----------------------+----------+
 | group                | power    |

@@ -65,3 +65,10 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | gatesim     |          |         |         |          |      |                |                                |
 |     |         | time-out    |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 12  | e769b97 | release run | +31.3    | 0       | +8.4    | 0        | 0    | 49,115, 6,685  | ``12_release_run.rst``         |
+|     |         | of three    | (1.2)    |         | (1.2)   |          |      | (1.2)          |                                |
+|     |         | layouts,    |          |         |         |          |      |                |                                |
+|     |         | all PASS    |          |         |         |          |      |                |                                |
+|     |         | with        |          |         |         |          |      |                |                                |
+|     |         | --release   |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
