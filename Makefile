@@ -20,7 +20,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 # layout files that every stage sources; a new shared one belongs here
 # (a speed grade adds its own settings, flow/settings_VARIANT.tcl, and the
 # released scan pins that they read)
-FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl $(wildcard flow/scan_pins_*.tcl))
+FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl $(wildcard flow/scan_pins_*.tcl)) $(FLOW_EXTRA)
 
 # A speed grade (fast.mk) sets its core clock period and settings variant in
 # the environment, where the constraints and layout scripts read them.
@@ -29,6 +29,9 @@ export DPDE_CLK_PERIOD
 endif
 ifneq ($(FLOW_VARIANT),)
 export FLOW_VARIANT
+endif
+ifneq ($(SPARE_TABLE),)
+export SPARE_TABLE
 endif
 
 all: place
@@ -187,10 +190,11 @@ ir-steps: $(BUILD)/6_final.def
 
 # layout picture of the final DEF; make picture copies it to the committed
 # doc/layout.png that the README shows
-# (after a functional ECO, doc/layout_eco.png with the ECO's cells in red)
+# (after a functional ECO, doc/layout_eco.png with the ECO's cells in red;
+# on the spare cell layout, doc/layout_spare.png with the spares marked)
 PICTURE := doc/layout.png
 $(BUILD)/layout.png: $(BUILD)/6_final.def scripts/layout_picture.py flow/settings.tcl
-	$(PYTHON) scripts/layout_picture.py $< $@ $(if $(ECO_START),--mark-all-but $(BUILD)/eco_release_cells.txt) > $(BUILD)/logs/layout_picture.log 2>&1 || { tail -5 $(BUILD)/logs/layout_picture.log; exit 1; }
+	$(PYTHON) scripts/layout_picture.py $< $@ $(if $(ECO_START),--mark-all-but $(BUILD)/eco_release_cells.txt) $(if $(SPARE_TABLE),--mark-prefix spare_) > $(BUILD)/logs/layout_picture.log 2>&1 || { tail -5 $(BUILD)/logs/layout_picture.log; exit 1; }
 	@tail -1 $(BUILD)/logs/layout_picture.log
 
 picture: $(BUILD)/layout.png
@@ -302,3 +306,4 @@ clean:
 include handoff.mk
 include eco.mk
 include fast.mk
+include spare.mk

@@ -19,6 +19,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $place_threads
 check_constrained $report_dir/3_place_setup.rpt
 
+# spare cells, fixed ahead of the placer
+if {[info exists spare_table]} {
+  source $flow_dir/spares.tcl
+  place_spares $spare_table
+}
+
 # global placement
 set hook_dir $::env(FLOW_HOOKS)
 source $hook_dir/global_placement.tcl

@@ -578,13 +578,19 @@ proc scan_next {net chain} {
   return $found
 }
 
+# The TAP's spare flops are unscanned like the TAP's own.
+set unscanned [list $scan_exclude_pattern]
+if {[info exists spare_unscanned_pattern]} {
+  lappend unscanned $spare_unscanned_pattern
+}
 set all_scan [dict create]
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  set name [plain [$inst getName]]
   if {[string match SDF* $master]} {
     dict set all_scan $inst 1
-  } elseif {[regexp {^DFF} $master] && ![string match $scan_exclude_pattern [plain [$inst getName]]]} {
+  } elseif {[regexp {^DFF} $master] && ![tcl::mathfunc::max {*}[lmap pattern $unscanned {string match $pattern $name}]]} {
     incr plain_flops
   }
 }
