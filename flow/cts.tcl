@@ -188,6 +188,71 @@ dict for {inst buffer} $buffers {
 }
 estimate_parasitics -placement
 
+# Padding, where the settings ask for it. The buffers' load has moved the
+# mean register arrival, and every try above moved all 14 buffers at once,
+# so a macro's best net was judged against loads that then changed. Here
+# each macro in turn tries its nets with the others in place, and keeps
+# the one nearest the aim that is not late; the aim is taken again before
+# each sweep. Delay buffers in front of the macro's clock buffer then close
+# the rest of the gap, since the tree's levels are about 30 ps apart.
+if {[info exists macro_clock_pad_buffer]} {
+  proc pad_miss {arrival aim} {
+    global macro_clock_pad_tolerance
+    if {$arrival <= $aim + $macro_clock_pad_tolerance} {
+      return [expr {$aim - $arrival}]
+    }
+    return [expr {1000.0 + $arrival - $aim}]
+  }
+  for {set sweep 0} {$sweep < 2} {incr sweep} {
+    set aim [expr {[register_arrival clk] - $macro_clock_lead}]
+    dict for {inst buffer} $buffers {
+      set input [$buffer findITerm A]
+      set current [$input getNet]
+      set arrival [macro_arrival $inst $macro_pins]
+      set delay [expr {$arrival - [get_property [pin_of $buffer A] arrival_max_rise]}]
+      set best [list $current [pad_miss $arrival $aim]]
+      set nets [ranked_nets $buffer $clk_nets [expr {$aim - $macro_clock_pad_room}] $delay]
+      foreach net [lrange $nets 0 [expr {$macro_clock_pad_tries - 1}]] {
+        if {$net eq $current} {
+          continue
+        }
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set miss [pad_miss [macro_arrival $inst $macro_pins] $aim]
+        if {$miss < [lindex $best 1]} {
+          set best [list $net $miss]
+        }
+      }
+      $input disconnect
+      $input connect [lindex $best 0]
+      estimate_parasitics -placement
+    }
+  }
+
+  set aim [expr {[register_arrival clk] - $macro_clock_lead}]
+  set step $macro_clock_pad_guess
+  set pads 0
+  dict for {inst buffer} $buffers {
+    for {set count 0} {$count < $macro_clock_pad_most} {incr count} {
+      set early [expr {$aim - [macro_arrival $inst $macro_pins]}]
+      if {$early < 0.6 * $step} {
+        break
+      }
+      lassign [$buffer getLocation] x y
+      insert_buffer -buffer_cell $macro_clock_pad_buffer -load_pins [list [pin_of $buffer A]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name macro_clock_pad -net_name macro_clock_pad
+      estimate_parasitics -placement
+      set step [expr {$early - ($aim - [macro_arrival $inst $macro_pins])}]
+      incr pads
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "cts: %d delay buffers pad the macro clocks, the last step %.1f ps" $pads $step]
+}
+
 set lead_report $report_dir/4_cts_macro_clock.rpt
 set out [open $lead_report w]
 set registers [register_arrival clk]
