@@ -20,6 +20,8 @@ LABEL = 0xffffff
 LABEL_HEIGHT_UM = 5.0
 DIE = 0x000000
 MARK = 0xd62728
+SPARE = 0xff00ff
+LEGEND = 0x000000
 
 # stipples of KLayout's default set
 SOLID = 0
@@ -72,6 +74,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--width", type=int, help="picture width in pixels (default: picture_width of the settings)")
     parser.add_argument("--mark-all-but", help="file of cell names, one a line: every other cell but fill is drawn in red (an ECO's new cells)")
+    parser.add_argument("--mark-prefix", help="cells whose names start with this are drawn in magenta, with a legend below the die (spare cells)")
     args = parser.parse_args()
 
     settings = layout_settings(args.settings, os.path.dirname(os.path.abspath(args.def_file)))
@@ -129,6 +132,27 @@ def main():
             top.shapes(mark_layer).insert(instance.bbox())
             marked += 1
 
+    # Cells marked by prefix get a frame as well, since a spare cell is
+    # only a few pixels wide at this scale.
+    prefixed = 0
+    if args.mark_prefix:
+        prefix_layer = layout.layer(db.LayerInfo("PREFIX"))
+        legend_layer = layout.layer(db.LayerInfo("LEGEND"))
+        for instance in top.each_inst():
+            if (instance.property("name") or "").replace("\\", "").startswith(args.mark_prefix):
+                top.shapes(prefix_layer).insert(instance.bbox())
+                prefixed += 1
+        if prefixed == 0:
+            sys.exit(f"layout_picture: no cell named {args.mark_prefix}* in {args.def_file}")
+        die = top.bbox()
+        size = round(LABEL_HEIGHT_UM / layout.dbu)
+        swatch = db.Box(die.left, die.bottom - 2 * size, die.left + size, die.bottom - size)
+        top.shapes(prefix_layer).insert(swatch)
+        font = db.TextGenerator.default_generator()
+        glyphs = font.text(f"{args.mark_prefix.rstrip('_')} cells ({prefixed})", layout.dbu, LABEL_HEIGHT_UM / font.dheight())
+        glyphs.move(db.Vector(swatch.right + size // 2 - glyphs.bbox().left, swatch.bottom - glyphs.bbox().bottom))
+        top.shapes(legend_layer).insert(glyphs)
+
     macro_layer = layout.layer(db.LayerInfo("MACRO"))
     label_layer = layout.layer(db.LayerInfo("MACRO_LABEL"))
     font = db.TextGenerator.default_generator()
@@ -164,12 +188,16 @@ def main():
     add_layer(view, label_layer, LABEL, LABEL, SOLID)
     if args.mark_all_but:
         add_layer(view, mark_layer, MARK, MARK, SOLID)
+    if args.mark_prefix:
+        add_layer(view, prefix_layer, SPARE, SPARE, SOLID, width=3)
+        add_layer(view, legend_layer, LEGEND, LEGEND, SOLID)
 
     view.zoom_box(top.dbbox().enlarged(2.0))
     height = round(width * top.dbbox().height() / top.dbbox().width())
     view.save_image(args.png_file, width, height)
     print(f"layout_picture: {args.png_file}, {width} x {height} px, {macros} macros named"
-          + (f", {marked} cells marked" if args.mark_all_but else ""))
+          + (f", {marked} cells marked" if args.mark_all_but else "")
+          + (f", {prefixed} {args.mark_prefix}* cells marked" if args.mark_prefix else ""))
 
 
 if __name__ == "__main__":
