@@ -271,20 +271,53 @@ ci:
 # the sign-off command (SIGNOFF_FLAGS=--record renews runs/signoff.csv), its
 # power and drop in scan shift, then the project's own checks and the
 # hand-off views. Each prints its verdict lines; any failure fails the target.
-# make signoff runs them for release 1.0, then for the ECO layout of release
-# 1.1 (eco.mk) and the speed grade of release 1.2 (fast.mk), each with its
-# own configurations; signoff-level, eco-signoff and fast-signoff run one.
+# make signoff does this for release 1.0, release 1.1's ECO layout (eco.mk),
+# the speed grade of release 1.2 (fast.mk) and the spare cell layout of
+# release 1.3 (spare.mk), each with its own configurations; signoff-level,
+# eco-signoff, fast-signoff and spare-signoff run one.
 SIGNOFF_FLAGS ?=
 # parallel checks of the sign-off command; its results do not depend on it
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIG := signoff/dpde.toml
 SHIFT_CONFIG := signoff/dpde_shift.toml
+
+# The four levels are signed off side by side, since one level leaves most
+# cores idle while its longest gate-level runs finish. Release 1.0's layout,
+# which release 1.1 starts from, and its LEF, which the later levels'
+# pins are compared with, are built first. The levels share the machine's
+# cores (SIGNOFF_CORES) for their checks, and each keeps its own log in
+# build/signoff_logs.
+SIGNOFF_CORES ?= $(shell nproc)
+SIGNOFF_LEVELS := dpde:signoff-level eco:eco-signoff fast:fast-signoff spare:spare-signoff
+SIGNOFF_LOGS := build/signoff_logs
 ifeq ($(ECO_START)$(FLOW_VARIANT),)
 signoff:
-	@failed=0; \
-	echo "release 1.0 (dpde):"; $(MAKE) --no-print-directory signoff-level || failed=1; \
-	echo "release 1.1 (ECO, dpde_eco):"; $(MAKE) --no-print-directory eco-signoff || failed=1; \
-	echo "release 1.2 (speed grade, dpde_fast):"; $(MAKE) --no-print-directory fast-signoff || failed=1; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "release 1.0's layout and LEF, $$(date '+%H:%M:%S')"
+	@$(MAKE) --no-print-directory $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/dpde_bumps.toml $(BUILD)/handoff/dpde.lef eco-tree \
+	  > $(SIGNOFF_LOGS)/release_1_0_layout.log 2>&1 || { tail -20 $(SIGNOFF_LOGS)/release_1_0_layout.log; exit 1; }
+	@jobs=$$(( ($(SIGNOFF_CORES) + 3) / 4 )); \
+	echo "four levels side by side, $$jobs parallel checks each, $$(date '+%H:%M:%S')"; \
+	for entry in $(SIGNOFF_LEVELS); do \
+	  level=$${entry%%:*}; target=$${entry#*:}; \
+	  ( start=$$SECONDS; \
+	    $(MAKE) --no-print-directory $$target SIGNOFF_JOBS=$$jobs > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	    status=$$?; echo $$status > $(SIGNOFF_LOGS)/$$level.status; \
+	    echo "$$level finished with status $$status after $$(( (SECONDS - start) / 60 )) min, $$(date '+%H:%M:%S')" ) & \
+	done; \
+	wait; \
+	failed=0; \
+	for entry in $(SIGNOFF_LEVELS); do \
+	  level=$${entry%%:*}; \
+	  case $$level in \
+	    dpde) echo "release 1.0 (dpde):" ;; \
+	    eco) echo "release 1.1 (ECO, dpde_eco):" ;; \
+	    fast) echo "release 1.2 (speed grade, dpde_fast):" ;; \
+	    spare) echo "release 1.3 (spare cells, dpde_spare):" ;; \
+	  esac; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A) |^ +(fail|pass) |^SIGNOFF|^own checks|^make' $(SIGNOFF_LOGS)/$$level.log; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 ] || failed=1; \
+	done; \
 	exit $$failed
 else
 signoff: signoff-level

@@ -4,7 +4,9 @@
 # sign-off and the floorplan check, then release 1.1's patched sources with
 # its configuration's lock, design and bench checks, and the speed grade's
 # lock, design and bench checks and its flow through placement with the same
-# checks. Every step runs unless a step it needs has failed; the last line
+# checks, and the spare cell layout's lock and design checks and its flow
+# through placement with the same checks (its bench is release 1.1's, which
+# the release 1.1 step already runs). Every step runs unless a step it needs has failed; the last line
 # counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -57,6 +59,12 @@ step fast-placement "fast-design" make fast-place
 step fast-equivalence "fast-placement" make fast-equivalence
 step fast-signoff-early "fast-placement" make fast-early
 step fast-floorplan-targets "fast-placement" make fast-check-floorplan
+step spare-check-tests "" python3 tests/unit/spares/test_spares.py
+step spare-signoff-quick "eco-sources" signoff run -j 4 signoff/dpde_spare.toml --only lock,design --out build/signoff/dpde_spare_ci
+step spare-placement "eco-sources" make spare-place
+step spare-equivalence "spare-placement" make spare-equivalence
+step spare-signoff-early "spare-placement" make spare-early
+step spare-floorplan-targets "spare-placement" make spare-check-floorplan
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
