@@ -23,9 +23,12 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_def $build_dir/6_final.def
+
+# The parasitics come first: the port budgets count from the register
+# nearest the mean clock arrival, which the constraints pick when read.
+read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
 read_sdc $sdc
-read_spef $build_dir/6_final.spef
 
 set report $report_dir/6_timing_${mode}_$corner.rpt
 tee -file $report {report_worst_slack -max -digits 1}
