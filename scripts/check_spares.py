@@ -5,9 +5,8 @@ import argparse
 import re
 import sys
 from collections import Counter
+from math import inf
 from pathlib import Path
-
-import numpy as np
 
 PREFIX = "spare_"
 SHOWN = 10
@@ -611,22 +610,14 @@ def check_distances(table, netlist, groups, report):
     if not registers:
         item.fail("no registers in the layout")
         return item
-    points = np.array([place for _, place in registers])
-
     limit = table["limit"]
     nearest = {}
     for name, places in types.items():
         if not places:
             item.fail(f"no spare {name} in the layout")
-            nearest[name] = np.full(len(registers), np.inf)
+            nearest[name] = [inf] * len(registers)
             continue
-        spots = np.array(places)
-        distance = np.full(len(registers), np.inf)
-        for start in range(0, len(spots), 256):
-            chunk = spots[start:start + 256]
-            span = np.abs(points[:, None, 0] - chunk[None, :, 0]) + np.abs(points[:, None, 1] - chunk[None, :, 1])
-            distance = np.minimum(distance, span.min(axis=1))
-        nearest[name] = distance
+        nearest[name] = [min(abs(x - sx) + abs(y - sy) for sx, sy in places) for _, (x, y) in registers]
 
     # each register to the first region of the table that holds it
     home = []
@@ -645,8 +636,8 @@ def check_distances(table, netlist, groups, report):
     report.append(f"{'type':26s}{'spares':>7s}{'worst':>9s}{'over':>6s}  register")
     worst = (-1.0, None, None)
     for name, distance in nearest.items():
-        index = int(np.argmax(distance))
-        over = int(np.sum(distance > limit))
+        index = max(range(len(distance)), key=distance.__getitem__)
+        over = sum(1 for value in distance if value > limit)
         report.append(f"{name:26s}{len(types[name]):7d}{distance[index]:9.2f}{over:6d}  {registers[index][0]}")
         if over:
             item.fail(f"{over} registers farther than {limit:g} um from a spare {name}, "
