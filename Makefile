@@ -158,6 +158,13 @@ measure: $(BUILD)/6_final.def core-skew hold-share vt-share
 	@$(call measure_layout,scripts/hold_classes.tcl,6_hold_classes)
 	@cat $(BUILD)/reports/6_hold_classes.txt
 
+# worst setup slack at SS by path class with the core clock at PERIOD (ps),
+# on sign-off's extraction where TIMING_SPEF names it
+period-classes: $(BUILD)/6_final.def
+	@DPDE_CLK_PERIOD=$(PERIOD) CLASSES_OUT=$(BUILD)/reports/6_period_classes_$(PERIOD).txt $(if $(TIMING_SPEF),TIMING_SPEF=$(TIMING_SPEF)) \
+	  $(call measure_layout,scripts/period_classes.tcl,6_period_classes)
+	@cat $(BUILD)/reports/6_period_classes_$(PERIOD).txt
+
 # the specification's targets that sign-off does not measure, one each
 core-skew: $(BUILD)/6_final.def
 	@$(call measure_layout,scripts/core_skew.tcl,6_core_skew)
