@@ -31,6 +31,7 @@ def read_table(path):
     regions = {}
     groups = []
     limit = None
+    clock_limits = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -50,6 +51,8 @@ def read_table(path):
                 groups.append((words[1], float(words[2]), float(words[3])))
             elif words[:2] == ["limit", "distance"] and len(words) == 3 and limit is None:
                 limit = float(words[2])
+            elif words[0] == "limit" and words[1].startswith("distance_") and len(words) == 3:
+                clock_limits[words[1][len("distance_"):]] = float(words[2])
             else:
                 raise ValueError
         except ValueError:
@@ -66,7 +69,7 @@ def read_table(path):
             raise SpareError(f"{path}: a group in the unknown region {region}")
         numbered.append({"name": f"{region}_{index[region]}", "region": region, "aim": (x, y)})
         index[region] += 1
-    return {"kinds": kinds, "regions": regions, "groups": numbered, "limit": limit}
+    return {"kinds": kinds, "regions": regions, "groups": numbered, "limit": limit, "clock_limits": clock_limits}
 
 
 # cell library
@@ -285,6 +288,37 @@ class Netlist:
             if net is None:
                 raise SpareError(f"{instance} has an open input")
         raise SpareError(f"net {net} is more than {TRACE_DEPTH} stages from a port")
+
+    def clock(self, instance, known):
+        """Clock port of a register, through buffers, inverters and clock
+        gates, or None; known caches it by net."""
+        net = self.net(instance, "CLK")
+        seen = []
+        for _ in range(TRACE_DEPTH):
+            if net is None:
+                break
+            if net in known:
+                break
+            seen.append(net)
+            drivers = self.drivers(net)
+            if len(drivers) != 1:
+                break
+            driver, pin = drivers[0]
+            if driver == "PIN":
+                known[net] = pin
+                break
+            master_name = self.components[driver]["master"]
+            master = self.master(driver)
+            if master_name.startswith("ICG"):
+                net = self.net(driver, "CLK")
+            elif is_stage(master):
+                net = self.net(driver, inputs(master)[0])
+            else:
+                break
+        port = known.get(net)
+        for item in seen:
+            known[item] = port
+        return port
 
     def box(self, instance):
         cell = self.components[instance]
@@ -580,8 +614,9 @@ def check_distances(table, netlist, groups, report):
         box = netlist.box(instance)
         return ((box[0] + box[2]) / 2 / scale, (box[1] + box[3]) / 2 / scale) if box else None
 
-    # spare positions by type: every flop, and each gate master
-    types = {"flop": []}
+    # spare positions by type: flops by clock, and each gate master
+    clocks = {}
+    types = {}
     for mix in table["kinds"].values():
         for master in mix:
             if master in netlist.masters and not is_register(netlist.masters[master]) and not is_tie(netlist.masters[master]):
@@ -593,7 +628,8 @@ def check_distances(table, netlist, groups, report):
         if place is None:
             continue
         if is_register(master):
-            types["flop"].append(place)
+            clock = netlist.clock(instance, clocks)
+            types.setdefault(f"flop on {clock}", []).append(place)
         elif master_name in types:
             types[master_name].append(place)
 
@@ -606,22 +642,33 @@ def check_distances(table, netlist, groups, report):
             if place is None:
                 item.fail(f"register {instance} is not placed")
                 continue
-            registers.append((instance, place))
+            registers.append((instance, place, netlist.clock(instance, clocks)))
     if not registers:
         item.fail("no registers in the layout")
         return item
     limit = table["limit"]
+    unclocked = [name for name, _, clock in registers if clock is None]
+    if unclocked:
+        item.fail(f"{len(unclocked)} registers with no clock port found, first {unclocked[0]}")
+
+    # A register needs a spare flop of its own clock, and a spare of every
+    # gate type; each type has its limit.
+    limits = {}
     nearest = {}
     for name, places in types.items():
+        clock = name[len("flop on "):] if name.startswith("flop on ") else None
+        limits[name] = table["clock_limits"].get(clock, limit) if clock else limit
         if not places:
             item.fail(f"no spare {name} in the layout")
-            nearest[name] = [inf] * len(registers)
-            continue
-        nearest[name] = [min(abs(x - sx) + abs(y - sy) for sx, sy in places) for _, (x, y) in registers]
+        nearest[name] = [(min(abs(x - sx) + abs(y - sy) for sx, sy in places) if places else inf)
+                         if clock is None or register_clock == clock else None
+                         for _, (x, y), register_clock in registers]
+    for clock in sorted({clock for _, _, clock in registers if clock} - {name[len("flop on "):] for name in types if name.startswith("flop on ")}):
+        item.fail(f"no spare flop on {clock}")
 
     # each register to the first region of the table that holds it
     home = []
-    for _, (x, y) in registers:
+    for _, (x, y), _ in registers:
         for region, data in table["regions"].items():
             x0, y0, x1, y1 = data["box"]
             if x0 <= x <= x1 and y0 <= y <= y1:
@@ -630,20 +677,23 @@ def check_distances(table, netlist, groups, report):
         else:
             home.append("outside")
 
-    report.append(f"Distance from each of {len(registers)} registers to the nearest spare of each type (um, "
-                  f"centre to centre, limit {limit:g})")
+    report.append(f"Distance from each of {len(registers)} registers to the nearest spare of each type, "
+                  f"flops of the register's own clock (um, centre to centre)")
     report.append("")
-    report.append(f"{'type':26s}{'spares':>7s}{'worst':>9s}{'over':>6s}  register")
-    worst = (-1.0, None, None)
+    report.append(f"{'type':26s}{'limit':>7s}{'spares':>7s}{'worst':>9s}{'over':>6s}  register")
+    worst = {}
     for name, distance in nearest.items():
-        index = max(range(len(distance)), key=distance.__getitem__)
-        over = sum(1 for value in distance if value > limit)
-        report.append(f"{name:26s}{len(types[name]):7d}{distance[index]:9.2f}{over:6d}  {registers[index][0]}")
+        measured = [index for index, value in enumerate(distance) if value is not None]
+        if not measured:
+            continue
+        index = max(measured, key=distance.__getitem__)
+        over = sum(1 for position in measured if distance[position] > limits[name])
+        report.append(f"{name:26s}{limits[name]:7g}{len(types[name]):7d}{distance[index]:9.2f}{over:6d}  {registers[index][0]}")
         if over:
-            item.fail(f"{over} registers farther than {limit:g} um from a spare {name}, "
+            item.fail(f"{over} registers farther than {limits[name]:g} um from a spare {name}, "
                       f"worst {registers[index][0]} at {distance[index]:.2f} um")
-        if distance[index] > worst[0]:
-            worst = (float(distance[index]), name, index)
+        if limits[name] not in worst or distance[index] > worst[limits[name]][0]:
+            worst[limits[name]] = (float(distance[index]), name, index)
     report.append("")
     report.append("Worst by region of the register (the first region of the table that holds it)")
     report.append("")
@@ -652,11 +702,12 @@ def check_distances(table, netlist, groups, report):
         members = [index for index, name in enumerate(home) if name == region]
         if not members:
             continue
-        best = max(((float(nearest[name][index]), name, index) for name in nearest for index in members))
+        best = max(((float(nearest[name][index]), name, index) for name in nearest for index in members
+                    if nearest[name][index] is not None))
         report.append(f"{region:16s}{len(members):10d}{best[0]:9.2f}  {best[1]:26s}{registers[best[2]][0]}")
     report.append("")
-    item.summary = (f"worst {worst[0]:.2f} um (limit {limit:g}) of {len(registers)} registers, "
-                    f"from {registers[worst[2]][0]} to a spare {worst[1]}")
+    item.summary = "; ".join(f"worst {value:.2f} um (limit {bound:g}) from {registers[index][0]} to a spare {name}"
+                             for bound, (value, name, index) in sorted(worst.items())) + f", {len(registers)} registers"
     return item
 
 

@@ -93,7 +93,7 @@ def good_layout():
     place("spare_tap_0_TIELOx1_0", "TIELOx1", 45.738, 10.0, "FIXED", "FS")
     place("spare_tap_0_TIEHIx1_0", "TIEHIx1", 45.9, 10.0, "FIXED", "FS")
     place(REG_A, "SDFHx1", 5.0, 5.0)
-    place(REG_B, "SDFHx1", 50.0, 5.0)
+    place(REG_B, "SDFHx1", 24.0, 5.0)
     place("u_tap.state", "DFFASRHQNx1", 40.0, 15.0)
     place("u_core.next", "INVx1", 20.0, 5.0)
     place("hold1", "BUFx2", 8.0, 9.0)
@@ -251,7 +251,14 @@ class SpareCheckTest(unittest.TestCase):
     def test_register_too_far(self):
         layout = good_layout()
         layout["components"][r"u_core.far\[3\]$_DFF_P_"] = ["SDFHx1_ASAP7_75t_L", "PLACED", 28.0, 19.5, "N"]
-        self.assert_fails_on(layout, "distance", "farther than 25 um from a spare flop, worst u_core.far[3]$_DFF_P_ at 25.53 um")
+        layout["nets"]["clknet_leaf_0_clk"].append((r"u_core.far\[3\]$_DFF_P_", "CLK"))
+        self.assert_fails_on(layout, "distance", "farther than 25 um from a spare INVx1_ASAP7_75t_L, worst u_core.far[3]$_DFF_P_ at")
+
+    def test_register_far_from_a_flop_of_its_clock(self):
+        layout = good_layout()
+        layout["components"][r"u_core.near_tap\[0\]$_DFF_P_"] = ["SDFHx1_ASAP7_75t_L", "PLACED", 40.0, 5.0, "N"]
+        layout["nets"]["clknet_leaf_0_clk"].append((r"u_core.near_tap\[0\]$_DFF_P_", "CLK"))
+        self.assert_fails_on(layout, "distance", "from a spare flop on clk, worst u_core.near_tap[0]$_DFF_P_ at")
 
     def test_flop_on_port_beside_its_tree(self):
         layout = good_layout()
@@ -261,7 +268,7 @@ class SpareCheckTest(unittest.TestCase):
     def test_flop_on_wrong_clock(self):
         layout = good_layout()
         move_pin(layout, "spare_tap_0_DFFASRHQNx1_0", "CLK", "clknet_leaf_0_clk")
-        self.assert_fails_on(layout, "clocks", "group tap_0 flops take clk, the table tck in turn")
+        self.assert_fails_on(layout, "clocks", "group tap_0 flops take clk, the table tck in turn", also=("distance",))
 
     def test_flop_on_inverted_clock(self):
         layout = good_layout()
