@@ -82,12 +82,15 @@ tap-table:
 # Each check prints its verdict line and keeps its output in
 # build/dpde/handoff_check; the target fails when any check fails.
 # A later layout that must drop into release 1.0's place names release
-# 1.0's LEF as LEF_REFERENCE, and its pins and size are compared with it.
+# 1.0's LEF as LEF_REFERENCE; its pins and size are compared with it, and
+# the whole file must be the same.
 HANDOFF_CHECK := $(BUILD)/handoff_check
 handoff-check: $(HANDOFF_FILES)
 	@mkdir -p $(HANDOFF_CHECK)
 	@failed=0; \
 	$(if $(LEF_REFERENCE),$(PYTHON) scripts/check_lef_pins.py $(LEF_REFERENCE) $(HANDOFF)/dpde.lef || failed=1;) \
+	$(if $(LEF_REFERENCE),if cmp -s $(LEF_REFERENCE) $(HANDOFF)/dpde.lef; then echo "PASS lef equal: byte for byte $(LEF_REFERENCE)"; \
+	  else echo "FAIL lef equal: differs from $(LEF_REFERENCE)"; failed=1; fi;) \
 	$(PYTHON) scripts/check_liberty.py --flat-timer tools/flat_timing.sh --handoff $(HANDOFF) --build $(BUILD) \
 	  --work $(HANDOFF_CHECK)/liberty --modes $(MODES) || failed=1; \
 	$(PYTHON) scripts/check_lef.py $(HANDOFF)/dpde.lef $(BUILD)/6_final.def || failed=1; \
