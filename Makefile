@@ -128,6 +128,13 @@ $(BUILD)/6_final.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
 $(BUILD)/6_final.def: $(BUILD)/6_final.hash
 	$(call layout,final,6_final)
 
+# a metal-only ECO: the spare cells of METAL_ECO_START rewired as
+# METAL_ECO_EDITS lists, routed again in BUILD (spare.mk's metal-trial)
+metal-eco:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	METAL_ECO_START=$(METAL_ECO_START) METAL_ECO_EDITS=$(METAL_ECO_EDITS) $(call layout,metal_eco,6_metal_eco)
+	@grep -E '^metal ECO' $(BUILD)/logs/6_metal_eco.log
+
 # GDS: the final DEF with the cells' own layouts, streamed by KLayout
 $(BUILD)/6_gds.hash: $(BUILD)/6_final.def
 $(BUILD)/6_gds.hash: STAGE_INPUTS = $(BUILD)/6_final.def scripts/merge_gds.py flow/settings.tcl

@@ -4,7 +4,7 @@
 # run for it in build/dpde_spare with the settings variant and the spare
 # table. Included at the end of the Makefile.
 
-.PHONY: spare-list
+.PHONY: spare-list metal-trial
 
 SPARE_BUILD := build/dpde_spare
 SPARE_GROUPS := flow/spare_groups.txt
@@ -37,3 +37,13 @@ $(HANDOFF)/dpde_spares.csv: $(BUILD)/6_final.def $(BUILD)/scan_chains.txt $(SPAR
 
 spare-list: $(HANDOFF)/dpde_spares.csv
 endif
+
+# A trial of the metal-only ECO procedure on the spare layout: the edits of
+# eco/metal_trial.txt in build/dpde_metal_trial, and sign-off's frozen,
+# equivalence and structure checks of the result against the layout.
+METAL_TRIAL := build/dpde_metal_trial
+metal-trial: spare-final
+	@$(MAKE) --no-print-directory BUILD=$(METAL_TRIAL) FLOW_VARIANT=spare SPARE_TABLE=$(SPARE_GROUPS) \
+	  METAL_ECO_START=$(SPARE_BUILD)/6_final.odb METAL_ECO_EDITS=eco/metal_trial.txt metal-eco
+	signoff run -j $(SIGNOFF_JOBS) eco/metal_trial.toml --only frozen,equiv,structure --out build/signoff/dpde_metal_trial \
+	  > $(METAL_TRIAL)/logs/signoff.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|ERROR) |^ +(pass|fail) |^figures|^SIGNOFF' $(METAL_TRIAL)/logs/signoff.log; exit $$status
