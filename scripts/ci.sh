@@ -5,8 +5,9 @@
 # its configuration's lock, design and bench checks, and the speed grade's
 # lock, design and bench checks and its flow through placement with the same
 # checks, and the spare cell layout's lock and design checks and its flow
-# through placement with the same checks (its bench is release 1.1's, which
-# the release 1.1 step already runs). Every step runs unless a step it needs has failed; the last line
+# through placement with its equivalence and floorplan check. Its bench is
+# release 1.1's, which that step already runs, and its early sign-off is
+# left to make signoff, which keeps CI within 20 minutes. Every step runs unless a step it needs has failed; the last line
 # counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -63,7 +64,6 @@ step spare-check-tests "" python3 tests/unit/spares/test_spares.py
 step spare-signoff-quick "eco-sources" signoff run -j 4 signoff/dpde_spare.toml --only lock,design --out build/signoff/dpde_spare_ci
 step spare-placement "eco-sources" make spare-place
 step spare-equivalence "spare-placement" make spare-equivalence
-step spare-signoff-early "spare-placement" make spare-early
 step spare-floorplan-targets "spare-placement" make spare-check-floorplan
 
 echo "$passed passed, $failed failed"
