@@ -62,3 +62,24 @@ dpde_fast,setup_slack_ns,0.031272
 dpde_fast,synth_cells,39668
 dpde_fast,timed_endpoints,72449
 dpde_fast,wire_length_um,369331
+dpde_spare,bench_accum_from_ns,45819
+dpde_spare,bench_accum_to_ns,80511
+dpde_spare,bench_capture_cycles,36889
+dpde_spare,bench_load_cycles,579
+dpde_spare,bench_shift_from_ns,781
+dpde_spare,bench_shift_to_ns,30781
+dpde_spare,bench_solve_cycles,36452
+dpde_spare,cell_area_um2,6637.92
+dpde_spare,core_area_um2,28406.5
+dpde_spare,die_area_um2,29160
+dpde_spare,excepted_endpoints,2548
+dpde_spare,exceptions,13
+dpde_spare,hold_slack_ns,0.005916
+dpde_spare,max_delays_ns,10.943
+dpde_spare,multicycles,3
+dpde_spare,period_ns,0.943
+dpde_spare,power_mw,110.005
+dpde_spare,setup_slack_ns,0.038538
+dpde_spare,synth_cells,39171
+dpde_spare,timed_endpoints,72851
+dpde_spare,wire_length_um,374102
