@@ -268,3 +268,100 @@ sign-off, as the plan's scaling predicts), the SLVT share, the hold buffer
 share, the core skew, the chains (lengths, lockup latches, no part ending
 on a synchronizer's first stage, the table against the netlist), the
 crossings at 833 ps, ``capture_cycles`` and the BIST length.
+
+Spare cells (release 1.3)
+=========================
+
+The plan's section "Spare cells (release 1.3)" was read against the
+requirements by a reviewer who had no part in it, with the layout of run
+14 and its sign-off at hand. The reviewer read cases through the plan for
+the pins and outline, the spare area, the metal-only ECO procedure, scan,
+hold at FF, the IR drop and the spares in sign-off's checks.
+
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| id  | severity | failing case                       | fix                                | covered by               |
++=====+==========+====================================+====================================+==========================+
+| P1  | high     | The metal-only ECO has never been  | In part. ``flow/metal_eco.tcl``    | run 17 (``make           |
+|     |          | run, and its step 2 (a minimal     | rewires spares on the routed       | spare-metal-trial``:     |
+|     |          | patch from the patched netlist)    | database and routes the touched    | frozen, equivalence and  |
+|     |          | has no script. Release 1.1 placed  | nets, and a trial change passed    | structure); step 2 and a |
+|     |          | 241 repair buffers and 491 SLVT    | the frozen check. Step 2 has no    | change of release 1.1's  |
+|     |          | cells, against 48 spare BUFx4 and  | script yet, so the spares'         | size stay open (README,  |
+|     |          | no SLVT spare.                     | sufficiency is still an estimate.  | section Open)            |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| P2  | high     | Release 1.3's LEF blocked M2 to M7 | The abstract blocks every layer    | hand-off check ``lef     |
+|     |          | where its own wires run, up to     | below the mesh over the whole die  | equal`` (whole LEF       |
+|     |          | 4,831 um2 of M7 more than release  | (``flow/abstract.tcl``), so all    | against release 1.0's),  |
+|     |          | 1.0's, so a chip routed over       | four layouts give the same LEF     | run 16                   |
+|     |          | release 1.0 would short when 1.3   | byte for byte; release 1.0's LEF   |                          |
+|     |          | dropped in. ``lef_pins`` compares  | is issued again that way.          |                          |
+|     |          | pins only.                         |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| P3  | medium   | The distance check counted any     | The check measures a register's    | ``spare_cells`` (fails   |
+|     |          | spare flop, so Gram port registers | distance to spare flops of its own | on run 14's layout, 30.8 |
+|     |          | were 30.8 um from a ``clk`` flop   | clock (``tck`` within 200 um); a   | um), run 16              |
+|     |          | while a TAP ``tck`` flop counted.  | datapath group and a ``clk`` flop  |                          |
+|     |          |                                    | in each TAP group close the gap.   |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| P4  | medium   | The flow's hold ECO adds buffers   | The plan's procedure runs its own  | plan, section Metal-only |
+|     |          | and moves cells, which breaks      | layout script on the database,     | ECO                      |
+|     |          | ``base_layers``; odb refuses to    | clears do-not-touch on the chosen  |                          |
+|     |          | rewire a do-not-touch spare.       | spares only, runs no repair stage, |                          |
+|     |          |                                    | and sets goals of zero added,      |                          |
+|     |          |                                    | removed, moved and resized cells.  |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| P5  | medium   | A new solver register on an        | The plan adds a hold path on D     | plan, sections Clocks    |
+|     |          | ungated spare flop keeps capturing | under the gate's enable (two       | and Spread               |
+|     |          | while the solver's clock gate is   | gates) and counts it in the        |                          |
+|     |          | closed.                            | solver region's capacity.          |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| P6  | low      | The planned frozen check would not | ``clock_tree`` joins the kept      | plan, section Metal-only |
+|     |          | see a new clock branch.            | items, and goals hold the cell     | ECO                      |
+|     |          |                                    | figures at zero.                   |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| P7  | low      | A spare flop that ends a chain's   | The plan forbids such a spare as a | plan, section Scan       |
+|     |          | clock part must not become a       | synchronizer's first stage; the    | chains                   |
+|     |          | synchronizer's first stage.        | chain definition shows part ends.  |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| P8  | low      | The spares' tied inputs and open   | The plan and the integration notes | integration notes,       |
+|     |          | outputs are faults that no         | say so for the test team.          | section Spare cells      |
+|     |          | pattern reaches.                   |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| P9  | low      | Figures and citations: no run      | Corrected; the figures are run     | run record of runs 13 to |
+|     |          | record of the layouts, the TAP has | 16's.                              | 16                       |
+|     |          | 158 flops, not 156, and one grid   |                                    |                          |
+|     |          | place was unexplained.             |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+
+The reviewer also took the project's unit tests of ``scripts/check_spares.py``
+to be out of scope. They stay: every check the project writes must be seen
+to fail on a bad input, and those tests plant each fault once. The group,
+cell and area counts, the clock sinks, the chain lengths, the macro clock
+leads, pins and outline, and the fit of release 1.1's ten new registers
+were recomputed by the reviewer and agreed with the plan.
+
+The review of release 1.2 found three more items, which release 1.3 covers:
+
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| id  | severity | failing case                       | fix                                | covered by               |
++=====+==========+====================================+====================================+==========================+
+| Q1  | medium   | The speed grade's macro clock      | The tree stage of ``dpde_spare``   | ``reports/4_cts_macro_   |
+|     |          | buffers lead by only 13.8 ps       | takes the aim again after the      | clock.rpt`` of run 16    |
+|     |          | (capture PA7), because the aim was | buffers load the tree, tries each  | (32.3 to 51.2 ps), and   |
+|     |          | taken before their load moved the  | macro's nets with the others in    | sign-off's hold at every |
+|     |          | registers and all 14 moved at      | place and pads early macros with   | macro pin                |
+|     |          | once.                              | delay cells (plan, section Macro   |                          |
+|     |          |                                    | clock leads).                      |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| Q2  | low      | The shortest period is taken from  | ``make period-classes`` times each | README, section Targets  |
+|     |          | the worst internal path, while the | class at another period; the DFE   | and results              |
+|     |          | DFE, register port and TAP budgets | classes lose 0.97 ps per ps as the |                          |
+|     |          | are absolute.                      | internal paths do, and none sets   |                          |
+|     |          |                                    | the period.                        |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| Q3  | medium   | The release run of three layouts   | ``make signoff`` signs the four    | run record of run 18     |
+|     |          | took 3 h 36 min on a slower        | levels off side by side, sharing   |                          |
+|     |          | machine, and a fourth, signed off  | the cores, with a log for each.    |                          |
+|     |          | in turn, would bring it near five  |                                    |                          |
+|     |          | hours.                             |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+

@@ -382,6 +382,60 @@ bumps has 0.6 points less of the 3% on VSS than with release 1.0. The
 workload's worst pin is the solver macro on both rails, as in release 1.0.
 These figures are estimates, as release 1.0's (section Estimates).
 
+Spare cells (release 1.3)
+=========================
+
+Release 1.3, ``dpde_spare``, has release 1.1's function at 943 ps and
+carries 950 spare cells in 48 groups, so that the next change to its
+function can be a metal-only ECO. It drops into the place of release 1.0
+unchanged. Since release 1.3 every release's LEF blocks each layer below
+the M8/M9 mesh over the whole die, so the four layouts have the same LEF
+byte for byte, which the hand-off check ``lef equal`` shows against
+release 1.0's. The chip routes nothing over the block below M8. Release
+1.0's LEF is issued again in that form, and a chip routed against the
+earlier LEF, which left parts of M2 to M7 free, must be checked against
+it. The chip team changes:
+
+- the timing models, SDC and SPEF, which ``make spare-handoff`` writes into
+  ``build/dpde_spare/handoff`` under release 1.0's names;
+- the chain definition ``dpde_scan.json``: the chains hold 466 or 467
+  flops (7,464 in all), 80 of them spare flops, with 5 lockup latches, and
+  their order is the layout's own. Scan pins and TAP instructions are
+  release 1.0's.
+
+The test team should know that a spare flop shifts like any other but
+captures 0, since its D input is tied low, and that the tied inputs and
+open outputs of the 816 spare gates and the four unscanned TAP spares are
+faults that no pattern can reach (about 1.9% of the cells).
+
+Sign-off's mean clock arrival over each clock's registers (run 16), the
+same in all four modes:
+
++-------------+----------+----------+----------+
+| clock       | SS       | TT       | FF       |
++=============+==========+==========+==========+
+| ``clk``     | 223.8 ps | 164.0 ps | 131.3 ps |
++-------------+----------+----------+----------+
+| ``reg_clk`` | 216.1 ps | 159.9 ps | 126.8 ps |
++-------------+----------+----------+----------+
+| ``tck``     | 192.0 ps | 143.7 ps | 116.5 ps |
++-------------+----------+----------+----------+
+
+A DFE flop balanced to release 1.0's ``clk`` insertion is within a few
+picoseconds of it. Sign-off gave 110.0 mW on the workload (macros
+92.4 mW, combinational 8.8 mW, sequential 5.8 mW, clock 3.0 mW) with a
+static drop of 1.37% (9.6 mV) on VDD and 1.67% (11.7 mV) on VSS, both at
+the solver macro, and 46.8 mW in scan shift with 0.50% and 0.77%. These
+are release 1.1's figures within 0.1 mW, and estimates as release 1.0's
+(section Estimates). The spares switch only with their clocks and scan
+paths, and their share of the power was not measured apart.
+
+The spare list ``dpde_spares.csv`` is for the ECO team. It gives one row
+per spare cell: instance, master, group, region, the lower left corner in
+um, the orientation, and for a flop its clock and its chain and position.
+A metal-only ECO takes its cells from it by the procedure of the plan
+(section "Spare cells (release 1.3)", Metal-only ECO).
+
 Hand-off views
 ==============
 
@@ -421,6 +475,9 @@ and the committed constraints and sources.
 +-----------------------------+-------------------------------+------------------------------------------+
 | ``dpde_tap.json``           | TAP instruction list          | the chip's TAP network and the BIST      |
 |                             |                               | test program                             |
++-----------------------------+-------------------------------+------------------------------------------+
+| ``dpde_spares.csv``         | spare cell list (release 1.3  | the metal-only ECOs of later releases    |
+|                             | only)                         |                                          |
 +-----------------------------+-------------------------------+------------------------------------------+
 
 The ASAP7 kit has a single set of extraction rules, so the two SPEF files

@@ -1211,3 +1211,511 @@ same ratio: release 1.0's 1.37% on VDD and 1.67% on VSS would become about
 grid below the mesh is therefore release 1.0's. Sign-off of run 10 gave
 124.4 mW and 1.55% (10.8 mV) on VDD and 1.89% (13.3 mV) on VSS, both at the
 solver macro, and 51.7 mW with 0.55% and 0.86% in scan shift.
+
+Spare cells (release 1.3)
+=========================
+
+Release 1.3, ``dpde_spare``, carries groups of spare cells so that the next
+functional change can be made as a metal-only ECO. Its function is release
+1.1's, that is release 1.0's RTL with the abort patch as ``make eco-tree``
+builds it. It is synthesized and laid out anew at 943 ps in release 1.0's
+outline, with the same pins, macros and mesh. ``spare.mk`` runs release
+1.0's layout scripts in ``build/dpde_spare`` with the settings of
+``flow/settings_spare.tcl``. As in the speed grade, the chains are walked
+again by clock leaf and the scan pins stand where release 1.0 has them. The
+spare table ``flow/spare_groups.txt`` gives the masters of each kind of
+group, the regions, the aimed centre of every group and the distance limit.
+Four layouts led to the table as it stands (run record "Runs 13 to 17:
+release 1.3's layouts and the metal-only trial"), and this section gives
+the figures of the last, run 16.
+
+Release 1.1 as the example
+--------------------------
+
+The only functional change that this block has had so far is the abort of
+release 1.1 (run record "Run 07: release 1.1 as a functional ECO"), so we
+size the spares from it. Synthesis of the patched RTL gave 39,171 cells
+against release 1.0's 38,941, which is 230 more, 10 of them flops. Synthesis
+also maps unchanged logic a little differently from run to run. The Gram
+lanes gained 120 cells and the reflection lanes 38, although their RTL is
+the same. The change itself is therefore best seen in the six units whose
+logic the patch changes (control, register block, solver, accumulation
+sequencer, coefficient link and capture). Counted by function family in
+the two synthesized netlists, with every Vt and drive together:
+
++----------------------------------------+-------------+----------------+
+| family                                 | whole block | changed units  |
++========================================+=============+================+
+| inverters                              | +131        | +51            |
++----------------------------------------+-------------+----------------+
+| NAND, NOR                              | +105        | +52            |
++----------------------------------------+-------------+----------------+
+| AND, OR                                | +72         | +20            |
++----------------------------------------+-------------+----------------+
+| AOI, OAI and other inverting complex   | +58         | +36            |
+| gates                                  |             |                |
++----------------------------------------+-------------+----------------+
+| XOR, XNOR                              | +14         | +11            |
++----------------------------------------+-------------+----------------+
+| flops                                  | +10         | +10            |
++----------------------------------------+-------------+----------------+
+| buffers                                | -15         | -5             |
++----------------------------------------+-------------+----------------+
+| full and half adders, majority gates   | -22         | -11            |
++----------------------------------------+-------------+----------------+
+| AO, OA                                 | -123        | -36            |
++----------------------------------------+-------------+----------------+
+| total                                  | +230        | +128           |
++----------------------------------------+-------------+----------------+
+
+The section "Abort (release 1.1)" names 57 registers whose next state
+changes. The ECO rebuilt 89, because the 32 bits of the host read data in
+the control unit change too, and 10 of the 89 are new. For each of them
+``scripts/eco_cones.py`` copied the whole new fan-in cone out of the patched
+netlist, 756 gates in all, and the ECO removed the 210 gates that had fed
+only the old next states. The new cells of release 1.1's final layout (those
+that are not in its list of release cells) came out as below. The last
+column gives the range from the 10th to the 90th percentile of the new
+cells' centres.
+
++-----------------------+-----------+---------------+-----------+-----------------------------+
+| unit                  | registers | new flops     | new cells | placed at (um)              |
+|                       | rebuilt   |               |           |                             |
++=======================+===========+===============+===========+=============================+
+| control               | 50        | 2, ``clk``    | 127       | x 37 to 58, y 115 to 124    |
++-----------------------+-----------+---------------+-----------+-----------------------------+
+| register block        | 10        | 1, ``reg_clk``| 87        | x 30 to 38, y 128 to 132    |
++-----------------------+-----------+---------------+-----------+-----------------------------+
+| solver                | 15        |               | 448       | x 158 to 167, y 91 to 102   |
++-----------------------+-----------+---------------+-----------+-----------------------------+
+| accumulation          | 9         | 7, ``clk``    | 46        | x 55 to 71, y 87 to 115     |
+| sequencer             |           |               |           |                             |
++-----------------------+-----------+---------------+-----------+-----------------------------+
+| coefficient link      | 4         |               | 11        | x 129 to 199, y 57 to 86    |
++-----------------------+-----------+---------------+-----------+-----------------------------+
+| capture               | 1         |               | 12        | x 61 to 68, y 53 to 96      |
++-----------------------+-----------+---------------+-----------+-----------------------------+
+| datapath and top      |           |               | 35        |                             |
+| level connections     |           |               |           |                             |
++-----------------------+-----------+---------------+-----------+-----------------------------+
+| buffers of the ECO's  |           |               | 241       | x 54 to 166, y 90 to 116    |
+| repair                |           |               |           |                             |
++-----------------------+-----------+---------------+-----------+-----------------------------+
+| total                 | 89        | 10            | 1,007     |                             |
++-----------------------+-----------+---------------+-----------+-----------------------------+
+
+The control unit, register block and solver landed where the section Bands
+places them. In the regions of the spare table, 280 of the 1,007 cells fall
+in ``north_west``, 534 in ``solver``, 6 in ``link`` and 49 in ``tap`` (25 of
+them the sequencer's, with its seven new flops), and 138 elsewhere.
+
+The copied gates are mostly small inverting gates:
+
++--------------------------------------+-------+--------+
+| family                               | gates | share  |
++======================================+=======+========+
+| INV                                  | 171   | 22.6%  |
++--------------------------------------+-------+--------+
+| NAND2                                | 98    | 13.0%  |
++--------------------------------------+-------+--------+
+| NOR2                                 | 77    | 10.2%  |
++--------------------------------------+-------+--------+
+| OAI22                                | 43    | 5.7%   |
++--------------------------------------+-------+--------+
+| OAI32                                | 39    | 5.2%   |
++--------------------------------------+-------+--------+
+| OR2                                  | 34    | 4.5%   |
++--------------------------------------+-------+--------+
+| AOI21                                | 26    | 3.4%   |
++--------------------------------------+-------+--------+
+| NOR3                                 | 26    | 3.4%   |
++--------------------------------------+-------+--------+
+| OAI21                                | 24    | 3.2%   |
++--------------------------------------+-------+--------+
+| AND2                                 | 20    | 2.6%   |
++--------------------------------------+-------+--------+
+| NAND3                                | 19    | 2.5%   |
++--------------------------------------+-------+--------+
+| 38 other families                    | 179   | 23.7%  |
++--------------------------------------+-------+--------+
+
+Grouped, 33.5% are NAND and NOR gates, 30.8% AOI, OAI and other inverting
+complex gates, 22.6% inverters and 10.4% AND and OR gates. Only three are
+XOR or XNOR gates and two are buffers.
+
+Release 1.1 copied cones because synthesis renames every gate, so no gate
+of the old cone could be matched to one of the new by its name. A
+metal-only ECO cannot work that way, since each new cell must be a spare
+near its loads. It maps a minimal patch instead. The new logic is compared
+with the release's netlist, what matches is reused, and only the rest is
+built from spares. For a change of release 1.1's kind, we expect that patch
+to be of the order of the synthesis delta of the changed units, about 130
+cells with its 10 flops, against the 766 gates and flops that the cone copy
+placed.
+
+Mix
+---
+
+Every group holds one to three flops, gates of 13 types, each at a small
+drive, and a tie cell of its own. A TAP group holds the TAP's own flop type
+on ``tck`` and one ``clk`` scan flop, because its region covers the channel
+between Gram 0 and Gram 1, where Gram port registers sit:
+
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| master                        | control | TAP | datapath | cells | um2 each | um2 in all |
++===============================+=========+=====+==========+=======+==========+============+
+| ``SDFHx1_ASAP7_75t_L``        | 3       | 1   | 1        | 80    | 0.3645   | 29.16      |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``DFFASRHQNx1_ASAP7_75t_L``   |         | 2   |          | 4     | 0.3791   | 1.52       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``INVx1_ASAP7_75t_L``         | 4       | 4   | 2        | 132   | 0.0437   | 5.77       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``NAND2xp5_ASAP7_75t_L``      | 3       | 3   | 1        | 84    | 0.0583   | 4.90       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``NOR2xp33_ASAP7_75t_L``      | 3       | 3   | 1        | 84    | 0.0583   | 4.90       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``NAND3xp33_ASAP7_75t_L``     | 1       | 1   | 1        | 48    | 0.0729   | 3.50       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``NOR3xp33_ASAP7_75t_L``      | 1       | 1   | 1        | 48    | 0.0729   | 3.50       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``AOI21xp5_ASAP7_75t_L``      | 2       | 2   | 1        | 66    | 0.0729   | 4.81       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``OAI21xp5_ASAP7_75t_L``      | 2       | 2   | 1        | 66    | 0.0729   | 4.81       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``AOI22xp5_ASAP7_75t_L``      | 1       | 1   | 1        | 48    | 0.0875   | 4.20       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``OAI22xp5_ASAP7_75t_L``      | 1       | 1   | 1        | 48    | 0.0875   | 4.20       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``AND2x2_ASAP7_75t_L``        | 1       | 1   | 1        | 48    | 0.0875   | 4.20       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``OR2x2_ASAP7_75t_L``         | 1       | 1   | 1        | 48    | 0.0875   | 4.20       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``XOR2xp5_ASAP7_75t_L``       | 1       | 1   | 1        | 48    | 0.1312   | 6.30       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``BUFx4_ASAP7_75t_L``         | 1       | 1   | 1        | 48    | 0.1021   | 4.90       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``TIELOx1_ASAP7_75t_L``       | 1       | 1   | 1        | 48    | 0.0437   | 2.10       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| ``TIEHIx1_ASAP7_75t_L``       |         | 1   |          | 2     | 0.0437   | 0.09       |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| cells in a group              | 26      | 27  | 16       |       |          |            |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+| groups                        | 16      | 2   | 30       | 950   |          | 93.05      |
++-------------------------------+---------+-----+----------+-------+----------+------------+
+
+The areas are the SIZE lines of the kit's LVT library LEF. INV, NAND2 and
+NOR2 make up 46% of the copied gates and take 10 of the 22 gate places in a
+control group, because any function can be built from them. AOI21, OAI21,
+AOI22 and OAI22 stand for the complex inverting gates, whose larger forms,
+such as OAI32, are built from two or three spares. NAND3 and NOR3 cover wider
+decodes, AND2 and OR2 the non-inverting gates, and XOR2 the counters and
+comparators, such as release 1.1's drain counter. BUFx4 is there
+because no cell can be resized in a metal-only ECO, so a new load far away
+or a slow edge needs a buffer. Each type is at the smallest drive of the
+kit or close to it, which is enough for a few microns of wire to a control
+register. AND2x2 and OR2x2 are the smallest of their types.
+
+A control group takes 2.683 um2, a TAP group 2.756 um2 and a datapath group
+1.487 um2. The 48 groups hold 84 flops, 816 gates and 50 ties, 950 cells
+with 93.05 um2. That is 1.37% of release 1.1's 6,790.5 um2 of standard cells
+and 0.33% of the core. Spare budgets usually lie between 1% and 3% of the
+cell area, and we take the low end. Almost half of the area (44.61 um2) is
+the datapath grid, whose size follows from the distance limit, not from any
+expected change. The 16 control groups hold 352 gates and 48 flops, about
+three times the 118 gates and nearly five times the 10 flops by which
+release 1.1's change grew the units it touched, which leaves room for a patch whose gate types do not
+match the fixed mix. A larger share would mostly add groups where no control
+fix lands. It would also take rows from a frozen outline whose datapath is
+bound by its wiring, and every spare adds leakage and, for a flop, clock
+load.
+
+Spread
+------
+
+The groups stand over the control units, where fixes are likely, and on a
+sparse grid over the datapath, so that any register has spares nearby:
+
++----------------+----------------------------------+----------------------+--------+---------------------------+-------+-----------+
+| region         | units                            | box (um)             | groups | flops                     | gates | area um2  |
++================+==================================+======================+========+===========================+=======+===========+
+| ``north_west`` | control and register block       | x 26 to 64,          | 8      | 16 on ``clk``,            | 176   | 21.46     |
+|                |                                  | y 112 to 134         |        | 8 on ``reg_clk``          |       |           |
++----------------+----------------------------------+----------------------+--------+---------------------------+-------+-----------+
+| ``solver``     | solver control                   | x 154 to 200,        | 6      | 18 on ``clk``             | 132   | 16.10     |
+|                |                                  | y 70 to 132          |        |                           |       |           |
++----------------+----------------------------------+----------------------+--------+---------------------------+-------+-----------+
+| ``link``       | coefficient link                 | x 193 to 213,        | 2      | 6 on ``clk``              | 44    | 5.37      |
+|                |                                  | y 56 to 75           |        |                           |       |           |
++----------------+----------------------------------+----------------------+--------+---------------------------+-------+-----------+
+| ``tap``        | TAP controller                   | x 64 to 94,          | 2      | 4 on ``tck``, unscanned;  | 44    | 5.51      |
+|                |                                  | y 74 to 99           |        | 2 on ``clk``              |       |           |
++----------------+----------------------------------+----------------------+--------+---------------------------+-------+-----------+
+| ``datapath``   | input band, middle band and      | the whole die        | 30     | 30 on ``clk``, one to a   | 420   | 44.61     |
+|                | north band                       |                      |        | group                     |       |           |
++----------------+----------------------------------+----------------------+--------+---------------------------+-------+-----------+
+
+In a control region each group's flops take the region's clocks in turn,
+so every ``north_west`` group has two ``clk`` flops and one ``reg_clk``
+flop, the other control groups three ``clk`` flops, and each TAP group two
+``tck`` flops and one ``clk`` flop. The
+TAP groups stand at the TAP's state and instruction registers (about
+x 78 um, y 87 to 93 um in run 13). The TAP's 128-bit data register is
+spread from the input band to the middle band (x 52 to 175 um), and most
+of its bits have no spare flop on ``tck`` nearby. The TAP clock runs at
+20 ns, so a new ``tck`` register may take a spare flop up to 200 um from
+its logic, and the table sets that limit for ``tck``.
+
+The datapath groups stand in columns 27 um apart (x = 13.5 + 27k um) on five
+rows. The rows are y = 4.0 um in the input band, 54.5 um in the read fan-in
+rows just above the capture row, 78.0 um in the middle band and 101.5 and
+125.0 um in the north band. A place that a macro fills or that a control
+region already covers is left out, so the rows at 101.5 and 125.0 um have
+groups only at x = 13.5, 148.5 and 202.5 um, beside the Gram store and the
+solver macro. Where the grid is complete, a register is at most 13.5 um from
+a column and 11.75 um from a row, 25.25 um in all, which leaves about
+4.75 um of the 30 um limit for a group's own width and its shift from the
+aim. The capture row between the first two rows holds no registers. The
+grid's place at (67.5, 78.0) um lies in the TAP region, and a datapath
+group stands there as well, since the TAP groups hold only two ``clk``
+flops. One more group stands at (56.0, 94.0) um, between the coupling macro
+and the Gram store, where the BIST flops of the coupling macro's wrapper
+were 29.6 um from their nearest spares in run 13. At x = 40.5 um the rows
+at 101.5 and 125.0 um lie in the coupling macro's shadow and in the
+``north_west`` region, so they have no datapath group.
+
+Each region can take a change that needs no more flops of a clock and no
+more gates of a type than it holds, with INV, NAND2 and NOR2 standing in
+for a type that runs out, and beyond that can borrow from the groups of
+the next region. For example, ``north_west`` can take a change of up to 16
+new ``clk`` registers, 8 new ``reg_clk`` registers and 176 gates, of which
+32 are inverters and 24 each NAND2 and NOR2. The solver's registers sit
+behind a clock gate, so each new one there also takes two gates for its
+hold path (section Clocks), and the ``solver`` region's 18 flops and 132
+gates serve up to 18 new registers with 96 gates of new logic.
+
+Release 1.1's change fits there. The placer puts its drain counter beside
+the control unit, so its ten new registers need nine ``clk`` flops and one
+``reg_clk`` flop around ``north_west``. Run 13 had two flops in each control
+group, eight on ``clk`` in the region, and the seventh drain bit would have
+taken a datapath group 54 um away. With three flops a group, each new
+register of release 1.1 finds a free spare flop of its clock within
+14.0 um on run 16's final layout (``aborted`` 3.0 um, ``abort`` and
+``abort_late`` 5.5 and 8.3 um, the drain bits 5.1 to 14.0 um). The net
+growth of the control unit, register block and sequencer in synthesis, 77
+gates besides the flops, fits the region's 176 gates, and the solver's 41
+gates fit the 132 of the ``solver`` region.
+
+In runs 13 to 16 every group was placed at most 3.40 um from its aim. On
+run 16's final layout every functional register lies within 25.25 um of a
+spare flop of its own clock and of a spare of each gate type, from cell
+centre to cell centre, and every ``tck`` register within 179.3 um of a
+``tck`` spare flop (``make spare-checks``, item ``spare_cells``). The
+farthest are Gram lane registers between two rows of the grid. Run 14 had
+counted any spare flop, whatever its clock, and two Gram port registers
+were then 30.8 um from a ``clk`` flop. Run 15 put a datapath group back at
+(67.5, 78.0) um and left three at 31.1 um, which the ``clk`` flop of each
+TAP group closed in run 16.
+
+Clocks
+------
+
+A spare flop's CLK is connected to its region's clock port when the group
+is placed, before the tree is built. The tree builder then hangs it on a
+leaf like any other register, and a metal-only ECO that takes it into use
+needs no new tree branch and no new balancing. The cost is a few dozen more
+sinks and their share of the clock power. In run 16 the tree builder found
+7,261 ``clk``, 208 ``reg_clk`` and 162 ``tck`` sinks (72, 8 and 4 of them
+spare flops), and the spare flops ended on 43 leaf nets.
+
+A spare flop is on the ungated clock. A new register of a unit behind a
+clock gate (the solver and the datapath lanes) that takes it therefore
+needs a hold path on its D input, a 2:1 select of the new value and its
+own output under the clock gate's enable. That costs an AOI22 and an
+INV, or three NAND2, of the same group, and the capacity of the
+``solver`` region in the section Spread allows for it.
+
+Macro clock leads
+-----------------
+
+Release 1.3 also removes the cause of the speed grade's short macro clock
+leads (section "Clock tree and skew" under the speed grade). The macro
+clock buffers were hung with the aim taken before their own load moved
+the mean register arrival, and every one of the ten tries moved all 14
+buffers at once, so each macro's best net was judged against loads that
+then changed. With the tree's levels about 30 ps apart, a macro whose
+nets all missed kept a lead of 14 to 28 ps. In ``dpde_spare``
+(``flow/settings_spare.tcl``) the clock tree stage then makes two more
+sweeps. Before each sweep the aim is taken again from the current mean
+register arrival. Each macro in turn tries up to 20 tree nets with the
+other buffers in place and keeps the one that brings it nearest the aim
+without arriving more than 3 ps after it. A macro that is still early by
+more than about 60% of a step then gets BUFx2 delay cells (about 18 ps
+each) in front of its clock buffer, up to four.
+
++-----------------------------+-----------------+-----------------+-----------------+-----------------+-----------------+
+| figure (SS, placement       | speed grade     | run 13          | run 14          | run 15          | run 16          |
+| estimates)                  | (run 10)        |                 |                 |                 |                 |
++=============================+=================+=================+=================+=================+=================+
+| capture macros' lead        | 13.8 to 27.9 ps | 17.3 to 49.5 ps | 31.6 to 46.0 ps | 25.4 to 42.9 ps | 32.3 to 49.1 ps |
++-----------------------------+-----------------+-----------------+-----------------+-----------------+-----------------+
+| other macros' lead          | up to 42.9 ps   | 34.3 to 48.8 ps | 35.3 to 50.3 ps | 34.1 to 49.5 ps | 36.9 to 51.2 ps |
++-----------------------------+-----------------+-----------------+-----------------+-----------------+-----------------+
+| mean register arrival moved | not reported    | -0.2 ps         | -0.1 ps         | -0.1 ps         | 0.0 ps          |
+| after the last aim          |                 |                 |                 |                 |                 |
++-----------------------------+-----------------+-----------------+-----------------+-----------------+-----------------+
+| delay cells                 | none            | 4               | 2               | 2               | 2               |
++-----------------------------+-----------------+-----------------+-----------------+-----------------+-----------------+
+
+In run 16 the 14 leads average 39.8 ps (``reports/4_cts_macro_clock.rpt``).
+The shortest is capture PA4's (32.3 ps), whose nearest earlier tree net
+would have put it more than 3 ps late. Every layout of the spare table
+changes the placement, and with it which nets are near a macro, so the
+shortest lead moved between 17.3 and 32.3 ps over runs 13 to 16. A lead
+under the aim costs hold delay at that macro's inputs and one over it
+costs setup on its write paths, and sign-off checks both at every macro
+pin. Hold repair put 1,194 delay cells at macro inputs in run 16 (the
+layout tool's classes of ``make spare-measure``), against 1,927 in the
+speed grade's run 10.
+
+Scan chains
+-----------
+
+Spare flops use the design's scan style. SDFHx1 is the scan twin of
+DFFHQNx1, which synthesis chose for 7,247 of the 7,386 flops outside the
+TAP in release 1.1. The TAP's own 158 flops are unscanned and on ``tck``,
+most of them DFFASRHQNx1, so the TAP's ``tck`` spares are that cell and
+stay out of the chains, which the floorplan check allows for by their
+name (``spare_tap_*``).
+
+The SDFH spares are stitched into the 16 chains with every other flop, by
+placement, so the chains stay balanced. In run 16 the 16 chains hold
+7,464 flops, 466 to 467 each (0.21%), with 5 lockup latches, and the 80
+spare flops fall into 13 of the chains, 1 to 15 in each. A spare taken
+into use keeps its place in its chain. The ECO only moves its D from the
+tie to the new logic and adds loads to QN, which still drives the next
+flop's SI, so the chain definition does not change. A chain's clock part
+must not end on a synchronizer's first stage, so a spare flop that ends a
+part (the last of its clock in the chain definition) must not become one.
+
+The spares are tested only in part. A spare flop shifts like any other,
+so its scan path is tested, but its D input is tied, and the tied inputs
+and open outputs of the 816 spare gates are faults that no pattern can
+reach. The integration notes tell the test team.
+
+Ties, placement and names
+-------------------------
+
+Every input of a spare gate and the D input of a spare flop is tied low
+through the group's own TIELO, and the set and reset inputs of the TAP
+flops are tied high through the group's TIEHI. SI and SE are left to scan
+stitching, and CLK goes to the clock port. Outputs stay open, apart from
+the QN of a scan flop, which drives only the next stage of its chain.
+
+``flow/spares.tcl``, called from ``flow/place.tcl`` before global placement,
+places each group as three abutting rows at the nearest free place within 30
+rows and 12 um of its aim. The groups are fixed, so no later stage moves
+them. The gates and the tie nets are also do-not-touch, which keeps them
+from sizing, buffering and removal in every later stage. The flops cannot be
+do-not-touch, because stitching, the walk by clock leaf and the tree builder
+connect their SI, SE and CLK, and hold repair may buffer their SI. They keep
+their size all the same, because the resizer may not use any SDF master and
+the TAP spares are on no timed path. On run 16's final layout all 950 spare
+cells have the master and place that the placement gave them.
+
+No check of sign-off's objects to the spares. Its structure check (no
+constant output, unread input, undriven net or net with several drivers
+unless listed) and its equivalence and RTL checks passed in runs 13 and 16
+with no entry for them, so the configuration lists none.
+
+Every spare cell is named ``spare_<region>_<n>_<cell>_<k>``, for example
+``spare_north_west_0_NAND2xp5_2`` (the third NAND2 of the first group in
+``north_west``), and its tie nets ``spare_<region>_<n>_tie_lo`` and
+``_tie_hi``. The block's size figure counts functional cells only. Run 16's
+final layout has 47,976 functional standard cells with 6,544.9 um2, and
+the 950 spares add 93.1 um2, 1.42% of that.
+
+Metal-only ECO
+--------------
+
+The next release will make its change on this release's routed database
+(``build/dpde_spare/6_final.odb``, which keeps the do-not-touch marks that
+the DEF does not carry) as follows.
+
+1. The RTL change is a patch in ``eco/``, applied to a copy of the
+   sources, and the patched RTL is synthesized in full, as for release
+   1.1.
+2. The new netlist is reduced to a minimal patch against this release's
+   final netlist. Registers keep their names, so each changed register's
+   new cone is compared with its old one, the logic that matches is
+   reused, and what is new is mapped onto the spare masters, with INV,
+   NAND2 and NOR2 as the fallback for any other function. The project has
+   no script for this step yet; release 1.1's ``scripts/eco_cones.py``
+   copies whole cones, and is the starting point.
+3. Each new gate is mapped onto the nearest free spare of the same master
+   in the groups nearest the patch's fan-in and fan-out, and each new
+   register onto a spare flop of its clock, with a hold path on D where
+   its unit is behind a clock gate (section Clocks). A gate that the patch
+   no longer needs stays in place with its inputs as they were and its
+   output open.
+4. The ECO's own layout script clears the do-not-touch mark of the chosen
+   spares only, rewires them, and times the result on the extracted
+   layout with the new connections estimated. A choice of spares that
+   misses is changed there. None of the flow's repair stages runs: the
+   hold ECO of ``flow/eco.tcl`` adds buffers and moves cells, so a hold or
+   slew miss is mended through a spare BUFx4 or a longer route, or the
+   change falls back (below).
+5. The router is run incrementally: ``global_route -start_incremental``,
+   the connections changed, ``odb::dbWire_destroy`` on each touched net,
+   ``global_route -end_incremental`` and ``detailed_route``. It may change
+   wires and vias on M1 to M7 only, and the M8/M9 mesh is untouched.
+6. The base layers stay as they are, filler cells included. No cell is
+   added, removed, moved or resized.
+7. Sign-off times the extracted result in every mode at both corners, and
+   its frozen check proves that the change is metal-only. The ECO's
+   configuration has a ``[frozen]`` table with this release's final DEF as
+   the start and ``keep = ["base_layers", "clock_tree", "pins",
+   "pin_order", "outline"]``: a spare flop is already a sink of the tree,
+   so taking it into use leaves the tree as it is. Goals hold the frozen
+   check's figures ``cells_added``, ``cells_removed``, ``cells_moved`` and
+   ``cells_resized`` at 0. The check needs no ``except`` list, because
+   taking a spare into use changes only its connections.
+
+Some changes cannot be made this way. A Vt swap or a larger drive is
+another master, so it changes the base layers, and every spare is LVT. A
+new clock gate has no spare, so a new enable has to be built as a hold
+path through the flop's D with spare gates, or else falls back. A change
+that needs more flops of a clock or more gates than its region and the
+next groups hold cannot be mapped within the distance limit, and neither
+can a new register on ``reg_clk`` outside ``north_west`` or on ``tck``
+outside the TAP groups. Such a change falls back to a base-layer ECO as in
+release 1.1, where new cells are placed in free sites, nets are routed
+again on M1 to M7 and the frozen check keeps the placement instead of the
+base layers. The spares then stay where they are and may still be used.
+
+Steps 4 to 7 have been tried on run 16's layout with a change that no
+port can see (run 17, ``make spare-metal-trial``): a spare NAND2 of the
+register port's group takes two LOADING bits, and the group's ``reg_clk``
+spare flop captures its output (``eco/metal_trial.txt``).
+``flow/metal_eco.tcl`` rewired the four pins and routed the four touched
+nets again, and sign-off's frozen check with the keep list above found no
+change to the base layers, the clock tree, the pins or the outline (0
+cells added, removed, resized or moved). Step 2 has not been written, and
+no change of release 1.1's size has been tried. Release 1.1's change
+placed 1,007 cells, 241 of them repair buffers and 491 of them SLVT,
+against 48 spare BUFx4 and no SLVT spare, although its cone copy is not
+the minimal patch that step 2 would give. That a change of its kind fits
+the spares is therefore the plan's estimate, not a result.
+
+Checks and hand-off
+-------------------
+
+The own check ``spare_cells`` (``scripts/check_spares.py``) reads the final
+layout and the spare table. It counts the spare cells by type and region
+against the table, checks that their inputs are tied and their outputs
+unloaded, and measures the Manhattan distance from every functional
+register to the nearest spare flop of its own clock and to the nearest
+spare of each gate type against the table's limits (30 um, 200 um for a
+``tck`` flop). The hand-off list ``dpde_spares.csv``
+(``scripts/spare_list.py``) gives each spare's instance, master, group,
+region, place, orientation, clock and chain position, and the next ECO
+starts from it.

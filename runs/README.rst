@@ -72,3 +72,29 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | with        |          |         |         |          |      |                |                                |
 |     |         | --release   |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 13  | 62b3c40 | spare cells | +61.7    | 0       | +8.0    | 0        | 0    | 49,509, 6,710  | ``13_spare_layouts.rst``       |
+|     |         | (1.3),      |          |         |         |          |      |                |                                |
+|     |         | GDS, whole  |          |         |         |          |      |                |                                |
+|     |         | sign-off    |          |         |         |          |      |                |                                |
+|     |         | but record  |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 14  | 734215d | GDS, most   | -        | -       | -       | 0        | 0    | -              | ``13_spare_layouts.rst``       |
+|     |         | of sign-off |          |         |         |          |      |                |                                |
+|     |         | (stopped),  |          |         |         |          |      |                |                                |
+|     |         | review      |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 15  | df33936 | GDS; spare  | +47.0    | -       | +8.0    | 0        | -    | -              | ``13_spare_layouts.rst``       |
+|     |         | check       | (flow)   |         | (flow)  |          |      |                |                                |
+|     |         | failed      |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 16  | dba1507 | spare cells | +38.5    | 0       | +5.9    | 0        | 0    | 48,926, 6,638  | ``13_spare_layouts.rst``       |
+|     |         | (1.3), GDS, |          |         |         |          |      |                |                                |
+|     |         | whole       |          |         |         |          |      |                |                                |
+|     |         | sign-off,   |          |         |         |          |      |                |                                |
+|     |         | PASS        |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 17  | 1bbc103 | metal-only  | -        | -       | -       | -        | -    | 48,926, 6,638  | ``13_spare_layouts.rst``       |
+|     |         | trial on    |          |         |         |          |      | (no cell       |                                |
+|     |         | run 16,     |          |         |         |          |      | changed)       |                                |
+|     |         | frozen PASS |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
