@@ -98,3 +98,12 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | run 16,     |          |         |         |          |      | changed)       |                                |
 |     |         | frozen PASS |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 18  | 40e8d32 | release run | +38.5    | 0       | +5.9    | 0        | 0    | 48,926, 6,638  | ``18_four_levels.rst``         |
+|     |         | of four     | (1.3)    |         | (1.3)   |          |      | (1.3)          |                                |
+|     |         | layouts     |          |         |         |          |      |                |                                |
+|     |         | side by     |          |         |         |          |      |                |                                |
+|     |         | side, all   |          |         |         |          |      |                |                                |
+|     |         | PASS, 107   |          |         |         |          |      |                |                                |
+|     |         | min (a      |          |         |         |          |      |                |                                |
+|     |         | measurement)|          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
