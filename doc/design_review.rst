@@ -359,9 +359,9 @@ The review of release 1.2 found three more items, which release 1.3 covers:
 |     |          | are absolute.                      | internal paths do, and none sets   |                          |
 |     |          |                                    | the period.                        |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
-| Q3  | medium   | The release run of three layouts   | ``make signoff`` signs the four    | run record of run 18     |
-|     |          | took 3 h 36 min on a slower        | levels off side by side, sharing   |                          |
-|     |          | machine, and a fourth, signed off  | the cores, with a log for each.    |                          |
+| Q3  | medium   | The release run of three layouts   | ``make signoff`` signs the four    | run records of run 18    |
+|     |          | took 3 h 36 min on a slower        | levels off side by side, sharing   | (107 min) and run 19,    |
+|     |          | machine, and a fourth, signed off  | the cores, with a log for each.    | the release run (99 min) |
 |     |          | in turn, would bring it near five  |                                    |                          |
 |     |          | hours.                             |                                    |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+

@@ -387,7 +387,9 @@ Spare cells (release 1.3)
 
 Release 1.3, ``dpde_spare``, has release 1.1's function at 943 ps and
 carries 950 spare cells in 48 groups, so that the next change to its
-function can be a metal-only ECO. It drops into the place of release 1.0
+function can be a metal-only ECO. It was signed off by its release run
+(run 19, SIGNOFF PASS with ``--release``), whose layout is byte for byte
+run 16's; the figures below are read from both and are the same. It drops into the place of release 1.0
 unchanged. Since release 1.3 every release's LEF blocks each layer below
 the M8/M9 mesh over the whole die, so the four layouts have the same LEF
 byte for byte, which the hand-off check ``lef equal`` shows against
@@ -408,8 +410,8 @@ captures 0, since its D input is tied low, and that the tied inputs and
 open outputs of the 816 spare gates and the four unscanned TAP spares are
 faults that no pattern can reach (about 1.9% of the cells).
 
-Sign-off's mean clock arrival over each clock's registers (run 16), the
-same in all four modes:
+Sign-off's mean clock arrival over each clock's registers (runs 16 and
+19), the same in all four modes:
 
 +-------------+----------+----------+----------+
 | clock       | SS       | TT       | FF       |

@@ -107,3 +107,10 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | min (a      |          |         |         |          |      |                |                                |
 |     |         | measurement)|          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 19  | ceb8e12 | release run | +38.5    | 0       | +5.9    | 0        | 0    | 48,926, 6,638  | ``19_release_run.rst``         |
+|     |         | of release  | (1.3)    |         | (1.3)   |          |      | (1.3)          |                                |
+|     |         | 1.3, four   |          |         |         |          |      |                |                                |
+|     |         | layouts,    |          |         |         |          |      |                |                                |
+|     |         | all PASS,   |          |         |         |          |      |                |                                |
+|     |         | 99 min      |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
