@@ -4,7 +4,7 @@
 # run for it in build/dpde_spare with the settings variant and the spare
 # table. Included at the end of the Makefile.
 
-.PHONY: spare-list metal-trial
+.PHONY: spare-list metal-trial metal-trial-signoff
 
 SPARE_BUILD := build/dpde_spare
 SPARE_GROUPS := flow/spare_groups.txt
@@ -47,3 +47,13 @@ metal-trial: spare-final
 	  METAL_ECO_START=$(SPARE_BUILD)/6_final.odb METAL_ECO_EDITS=eco/metal_trial.txt metal-eco
 	signoff run -j $(SIGNOFF_JOBS) eco/metal_trial.toml --only frozen,equiv,structure --out build/signoff/dpde_metal_trial \
 	  > $(METAL_TRIAL)/logs/signoff.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|ERROR) |^ +(pass|fail) |^figures|^SIGNOFF' $(METAL_TRIAL)/logs/signoff.log; exit $$status
+
+# The trial's layout under every check of release 1.3's configuration and
+# the frozen check (eco/metal_trial.toml): its GDS streamed as a level's,
+# then the whole sign-off in a folder of its own.
+metal-trial-signoff: metal-trial
+	$(PYTHON) scripts/merge_gds.py $(METAL_TRIAL)/6_final.def $(METAL_TRIAL)/6_final.gds \
+	  > $(METAL_TRIAL)/logs/6_gds.log 2>&1 || { tail -20 $(METAL_TRIAL)/logs/6_gds.log; exit 1; }
+	@tail -1 $(METAL_TRIAL)/logs/6_gds.log
+	signoff run -j $(SIGNOFF_JOBS) eco/metal_trial.toml --out build/signoff/dpde_metal_trial_all \
+	  > $(METAL_TRIAL)/logs/signoff_all.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' $(METAL_TRIAL)/logs/signoff_all.log; exit $$status
