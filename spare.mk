@@ -55,5 +55,5 @@ metal-trial-signoff: metal-trial
 	$(PYTHON) scripts/merge_gds.py $(METAL_TRIAL)/6_final.def $(METAL_TRIAL)/6_final.gds \
 	  > $(METAL_TRIAL)/logs/6_gds.log 2>&1 || { tail -20 $(METAL_TRIAL)/logs/6_gds.log; exit 1; }
 	@tail -1 $(METAL_TRIAL)/logs/6_gds.log
-	signoff run -j $(SIGNOFF_JOBS) eco/metal_trial.toml --out build/signoff/dpde_metal_trial_all \
+	signoff run -j $(SIGNOFF_JOBS) eco/metal_trial.toml $(SIGNOFF_FLAGS) --out build/signoff/dpde_metal_trial_all \
 	  > $(METAL_TRIAL)/logs/signoff_all.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' $(METAL_TRIAL)/logs/signoff_all.log; exit $$status

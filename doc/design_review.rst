@@ -284,10 +284,14 @@ hold at FF, the IR drop and the spares in sign-off's checks.
 | P1  | high     | The metal-only ECO has never been  | In part. ``flow/metal_eco.tcl``    | run 17 (``make           |
 |     |          | run, and its step 2 (a minimal     | rewires spares on the routed       | spare-metal-trial``:     |
 |     |          | patch from the patched netlist)    | database and routes the touched    | frozen, equivalence and  |
-|     |          | has no script. Release 1.1 placed  | nets, and a trial change passed    | structure); step 2 and a |
-|     |          | 241 repair buffers and 491 SLVT    | the frozen check. Step 2 has no    | change of release 1.1's  |
-|     |          | cells, against 48 spare BUFx4 and  | script yet, so the spares'         | size stay open (README,  |
-|     |          | no SLVT spare.                     | sufficiency is still an estimate.  | section Open)            |
+|     |          | has no script. Release 1.1 placed  | nets, and a trial change passed    | structure); run 21       |
+|     |          | 241 repair buffers and 491 SLVT    | the frozen check, and then every   | (``make                  |
+|     |          | cells, against 48 spare BUFx4 and  | check of release 1.3's             | spare-metal-trial-       |
+|     |          | no SLVT spare.                     | configuration. Step 2 has no       | signoff``: every check); |
+|     |          |                                    | script yet, so the spares'         | step 2 and a change of   |
+|     |          |                                    | sufficiency is still an estimate.  | release 1.1's size stay  |
+|     |          |                                    |                                    | open (README, section    |
+|     |          |                                    |                                    | Open)                    |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
 | P2  | high     | Release 1.3's LEF blocked M2 to M7 | The abstract blocks every layer    | hand-off check ``lef     |
 |     |          | where its own wires run, up to     | below the mesh over the whole die  | equal`` (whole LEF       |

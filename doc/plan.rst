@@ -1699,7 +1699,11 @@ spare flop captures its output (``eco/metal_trial.txt``).
 ``flow/metal_eco.tcl`` rewired the four pins and routed the four touched
 nets again, and sign-off's frozen check with the keep list above found no
 change to the base layers, the clock tree, the pins or the outline (0
-cells added, removed, resized or moved). Step 2 has not been written, and
+cells added, removed, resized or moved). The trial's layout then passed
+every check of release 1.3's configuration with that frozen table and
+goals of 0 cells changed (run 21, ``make spare-metal-trial-signoff``):
+setup, hold, drop and power as release 1.3's, no DRC marker, and the
+gate-level runs. Step 2 has not been written, and
 no change of release 1.1's size has been tried. Release 1.1's change
 placed 1,007 cells, 241 of them repair buffers and 491 of them SLVT,
 against 48 spare BUFx4 and no SLVT spare, although its cone copy is not

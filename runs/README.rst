@@ -114,3 +114,17 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | all PASS,   |          |         |         |          |      |                |                                |
 |     |         | 99 min      |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 20  | 118aece | metal-only  | +38.5    | 0       | +5.9    | 0        | 0    | 48,926, 6,638  | ``20_metal_trial_signoff.rst`` |
+|     |         | trial under |          |         |         |          |      | (no cell       |                                |
+|     |         | every       |          |         |         |          |      | changed)       |                                |
+|     |         | check: 30   |          |         |         |          |      |                |                                |
+|     |         | passed,     |          |         |         |          |      |                |                                |
+|     |         | record had  |          |         |         |          |      |                |                                |
+|     |         | no row      |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 21  | 118aece+| the same    | +38.5    | 0       | +5.9    | 0        | 0    | 48,926, 6,638  | ``20_metal_trial_signoff.rst`` |
+|     |         | with        |          |         |         |          |      | (no cell       |                                |
+|     |         | ``--record``|          |         |         |          |      | changed)       |                                |
+|     |         | SIGNOFF     |          |         |         |          |      |                |                                |
+|     |         | PASS        |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+

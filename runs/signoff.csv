@@ -62,6 +62,27 @@ dpde_fast,setup_slack_ns,0.031272
 dpde_fast,synth_cells,39668
 dpde_fast,timed_endpoints,72449
 dpde_fast,wire_length_um,369331
+dpde_metal_trial,bench_accum_from_ns,45819
+dpde_metal_trial,bench_accum_to_ns,80511
+dpde_metal_trial,bench_capture_cycles,36889
+dpde_metal_trial,bench_load_cycles,579
+dpde_metal_trial,bench_shift_from_ns,781
+dpde_metal_trial,bench_shift_to_ns,30781
+dpde_metal_trial,bench_solve_cycles,36452
+dpde_metal_trial,cell_area_um2,6637.92
+dpde_metal_trial,core_area_um2,28406.5
+dpde_metal_trial,die_area_um2,29160
+dpde_metal_trial,excepted_endpoints,2548
+dpde_metal_trial,exceptions,13
+dpde_metal_trial,hold_slack_ns,0.005916
+dpde_metal_trial,max_delays_ns,10.943
+dpde_metal_trial,multicycles,3
+dpde_metal_trial,period_ns,0.943
+dpde_metal_trial,power_mw,110.005
+dpde_metal_trial,setup_slack_ns,0.038538
+dpde_metal_trial,synth_cells,39171
+dpde_metal_trial,timed_endpoints,72855
+dpde_metal_trial,wire_length_um,374106
 dpde_spare,bench_accum_from_ns,45819
 dpde_spare,bench_accum_to_ns,80511
 dpde_spare,bench_capture_cycles,36889
