@@ -24,9 +24,9 @@ GDS as a level's, and runs that configuration into
 ``build/signoff/dpde_metal_trial_all``.
 
 Both runs started from run 16's layout (final DEF md5 4c2e9f0c) with
-``SIGNOFF_JOBS=12``: run 20 at commit 118aece, run 21 with the one change
-that the target passes ``SIGNOFF_FLAGS`` to sign-off, committed with this
-record. The layout step gave the same trial
+``SIGNOFF_JOBS=12``: run 20 at commit 118aece, run 21 with the scripts of commit 0a75121, which differs from 118aece
+outside the documents only in that the target passes ``SIGNOFF_FLAGS`` to
+sign-off. The layout step gave the same trial
 layout each time (final DEF md5 5aee6bbe, as in run 17)::
 
     metal ECO: 4 pins of 2 spares rewired, 4 nets routed again

@@ -122,7 +122,7 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | record had  |          |         |         |          |      |                |                                |
 |     |         | no row      |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
-| 21  | 118aece+| the same    | +38.5    | 0       | +5.9    | 0        | 0    | 48,926, 6,638  | ``20_metal_trial_signoff.rst`` |
+| 21  | 0a75121 | the same    | +38.5    | 0       | +5.9    | 0        | 0    | 48,926, 6,638  | ``20_metal_trial_signoff.rst`` |
 |     |         | with        |          |         |         |          |      | (no cell       |                                |
 |     |         | ``--record``|          |         |         |          |      | changed)       |                                |
 |     |         | SIGNOFF     |          |         |         |          |      |                |                                |
