@@ -107,8 +107,11 @@ applied, are ignored.
 The capture unit is armed before the COMMAND write that starts an estimate
 is acknowledged. Each further capture of an estimate is armed within 32
 cycles after the previous accumulation ends, that is, at most
-8 x 256 x S + 32 cycles after that capture's 256th beat. The DFE has no
-signal that shows arming, so it must keep streaming while an estimate runs.
+8 x 256 x S + 32 cycles after that capture's 256th beat. The first capture
+of each further estimate of a run (section "Back-to-back estimates") takes
+the beats from the third rising ``clk`` edge after the edge at which the
+previous estimate's 72nd word is taken. The DFE has no signal that shows
+arming, so it must keep streaming while an estimate runs.
 
 Coefficient link
 ----------------
@@ -186,8 +189,10 @@ Addresses are word addresses on ``reg_addr``.
 +-------------+--------------+------+------------------------------------------+
 | 0x001       | COMMAND      | WO   | a write with bit 31 clear starts an      |
 |             |              |      | estimate; bits 2:0 are the capture       |
-|             |              |      | count, 1 to 4. A write with bit 31 set   |
-|             |              |      | is an abort. Reads zero.                 |
+|             |              |      | count, 1 to 4, and bits 7:4 (REPEAT) the |
+|             |              |      | number of further estimates, 0 to 15. A  |
+|             |              |      | write with bit 31 set is an abort. Reads |
+|             |              |      | zero.                                    |
 +-------------+--------------+------+------------------------------------------+
 | 0x002       | LOADING      | RW   | diagonal loading, unsigned 32-bit, in    |
 |             |              |      | Gram units                               |
@@ -219,8 +224,8 @@ STATUS:
 | bit  | name            | meaning                                         |
 +======+=================+=================================================+
 | 0    | busy            | an estimate runs, from an accepted START until  |
-|      |                 | the 72nd word is taken or an abort or ``rst_n`` |
-|      |                 | ends it                                         |
+|      |                 | the last estimate's 72nd word is taken or an    |
+|      |                 | abort or ``rst_n`` ends it                      |
 +------+-----------------+-------------------------------------------------+
 | 1    | done            | sticky: an estimate ended with its 72nd word    |
 |      |                 | taken; write 1 to clear                         |
@@ -261,7 +266,9 @@ SOLVE_CYCLES counts the cycles after the last accumulation's final Gram
 write, up to and including the cycle in which the 72nd word is taken. Each
 counter restarts with its phase, counts while it runs, saturates at
 0xFFFFF, holds its value afterwards and is cleared by ``rst_n``. A read during
-a phase returns the count so far.
+a phase returns the count so far. In a run of estimates the counters restart
+with each estimate's phases, so a read after the run returns the last
+estimate's counts.
 
 After an abort every counter holds. The counter of the phase that was
 running stops by the time the abort is acknowledged, at a count no larger
@@ -279,8 +286,9 @@ Estimate and access rules
 START (a COMMAND write) is accepted when the count is 1 to 4, no estimate or
 BIST runs or is pending, coupling_stale is clear and the core is out of
 reset. Otherwise it is refused: start_refused is set and nothing else
-changes. An accepted START samples LOADING and the count once. Later writes
-to LOADING do not change the running estimate.
+changes. An accepted START samples LOADING, the count and REPEAT once. Later
+writes to LOADING do not change the running estimate or run. REPEAT does not
+decide whether a START is accepted.
 
 A COUPLING access while an estimate or BIST runs, or while the core is in
 reset, is refused. It is acknowledged at once, a read returns zero, the
@@ -359,6 +367,67 @@ When requests meet on one resource the outcome is:
 |                                      | clear                             |
 +--------------------------------------+-----------------------------------+
 
+Back-to-back estimates (release 1.4)
+------------------------------------
+
+A START whose REPEAT field (COMMAND bits 7:4) is N starts a run of N + 1
+estimates. Each estimate of the run uses that START's capture count and
+LOADING and the coupling matrix as it stands, and takes fresh captures.
+REPEAT 0 is a single estimate, exactly as in release 1.1, and REPEAT 15
+runs 16 estimates.
+
+Each estimate sends its 72 words with ``first`` and ``last`` and sets done
+as a single estimate does. Because done is sticky, software that wants to
+count the estimates of a run counts the frames on the link, or clears done
+after each one. The next estimate's first capture is armed at the second
+rising ``clk`` edge after the edge at which the previous estimate's 72nd word
+is taken, and takes beats from the third. The cycle counters restart with
+each phase as for a single estimate.
+
+busy stays high from the accepted START until the last estimate's 72nd word
+is taken. The core is busy in the two cycles between one estimate's 72nd
+word and the arming of the next (the gap), so a START or COUPLING access
+there is refused and an MBIST_RUN there is refused, exactly as during an
+estimate.
+
+An abort during a run ends the estimate that runs and every further one.
+The estimate that runs ends as a single estimate does (section "Abort"):
+as done if its 72nd word was taken before the abort's ``reg_ack``,
+otherwise with aborted set. No estimate is armed after the abort takes
+effect in the core. An abort that takes effect in the gap therefore ends
+the run with done set by the estimate that has just finished and aborted
+clear, and an abort that takes effect after the next estimate was armed
+ends that estimate with aborted set, while the done of the earlier
+estimate stays set until software clears it. An abort after the last
+estimate's 72nd word changes nothing, as after a single estimate.
+
+``rst_n`` ends a run at any point, in the gap too, as it ends a single
+estimate. ``reg_rst_n`` alone lets a run continue, as it lets a single
+estimate continue. The registers return to their reset values, and each
+estimate that ends after the reset sets done again through the status copy.
+
++--------------------------------------+-----------------------------------+
+| case                                 | outcome                           |
++======================================+===================================+
+| START, COUPLING access or MBIST_RUN  | refused as during an estimate     |
+| in the gap                           |                                   |
++--------------------------------------+-----------------------------------+
+| abort that takes effect in the gap   | the run ends, done set by the     |
+|                                      | finished estimate, aborted clear, |
+|                                      | no further capture armed          |
++--------------------------------------+-----------------------------------+
+| abort during a later estimate of the | that estimate ends with aborted   |
+| run                                  | set (or as done if its 72nd word  |
+|                                      | was taken before the ``reg_ack``) |
+|                                      | and no further one starts         |
++--------------------------------------+-----------------------------------+
+| ``rst_n`` in the gap or during any   | the run ends, as for a single     |
+| estimate of the run                  | estimate                          |
++--------------------------------------+-----------------------------------+
+| ``reg_rst_n`` alone during a run     | the run continues, and done is    |
+|                                      | set again by each later estimate  |
++--------------------------------------+-----------------------------------+
+
 Abort
 -----
 
@@ -431,8 +500,9 @@ takes ``trst_n`` as a direct asynchronous clear.
 +---------------+-----------------+------------------------------------------+
 | reset         | minimum length  | effect alone                             |
 +===============+=================+==========================================+
-| ``rst_n``     | 8 ``clk``       | the core returns to idle: an estimate or |
-|               | cycles          | BIST in progress is abandoned, the link  |
+| ``rst_n``     | 8 ``clk``       | the core returns to idle: an estimate,   |
+|               | cycles          | a run of estimates or BIST in progress   |
+|               |                 | is abandoned, the link                   |
 |               |                 | drops valid at the third ``clk`` edge    |
 |               |                 | after ``rst_n`` falls, coupling_stale is |
 |               |                 | set, the capture unit disarms. The       |

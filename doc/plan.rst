@@ -1723,3 +1723,132 @@ spare of each gate type against the table's limits (30 um, 200 um for a
 (``scripts/spare_list.py``) gives each spare's instance, master, group,
 region, place, orientation, clock and chain position, and the next ECO
 starts from it.
+
+Back-to-back estimates (release 1.4)
+====================================
+
+Release 1.4, ``dpde_metal``, lets one START run up to 16 estimates in a
+row (interface specification, section "Back-to-back estimates"). It is made
+as a metal-only ECO on release 1.3's routed database, following the
+procedure of section "Spare cells (release 1.3)", Metal-only ECO. The RTL
+change and the bench change are ``eco/repeat_rtl.patch`` and
+``eco/repeat_bench.patch``, applied after the abort patches to a copy of
+the sources in ``build/dpde_metal/src`` (``metal.mk``).
+
+RTL change
+----------
+
+Only the control unit changes. A START loads COMMAND bits 7:4 into a new
+4-bit register ``repeat_left``, which counts down by one each time the link
+reports a 72nd word (``frame_taken``). When ``frame_taken`` comes in the
+solve phase with ``repeat_left`` not zero, the sequencer goes straight back
+to the load phase with the first capture, as an accepted START would: it
+clears ``capture``, raises ``arm`` and ``accum_first`` and leaves
+``last_capture`` and ``solve_loading`` as the START set them. done toggles
+as before, once for each estimate. Because the sequencer never passes
+through idle, busy stays high across the gap, and the START, COUPLING and
+BIST rules of a running estimate hold there with no change.
+
+The abort keeps release 1.1's handshake. In the one cycle in which
+``frame_taken`` is seen, an abort that arrives is answered at once as
+refused, as release 1.1 does after the last word. To make it still end the
+run, the sequencer's condition for the next estimate also requires that no
+abort is arriving or in flight (``repeat_stop``). An abort taken one cycle
+later meets the load phase of the next estimate and ends it as any abort
+does, with aborted set.
+
+We chose this form because it leaves the next state of every other
+register as it is. Changing the abort's own decode (``abort_go``) would
+have worked as well, but it feeds the host answer, and through its enable
+the 32 bits of ``host_rdata``, which would have taken 32 more spare gates
+and 32 register inputs moved. ``repeat_left`` has no reset. It is read
+only in the solve phase, which a START always precedes, and its value after
+a run does not matter.
+
+Expected patch
+--------------
+
+The registers whose next state changes are ``estimate_state[0]``,
+``capture[1:0]``, ``arm`` and ``accum_first``, and the new ones are the
+four ``repeat_left`` bits, all on ``clk``. With the state encoding of the
+synthesized netlist (idle 00, load 01, accumulate 10, solve 11) the next
+estimate needs only bit 0 set where release 1.3 clears both bits, so
+``estimate_state[1]`` keeps its cone. The new logic is the condition for
+the next estimate (solve phase, ``frame_taken``, a non-zero count and no
+abort), one OR or AND in front of each of the five changed registers, and
+the load and decrement of the counter. We expect about 25 gates: two or
+three XOR2 for the decrement, four 2:1 selects for the load (AOI22 with the
+flop's inverted output, or NAND2 pairs), NOR and NAND gates for the zero
+test and the condition, and one gate for each changed register.
+``scripts/metal_patch.py`` finds the patch from the full synthesis and
+maps it, so these are the plan's expectations, and the section
+"Result" below gives what the script found.
+
+The control unit's registers stand at x 32 to 39 um and y 110 to 116 um in
+release 1.3, and ``frame_taken`` is a link register placed at (59.2, 112.3)
+um beside them. The ``north_west`` groups 0 and 1 are centred at (31, 118)
+and (40, 118) um, 4 to 8 um from the state registers, and groups 2 and 4 to
+6 lie within 20 um. The region holds 16 spare ``clk`` flops and 176 gates,
+among them 8 XOR2 and 8 AOI22, so the patch takes about a sixth of it and
+no other region is needed.
+
+Timing
+------
+
+Every new path starts and ends in the control unit, apart from
+``frame_taken``, which comes from the link's register about 21 um away.
+The longest new path runs from ``repeat_left`` or ``frame_taken`` through
+the zero test and the next-estimate condition to the D input of a changed
+register, four or five gate levels of LVT spares at the smallest drive
+with about 10 to 30 um of wire. At SS an LVT gate of that size with a few
+um of load takes 20 to 40 ps, and the wire's RC adds a few ps, so we expect
+such a path to take about 200 ps of the 943 ps period. Release 1.3's worst
+setup path (+38.5 ps in sign-off) is in the solver and stays as it is. The
+layout tool's timer reads 15 to 25 ps lower than sign-off (run record
+"Run 22: the layout timer against sign-off's on release 1.3"), so the ECO
+stage judges its own paths with that margin in hand.
+
+Hold is the risk of a metal-only change, since no buffer can be added
+except a spare BUFx4. The new registers' D inputs are fed through at least
+two gates from other ``clk`` registers of the same leaf group, which is
+about 30 ps at FF against a hold requirement of a few ps. A path that
+misses takes a spare BUFx4 or a longer choice of spare.
+
+Names
+-----
+
+Synthesis names the new registers ``u_control.repeat_left[0..3]``, and the
+spare flops that carry them keep their spare names
+(``spare_north_west_<n>_SDFHx1_<k>``). Sign-off's equivalence check matches
+registers by their function as well as their names, so the renamed
+registers need no entry. The crossing entries, the constraints and the
+frozen check name no new register. The constraints name only ports, clocks
+and the synchronizers, and the crossing entries name RTL registers of the
+register port and the core's handshakes, none of which change. The gates
+that only fed the old next states stay in place with open outputs, as
+step 3 of the procedure says.
+
+Scan and clocks
+---------------
+
+A spare flop taken into use keeps its place in its chain, its SI, SE and
+CLK, so the chain definition is release 1.3's, which the own check
+``scan_definition`` compares byte for byte. The control unit is on the
+ungated ``clk``, so no hold path through D is needed. None of the new
+registers is the first stage of a synchronizer, so the rule on chain
+parts does not apply.
+
+Frozen check and rerouted nets
+------------------------------
+
+The configuration ``signoff/dpde_metal.toml`` takes release 1.3's final DEF
+as the frozen start and keeps ``base_layers``, ``clock_tree``, ``pins``,
+``pin_order`` and ``outline``, with goals of 0 cells added, removed, moved
+and resized. Each edit reroutes the net that a pin leaves and the net it
+joins. Every spare gate's inputs leave its group's tie net, so each group
+in use adds its tie net. The changed registers' D inputs each leave an old
+net. A patch of about 25 gates and 4 flops therefore touches about 25 new
+nets, 30 to 40 existing nets that gain a load, 5 old D nets and 3 to 5 tie
+nets, about 75 in all. The router may also move a few neighbours, so the
+goal ``nets_rerouted`` is set at twice the nets that the edit list touches,
+rounded up (section "Result").
