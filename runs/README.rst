@@ -128,3 +128,9 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | SIGNOFF     |          |         |         |          |      |                |                                |
 |     |         | PASS        |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 22  | 8d47f03 | timing      | +38.5    | 0       | -       | -        | -    | 48,926, 6,638  | ``22_timer_split.rst``         |
+|     |         | comparison  | (sign-   |         |         |          |      | (1.3)          |                                |
+|     |         | on release  | off),    |         |         |          |      |                |                                |
+|     |         | 1.3         | +12.8    |         |         |          |      |                |                                |
+|     |         |             | (flow)   |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
