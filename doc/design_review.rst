@@ -369,3 +369,213 @@ The review of release 1.2 found three more items, which release 1.3 covers:
 |     |          | in turn, would bring it near five  |                                    |                          |
 |     |          | hours.                             |                                    |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
+
+Back-to-back estimates (release 1.4)
+====================================
+
+The plan's section "Back-to-back estimates (release 1.4)" was read by a
+reviewer who had no part in the change, with the sections "Abort (release
+1.1)" and "Spare cells (release 1.3)" for context. The reviewer also read
+the interface specification's rules for COMMAND, STATUS, capture, the cycle
+counters, runs of estimates, the abort, the arbiter and the resets, the
+patched RTL, the spare table, release 1.3's final layout and the metal
+configurations. The plan's section changed while it was read, and this
+review covers its text with the paragraph on the scan-mode reset path.
+The cases were the gap against START, COUPLING and MBIST_RUN, an abort in
+each cycle around a boundary and in each phase of the second estimate,
+``rst_n`` and ``reg_rst_n``, REPEAT 15 and 0, the done toggle and the
+status copy, the arming of captures, the spare capacity, clock gating,
+names in sign-off's configuration, scan, the frozen check and the timing
+of the new paths.
+
+The control unit was simulated alone, in lockstep with release 1.1's and in
+directed cases at each cycle around a boundary, and the whole patched core
+was simulated for a START at two captures with REPEAT 1 and REPEAT 2. These
+benches are the reviewer's own and are not kept in the project. The layout
+tool's timer was run on release 1.3's final layout and parasitics with the
+shift mode's constraints at FF. Sign-off, the patch script, the bench
+change and gate-level simulation were not run.
+
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| id  | severity | failing case                       | fix                                | covered by               |
++=====+==========+====================================+====================================+==========================+
+| B1  | medium   | The crossing entry for the         | List the four spare flops that the | sign-off check           |
+|     |          | register port's held data takes    | edit list takes, by instance name, | ``crossings`` on the     |
+|     |          | ``u_control.*`` as its only        | in the entry's ``to`` in           | metal layout, in both    |
+|     |          | destination. ``repeat_left`` loads | ``signoff/dpde_metal.toml`` and    | configurations           |
+|     |          | ``u_regs.host_wdata`` bits 7:4     | ``signoff/dpde_metal_shift.toml``, |                          |
+|     |          | under a select decoded from        | with a reason. Correct the section |                          |
+|     |          | ``host_kind``, but in the final    | Names. Every later spare that      |                          |
+|     |          | netlist its four bits are spare    | takes a crossing needs the same.   |                          |
+|     |          | flops with spare names, and        |                                    |                          |
+|     |          | neither their instances nor their  |                                    |                          |
+|     |          | output nets match the entry. The   |                                    |                          |
+|     |          | crossings check of both metal      |                                    |                          |
+|     |          | configurations then finds these    |                                    |                          |
+|     |          | crossings unlisted, while the      |                                    |                          |
+|     |          | section Names says that no entry   |                                    |                          |
+|     |          | changes.                           |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| B2  | medium   | The interface specification (DFE   | State the bound as 2049 x S + 32   | bench: the arming cycle  |
+|     |          | capture) arms each further capture | cycles after the 256th beat        | of every further capture |
+|     |          | "at most 8 x 256 x S + 32 cycles"  | (36,914 at three lanes), or only   | against the bound, in    |
+|     |          | after the previous capture's 256th | as 32 cycles after the last Gram   | the ``counts`` run and   |
+|     |          | beat, which is 36,896 cycles at    | write.                             | the ``repeat_counts``    |
+|     |          | three lanes. A simulation of the   |                                    | part                     |
+|     |          | patched RTL (START at two          |                                    |                          |
+|     |          | captures, a beat in every cycle)   |                                    |                          |
+|     |          | raised ``arm`` 36,913 cycles after |                                    |                          |
+|     |          | that beat. The first Gram read     |                                    |                          |
+|     |          | came 24 cycles after the beat and  |                                    |                          |
+|     |          | the last Gram write 36,889 cycles  |                                    |                          |
+|     |          | later, and ``arm`` followed in the |                                    |                          |
+|     |          | next cycle. The bound leaves out   |                                    |                          |
+|     |          | the preload slot of S cycles at    |                                    |                          |
+|     |          | the start of every accumulation.   |                                    |                          |
+|     |          | The figure dates from release 1.1. |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| B3  | low      | The interface specification still  | Bits 30:8 and 3 are ignored. The   | bench part               |
+|     |          | says in section Register port      | opening names release 1.4 and says | ``repeat_single`` (START |
+|     |          | timing that COMMAND bits 30:3 are  | that release 1.1 ignores bits 7:4. | with bits 30:8 and 3     |
+|     |          | ignored, against REPEAT in bits    | Section Abort refers to the run    | set)                     |
+|     |          | 7:4, and its opening says the text | rules for an estimate that is not  |                          |
+|     |          | is for release 1.1. Its section    | the last. The integration notes    |                          |
+|     |          | Abort says that an abort sets      | say that bits 7:4 must be written  |                          |
+|     |          | exactly one of done and aborted,   | as zero for a single estimate.     |                          |
+|     |          | and that an abort after the 72nd   |                                    |                          |
+|     |          | word changes nothing. Neither      |                                    |                          |
+|     |          | holds for an estimate of a run     |                                    |                          |
+|     |          | that is not the last. Software     |                                    |                          |
+|     |          | written for release 1.1 that       |                                    |                          |
+|     |          | leaves bits 7:4 nonzero now starts |                                    |                          |
+|     |          | up to 16 estimates.                |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| B4  | low      | ``reg_rst_n`` alone over a         | Give the window in the             | bench part               |
+|     |          | boundary of a run. After the       | specification, as it is given for  | ``repeat_resets``        |
+|     |          | reset, the register block takes    | ``rst_n``. An estimate whose 72nd  | (``reg_rst_n`` over the  |
+|     |          | its first status snapshot as a     | word is taken from the assertion   | second boundary), which  |
+|     |          | baseline with no done event        | of ``reg_rst_n`` until a stated    | must accept done clear   |
+|     |          | (``status_seen`` is clear). An     | number of ``reg_clk`` cycles after | for that estimate only   |
+|     |          | estimate whose 72nd word is taken  | its release may leave done clear.  |                          |
+|     |          | while ``reg_rst_n`` is applied, or | Software that must count every     |                          |
+|     |          | before that first snapshot is      | estimate counts the frames on the  |                          |
+|     |          | taken in the core, therefore       | link.                              |                          |
+|     |          | leaves done clear. That is a few   |                                    |                          |
+|     |          | ``reg_clk`` cycles after release,  |                                    |                          |
+|     |          | and one more handshake if a        |                                    |                          |
+|     |          | snapshot was in flight. The        |                                    |                          |
+|     |          | specification says that each       |                                    |                          |
+|     |          | estimate that ends after the reset |                                    |                          |
+|     |          | sets done again, and gives no      |                                    |                          |
+|     |          | window.                            |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| B5  | low      | The plan builds the change as the  | The condition includes the         | sign-off check ``equiv`` |
+|     |          | old next state plus a condition of | synchronized ``rst_n`` for those   | against the resynthesis; |
+|     |          | solve phase, ``frame_taken``, a    | three registers. ``capture`` needs | bench part               |
+|     |          | nonzero count and no abort. The    | none, since its old next state is  | ``repeat_resets``        |
+|     |          | synchronized ``rst_n`` can first   | zero in reset. The extra gate lies | (``rst_n`` acting one    |
+|     |          | act in the cycle of                | on the scan-mode reset path that   | edge after the 72nd      |
+|     |          | ``frame_taken``, because the link  | the section Timing measures (87 to | word)                    |
+|     |          | sets that flag at the edge that    | 108 ps at SS), and the plan should |                          |
+|     |          | asserts the reset. A patch built   | count it.                          |                          |
+|     |          | from that list sets ``arm``,       |                                    |                          |
+|     |          | ``accum_first`` and                |                                    |                          |
+|     |          | ``estimate_state[0]`` through the  |                                    |                          |
+|     |          | reset, so the core would leave     |                                    |                          |
+|     |          | reset in the load phase with a     |                                    |                          |
+|     |          | capture armed and no START.        |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| B6  | low      | The section Timing says that every | Name these four paths in the plan  | sign-off hold at FF in   |
+|     |          | new path starts and ends in the    | and read their hold at FF in the   | the shift mode of the    |
+|     |          | control unit apart from            | ECO stage's path report. Without   | metal layout; the ECO    |
+|     |          | ``frame_taken``, and that the new  | the buffers the like path keeps    | stage's report of paths  |
+|     |          | D inputs come through two gates    | about 16 ps, and the spare flops'  | through rewired nets     |
+|     |          | from the same leaf group. Both are | clock arrives about 5 ps earlier   |                          |
+|     |          | wrong for the counter's load. It   | than ``cpl_wdata``'s, so a pass is |                          |
+|     |          | comes from ``u_regs.host_wdata``   | likely but not shown. A spare      |                          |
+|     |          | on ``reg_clk``, 6 to 9 um from     | BUFx4 of group 0 or 4 is kept for  |                          |
+|     |          | group 0, and the shift mode and    | any path under 10 ps.              |                          |
+|     |          | the flow's constraints time that   |                                    |                          |
+|     |          | crossing for hold with the two     |                                    |                          |
+|     |          | clocks in phase. The spare flops   |                                    |                          |
+|     |          | also hang on other leaves than the |                                    |                          |
+|     |          | control registers. On release 1.3  |                                    |                          |
+|     |          | at FF in shift mode, the like path |                                    |                          |
+|     |          | from ``host_wdata[4]`` to          |                                    |                          |
+|     |          | ``u_control.cpl_wdata[4]`` has     |                                    |                          |
+|     |          | 41.6 ps of hold slack. Of that,    |                                    |                          |
+|     |          | 25.3 ps come from two hold buffers |                                    |                          |
+|     |          | that the flow added, and a         |                                    |                          |
+|     |          | metal-only change gets none.       |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| B7  | low      | The section Frozen check and       | Add the goal once the edit list is | sign-off check           |
+|     |          | rerouted nets sets the goal        | known (about 150 for the 75 nets   | ``frozen``, figure       |
+|     |          | ``nets_rerouted`` at twice the     | estimated). Add the section Result | ``nets_rerouted``        |
+|     |          | touched nets and refers to a       | with the patch by type and region  |                          |
+|     |          | section Result. The plan has no    | and the nets that it touched.      |                          |
+|     |          | such section, and                  |                                    |                          |
+|     |          | ``signoff/dpde_metal.toml`` has no |                                    |                          |
+|     |          | ``nets_rerouted`` goal, so nothing |                                    |                          |
+|     |          | bounds how far the router's        |                                    |                          |
+|     |          | changes reach.                     |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| B8  | low      | The specification calls the two    | Give the row by what the ports     | bench part               |
+|     |          | cycles between a 72nd word and the | show. Around a 72nd word that is   | ``repeat_gap`` (the      |
+|     |          | next arming the gap, and says that | not the last, an abort ends the    | abort swept across the   |
+|     |          | an abort that takes effect in the  | run in one of three ways: the      | first boundary)          |
+|     |          | gap ends the run with aborted      | running estimate aborted, the run  |                          |
+|     |          | clear and no capture armed. A      | ended with done set and aborted    |                          |
+|     |          | simulation of the control unit     | clear, or the next estimate        |                          |
+|     |          | sent the abort request at each     | aborted with done and aborted set. |                          |
+|     |          | cycle around the boundary. A       | They come in that order as the     |                          |
+|     |          | request that reaches the core in   | abort comes later. The next        |                          |
+|     |          | the second of those cycles finds   | capture then takes at most one     |                          |
+|     |          | the load phase. ``arm`` is high in | beat.                              |                          |
+|     |          | that cycle, and the capture unit   |                                    |                          |
+|     |          | is armed at its end and disarmed   |                                    |                          |
+|     |          | one edge later, so it writes one   |                                    |                          |
+|     |          | beat. The run then ends with done  |                                    |                          |
+|     |          | and aborted both set. Only a       |                                    |                          |
+|     |          | request in the cycle of            |                                    |                          |
+|     |          | ``frame_taken``, or an abort taken |                                    |                          |
+|     |          | one or two cycles before it, ends  |                                    |                          |
+|     |          | the run with aborted clear.        |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+
+These cases found no fault:
+
+- REPEAT 0 is release 1.1 exactly. The patched control unit ran in lockstep
+  with release 1.1's from random stimulus for 1.2 million cycles over three
+  seeds, with about 8,800 accepted STARTs, 3,100 72nd words and 5,700 aborts
+  taken, and every output and the sequencer, capture and host state
+  registers agreed. The same bench finds differences once REPEAT is set.
+- REPEAT 15 gives 16 frames, 16 done toggles and 15 re-arms. The counter
+  wraps to 15 after the run, and the next START loads it before it is read.
+- START, COUPLING and MBIST_RUN in the gap are refused, because the
+  sequencer never passes through idle. A BIST request cannot be pending at
+  the 72nd word, since a request is held only while a COUPLING access or a
+  BIST run is in flight, and neither can be during an estimate.
+- An abort in any phase of the second estimate ends it as in release 1.1,
+  because the change only alters the exit from the solve phase.
+- ``rst_n`` in the gap clears every changed register. ``repeat_left`` keeps
+  its value, but no solve phase reads it before the next START loads it. An
+  access in the first cycle after the reset is served as in release 1.1.
+- The next estimate's capture is armed at the second edge after the edge
+  that takes the 72nd word, and takes the beat of the third. In the core
+  simulation the word was taken in cycle 120,712, ``arm`` was high in
+  120,714, and sample 0 was the beat on the pins in 120,715.
+- Three estimates of REPEAT 2 at two captures, given the same captures,
+  sent three equal frames of 72 words, each with ``first`` and ``last``. The
+  first Gram write (``accum_first``), the capture count, the solver and the
+  link therefore start afresh for every estimate.
+- Two 72nd words of a run are at least one capture load and one
+  accumulation apart (over 37,000 cycles), and the status snapshot repeats
+  every six ``reg_clk`` cycles, so no done toggle is lost or merged.
+- The control unit and the ``north_west`` spare flops hang on ungated
+  ``clk`` leaves, so no hold path through D is needed. The chain definition
+  does not change, and no new register is a synchronizer's first stage.
+- The region holds the patch even at about 35 gates (an XOR2 for each
+  counter bit, since bit 0 also toggles only on ``frame_taken``, four load
+  selects, the zero test, the condition and one gate for each changed
+  register) against its 8 XOR2, 8 AOI22 and 176 gates, with 4 of its 16
+  ``clk`` flops. Sign-off's equivalence checks follow renamed registers.

@@ -4,11 +4,13 @@ bandol-dpde: interface specification
 
 This is what the ports and registers of ``dpde`` do, in enough detail to
 verify the block from outside. The arithmetic is in the block plan
-(``doc/plan.rst``, "Number formats").
+(section "Number formats").
 
-The text is for release 1.1, which adds the abort command. Release 1.0
-differs only there: it ignores COMMAND bit 31, STATUS bit 6 reads zero, and
-an estimate that the DFE stops taking words from ends only by ``rst_n``.
+The text is for release 1.4, which adds back-to-back estimates (COMMAND
+bits 7:4) to release 1.1's abort command. Releases 1.1 to 1.3 ignore COMMAND
+bits 7:4 and run one estimate for every START. Release 1.0 also ignores
+COMMAND bit 31, STATUS bit 6 reads zero there, and an estimate that the DFE
+stops taking words from ends only by ``rst_n``.
 
 Clocks
 ======
@@ -107,7 +109,8 @@ applied, are ignored.
 The capture unit is armed before the COMMAND write that starts an estimate
 is acknowledged. Each further capture of an estimate is armed within 32
 cycles after the previous accumulation ends, that is, at most
-8 x 256 x S + 32 cycles after that capture's 256th beat. The first capture
+8 x 256 x S + S + 32 cycles after that capture's 256th beat (the extra S
+cycles are the accumulation's first read slot). The first capture
 of each further estimate of a run (section "Back-to-back estimates") takes
 the beats from the third rising ``clk`` edge after the edge at which the
 previous estimate's 72nd word is taken. The DFE has no signal that shows
@@ -168,7 +171,9 @@ idle port, ``reg_ack`` rises within these numbers of ``reg_clk`` cycles:
 
 While ``rst_n`` is applied the core answers a START, a COUPLING access or an
 abort at once, and the transfer takes no longer than a START. COMMAND bits
-30:3 are ignored, and so are bits 2:0 of an abort.
+30:8 and 3 are ignored, and so are bits 7:0 of an abort. Software written
+for releases 1.1 to 1.3 must write zero to bits 7:4 of a START, because any
+other value there now starts a run of estimates.
 
 The status copies are refreshed by a snapshot handshake that repeats every
 six ``reg_clk`` cycles. Until the first snapshot after ``reg_rst_n``
@@ -385,26 +390,35 @@ is taken, and takes beats from the third. The cycle counters restart with
 each phase as for a single estimate.
 
 busy stays high from the accepted START until the last estimate's 72nd word
-is taken. The core is busy in the two cycles between one estimate's 72nd
-word and the arming of the next (the gap), so a START or COUPLING access
-there is refused and an MBIST_RUN there is refused, exactly as during an
-estimate.
+is taken. The core stays busy between one estimate's 72nd word and the
+arming of the next (the gap), so a START or COUPLING access there is
+refused and an MBIST_RUN there is refused, exactly as during an estimate.
+In ``clk`` cycles, with the 72nd word taken at edge E, the core learns of
+the word in the cycle after E and arms the next capture at edge E + 2. The
+gap, as the core sees requests, is the cycle after E.
 
 An abort during a run ends the estimate that runs and every further one.
 The estimate that runs ends as a single estimate does (section "Abort"):
 as done if its 72nd word was taken before the abort's ``reg_ack``,
 otherwise with aborted set. No estimate is armed after the abort takes
-effect in the core. An abort that takes effect in the gap therefore ends
-the run with done set by the estimate that has just finished and aborted
-clear, and an abort that takes effect after the next estimate was armed
-ends that estimate with aborted set, while the done of the earlier
-estimate stays set until software clears it. An abort after the last
-estimate's 72nd word changes nothing, as after a single estimate.
+effect in the core. An abort that takes effect in the gap, or that takes
+effect before the 72nd word and sees it taken before its ``reg_ack``,
+therefore ends the run with done set by the estimate that has just
+finished and aborted clear. An abort that takes effect from the cycle after
+the gap on ends the next estimate with aborted set, while the done of the
+earlier estimate stays set until software clears it. The capture unit may
+then have written one beat of that estimate, which is discarded. An abort
+after the last estimate's 72nd word changes nothing, as after a single
+estimate. A run ended by an abort can therefore leave done and aborted both
+set, which software reads as some estimates delivered and the run cut.
 
 ``rst_n`` ends a run at any point, in the gap too, as it ends a single
 estimate. ``reg_rst_n`` alone lets a run continue, as it lets a single
 estimate continue. The registers return to their reset values, and each
-estimate that ends after the reset sets done again through the status copy.
+estimate whose 72nd word is taken ten ``reg_clk`` cycles or more after
+``reg_rst_n`` ends sets done again through the status copy. An estimate
+that ends while ``reg_rst_n`` is applied, or within those ten cycles, may
+leave done clear.
 
 +--------------------------------------+-----------------------------------+
 | case                                 | outcome                           |
@@ -425,7 +439,9 @@ estimate that ends after the reset sets done again through the status copy.
 | estimate of the run                  | estimate                          |
 +--------------------------------------+-----------------------------------+
 | ``reg_rst_n`` alone during a run     | the run continues, and done is    |
-|                                      | set again by each later estimate  |
+|                                      | set again by each estimate that   |
+|                                      | ends ten ``reg_clk`` cycles or    |
+|                                      | more after the reset              |
 +--------------------------------------+-----------------------------------+
 
 Abort
@@ -448,8 +464,10 @@ DFE discards it at the next ``dfe_coef_first``.
 The DFE can still take words until the abort takes effect in the core. done
 is set exactly when the 72nd word was taken before the abort's ``reg_ack``,
 and the abort then changes nothing. Otherwise the estimate ends with aborted
-set and done clear. An abort of a running estimate therefore sets exactly
-one of the two, and aborted means that the 72nd word was not taken.
+set and done clear. An abort of a single estimate therefore sets exactly
+one of the two, and aborted means that the 72nd word was not taken. In a
+run, done may also stand from an earlier estimate of the run (section
+"Back-to-back estimates").
 
 aborted is set at the same ``reg_clk`` edge as the abort's ``reg_ack``. done
 comes through the status copy and can be set up to ten ``reg_clk`` cycles

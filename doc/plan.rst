@@ -1774,9 +1774,12 @@ four ``repeat_left`` bits, all on ``clk``. With the state encoding of the
 synthesized netlist (idle 00, load 01, accumulate 10, solve 11) the next
 estimate needs only bit 0 set where release 1.3 clears both bits, so
 ``estimate_state[1]`` keeps its cone. The new logic is the condition for
-the next estimate (solve phase, ``frame_taken``, a non-zero count and no
-abort), one OR or AND in front of each of the five changed registers, and
-the load and decrement of the counter. We expect about 25 gates: two or
+the next estimate (the core out of reset, solve phase, ``frame_taken``, a
+non-zero count and no abort), one OR or AND in front of each of the five
+changed registers, and the load and decrement of the counter. The reset
+term matters: the synchronized ``rst_n`` can first be low in the very cycle
+of ``frame_taken``, and ``arm``, ``accum_first`` and ``estimate_state[0]``
+must still clear then. We expect about 25 gates: two or
 three XOR2 for the decrement, four 2:1 selects for the load (AOI22 with the
 flop's inverted output, or NAND2 pairs), NOR and NAND gates for the zero
 test and the condition, and one gate for each changed register.
@@ -1803,10 +1806,23 @@ register, four or five gate levels of LVT spares at the smallest drive
 with about 10 to 30 um of wire. At SS an LVT gate of that size with a few
 um of load takes 20 to 40 ps, and the wire's RC adds a few ps, so we expect
 such a path to take about 200 ps of the 943 ps period. Release 1.3's worst
-setup path (+38.5 ps in sign-off) is in the solver and stays as it is. The
-layout tool's timer reads 15 to 25 ps lower than sign-off (run record
-"Run 22: the layout timer against sign-off's on release 1.3"), so the ECO
-stage judges its own paths with that margin in hand.
+setup path (+38.5 ps in sign-off) is a Gram lane's write data register
+(``u_datapath.gen_gram[1].u_lane.wr_data[31]``) and stays as it is. The
+layout tool's timer reads every path within 150 ps of failing at least
+4.9 ps lower than sign-off, and the five worst 10.8 to 25.7 ps lower (run
+record "Run 22: the layout timer against sign-off's on release 1.3"). The
+ECO stage therefore judges its own paths by the layout tool's figures,
+which err on the safe side, and sign-off decides.
+
+The changed registers sit at the end of the reset path in scan mode:
+``rst_n`` enters through the reset synchronizer's bypass and reaches
+``capture``, ``accum_first`` and ``estimate_state[0]`` with 87 to 108 ps
+to spare at SS in release 1.3 (the layout tool's figures on the flow's
+constraints), and ``arm`` with 175 ps. A patch that rebuilds those next
+states from deep nets puts the new gates behind that path. A first
+mapping that did so (58 spares) missed by 161 ps on ``capture[0]``, so
+the script keeps each old next state and adds the change after it
+(section "Result").
 
 Hold is the risk of a metal-only change, since no buffer can be added
 except a spare BUFx4. The new registers' D inputs are fed through at least
@@ -1821,10 +1837,13 @@ Synthesis names the new registers ``u_control.repeat_left[0..3]``, and the
 spare flops that carry them keep their spare names
 (``spare_north_west_<n>_SDFHx1_<k>``). Sign-off's equivalence check matches
 registers by their function as well as their names, so the renamed
-registers need no entry. The crossing entries, the constraints and the
-frozen check name no new register. The constraints name only ports, clocks
-and the synchronizers, and the crossing entries name RTL registers of the
-register port and the core's handshakes, none of which change. The gates
+registers need no entry. The constraints and the frozen check name no new
+register, since the constraints name only ports, clocks and the
+synchronizers. One crossing entry changes. The register port's held data
+(``host_wdata``) now also reaches the four spare flops that carry
+``repeat_left``, through the load select that the synchronized request
+qualifies, so the entry for the held data lists the control region's
+spare flops (``spare_north_west_*_SDFHx1_*``) beside ``u_control.*``. The gates
 that only fed the old next states stay in place with open outputs, as
 step 3 of the procedure says.
 
