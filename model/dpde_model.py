@@ -429,3 +429,73 @@ def estimate(coupling_words, captures, loading):
         coef.extend(words)
         singular |= int(flag) << pa
     return Estimate(gram, coef, singular, waves, terms)
+
+
+# COMMAND register and runs of estimates
+
+COMMAND_ABORT = 1 << 31
+COUNT_MIN = 1
+COUNT_MAX = 4
+REPEAT_MAX = 15
+
+Command = namedtuple("Command", "abort count repeat")
+
+
+def decode_command(word):
+    """Bit 31 abort, bits 2:0 the capture count, bits 7:4 REPEAT; the other bits are ignored."""
+    word = to_unsigned(word, 32)
+    return Command(bool(word >> 31), word & 0x7, (word >> 4) & 0xF)
+
+
+def command_word(count, repeat=0):
+    assert 0 <= count <= 7 and 0 <= repeat <= REPEAT_MAX
+    return (repeat << 4) | count
+
+
+def start_accepted(command, idle=True, coupling_loaded=True):
+    """A START is accepted for a count of 1 to 4 on an idle core whose coupling memory is loaded.
+
+    REPEAT plays no part in the decision.
+    """
+    if isinstance(command, int):
+        command = decode_command(command)
+    return not command.abort and COUNT_MIN <= command.count <= COUNT_MAX and idle and coupling_loaded
+
+
+def run(coupling_words, captures, loading, command):
+    """The estimates of one accepted START, in order.
+
+    A START with REPEAT N runs N + 1 estimates, each over its own `count`
+    fresh captures, taken from `captures` in the order the DFE streams them,
+    and each with the START's LOADING.
+    """
+    if isinstance(command, int):
+        command = decode_command(command)
+    if not start_accepted(command):
+        raise ValueError("COMMAND 0x%08x does not start a run" % command_word(command.count, command.repeat))
+    needed = (command.repeat + 1) * command.count
+    if len(captures) < needed:
+        raise ValueError("a run of %d estimates over %d captures needs %d captures, %d given"
+                         % (command.repeat + 1, command.count, needed, len(captures)))
+    return [estimate(coupling_words, captures[first:first + command.count], loading)
+            for first in range(0, needed, command.count)]
+
+
+Outcome = namedtuple("Outcome", "frames done aborted")
+
+
+def abort_outcome(repeat, frames_taken, next_armed):
+    """Frames sent, done and aborted after an abort takes effect in a run.
+
+    `frames_taken` counts the estimates whose 72nd word was taken before the
+    abort's acknowledge, and `next_armed` tells whether the estimate after
+    them had been armed when the abort took effect (False in the gap). done
+    is sticky, so it shows any earlier estimate that software did not clear.
+    """
+    estimates = repeat + 1
+    assert 0 <= frames_taken <= estimates
+    if frames_taken == estimates:
+        return Outcome(estimates, True, False)
+    if frames_taken == 0 or next_armed:
+        return Outcome(frames_taken, frames_taken > 0, True)
+    return Outcome(frames_taken, True, False)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the test vectors under tests/cases from the reference model."""
+"""Write the test vectors under tests/cases and tests/repeat from the reference model."""
 
 import argparse
 import math
@@ -216,6 +216,43 @@ def build_cases():
 EXPECTED_SINGULAR = {"workload": 0x00, "single": 0x00, "zero": 0xFF, "partial": 0x08, "envelope": 0x00}
 
 
+# runs of estimates: one pool of captures that a run takes in order, so that
+# every estimate of a run sees its own data
+
+REPEAT_POOL = 16
+REPEAT_COUNTS = (1, 4)
+REPEAT_LOADINGS = (0, WORKLOAD_LOADING)
+
+# Silent PAs in some captures make the singular bits change from one
+# estimate of a count-1 run to the next at LOADING 0.
+REPEAT_SILENT = {1: (3,), 3: (6,), 6: (0, 5), 10: (7,), 13: (1, 2, 4)}
+
+
+def repeat_pool(seed=7):
+    rng = random.Random(seed)
+    coupling_words, coupling = make_coupling(rng)
+    coefs = [make_coef(rng) for _ in range(model.PAS)]
+    captures = [make_capture(rng, coupling, coefs, WORKLOAD_RMS, REPEAT_SILENT.get(index, ()))
+                for index in range(REPEAT_POOL)]
+    return coupling_words, captures
+
+
+def repeat_runs(coupling_words, captures):
+    """The estimates of the longest run that the pool gives, for each count and loading."""
+    runs = {}
+    for count in REPEAT_COUNTS:
+        for loading_index, loading in enumerate(REPEAT_LOADINGS):
+            command = model.command_word(count, len(captures) // count - 1)
+            runs[count, loading_index] = model.run(coupling_words, captures, loading, command)
+    return runs
+
+
+def expected_repeat_singular(count, loading_index, index):
+    if count != 1 or REPEAT_LOADINGS[loading_index] != 0:
+        return 0
+    return sum(1 << pa for pa in REPEAT_SILENT.get(index, ()))
+
+
 # files
 
 def write_lines(path, lines):
@@ -245,6 +282,50 @@ def write_case(directory, coupling_words, captures, loading, result):
     write_lines(os.path.join(directory, "basis.hex"),
                 ["%08x" % model.pack_iq(*term)
                  for pa_terms in result.terms for row in pa_terms for term in row])
+
+
+def write_repeat(directory, coupling_words, captures, runs):
+    os.makedirs(directory, exist_ok=True)
+    for name in os.listdir(directory):
+        if name.endswith(".hex"):
+            os.remove(os.path.join(directory, name))
+    write_lines(os.path.join(directory, "coupling.hex"), ["%08x" % word for word in coupling_words])
+    for index, capture in enumerate(captures):
+        beats = []
+        for n in range(model.SAMPLES):
+            beat = model.interleave([model.pack_sample(*capture[pa][n]) for pa in range(model.PAS)])
+            beats.append("%0128x" % beat)
+        write_lines(os.path.join(directory, "capture%d.hex" % index), beats)
+    write_lines(os.path.join(directory, "config.hex"),
+                ["%08x" % len(captures)] + ["%08x" % loading for loading in REPEAT_LOADINGS])
+    for (count, loading_index), results in runs.items():
+        suffix = "c%d_l%d" % (count, loading_index)
+        write_lines(os.path.join(directory, "coef_%s.hex" % suffix),
+                    ["%08x" % word for result in results for word in result.coef])
+        write_lines(os.path.join(directory, "singular_%s.hex" % suffix),
+                    ["%02x" % result.singular for result in results])
+
+
+def check_repeat(runs):
+    """Each estimate must differ from the one before it and from the other LOADING's.
+
+    Otherwise the bench could not tell a stale capture or a resampled
+    LOADING from the right one.
+    """
+    problems = []
+    for (count, loading_index), results in runs.items():
+        for index, result in enumerate(results):
+            if index > 0 and result.coef == results[index - 1].coef:
+                problems.append("count %d, loading %d: estimates %d and %d give the same words"
+                                % (count, loading_index, index - 1, index))
+            other = runs[count, 1 - loading_index][index]
+            if result.coef == other.coef:
+                problems.append("count %d: estimate %d gives the same words at both loadings" % (count, index))
+            expected = expected_repeat_singular(count, loading_index, index)
+            if result.singular != expected:
+                problems.append("count %d, loading %d: estimate %d singular %02x, expected %02x"
+                                % (count, loading_index, index, result.singular, expected))
+    return problems
 
 
 # figures
@@ -313,6 +394,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir)
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("--repeat-out", default=os.path.join(root, "tests", "repeat"))
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args(argv)
 
@@ -327,6 +409,18 @@ def main(argv=None):
         if expected is not None and result.singular != expected:
             print("%s: singular %02x, expected %02x" % (name, result.singular, expected))
             failed = True
+
+    coupling_words, captures = repeat_pool()
+    runs = repeat_runs(coupling_words, captures)
+    write_repeat(args.repeat_out, coupling_words, captures, runs)
+    if not args.quiet:
+        for (count, loading_index), results in runs.items():
+            print("repeat    count %d  loading %d  estimates %d  singular %s"
+                  % (count, REPEAT_LOADINGS[loading_index], len(results),
+                     " ".join("%02x" % result.singular for result in results)))
+    for problem in check_repeat(runs):
+        print(problem)
+        failed = True
     return 1 if failed else 0
 
 

@@ -21,6 +21,7 @@ import make_cases
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir)
 CASES = os.path.join(ROOT, "tests", "cases")
+REPEAT = os.path.join(ROOT, "tests", "repeat")
 PACKAGE = os.path.join(ROOT, "rtl", "dpde_pkg.sv")
 
 # Every check below is a function that raises AssertionError. Each is run
@@ -321,8 +322,8 @@ def check_entry_order(package_text):
 
 # committed cases against a fresh run
 
-def compare_trees(expected, actual):
-    compared = filecmp.dircmp(expected, actual)
+def compare_trees(expected, actual, ignore=()):
+    compared = filecmp.dircmp(expected, actual, ignore=list(ignore))
     assert not compared.left_only and not compared.right_only, (compared.left_only, compared.right_only)
     for name in compared.common_dirs:
         compare_trees(os.path.join(expected, name), os.path.join(actual, name))
@@ -365,6 +366,100 @@ def check_case_files(directory, deinterleave):
 
 def pa_major_deinterleave(beat):
     return [(beat >> (64 * pa)) & ((1 << 64) - 1) for pa in range(model.PAS)]
+
+
+# COMMAND fields and the START rule
+
+def check_command(decode, accepted):
+    assert decode(0x00000001) == model.Command(False, 1, 0)
+    assert decode(0x000000F4) == model.Command(False, 4, 15)
+    assert decode(0x80000000) == model.Command(True, 0, 0)
+    # bits 30:8 and bit 3 are ignored
+    assert decode(0x7FFFFF29) == model.Command(False, 1, 2)
+    assert decode(model.command_word(3, 9)) == model.Command(False, 3, 9)
+    for repeat in range(16):
+        for count in range(8):
+            word = model.command_word(count, repeat)
+            assert accepted(word) == (1 <= count <= 4), word
+            assert not accepted(word | model.COMMAND_ABORT), word
+            assert not accepted(word, idle=False)
+            assert not accepted(word, coupling_loaded=False)
+
+
+MODEL_DECODE = model.decode_command
+
+
+def decode_with_wide_count(word):
+    # takes bit 3 into the count
+    return MODEL_DECODE(word)._replace(count=word & 0xF)
+
+
+# a run of estimates over its own captures
+
+def random_captures(rng, count):
+    return [[[tuple(rng.randint(-9000, 9000) for _ in range(4)) for _ in range(model.SAMPLES)]
+             for _ in range(model.PAS)] for _ in range(count)]
+
+
+def check_run(run, seed=15):
+    rng = random.Random(seed)
+    coupling = [rng.getrandbits(32) for _ in range(256)]
+    captures = random_captures(rng, 6)
+    results = run(coupling, captures, 16, model.command_word(2, 2))
+    assert len(results) == 3
+    for index, result in enumerate(results):
+        alone = model.estimate(coupling, captures[2 * index:2 * index + 2], 16)
+        assert result.gram == alone.gram and result.coef == alone.coef, index
+    assert len(run(coupling, captures, 0, model.command_word(1, 5))) == 6
+    for command in (model.command_word(2, 3), model.command_word(0, 1), model.COMMAND_ABORT | 0x11):
+        try:
+            run(coupling, captures, 0, command)
+        except ValueError:
+            continue
+        raise AssertionError("run accepted COMMAND 0x%08x" % command)
+
+
+def run_without_fresh_sums(coupling_words, captures, loading, command):
+    # each estimate adds to the sums of the one before
+    fields = model.decode_command(command)
+    return [model.estimate(coupling_words, captures[:(index + 1) * fields.count], loading)
+            for index in range(fields.repeat + 1)]
+
+
+# done and aborted after an abort in a run
+
+def check_abort_outcome(outcome):
+    # in the first estimate, the gap, a later estimate, and after the last
+    assert outcome(3, 0, True) == model.Outcome(0, False, True)
+    assert outcome(3, 1, False) == model.Outcome(1, True, False)
+    assert outcome(3, 1, True) == model.Outcome(1, True, True)
+    assert outcome(3, 3, True) == model.Outcome(3, True, True)
+    assert outcome(3, 4, False) == model.Outcome(4, True, False)
+    assert outcome(0, 1, False) == model.Outcome(1, True, False)
+
+
+def outcome_armed_in_gap(repeat, frames_taken, next_armed):
+    return model.abort_outcome(repeat, frames_taken, True)
+
+
+# committed run vectors against the model
+
+def check_repeat_files(directory, deinterleave):
+    pool, *loadings = read_hex(directory, "config.hex")
+    assert pool == make_cases.REPEAT_POOL and tuple(loadings) == make_cases.REPEAT_LOADINGS
+    coupling = read_hex(directory, "coupling.hex")
+    captures = []
+    for index in range(pool):
+        beats = read_hex(directory, "capture%d.hex" % index)
+        words = [deinterleave(beat) for beat in beats]
+        captures.append([[model.unpack_sample(words[n][pa]) for n in range(model.SAMPLES)]
+                         for pa in range(model.PAS)])
+    for count in make_cases.REPEAT_COUNTS:
+        for loading_index, loading in enumerate(loadings):
+            results = model.run(coupling, captures, loading, model.command_word(count, pool // count - 1))
+            suffix = "c%d_l%d.hex" % (count, loading_index)
+            assert read_hex(directory, "coef_" + suffix) == [word for result in results for word in result.coef]
+            assert read_hex(directory, "singular_" + suffix) == [result.singular for result in results]
 
 
 class ModelTest(unittest.TestCase):
@@ -427,14 +522,46 @@ class ModelTest(unittest.TestCase):
         with self.assertRaises(AssertionError):
             check_case_files(os.path.join(CASES, "single"), pa_major_deinterleave)
 
+    def test_command(self):
+        check_command(model.decode_command, model.start_accepted)
+
+    def test_command_detects_fault(self):
+        with mock.patch.object(model, "decode_command", decode_with_wide_count):
+            with self.assertRaises(AssertionError):
+                check_command(model.decode_command, model.start_accepted)
+
+    def test_run(self):
+        check_run(model.run)
+
+    def test_run_detects_fault(self):
+        with self.assertRaises(AssertionError):
+            check_run(run_without_fresh_sums)
+
+    def test_abort_outcome(self):
+        check_abort_outcome(model.abort_outcome)
+
+    def test_abort_outcome_detects_fault(self):
+        with self.assertRaises(AssertionError):
+            check_abort_outcome(outcome_armed_in_gap)
+
+    def test_repeat_files(self):
+        check_repeat_files(REPEAT, model.deinterleave)
+
+    def test_repeat_files_detect_fault(self):
+        with self.assertRaises(AssertionError):
+            check_repeat_files(REPEAT, pa_major_deinterleave)
+
     def test_cases_reproduce(self):
         fresh = tempfile.mkdtemp()
+        fresh_repeat = tempfile.mkdtemp()
         committed = committed_cases()
         try:
-            self.assertEqual(make_cases.main(["--out", fresh, "--quiet"]), 0)
+            self.assertEqual(make_cases.main(["--out", fresh, "--repeat-out", fresh_repeat, "--quiet"]), 0)
             compare_trees(committed, fresh)
+            compare_trees(REPEAT, fresh_repeat, ignore=("README.rst",))
         finally:
             shutil.rmtree(fresh)
+            shutil.rmtree(fresh_repeat)
             shutil.rmtree(committed)
 
     def test_cases_compare_detects_fault(self):
