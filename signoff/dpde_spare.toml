@@ -4,11 +4,14 @@
 include = ["signoff/dpde.limits.toml", "signoff/dpde_bumps.toml"]
 design = "build/dpde_eco/design.json"
 
-# Every tool's time-out doubled: the locked bench's abort run performs four
-# whole estimates from power-up, and its gate-level run on a final netlist
-# takes 19.0 minutes alone on an idle machine (run 11 record), against the
-# default limit of 20 minutes; at 12 parallel checks it ran out (run 11)
-patience = 2
+# Every tool's time-out tripled. The bench's abort run performs four whole
+# estimates from power-up, and a confirming release run of four levels side
+# by side on a slower machine took 1,991 s for it at gate level on a final
+# netlist, 83% of the 2,400 s that patience 2 allowed. make signoff now runs
+# five levels at once, and release 1.4's bench adds runs of estimates, so
+# patience 3 (3,600 s) keeps that run under two thirds of its time-out
+# (run 23 record gives the five-level figures).
+patience = 3
 
 [files]
 synth = "build/dpde_spare/1_synth.v"
