@@ -72,6 +72,34 @@ def read_table(path):
     return {"kinds": kinds, "regions": regions, "groups": numbered, "limit": limit, "clock_limits": clock_limits}
 
 
+# edit list of a metal-only ECO
+
+def read_edits(path):
+    """Connections of an edit list by instance pin, and the function noted
+    for each spare taken into use."""
+    if not path.is_file():
+        raise SpareError(f"{path} is missing")
+    edits = {}
+    uses = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        stripped = line.strip()
+        if stripped.startswith("# use "):
+            words = stripped.split(None, 3)
+            if len(words) >= 3:
+                uses[plain(words[2])] = words[3] if len(words) > 3 else ""
+        words = stripped.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) == 5 and words[2] == "pin":
+            target = ("pin", plain(words[3]), words[4])
+        elif len(words) == 4 and words[2] == "net":
+            target = ("net", plain(words[3]))
+        else:
+            raise SpareError(f"{path} line {number} is not an edit: {stripped}")
+        edits[(plain(words[0]), words[1])] = target
+    return edits, uses
+
+
 # cell library
 
 def read_lefs(paths):
@@ -440,7 +468,7 @@ def check_places(table, netlist, groups, report):
     return item
 
 
-def check_inputs(table, netlist, groups):
+def check_inputs(table, netlist, groups, edits):
     ties = Item("inputs tied")
     clocks = Item("clocks")
     scan = Item("scan inputs")
@@ -483,6 +511,8 @@ def check_inputs(table, netlist, groups):
             if is_tie(master):
                 continue
             for pin in inputs(master):
+                if (instance, pin) in edits:
+                    continue
                 net = netlist.net(instance, pin)
                 where = f"{instance}/{pin}"
                 if net is None:
@@ -576,7 +606,7 @@ def scan_loads(netlist, net, source, depth=0):
     return wrong
 
 
-def check_outputs(table, netlist, groups):
+def check_outputs(table, netlist, groups, in_use):
     item = Item("outputs")
     gates = 0
     scan_flops = 0
@@ -584,6 +614,16 @@ def check_outputs(table, netlist, groups):
         for instance in groups[group["name"]]:
             master = netlist.master(instance)
             if is_tie(master):
+                continue
+            if instance in in_use:
+                # A flop in use still shifts in its chain; its new loads are the edit list's.
+                if is_register(master) and "SI" in master["pins"]:
+                    for pin in outputs(master):
+                        net = netlist.net(instance, pin)
+                        loads = netlist.loads(net, (instance, pin)) if net else []
+                        wrong = scan_loads(netlist, net, (instance, pin)) if net else []
+                        if len(wrong) == len(loads):
+                            item.fail(f"{instance}/{pin} drives no chain")
                 continue
             for pin in outputs(master):
                 net = netlist.net(instance, pin)
@@ -605,7 +645,7 @@ def check_outputs(table, netlist, groups):
     return item
 
 
-def check_distances(table, netlist, groups, report):
+def check_distances(table, netlist, groups, report, in_use):
     item = Item("distance")
     scale = netlist.layout["scale"]
     spares = {instance for members in groups.values() for instance in members}
@@ -622,6 +662,9 @@ def check_distances(table, netlist, groups, report):
             if master in netlist.masters and not is_register(netlist.masters[master]) and not is_tie(netlist.masters[master]):
                 types.setdefault(master, [])
     for instance in spares:
+        # a spare in use is no longer free for the next change
+        if instance in in_use:
+            continue
         place = centre(instance)
         master_name = netlist.components[instance]["master"]
         master = netlist.masters[master_name]
@@ -711,15 +754,58 @@ def check_distances(table, netlist, groups, report):
     return item
 
 
+def check_in_use(netlist, groups, edits, uses, report):
+    item = Item("in use")
+    spares = {instance for members in groups.values() for instance in members}
+    in_use = set()
+    for (instance, pin), target in sorted(edits.items()):
+        if instance not in netlist.components:
+            item.fail(f"the edit list names {instance}, which is not in the layout")
+            continue
+        if instance.startswith(PREFIX):
+            if instance not in spares:
+                item.fail(f"the edit list names {instance}, which fits no group of the table")
+                continue
+            in_use.add(instance)
+        if pin not in netlist.master(instance)["pins"]:
+            item.fail(f"the edit list names {instance}/{pin}, which its master lacks")
+            continue
+        if target[0] == "pin":
+            if target[1] not in netlist.components:
+                item.fail(f"the edit of {instance}/{pin} names {target[1]}, which is not in the layout")
+                continue
+            wanted = netlist.net(target[1], target[2])
+        else:
+            wanted = target[1]
+        found = netlist.net(instance, pin)
+        if wanted is None or found != wanted:
+            item.fail(f"{instance}/{pin} is on net {found}, the edit list joins it to {wanted}")
+    for instance in sorted(uses):
+        if instance not in in_use:
+            item.fail(f"the edit list notes {instance} in use but edits none of its pins")
+    report.append(f"Spares in use ({len(in_use)})")
+    report.append("")
+    for instance in sorted(in_use):
+        cell = netlist.components[instance]
+        report.append(f"  {instance:36s}{cell['master']:28s}{uses.get(instance, '')}")
+    report.append("")
+    functional = sum(1 for instance, _ in edits if not instance.startswith(PREFIX))
+    item.summary = f"{len(in_use)} spares in use and {functional} functional pins as the edit list"
+    return item, in_use
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
     parser.add_argument("--table", type=Path, required=True)
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--in-use", type=Path, help="edit list of a metal-only ECO whose spares are in use")
     args = parser.parse_args()
 
     report = [f"Spare cells of {args.def_file} against {args.table}", ""]
+    if args.in_use:
+        report[0] += f", spares of {args.in_use} in use"
     try:
         table = read_table(args.table)
         netlist = Netlist(read_def(args.def_file), read_lefs(args.lef))
@@ -727,10 +813,26 @@ def main():
             if master not in netlist.masters:
                 raise SpareError(f"table master {master} is not in the LEF files")
         groups, strays = spare_cells(table, netlist)
+        edits, uses = read_edits(args.in_use) if args.in_use else ({}, {})
         items = [check_counts(table, netlist, groups, strays, report), check_places(table, netlist, groups, report)]
-        items += check_inputs(table, netlist, groups)
-        items.append(check_outputs(table, netlist, groups))
-        items.append(check_distances(table, netlist, groups, report))
+        in_use = set()
+        if args.in_use:
+            use_item, in_use = check_in_use(netlist, groups, edits, uses, report)
+            items.append(use_item)
+        items += check_inputs(table, netlist, groups, edits)
+        items.append(check_outputs(table, netlist, groups, in_use))
+        items.append(check_distances(table, netlist, groups, report, set()))
+
+        # Coverage left for the next change, reported only: taking spares
+        # into use must shrink it, and the limit holds for the layout as built.
+        if in_use:
+            free_report = []
+            free = check_distances(table, netlist, groups, free_report, in_use)
+            report.append("Free spares only, the spares in use left out (for the next change, not checked)")
+            report.append("")
+            report += free_report
+            report += [f"  {problem}" for problem in free.problems] or [f"  {free.summary}"]
+            report.append("")
     except (SpareError, OSError, UnicodeDecodeError, ValueError) as error:
         verdict = f"FAIL spare cells: {error}"
         items = []
@@ -740,6 +842,8 @@ def main():
             verdict = f"FAIL spare cells: {', '.join(item.title for item in failed)} failed; " + failed[0].line()[5:]
         else:
             verdict = f"PASS spare cells: {items[0].summary}, {items[-1].summary}"
+            if args.in_use:
+                verdict += f", {items[2].summary}"
 
     lines = []
     for item in items:

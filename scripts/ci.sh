@@ -5,10 +5,13 @@
 # its configuration's lock, design and bench checks, and the speed grade's
 # lock, design and bench checks and its flow through placement with the same
 # checks, and the spare cell layout's lock and design checks and its flow
-# through placement with its equivalence and floorplan check. Its bench is
-# release 1.1's, which that step already runs, and its early sign-off is
-# left to make signoff, which keeps CI within 20 minutes. Every step runs unless a step it needs has failed; the last line
-# counts them.
+# through placement with its equivalence and floorplan check, and the
+# metal-only ECO's patched sources with its lock, design and bench checks.
+# The spare layout's bench is release 1.1's, which that step already runs.
+# The spare layout's early sign-off and the metal-only ECO's layout, which
+# needs release 1.3's routed database, are left to make signoff, which
+# keeps CI within 20 minutes. Every step runs unless a step it needs has
+# failed; the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -65,6 +68,8 @@ step spare-signoff-quick "eco-sources" signoff run -j 4 signoff/dpde_spare.toml 
 step spare-placement "eco-sources" make spare-place
 step spare-equivalence "spare-placement" make spare-equivalence
 step spare-floorplan-targets "spare-placement" make spare-check-floorplan
+step metal-sources "" make metal-tree
+step metal-signoff-quick "metal-sources" signoff run -j 4 signoff/dpde_metal.toml --only lock,design,bench --out build/signoff/dpde_metal_ci
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -21,6 +21,7 @@ LABEL_HEIGHT_UM = 5.0
 DIE = 0x000000
 MARK = 0xd62728
 SPARE = 0xff00ff
+IN_USE = 0x00a000
 LEGEND = 0x000000
 
 # stipples of KLayout's default set
@@ -75,6 +76,7 @@ def main():
     parser.add_argument("--width", type=int, help="picture width in pixels (default: picture_width of the settings)")
     parser.add_argument("--mark-all-but", help="file of cell names, one a line: every other cell but fill is drawn in red (an ECO's new cells)")
     parser.add_argument("--mark-prefix", help="cells whose names start with this are drawn in magenta, with a legend below the die (spare cells)")
+    parser.add_argument("--mark-in-use", help="edit list of a metal-only ECO: the spare cells it names are drawn in green, with a legend line of their own")
     args = parser.parse_args()
 
     settings = layout_settings(args.settings, os.path.dirname(os.path.abspath(args.def_file)))
@@ -153,6 +155,27 @@ def main():
         glyphs.move(db.Vector(swatch.right + size // 2 - glyphs.bbox().left, swatch.bottom - glyphs.bbox().bottom))
         top.shapes(legend_layer).insert(glyphs)
 
+    # spares in use, by the ECO's edit list
+    in_use = 0
+    if args.mark_in_use:
+        if not args.mark_prefix:
+            sys.exit("layout_picture: --mark-in-use needs --mark-prefix")
+        with open(args.mark_in_use) as handle:
+            used = {line.split()[0].replace("\\", "") for line in handle
+                    if line.strip() and not line.startswith("#") and line.split()[0].startswith(args.mark_prefix)}
+        use_layer = layout.layer(db.LayerInfo("IN_USE"))
+        for instance in top.each_inst():
+            if (instance.property("name") or "").replace("\\", "") in used:
+                top.shapes(use_layer).insert(instance.bbox().enlarged(size // 4))
+                in_use += 1
+        if in_use != len(used):
+            sys.exit(f"layout_picture: {len(used)} spare cells in {args.mark_in_use}, {in_use} found in {args.def_file}")
+        swatch = db.Box(die.left, die.bottom - 4 * size, die.left + size, die.bottom - 3 * size)
+        top.shapes(use_layer).insert(swatch)
+        glyphs = font.text(f"{args.mark_prefix.rstrip('_')} cells in use ({in_use})", layout.dbu, LABEL_HEIGHT_UM / font.dheight())
+        glyphs.move(db.Vector(swatch.right + size // 2 - glyphs.bbox().left, swatch.bottom - glyphs.bbox().bottom))
+        top.shapes(legend_layer).insert(glyphs)
+
     macro_layer = layout.layer(db.LayerInfo("MACRO"))
     label_layer = layout.layer(db.LayerInfo("MACRO_LABEL"))
     font = db.TextGenerator.default_generator()
@@ -191,13 +214,16 @@ def main():
     if args.mark_prefix:
         add_layer(view, prefix_layer, SPARE, SPARE, SOLID, width=3)
         add_layer(view, legend_layer, LEGEND, LEGEND, SOLID)
+    if args.mark_in_use:
+        add_layer(view, use_layer, IN_USE, IN_USE, SOLID, width=3)
 
     view.zoom_box(top.dbbox().enlarged(2.0))
     height = round(width * top.dbbox().height() / top.dbbox().width())
     view.save_image(args.png_file, width, height)
     print(f"layout_picture: {args.png_file}, {width} x {height} px, {macros} macros named"
           + (f", {marked} cells marked" if args.mark_all_but else "")
-          + (f", {prefixed} {args.mark_prefix}* cells marked" if args.mark_prefix else ""))
+          + (f", {prefixed} {args.mark_prefix}* cells marked" if args.mark_prefix else "")
+          + (f", {in_use} in use" if args.mark_in_use else ""))
 
 
 if __name__ == "__main__":

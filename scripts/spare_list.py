@@ -9,9 +9,10 @@ import sys
 import tempfile
 from pathlib import Path
 
-from check_spares import Netlist, SpareError, is_register, read_def, read_lefs, read_table, spare_cells
+from check_spares import Netlist, SpareError, is_register, read_def, read_edits, read_lefs, read_table, spare_cells
 
 COLUMNS = ("instance", "master", "group", "region", "x_um", "y_um", "orientation", "clock", "chain", "position")
+USE_COLUMNS = ("in_use", "function")
 
 
 def settings_lefs(settings_file):
@@ -51,6 +52,7 @@ def main():
     parser.add_argument("--scan", type=Path, help="scan chain file of the same layout, for the chain and position of each scan spare")
     parser.add_argument("--lef", type=Path, nargs="+", help="LEF files (default: those of the layout settings)")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--in-use", type=Path, help="edit list of a metal-only ECO, whose spares are marked in use")
     args = parser.parse_args()
 
     try:
@@ -61,6 +63,14 @@ def main():
         if strays:
             raise SpareError(f"{len(strays)} spare cells fit no group of the table, first {strays[0]}")
         chains = read_chains(args.scan) if args.scan else {}
+        edits, uses = read_edits(args.in_use) if args.in_use else ({}, {})
+        spares = {instance for members in groups.values() for instance in members}
+        connections = {}
+        for (instance, pin), target in edits.items():
+            if instance.startswith("spare_"):
+                if instance not in spares:
+                    raise SpareError(f"{args.in_use} edits {instance}, which is no spare of the layout")
+                connections.setdefault(instance, []).append(f"{pin}={' '.join(target[1:])}")
 
         scale = netlist.layout["scale"]
         rows = []
@@ -81,8 +91,14 @@ def main():
                         if instance not in chains:
                             raise SpareError(f"{instance} is in no chain of {args.scan}")
                         chain, position = chains[instance]
-                rows.append((instance, cell["master"], group["name"], group["region"], f"{x / scale:.3f}",
-                             f"{y / scale:.3f}", orient, clock, chain, position))
+                row = (instance, cell["master"], group["name"], group["region"], f"{x / scale:.3f}",
+                       f"{y / scale:.3f}", orient, clock, chain, position)
+                if args.in_use:
+                    # the function noted in the edit list, else the connections it makes
+                    used = instance in connections
+                    function = uses.get(instance) or "; ".join(sorted(connections.get(instance, [])))
+                    row += ("yes" if used else "no", function if used else "")
+                rows.append(row)
     except (SpareError, OSError, UnicodeDecodeError, ValueError) as error:
         print(f"spare list: {error}", file=sys.stderr)
         return 1
@@ -92,10 +108,13 @@ def main():
         handle.write(f"# spare cells of {args.def_file.name} for metal-only ECOs, written by scripts/spare_list.py\n")
         handle.write("# x_um and y_um give the lower left corner; position 0 is next to the chain's scan_in\n")
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(COLUMNS)
+        if args.in_use:
+            handle.write(f"# in_use and function from {args.in_use}\n")
+        writer.writerow(COLUMNS + (USE_COLUMNS if args.in_use else ()))
         writer.writerows(rows)
     flops = sum(1 for row in rows if row[7])
-    print(f"spare list: {len(rows)} cells in {len(table['groups'])} groups, {flops} flops, written to {args.out}")
+    used = f", {sum(1 for row in rows if row[10] == 'yes')} in use" if args.in_use else ""
+    print(f"spare list: {len(rows)} cells in {len(table['groups'])} groups, {flops} flops{used}, written to {args.out}")
     return 0
 
 

@@ -1,0 +1,156 @@
+# dpde_metal sign-off: release 1.4, back-to-back estimates made as a
+# metal-only ECO on release 1.3's routed layout; the locked limits of dpde,
+# and what follows the implementation
+include = ["signoff/dpde.limits.toml", "signoff/dpde_bumps.toml"]
+design = "build/dpde_metal/design.json"
+
+# Every tool's time-out tripled. The bench's abort run performs four whole
+# estimates from power-up, and a confirming release run of four levels side
+# by side on a slower machine took 1,991 s for it at gate level on a final
+# netlist, 83% of the 2,400 s that patience 2 allowed. make signoff now runs
+# five levels at once, and release 1.4's bench adds runs of estimates, so
+# patience 3 (3,600 s) keeps that run under two thirds of its time-out
+# (run 23 record gives the five-level figures).
+patience = 3
+
+# the patched RTL's own synthesis, so that equivalence proves the rewired
+# layout against it
+[files]
+synth = "build/dpde_metal/1_synth.v"
+def = "build/dpde_metal/6_final.def"
+gds = "build/dpde_metal/6_final.gds"
+
+# metal only: against release 1.3's final layout
+[frozen]
+start = "build/dpde_spare/6_final.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "a metal-only ECO may change wires and vias on M1 to M7 and the connections of spare cells and of the cells whose inputs it moves, and nothing in the base layers, the clock tree or the pins"
+
+# no cell added, removed, moved or resized (plan, Metal-only ECO, step 7)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# modes, the main one first
+[[mode]]
+name = "func"
+sdc = ["constraints/dpde_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpde_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dpde_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dpde_mbist.sdc"]
+
+# macros: the kit's LEF and typical Liberty, with our own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops, lockup latches and chains are put in by the layout flow after synthesis"
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain that passes from clk to reg_clk flops carries a lockup latch there, so shift holds across the two clock trees"
+
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "the core and register port resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan test mode the reset synchronizers are bypassed, so the tester drives both resets straight to the flops, timed against their clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP reset clears the TAP flops directly and asynchronously, with recovery and removal timed against tck, so that no TCK edge is lost after release"
+
+# handshakes between clk, reg_clk and tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.host_req", "u_regs.status_req", "u_control.host_ack", "u_control.status_ack", "u_tap.bist_run"]
+reason = "request and acknowledge levels of the register port's two handshakes and the TAP's BIST request, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+gated_by = ["u_tap.state"]
+reason = "BIST done into tck through a two-stage synchronizer, which Test-Logic-Reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.host_kind", "u_regs.host_wdata", "u_regs.req_addr", "u_regs.loading"]
+to = ["u_control.*", "spare_north_west_*_SDFHx1_*"]
+reason = "the register port holds a request's kind, address, data and LOADING stable while the request is high, and the core reads them only after its synchronized request; the REPEAT count (u_control.repeat_left) is carried by spare flops of the control region, which keep their spare names"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.host_rdata", "u_control.host_refused", "u_control.status"]
+to = ["u_regs.*"]
+reason = "the core holds its answer and status snapshot stable until the acknowledge returns, and the register port takes them only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.bist_mode"]
+reason = "MBIST_MODE stays stable while BIST runs, and the controller samples it once at the start that the synchronized BIST request grants"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_capture_mem[*].u_mem.fail", "gen_capture_mem[*].u_mem.fail_addr", "u_coupling_mem.fail", "u_coupling_mem.fail_addr", "gen_gram_mem[*].u_mem.fail", "gen_gram_mem[*].u_mem.fail_addr", "u_solver_mem.fail", "u_solver_mem.fail_addr", "u_mbist.refused"]
+to = ["u_tap.dr"]
+reason = "BIST results stay stable after a run, and Capture-DR of MBIST_STATUS takes them only while the synchronized done is high"
+
+# IR sources: release 1.0's signoff/dpde_bumps.toml, since this layout
+# keeps the M8/M9 mesh under the same bumps; its own floorplan must give the
+# same file
+[[rebuilt]]
+committed = "signoff/dpde_bumps.toml"
+built = "build/dpde_spare/dpde_bumps.toml"
+
+# power on the accumulation phase of the workload run
+[power]
+from_ns = "accum_from_ns"
+to_ns = "accum_to_ns"
