@@ -1871,3 +1871,56 @@ nets, 30 to 40 existing nets that gain a load, 5 old D nets and 3 to 5 tie
 nets, about 75 in all. The router may also move a few neighbours, so the
 goal ``nets_rerouted`` is set at twice the nets that the edit list touches,
 rounded up (section "Result").
+
+Result
+------
+
+``scripts/metal_patch.py`` found exactly the five changed next states and
+the four new registers that the section "Expected patch" lists. It
+rebuilds four of the changed next states as one spare gate after the old
+net (``capture`` as O AND NOT X, ``estimate_state[0]`` and ``accum_first``
+as O OR X), where X is the next-estimate condition built from the old
+nets of the solve state, ``frame_taken``, the count and the abort
+registers. ``arm`` keeps its whole new cone, because its one-gate forms
+were later on the reset path. The patch was chosen by release 1.3's own
+timing, read from its final layout by ``scripts/net_arrivals.tcl``, and
+was mapped in four tries (run record "Run 23: release 1.4's patch and the
+release run of five levels"):
+
++----------------------------------+--------+-----------------+---------------------+
+| patch                            | spares | setup at SS     | cause of the miss   |
+|                                  |        | (layout tool)   |                     |
++==================================+========+=================+=====================+
+| whole new cones                  | 58     | -161.1 ps       | four gates behind   |
+|                                  |        |                 | the reset path      |
++----------------------------------+--------+-----------------+---------------------+
+| one gate after each old next     | 38     | -92.6 ps        | reset term from a   |
+| state                            |        |                 | deep net            |
++----------------------------------+--------+-----------------+---------------------+
+| the same, nets and forms chosen  | 37     | -62.3 ps        | weak old driver     |
+| by release 1.3's arrival times   |        |                 | into a far spare,   |
+|                                  |        |                 | loads on the reset  |
+|                                  |        |                 | path                |
++----------------------------------+--------+-----------------+---------------------+
+| the same, with the old drivers'  | 50     | +25.1 ps        | (release 1.3's own  |
+| load slopes, spares taken by     |        | (hold +6.6 ps)  | worst path)         |
+| criticality and three spare      |        |                 |                     |
+| BUFx4 in front of loaded late    |        |                 |                     |
+| nets                             |        |                 |                     |
++----------------------------------+--------+-----------------+---------------------+
+
+The last patch takes 50 spares: 4 SDFHx1 on ``clk`` and 46 gates (9 AND2,
+6 INV, 5 NAND3, 5 OAI22, 4 NAND2, 3 each of AOI21, OAI21, OR2 and BUFx4, 2
+NOR2 and 1 each of AOI22, NOR3 and XOR2). 45 of them are in
+``north_west`` (of its 200) and 5 in the datapath groups 25 and 28 next to
+it, the farthest pin a spare joins being 48.1 um away. The changed
+registers' slack in the layout tool is +30.0 ps (``capture[1]``) to more
+than +50 ps, and the counter's flops are not among the worst paths.
+That is about twice the synthesis delta of the control unit (26 gates),
+because a complex cell of synthesis takes two or three spare gates and
+three buffers shield late nets from the new loads. The region keeps 135
+gates and 12 ``clk`` flops free for a later change.
+
+The edit list touches 74 nets, and the layout step routed 84 nets again.
+The goal ``nets_rerouted`` is therefore 168, and sign-off's frozen check
+counted 86.
