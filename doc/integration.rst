@@ -438,6 +438,54 @@ um, the orientation, and for a flop its clock and its chain and position.
 A metal-only ECO takes its cells from it by the procedure of the plan
 (section "Spare cells (release 1.3)", Metal-only ECO).
 
+Back-to-back estimates (release 1.4)
+====================================
+
+Release 1.4, ``dpde_metal``, is release 1.3's routed layout with a
+metal-only ECO: a START can now run up to 16 estimates in a row (interface
+specification, section "Back-to-back estimates"). Spare cells of release
+1.3 were connected and nets were routed again on M1 to M7. No cell was
+added, removed, moved or resized, the clock tree, pins and outline are
+release 1.3's, and the M8/M9 mesh is untouched. Sign-off's frozen check
+against release 1.3's final layout is what signs this off.
+
+Software and the DFE see the following:
+
+- COMMAND bits 7:4 (REPEAT) set the number of further estimates. Software
+  written for releases 1.1 to 1.3 must write zero there, since any other
+  value now starts a run.
+- Each estimate of a run sends its 72 words with ``first`` and ``last`` and
+  sets done, and busy stays high until the last one ends. done is sticky,
+  so software that counts estimates counts frames on the link or clears
+  done after each one.
+- The DFE must keep streaming while a run is busy. The next estimate's
+  first capture takes the beats from the third ``clk`` edge after the
+  72nd word's transfer.
+- An abort ends the whole run. After a run, done and aborted can both be
+  set.
+
+The chip team changes the timing models, SDC, SPEF and netlist, which
+``make metal-handoff`` writes into ``build/dpde_metal/handoff`` under
+release 1.0's names. The LEF is release 1.0's byte for byte, and the chain
+definition ``dpde_scan.json`` is release 1.3's byte for byte (own check
+``scan_definition``), since a spare flop taken into use keeps its place
+in its chain. The spares in use now capture functional data in scan, so
+the test team regenerates patterns for the control unit's cone.
+
+The ECO's change list ``dpde_eco_changes.txt`` names every spare taken
+into use, the function it now carries and its distance to its loads, and
+``dpde_spares.csv`` marks those spares (columns ``in_use`` and
+``function``). ``dpde_mask_layers.txt`` compares the GDS with release
+1.3's layer by layer. Only metal and via layers differ, so only those
+masks are made again:
+
+METAL_MASK_TABLE
+
+M1 holds a few more shapes, all of them on M1 that was drawn already, so
+its mask is unchanged. The comparison is a guide for the mask order. It
+is the frozen check, not this table, that signs off that the base layers
+are kept.
+
 Hand-off views
 ==============
 

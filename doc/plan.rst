@@ -1881,11 +1881,11 @@ rebuilds four of the changed next states as one spare gate after the old
 net (``capture`` as O AND NOT X, ``estimate_state[0]`` and ``accum_first``
 as O OR X), where X is the next-estimate condition built from the old
 nets of the solve state, ``frame_taken``, the count and the abort
-registers. ``arm`` keeps its whole new cone, because its one-gate forms
-were later on the reset path. The patch was chosen by release 1.3's own
+registers. ``arm`` is built from its whole new cone, which the script's
+delay model predicted to arrive earlier than any of its one-gate forms. The patch was chosen by release 1.3's own
 timing, read from its final layout by ``scripts/net_arrivals.tcl``, and
-was mapped in four tries (run record "Run 23: release 1.4's patch and the
-release run of five levels"):
+was mapped in four tries (run record "Run 23: release 1.4's patch and five
+levels signed off together"):
 
 +----------------------------------+--------+-----------------+---------------------+
 | patch                            | spares | setup at SS     | cause of the miss   |
