@@ -1884,7 +1884,7 @@ nets of the solve state, ``frame_taken``, the count and the abort
 registers. ``arm`` is built from its whole new cone, which the script's
 delay model predicted to arrive earlier than any of its one-gate forms. The patch was chosen by release 1.3's own
 timing, read from its final layout by ``scripts/net_arrivals.tcl``, and
-was mapped in four tries (run record "Run 23: release 1.4's patch and five
+was mapped in five tries (run record "Run 23: release 1.4's patch and five
 levels signed off together"):
 
 +----------------------------------+--------+-----------------+---------------------+
@@ -1902,25 +1902,32 @@ levels signed off together"):
 |                                  |        |                 | loads on the reset  |
 |                                  |        |                 | path                |
 +----------------------------------+--------+-----------------+---------------------+
-| the same, with the old drivers'  | 50     | +25.1 ps        | (release 1.3's own  |
-| load slopes, spares taken by     |        | (hold +6.6 ps)  | worst path)         |
-| criticality and three spare      |        |                 |                     |
-| BUFx4 in front of loaded late    |        |                 |                     |
+| the same, with the old drivers'  | 50     | +25.1 ps        | slew of a NOR3xp33  |
+| load slopes, spares taken by     |        | (hold +6.6 ps)  | into a spare 37 um  |
+| criticality and three spare      |        |                 | away (354 ps, limit |
+| BUFx4 in front of loaded late    |        |                 | 320 ps)             |
 | nets                             |        |                 |                     |
 +----------------------------------+--------+-----------------+---------------------+
+| the same, with a spare buffer in | 53     | +22.3 ps        | none; no slew or    |
+| front of the new loads of every  |        | (hold +6.6 ps)  | load violation      |
+| old driver that they would slow  |        |                 |                     |
+| by more than 50 ps               |        |                 |                     |
++----------------------------------+--------+-----------------+---------------------+
 
-The last patch takes 50 spares: 4 SDFHx1 on ``clk`` and 46 gates (9 AND2,
-6 INV, 5 NAND3, 5 OAI22, 4 NAND2, 3 each of AOI21, OAI21, OR2 and BUFx4, 2
-NOR2 and 1 each of AOI22, NOR3 and XOR2). 45 of them are in
+The last patch takes 53 spares: 4 SDFHx1 on ``clk`` and 49 gates (9 AND2,
+6 BUFx4, 6 INV, 5 NAND3, 5 OAI22, 4 NAND2, 3 each of AOI21, OAI21 and OR2,
+2 NOR2 and 1 each of AOI22, NOR3 and XOR2). 48 of them are in
 ``north_west`` (of its 200) and 5 in the datapath groups 25 and 28 next to
-it, the farthest pin a spare joins being 48.1 um away. The changed
-registers' slack in the layout tool is +30.0 ps (``capture[1]``) to more
-than +50 ps, and the counter's flops are not among the worst paths.
-That is about twice the synthesis delta of the control unit (26 gates),
-because a complex cell of synthesis takes two or three spare gates and
-three buffers shield late nets from the new loads. The region keeps 135
-gates and 12 ``clk`` flops free for a later change.
+it, the farthest pin a spare joins being 50.0 um away. In the layout tool
+the changed registers have +22.3 ps (``accum_first``), +25.7 ps
+(``capture[1]``) and more, and the counter's flops are not among the worst
+paths. That is about twice the synthesis delta of the control unit (26
+gates), because a complex cell of synthesis takes two or three spare gates
+and six buffers shield late or weakly driven nets from the new loads. The
+layout step now fails on negative slack or on any slew or load violation,
+since no repair stage follows it. The region keeps 132 gates and 12
+``clk`` flops free for a later change.
 
-The edit list touches 74 nets, and the layout step routed 84 nets again.
-The goal ``nets_rerouted`` is therefore 168, and sign-off's frozen check
-counted 86.
+The layout step routed 87 nets again, so the goal ``nets_rerouted`` is
+174. For the fourth patch, with 84 nets routed again, sign-off's frozen
+check counted 86 rerouted nets.

@@ -147,3 +147,13 @@ if {$rewired_pins ne {}} {
     tee -file $report_dir/6_metal_eco_paths.rpt -append [list report_checks -scenes $corner -path_delay max -through $rewired_pins -fields {slew capacitance fanout} -digits 1]
   }
 }
+
+# No repair stage follows, so a miss here must change the choice of spares.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+puts "metal ECO timing: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews slew and $caps capacitance violations"
+if {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0} {
+  flow_fail "metal ECO: the rewired layout misses timing or its electrical limits"
+}

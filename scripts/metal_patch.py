@@ -79,6 +79,11 @@ UNPLACED_UM = 8.0
 # through its slew; fitted to u_control._0662_ and _0663_ in the metal ECO.
 SLEW_SHARE = 0.4
 SLACK_TARGET = 20.0
+# An old driver whose new pins and wire would add more than this delay gets
+# its new loads behind one spare buffer, to keep its slew under the limit;
+# a NOR3xp33 driving a spare 37 um away reached 354 ps against 320 ps
+DRIVE_GUARD_PS = 50.0
+DRIVE_ROUNDS = 3
 # Literals of a product must arrive this long before the sink's required
 # time, less the target, to leave room for two gates and their wires.
 PRODUCT_ROOM = 130.0
@@ -2239,6 +2244,35 @@ class Change:
                 patch.gates[index]["inputs"][slot] = wire
             patch.gates.pop()
 
+    def guard_drives(self, patch, assigned):
+        """Put a spare buffer in front of the new loads of every old net
+        whose driver the placed patch would slow by more than the guard.
+        Returns whether a buffer was added."""
+        if not self.drives or "BUF" not in self.library.gates:
+            return False
+        self.guarded = getattr(self, "guarded", [])
+        uses = defaultdict(list)
+        for index, gate in enumerate(patch.gates):
+            for slot, wire in enumerate(gate["inputs"]):
+                if wire and wire[0] == "leaf":
+                    net = self.leaf_net(wire)
+                    if net:
+                        uses[net[0]].append((index, slot, wire))
+        added = False
+        for net in sorted(uses):
+            if any(patch.gates[index]["kind"] == "BUF" for index, _, _ in uses[net]) and len(uses[net]) == 1:
+                continue
+            points = [self.spares[assigned[index]]["place"] for index, _, _ in uses[net] if index in assigned]
+            delay = self.load_delay(net, points)
+            if delay <= DRIVE_GUARD_PS or self.driver_drive(net) is None:
+                continue
+            buffer = patch.gate("BUF", [uses[net][0][2]], None)
+            for index, slot, _ in uses[net]:
+                patch.gates[index]["inputs"][slot] = buffer
+            self.guarded.append((net, len(uses[net]), delay))
+            added = True
+        return added
+
     def gate_slacks(self, patch, sinks, places):
         """Least predicted slack of the sinks that each gate reaches, so that
         the gates of the latest sinks take the nearest spares first."""
@@ -2301,6 +2335,10 @@ class Change:
             patch, sinks = self.build(banned)
             self.buffer_late_nets(patch, sinks)
             assigned, centres, failures = self.place(patch, sinks)
+            for _ in range(DRIVE_ROUNDS):
+                if failures or not self.guard_drives(patch, assigned):
+                    break
+                assigned, centres, failures = self.place(patch, sinks)
             if not failures:
                 return patch, sinks, assigned, centres
             progress = False
@@ -2599,6 +2637,11 @@ def timing_section(change):
         lines.append(f"  {net}: lies on the latest path of another net of the patch, so its {pins} new loads hang "
                      f"behind one spare buffer, worst predicted slack {before:+.0f} -> {after:+.0f} ps")
     if getattr(change, "buffered", None):
+        lines.append("")
+    for net, pins, delay in getattr(change, "guarded", []):
+        lines.append(f"  {net}: its {pins} new loads would slow its driver by {delay:.0f} ps once placed, over the "
+                     f"guard of {DRIVE_GUARD_PS:g} ps, so they hang behind one spare buffer")
+    if getattr(change, "guarded", None):
         lines.append("")
     if change.balanced:
         for key, net, before, after in change.balanced:

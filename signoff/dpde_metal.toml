@@ -44,12 +44,12 @@ figure = "cells_resized"
 max = 0
 
 # Each edit reroutes the net a pin leaves and the net it joins; the layout
-# step routes 84 such nets again for this patch, and the router may move a
+# step routes 87 such nets again for this patch, and the router may move a
 # neighbour of each, so the ceiling is twice that (plan, section
 # "Back-to-back estimates (release 1.4)", Frozen check and rerouted nets)
 [[goal]]
 figure = "nets_rerouted"
-max = 168
+max = 174
 
 # modes, the main one first
 [[mode]]
