@@ -479,10 +479,42 @@ into use, the function it now carries and its distance to its loads, and
 1.3's layer by layer. Only metal and via layers differ, so only those
 masks are made again:
 
-METAL_MASK_TABLE
++-------------+-------------+--------------+--------------+-----------+
+| layer       | GDS         | shapes in    | shapes in    | XOR area  |
+|             | layer       | release 1.3  | release 1.4  | (um2)     |
++=============+=============+==============+==============+===========+
+| M2          | 20/0        | 666,313      | 666,647      | 1.83      |
++-------------+-------------+--------------+--------------+-----------+
+| V1          | 21/0        | 1,866,337    | 1,866,386    | 0.15      |
++-------------+-------------+--------------+--------------+-----------+
+| V2          | 25/0        | 241,175      | 241,357      | 0.16      |
++-------------+-------------+--------------+--------------+-----------+
+| M3          | 30/0        | 477,755      | 478,331      | 3.60      |
++-------------+-------------+--------------+--------------+-----------+
+| V3          | 35/0        | 89,639       | 89,827       | 0.13      |
++-------------+-------------+--------------+--------------+-----------+
+| M4          | 40/0        | 198,995      | 199,574      | 12.12     |
++-------------+-------------+--------------+--------------+-----------+
+| V4          | 45/0        | 72,647       | 72,823       | 0.13      |
++-------------+-------------+--------------+--------------+-----------+
+| M5          | 50/0        | 120,129      | 120,677      | 8.45      |
++-------------+-------------+--------------+--------------+-----------+
+| V5          | 55/0        | 32,343       | 32,454       | 0.10      |
++-------------+-------------+--------------+--------------+-----------+
+| M6          | 60/0        | 48,422       | 48,692       | 10.99     |
++-------------+-------------+--------------+--------------+-----------+
+| V6          | 65/0        | 23,282       | 23,345       | 0.07      |
++-------------+-------------+--------------+--------------+-----------+
+| M7          | 70/0        | 19,610       | 19,708       | 7.48      |
++-------------+-------------+--------------+--------------+-----------+
 
-M1 holds a few more shapes, all of them on M1 that was drawn already, so
-its mask is unchanged. The comparison is a guide for the mask order. It
+The table comes from ``scripts/mask_layers.py``, run as ``make
+metal-handoff`` runs it for ``dpde_mask_layers.txt``, on the layout of
+commit 02d93d3 (final DEF md5 e65265a3). Every other layer of
+the GDS has an XOR area of zero: the base layers, V0, M1, V7, M8, V8 and M9.
+
+M1 holds 49 more shapes (1,445,039 against 1,444,990), all of them on M1
+that was drawn already, so its mask is unchanged. The comparison is a guide for the mask order. It
 is the frozen check, not this table, that signs off that the base layers
 are kept.
 
