@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -104,6 +104,70 @@ The parts are kept as runs of their own (``+test=abort_phases`` and so on)
+@@ -104,6 +104,71 @@ The parts are kept as runs of their own (``+test=abort_phases`` and so on)
  for debugging. Together they count as one run, because the sign-off's
  design check allows at most 12 bench runs.
  
@@ -24,7 +24,8 @@
 +|               |             | and ready low after it; REPEAT 2 with      |
 +|               |             | COMMAND bits 30:8 and 3 set, LOADING       |
 +|               |             | rewritten and STARTs refused during the    |
-+|               |             | run, and no fourth estimate                |
++|               |             | run, no fourth estimate, and an abort      |
++|               |             | after the run that changes nothing         |
 ++---------------+-------------+--------------------------------------------+
 +| repeat_counts | counts      | REPEAT 1 at four captures; LOAD_CYCLES of  |
 +|               |             | the second estimate's first two captures,  |
@@ -71,7 +72,7 @@
  Every run also checks the port rules continuously: the four-phase register
  handshake, held read data and word order on the coefficient link, outputs
  that change only at their clock's edge (``tdo`` at the falling edge of
-@@ -127,6 +191,22 @@ are sent until 100 cycles before the accumulation's nominal end. A design
+@@ -127,6 +192,22 @@ are sent until 100 cycles before the accumulation's nominal end. A design
  that arms later than that takes the wrong beats and fails on its
  coefficients.
  
@@ -157,7 +158,7 @@
      abort_in_flight = 1'b0;
      abort_answer_seen = 1'b0;
      abort_req_cycle = 0;
-@@ -3666,6 +3672,918 @@ module dpde_tb;
+@@ -3666,6 +3672,921 @@ module dpde_tb;
      test_abort_collisions();
    endtask
  
@@ -539,6 +540,9 @@
 +      wait_reg(20);
 +      expect_status(BUSY, 32'h0, "no fourth estimate after REPEAT 2");
 +    end
++
++    // an abort after the last estimate's 72nd word changes nothing
++    abort_no_effect("after the last estimate of a run", ABORT | run_command(1, 2));
 +  endtask
 +
 +  // ---------------------------------------------------------------------
@@ -868,6 +872,7 @@
 +  int gap_low;
 +  int gap_high;
 +  int gap_seen [4];
++  int gap_outcome [int];
 +
 +  // a transfer whose request rises 1 ns after the reg_clk edge at launch_edge
 +  task automatic access_at(input realtime launch_edge, input logic write, input logic [9:0] addr,
@@ -924,6 +929,7 @@
 +    ready_release_at = -1;
 +    end_stream();
 +    gap_seen[outcome]++;
++    gap_outcome[int'(boundary_cycle - abort_req_cycle)] = outcome;
 +    edge_map = {edge_map, $sformatf(" %0d%s", boundary_cycle - abort_req_cycle,
 +                                    (outcome == GAP_BEFORE) ? "b" : (outcome == GAP_IN) ? "g" : "a")};
 +    if (outcome == GAP_IN) begin
@@ -935,36 +941,34 @@
 +  endtask
 +
 +  // Steps go down from the centre until the abort meets the second
-+  // estimate, then up until it meets the first one. Outcomes must keep
-+  // their order, and the gap must show up in between.
++  // estimate, then up until it meets the first one. Going down in offset,
++  // the outcomes must keep the order b, g, a, and the gap must show up.
 +  task automatic gap_abort_sweep(input int centre);
-+    int  outcome;
-+    int  last;
++    int outcome;
++    int last;
 +    edge_map = "";
++    gap_outcome.delete();
 +    for (int i = 0; i < 4; i++)
 +      gap_seen[i] = 0;
-+    last = GAP_NONE;
 +    for (int step = centre; step >= centre - EDGE_REACH; step--) begin
 +      gap_abort_trial(step, outcome);
-+      if (last != GAP_NONE && outcome < last)
-+        fail($sformatf("abort against the boundary: outcome %0d at step %0d after %0d at the step above",
-+                       outcome, step, last));
-+      last = outcome;
 +      if (outcome == GAP_AFTER)
 +        break;
 +    end
-+    last = GAP_NONE;
 +    for (int step = centre + 1; step <= centre + EDGE_REACH; step++) begin
 +      gap_abort_trial(step, outcome);
-+      if (last != GAP_NONE && outcome > last)
-+        fail($sformatf("abort against the boundary: outcome %0d at step %0d after %0d at the step below",
-+                       outcome, step, last));
-+      last = outcome;
 +      if (outcome == GAP_BEFORE)
 +        break;
 +    end
 +    note($sformatf("abort against the boundary (b: first estimate aborted, g: run ended in the gap, a: second estimate aborted), offset and outcome:%s",
 +                   edge_map));
++    last = GAP_NONE;
++    foreach (gap_outcome[offset]) begin
++      if (last != GAP_NONE && gap_outcome[offset] > last)
++        fail($sformatf("abort against the boundary: outcome %0d at offset %0d above outcome %0d below it",
++                       gap_outcome[offset], offset, last));
++      last = gap_outcome[offset];
++    end
 +    if (gap_seen[GAP_BEFORE] == 0 || gap_seen[GAP_IN] == 0 || gap_seen[GAP_AFTER] == 0)
 +      fail($sformatf("abort against the boundary: %0d before, %0d in the gap, %0d after; each must be seen",
 +                     gap_seen[GAP_BEFORE], gap_seen[GAP_IN], gap_seen[GAP_AFTER]));
@@ -1076,7 +1080,7 @@
    // ---------------------------------------------------------------------
    // main
  
-@@ -3760,8 +4678,19 @@ module dpde_tb;
+@@ -3760,8 +4681,19 @@ module dpde_tb;
        "abort_stuck":  test_abort_stuck();
        "abort_edges":  test_abort_edges();
        "abort_collisions": test_abort_collisions();
