@@ -40,6 +40,17 @@ metal-%: $(METAL_BUILD)/design.json spare-final FORCE
 # hand-off the ECO's change list and the layers whose shapes differ from
 # the start's GDS.
 ifneq ($(METAL_START),)
+.PHONY: repeat-long
+
+# REPEAT 15 on the RTL: sixteen whole estimates, too long for a listed run
+# of the bench, which sign-off repeats at gate level from four starts. The
+# simulator exits 0 on a failing bench, so the log decides.
+repeat-long: $(BUILD)/bench/files.f
+	@$(call simulate,$<,+test=repeat_long) > $(BUILD)/logs/repeat_long.log 2>&1; \
+	if grep -q '^BENCH PASS' $(BUILD)/logs/repeat_long.log && ! grep -q 'BENCH FAIL' $(BUILD)/logs/repeat_long.log; then \
+	  echo "PASS repeat_long: REPEAT 15, 16 estimates checked against the model"; \
+	else echo "FAIL repeat_long: see $(BUILD)/logs/repeat_long.log"; exit 1; fi
+
 $(HANDOFF)/dpde_eco_changes.txt: $(BUILD)/metal_edits.txt
 	@mkdir -p $(@D)
 	cp $(BUILD)/reports/metal_patch.txt $@
