@@ -281,17 +281,22 @@ hold at FF, the IR drop and the spares in sign-off's checks.
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
 | id  | severity | failing case                       | fix                                | covered by               |
 +=====+==========+====================================+====================================+==========================+
-| P1  | high     | The metal-only ECO has never been  | In part. ``flow/metal_eco.tcl``    | run 17 (``make           |
-|     |          | run, and its step 2 (a minimal     | rewires spares on the routed       | spare-metal-trial``:     |
-|     |          | patch from the patched netlist)    | database and routes the touched    | frozen, equivalence and  |
-|     |          | has no script. Release 1.1 placed  | nets, and a trial change passed    | structure); run 21       |
-|     |          | 241 repair buffers and 491 SLVT    | the frozen check, and then every   | (``make                  |
-|     |          | cells, against 48 spare BUFx4 and  | check of release 1.3's             | spare-metal-trial-       |
-|     |          | no SLVT spare.                     | configuration. Step 2 has no       | signoff``: every check); |
-|     |          |                                    | script yet, so the spares'         | step 2 and a change of   |
-|     |          |                                    | sufficiency is still an estimate.  | release 1.1's size stay  |
-|     |          |                                    |                                    | open (README, section    |
-|     |          |                                    |                                    | Open)                    |
+| P1  | high     | The metal-only ECO has never been  | In part. ``flow/metal_eco.tcl``    | run 17 and run 21 (the   |
+|     |          | run, and its step 2 (a minimal     | rewires spares and the inputs of   | trial); runs 23 and 24   |
+|     |          | patch from the patched netlist)    | changed cells on the routed        | (release 1.4's patch     |
+|     |          | has no script. Release 1.1 placed  | database and routes the touched    | under sign-off); a       |
+|     |          | 241 repair buffers and 491 SLVT    | nets, and a trial change passed    | change of release 1.1's  |
+|     |          | cells, against 48 spare BUFx4 and  | every check of release 1.3's       | size stays open (README, |
+|     |          | no SLVT spare.                     | configuration. Release 1.4 made    | section Open)            |
+|     |          |                                    | the first real change this way:    |                          |
+|     |          |                                    | ``scripts/metal_patch.py`` reduced |                          |
+|     |          |                                    | its synthesis to 53 spares after   |                          |
+|     |          |                                    | five tries at timing (plan,        |                          |
+|     |          |                                    | section "Back-to-back estimates    |                          |
+|     |          |                                    | (release 1.4)", Result). No change |                          |
+|     |          |                                    | of release 1.1's size has been     |                          |
+|     |          |                                    | mapped, so whether the spares hold |                          |
+|     |          |                                    | one is still an estimate.          |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
 | P2  | high     | Release 1.3's LEF blocked M2 to M7 | The abstract blocks every layer    | hand-off check ``lef     |
 |     |          | where its own wires run, up to     | below the mesh over the whole die  | equal`` (whole LEF       |
@@ -316,8 +321,8 @@ hold at FF, the IR drop and the spares in sign-off's checks.
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
 | P5  | medium   | A new solver register on an        | The plan adds a hold path on D     | plan, sections Clocks    |
 |     |          | ungated spare flop keeps capturing | under the gate's enable (two       | and Spread               |
-|     |          | while the solver's clock gate is   | gates) and counts it in the        |                          |
-|     |          | closed.                            | solver region's capacity.          |                          |
+|     |          | while the solver's clock gate is   | gates) and counts it in the solver |                          |
+|     |          | closed.                            | region's capacity.                 |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
 | P6  | low      | The planned frozen check would not | ``clock_tree`` joins the kept      | plan, section Metal-only |
 |     |          | see a new clock branch.            | items, and goals hold the cell     | ECO                      |
@@ -328,8 +333,8 @@ hold at FF, the IR drop and the spares in sign-off's checks.
 |     |          | synchronizer's first stage.        | chain definition shows part ends.  |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
 | P8  | low      | The spares' tied inputs and open   | The plan and the integration notes | integration notes,       |
-|     |          | outputs are faults that no         | say so for the test team.          | section Spare cells      |
-|     |          | pattern reaches.                   |                                    |                          |
+|     |          | outputs are faults that no pattern | say so for the test team.          | section Spare cells      |
+|     |          | reaches.                           |                                    |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
 | P9  | low      | Figures and citations: no run      | Corrected; the figures are run     | run record of runs 13 to |
 |     |          | record of the layouts, the TAP has | 16's.                              | 16                       |
@@ -399,16 +404,16 @@ change and gate-level simulation were not run.
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
 | id  | severity | failing case                       | fix                                | covered by               |
 +=====+==========+====================================+====================================+==========================+
-| B1  | medium   | The crossing entry for the         | List the four spare flops that the | sign-off check           |
-|     |          | register port's held data takes    | edit list takes, by instance name, | ``crossings`` on the     |
-|     |          | ``u_control.*`` as its only        | in the entry's ``to`` in           | metal layout, in both    |
-|     |          | destination. ``repeat_left`` loads | ``signoff/dpde_metal.toml`` and    | configurations           |
-|     |          | ``u_regs.host_wdata`` bits 7:4     | ``signoff/dpde_metal_shift.toml``, |                          |
-|     |          | under a select decoded from        | with a reason. Correct the section |                          |
-|     |          | ``host_kind``, but in the final    | Names. Every later spare that      |                          |
-|     |          | netlist its four bits are spare    | takes a crossing needs the same.   |                          |
-|     |          | flops with spare names, and        |                                    |                          |
-|     |          | neither their instances nor their  |                                    |                          |
+| B1  | medium   | The crossing entry for the         | Fixed. The entry's ``to`` in       | sign-off check           |
+|     |          | register port's held data takes    | ``signoff/dpde_metal.toml`` and    | ``crossings`` on the     |
+|     |          | ``u_control.*`` as its only        | ``signoff/dpde_metal_shift.toml``  | metal layout (17 of 17   |
+|     |          | destination. ``repeat_left`` loads | adds the control region's spare    | in run 23)               |
+|     |          | ``u_regs.host_wdata`` bits 7:4     | flops                              |                          |
+|     |          | under a select decoded from        | (``spare_north_west_*_SDFHx1_*``)  |                          |
+|     |          | ``host_kind``, but in the final    | with a reason, and the plan's      |                          |
+|     |          | netlist its four bits are spare    | section Names says so. A later     |                          |
+|     |          | flops with spare names, and        | spare that takes a crossing needs  |                          |
+|     |          | neither their instances nor their  | the same.                          |                          |
 |     |          | output nets match the entry. The   |                                    |                          |
 |     |          | crossings check of both metal      |                                    |                          |
 |     |          | configurations then finds these    |                                    |                          |
@@ -416,15 +421,15 @@ change and gate-level simulation were not run.
 |     |          | section Names says that no entry   |                                    |                          |
 |     |          | changes.                           |                                    |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
-| B2  | medium   | The interface specification (DFE   | State the bound as 2049 x S + 32   | bench: the arming cycle  |
-|     |          | capture) arms each further capture | cycles after the 256th beat        | of every further capture |
-|     |          | "at most 8 x 256 x S + 32 cycles"  | (36,914 at three lanes), or only   | against the bound, in    |
-|     |          | after the previous capture's 256th | as 32 cycles after the last Gram   | the ``counts`` run and   |
-|     |          | beat, which is 36,896 cycles at    | write.                             | the ``repeat_counts``    |
-|     |          | three lanes. A simulation of the   |                                    | part                     |
-|     |          | patched RTL (START at two          |                                    |                          |
-|     |          | captures, a beat in every cycle)   |                                    |                          |
-|     |          | raised ``arm`` 36,913 cycles after |                                    |                          |
+| B2  | medium   | The interface specification (DFE   | Fixed in the specification (DFE    | no test measures the     |
+|     |          | capture) arms each further capture | capture): at most 8 x 256 x S + S  | bound; the bench streams |
+|     |          | "at most 8 x 256 x S + 32 cycles"  | + 32 cycles after the 256th beat.  | later captures 8 x 256 x |
+|     |          | after the previous capture's 256th |                                    | S + 400 cycles after the |
+|     |          | beat, which is 36,896 cycles at    |                                    | last beat (testbench     |
+|     |          | three lanes. A simulation of the   |                                    | README, Timing           |
+|     |          | patched RTL (START at two          |                                    | conventions), which the  |
+|     |          | captures, a beat in every cycle)   |                                    | corrected bound leaves   |
+|     |          | raised ``arm`` 36,913 cycles after |                                    | valid                    |
 |     |          | that beat. The first Gram read     |                                    |                          |
 |     |          | came 24 cycles after the beat and  |                                    |                          |
 |     |          | the last Gram write 36,889 cycles  |                                    |                          |
@@ -434,14 +439,14 @@ change and gate-level simulation were not run.
 |     |          | the start of every accumulation.   |                                    |                          |
 |     |          | The figure dates from release 1.1. |                                    |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
-| B3  | low      | The interface specification still  | Bits 30:8 and 3 are ignored. The   | bench part               |
-|     |          | says in section Register port      | opening names release 1.4 and says | ``repeat_single`` (START |
-|     |          | timing that COMMAND bits 30:3 are  | that release 1.1 ignores bits 7:4. | with bits 30:8 and 3     |
-|     |          | ignored, against REPEAT in bits    | Section Abort refers to the run    | set)                     |
-|     |          | 7:4, and its opening says the text | rules for an estimate that is not  |                          |
-|     |          | is for release 1.1. Its section    | the last. The integration notes    |                          |
-|     |          | Abort says that an abort sets      | say that bits 7:4 must be written  |                          |
-|     |          | exactly one of done and aborted,   | as zero for a single estimate.     |                          |
+| B3  | low      | The interface specification still  | Fixed. The specification's opening | bench part               |
+|     |          | says in section Register port      | names release 1.4, COMMAND bits    | ``repeat_single`` (START |
+|     |          | timing that COMMAND bits 30:3 are  | 30:8 and 3 are ignored, older      | with bits 30:8 and 3     |
+|     |          | ignored, against REPEAT in bits    | software must write zero to bits   | set, an abort after the  |
+|     |          | 7:4, and its opening says the text | 7:4, and section Abort points to   | run's last 72nd word     |
+|     |          | is for release 1.1. Its section    | the run rules. The integration     | changes nothing)         |
+|     |          | Abort says that an abort sets      | notes say the same.                |                          |
+|     |          | exactly one of done and aborted,   |                                    |                          |
 |     |          | and that an abort after the 72nd   |                                    |                          |
 |     |          | word changes nothing. Neither      |                                    |                          |
 |     |          | holds for an estimate of a run     |                                    |                          |
@@ -450,16 +455,16 @@ change and gate-level simulation were not run.
 |     |          | leaves bits 7:4 nonzero now starts |                                    |                          |
 |     |          | up to 16 estimates.                |                                    |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
-| B4  | low      | ``reg_rst_n`` alone over a         | Give the window in the             | bench part               |
-|     |          | boundary of a run. After the       | specification, as it is given for  | ``repeat_resets``        |
-|     |          | reset, the register block takes    | ``rst_n``. An estimate whose 72nd  | (``reg_rst_n`` over the  |
-|     |          | its first status snapshot as a     | word is taken from the assertion   | second boundary), which  |
-|     |          | baseline with no done event        | of ``reg_rst_n`` until a stated    | must accept done clear   |
-|     |          | (``status_seen`` is clear). An     | number of ``reg_clk`` cycles after | for that estimate only   |
-|     |          | estimate whose 72nd word is taken  | its release may leave done clear.  |                          |
-|     |          | while ``reg_rst_n`` is applied, or | Software that must count every     |                          |
-|     |          | before that first snapshot is      | estimate counts the frames on the  |                          |
-|     |          | taken in the core, therefore       | link.                              |                          |
+| B4  | low      | ``reg_rst_n`` alone over a         | Fixed in the specification: an     | bench part               |
+|     |          | boundary of a run. After the       | estimate whose 72nd word is taken  | ``repeat_resets``        |
+|     |          | reset, the register block takes    | while ``reg_rst_n`` is applied or  | (``reg_rst_n`` in the    |
+|     |          | its first status snapshot as a     | within ten ``reg_clk`` cycles      | second estimate and over |
+|     |          | baseline with no done event        | after it may leave done clear.     | the second boundary;     |
+|     |          | (``status_seen`` is clear). An     |                                    | done of the next         |
+|     |          | estimate whose 72nd word is taken  |                                    | estimate checked)        |
+|     |          | while ``reg_rst_n`` is applied, or |                                    |                          |
+|     |          | before that first snapshot is      |                                    |                          |
+|     |          | taken in the core, therefore       |                                    |                          |
 |     |          | leaves done clear. That is a few   |                                    |                          |
 |     |          | ``reg_clk`` cycles after release,  |                                    |                          |
 |     |          | and one more handshake if a        |                                    |                          |
@@ -469,15 +474,15 @@ change and gate-level simulation were not run.
 |     |          | sets done again, and gives no      |                                    |                          |
 |     |          | window.                            |                                    |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
-| B5  | low      | The plan builds the change as the  | The condition includes the         | sign-off check ``equiv`` |
-|     |          | old next state plus a condition of | synchronized ``rst_n`` for those   | against the resynthesis; |
-|     |          | solve phase, ``frame_taken``, a    | three registers. ``capture`` needs | bench part               |
-|     |          | nonzero count and no abort. The    | none, since its old next state is  | ``repeat_resets``        |
-|     |          | synchronized ``rst_n`` can first   | zero in reset. The extra gate lies | (``rst_n`` acting one    |
-|     |          | act in the cycle of                | on the scan-mode reset path that   | edge after the 72nd      |
-|     |          | ``frame_taken``, because the link  | the section Timing measures (87 to | word)                    |
-|     |          | sets that flag at the edge that    | 108 ps at SS), and the plan should |                          |
-|     |          | asserts the reset. A patch built   | count it.                          |                          |
+| B5  | low      | The plan builds the change as the  | Fixed. The plan's condition        | sign-off check ``equiv`` |
+|     |          | old next state plus a condition of | includes the core reset, and the   | against the resynthesis; |
+|     |          | solve phase, ``frame_taken``, a    | patch script builds it (the        | bench part               |
+|     |          | nonzero count and no abort. The    | next-estimate product holds the    | ``repeat_resets``        |
+|     |          | synchronized ``rst_n`` can first   | reset term, taken from an early    | (``rst_n`` acting one    |
+|     |          | act in the cycle of                | copy of the synchronized reset).   | and two edges after the  |
+|     |          | ``frame_taken``, because the link  |                                    | 72nd word)               |
+|     |          | sets that flag at the edge that    |                                    |                          |
+|     |          | asserts the reset. A patch built   |                                    |                          |
 |     |          | from that list sets ``arm``,       |                                    |                          |
 |     |          | ``accum_first`` and                |                                    |                          |
 |     |          | ``estimate_state[0]`` through the  |                                    |                          |
@@ -485,16 +490,16 @@ change and gate-level simulation were not run.
 |     |          | reset in the load phase with a     |                                    |                          |
 |     |          | capture armed and no START.        |                                    |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
-| B6  | low      | The section Timing says that every | Name these four paths in the plan  | sign-off hold at FF in   |
-|     |          | new path starts and ends in the    | and read their hold at FF in the   | the shift mode of the    |
-|     |          | control unit apart from            | ECO stage's path report. Without   | metal layout; the ECO    |
-|     |          | ``frame_taken``, and that the new  | the buffers the like path keeps    | stage's report of paths  |
-|     |          | D inputs come through two gates    | about 16 ps, and the spare flops'  | through rewired nets     |
-|     |          | from the same leaf group. Both are | clock arrives about 5 ps earlier   |                          |
-|     |          | wrong for the counter's load. It   | than ``cpl_wdata``'s, so a pass is |                          |
-|     |          | comes from ``u_regs.host_wdata``   | likely but not shown. A spare      |                          |
-|     |          | on ``reg_clk``, 6 to 9 um from     | BUFx4 of group 0 or 4 is kept for  |                          |
-|     |          | group 0, and the shift mode and    | any path under 10 ps.              |                          |
+| B6  | low      | The section Timing says that every | Checked. The layout step reports   | sign-off hold at FF in   |
+|     |          | new path starts and ends in the    | every path through a rewired net   | every mode of the metal  |
+|     |          | control unit apart from            | at SS and FF and fails on any      | layout (check            |
+|     |          | ``frame_taken``, and that the new  | negative slack. In the layout tool | ``slack``); the layout   |
+|     |          | D inputs come through two gates    | the counter's load from            | step's                   |
+|     |          | from the same leaf group. Both are | ``host_wdata`` holds by 25.9 ps at | ``6_metal_eco_paths.rpt``|
+|     |          | wrong for the counter's load. It   | FF                                 |                          |
+|     |          | comes from ``u_regs.host_wdata``   | (``spare_north_west_4_SDFHx1_0/D``,|                          |
+|     |          | on ``reg_clk``, 6 to 9 um from     | commit 02d93d3), without a buffer. |                          |
+|     |          | group 0, and the shift mode and    |                                    |                          |
 |     |          | the flow's constraints time that   |                                    |                          |
 |     |          | crossing for hold with the two     |                                    |                          |
 |     |          | clocks in phase. The spare flops   |                                    |                          |
@@ -508,29 +513,29 @@ change and gate-level simulation were not run.
 |     |          | that the flow added, and a         |                                    |                          |
 |     |          | metal-only change gets none.       |                                    |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
-| B7  | low      | The section Frozen check and       | Add the goal once the edit list is | sign-off check           |
-|     |          | rerouted nets sets the goal        | known (about 150 for the 75 nets   | ``frozen``, figure       |
-|     |          | ``nets_rerouted`` at twice the     | estimated). Add the section Result | ``nets_rerouted``        |
-|     |          | touched nets and refers to a       | with the patch by type and region  |                          |
-|     |          | section Result. The plan has no    | and the nets that it touched.      |                          |
+| B7  | low      | The section Frozen check and       | Fixed. The plan's section Result   | sign-off check           |
+|     |          | rerouted nets sets the goal        | gives the patch by type and region | ``frozen``, figure       |
+|     |          | ``nets_rerouted`` at twice the     | and the nets routed again (87),    | ``nets_rerouted``, and   |
+|     |          | touched nets and refers to a       | and the configuration sets         | the goal                 |
+|     |          | section Result. The plan has no    | ``nets_rerouted`` at most 174.     |                          |
 |     |          | such section, and                  |                                    |                          |
 |     |          | ``signoff/dpde_metal.toml`` has no |                                    |                          |
 |     |          | ``nets_rerouted`` goal, so nothing |                                    |                          |
 |     |          | bounds how far the router's        |                                    |                          |
 |     |          | changes reach.                     |                                    |                          |
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
-| B8  | low      | The specification calls the two    | Give the row by what the ports     | bench part               |
-|     |          | cycles between a 72nd word and the | show. Around a 72nd word that is   | ``repeat_gap`` (the      |
-|     |          | next arming the gap, and says that | not the last, an abort ends the    | abort swept across the   |
-|     |          | an abort that takes effect in the  | run in one of three ways: the      | first boundary)          |
-|     |          | gap ends the run with aborted      | running estimate aborted, the run  |                          |
-|     |          | clear and no capture armed. A      | ended with done set and aborted    |                          |
-|     |          | simulation of the control unit     | clear, or the next estimate        |                          |
-|     |          | sent the abort request at each     | aborted with done and aborted set. |                          |
-|     |          | cycle around the boundary. A       | They come in that order as the     |                          |
-|     |          | request that reaches the core in   | abort comes later. The next        |                          |
-|     |          | the second of those cycles finds   | capture then takes at most one     |                          |
-|     |          | the load phase. ``arm`` is high in | beat.                              |                          |
+| B8  | low      | The specification calls the two    | Fixed in the specification: the    | bench part               |
+|     |          | cycles between a 72nd word and the | gap is the cycle after the edge    | ``repeat_gap`` (the      |
+|     |          | next arming the gap, and says that | that takes the 72nd word, the next | abort swept across the   |
+|     |          | an abort that takes effect in the  | capture is armed at the second     | first boundary must show |
+|     |          | gap ends the run with aborted      | edge, and an abort taken after the | the three outcomes in    |
+|     |          | clear and no capture armed. A      | gap ends the next estimate with    | order)                   |
+|     |          | simulation of the control unit     | done and aborted set and may leave |                          |
+|     |          | sent the abort request at each     | one beat written.                  |                          |
+|     |          | cycle around the boundary. A       |                                    |                          |
+|     |          | request that reaches the core in   |                                    |                          |
+|     |          | the second of those cycles finds   |                                    |                          |
+|     |          | the load phase. ``arm`` is high in |                                    |                          |
 |     |          | that cycle, and the capture unit   |                                    |                          |
 |     |          | is armed at its end and disarmed   |                                    |                          |
 |     |          | one edge later, so it writes one   |                                    |                          |
