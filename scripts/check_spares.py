@@ -606,6 +606,24 @@ def scan_loads(netlist, net, source, depth=0):
     return wrong
 
 
+def reaches_chain(netlist, net, source, depth=0):
+    """Whether a net reaches a scan path input, directly or through buffers and inverters."""
+    for instance, pin in netlist.loads(net, source):
+        if instance == "PIN" or depth > TRACE_DEPTH:
+            continue
+        master = netlist.master(instance)
+        if pin == "SI" and is_register(master):
+            return True
+        if (instance.startswith("scan_lockup_") and pin == "D") or (instance.startswith("scan_out_gate_") and pin == "A"):
+            return True
+        if is_stage(master) and pin in master["pins"] and master["pins"][pin] == "INPUT":
+            output = outputs(master)[0]
+            onward = netlist.net(instance, output)
+            if onward and reaches_chain(netlist, onward, (instance, output), depth + 1):
+                return True
+    return False
+
+
 def check_outputs(table, netlist, groups, in_use):
     item = Item("outputs")
     gates = 0
@@ -620,9 +638,7 @@ def check_outputs(table, netlist, groups, in_use):
                 if is_register(master) and "SI" in master["pins"]:
                     for pin in outputs(master):
                         net = netlist.net(instance, pin)
-                        loads = netlist.loads(net, (instance, pin)) if net else []
-                        wrong = scan_loads(netlist, net, (instance, pin)) if net else []
-                        if len(wrong) == len(loads):
+                        if not net or not reaches_chain(netlist, net, (instance, pin)):
                             item.fail(f"{instance}/{pin} drives no chain")
                 continue
             for pin in outputs(master):
