@@ -340,10 +340,15 @@ SHIFT_CONFIG := signoff/dpde_shift.toml
 # which release 1.1 starts from, and its LEF, which the later levels'
 # pins are compared with, are built first, then release 1.3's layout, which
 # release 1.4 starts from. The levels share the machine's cores
-# (SIGNOFF_CORES) for their checks, and each keeps its own log in
-# build/signoff_logs.
+# (SIGNOFF_CORES) for their checks in proportion to the weight that ends
+# each entry, and each keeps its own log in build/signoff_logs.
+# The weights follow the gate-level runs of run 23, the longest group of
+# each level: 4,000 s of simulation for release 1.0, about 10,000 s for
+# releases 1.1 to 1.3 and 18,500 s for release 1.4, whose bench adds runs
+# of estimates. With an equal share release 1.4 finished an hour after the
+# others.
 SIGNOFF_CORES ?= $(shell nproc)
-SIGNOFF_LEVELS := dpde:signoff-level eco:eco-signoff fast:fast-signoff spare:spare-signoff metal:metal-signoff
+SIGNOFF_LEVELS := dpde:signoff-level:2 eco:eco-signoff:3 fast:fast-signoff:3 spare:spare-signoff:3 metal:metal-signoff:5
 SIGNOFF_LOGS := build/signoff_logs
 ifeq ($(ECO_START)$(FLOW_VARIANT),)
 signoff:
@@ -354,10 +359,12 @@ signoff:
 	@echo "release 1.3's layout, $$(date '+%H:%M:%S')"
 	@$(MAKE) --no-print-directory spare-final metal-tree \
 	  > $(SIGNOFF_LOGS)/release_1_3_layout.log 2>&1 || { tail -20 $(SIGNOFF_LOGS)/release_1_3_layout.log; exit 1; }
-	@levels=$(words $(SIGNOFF_LEVELS)); jobs=$$(( ($(SIGNOFF_CORES) + levels - 1) / levels )); \
-	echo "$$levels levels side by side, $$jobs parallel checks each, $$(date '+%H:%M:%S')"; \
+	@weights=0; for entry in $(SIGNOFF_LEVELS); do weights=$$(( weights + $${entry##*:} )); done; \
+	echo "$(words $(SIGNOFF_LEVELS)) levels side by side on $(SIGNOFF_CORES) cores, $$(date '+%H:%M:%S')"; \
 	for entry in $(SIGNOFF_LEVELS); do \
-	  level=$${entry%%:*}; target=$${entry#*:}; \
+	  level=$${entry%%:*}; rest=$${entry#*:}; target=$${rest%%:*}; \
+	  jobs=$$(( ($(SIGNOFF_CORES) * $${entry##*:} + weights / 2) / weights )); [ $$jobs -ge 1 ] || jobs=1; \
+	  echo "$$level: $$jobs parallel checks"; \
 	  ( start=$$SECONDS; \
 	    $(MAKE) --no-print-directory $$target SIGNOFF_JOBS=$$jobs > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
 	    status=$$?; echo $$status > $(SIGNOFF_LOGS)/$$level.status; \
