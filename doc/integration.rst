@@ -464,6 +464,14 @@ Software and the DFE see the following:
 - An abort ends the whole run. After a run, done and aborted can both be
   set.
 
+Sign-off's figures of release 1.4 (run 24) are release 1.3's within a
+fraction: 110.0 mW on the workload with a static drop of 1.37% on VDD and
+1.67% on VSS, 46.8 mW in scan shift with 0.77% on VSS, and the same mean
+clock arrivals (223.8 ps for ``clk`` at SS). Setup at SS is +22.7 ps, on
+``rst_n`` into ``u_control.capture[1]`` in the capture mode, and +38.5 ps
+in the functional mode. Hold at FF is +6.0 ps. The DFE's and the
+register port's budgets are unchanged.
+
 The chip team changes the timing models, SDC, SPEF and netlist, which
 ``make metal-handoff`` writes into ``build/dpde_metal/handoff`` under
 release 1.0's names. The LEF is release 1.0's byte for byte, and the chain
