@@ -82,6 +82,11 @@ NAND2 16 um away and a spare AND2 in a datapath group 37 um away. The
 layout step's own report listed the same six pins (354 ps against
 320 ps) under "max slew", but the step did not stop on it.
 
+Its own checks passed but ``spare_cells``, which failed on
+``spare_north_west_2_SDFHx1_2/QN`` for the fault that run 24 describes
+below. The level finished after 195 minutes, at 07:25:44, with status 2,
+and ``make signoff`` with status 2.
+
 Gate-level runs
 ---------------
 
@@ -109,7 +114,7 @@ wall time in each run's log (``gatesim/final``):
 1,385 s, 38% of that, against 1,991 s of 2,400 s (83%) in the confirming
 run of release 1.3 on a slower machine with four levels. Release 1.4's
 longest new run (``scan`` with ``repeat_gap``) took 548 s. The
-five-level ``make signoff`` took RUN23_TOTAL on 15 cores, against 99
+five-level ``make signoff`` took 3 h 20 min (04:06:07 to 07:25:44) on 15 cores, against 99
 minutes for four levels in run 19.
 
 Run 24

@@ -134,3 +134,21 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | 1.3         | +12.8    |         |         |          |      |                |                                |
 |     |         |             | (flow)   |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 23  | 4ae5e90 | make        | +38.5    | 0       | +5.9    | 0        | 0    | 48,926, 6,638  | ``23_five_levels.rst``         |
+|     |         | signoff of  | (1.0 to  |         | (1.3)   |          |      | (1.3 and 1.4)  |                                |
+|     |         | five levels | 1.3)     |         |         |          |      |                |                                |
+|     |         | from a      |          |         |         |          |      |                |                                |
+|     |         | clean       |          |         |         |          |      |                |                                |
+|     |         | clone;      |          |         |         |          |      |                |                                |
+|     |         | 1.0 to 1.3  |          |         |         |          |      |                |                                |
+|     |         | PASS, 1.4's |          |         |         |          |      |                |                                |
+|     |         | fourth      |          |         |         |          |      |                |                                |
+|     |         | patch       |          |         |         |          |      |                |                                |
+|     |         | failed slew |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 24  | 8572249 | release     | +22.7    | 0       | +6.0    | 0        | 0    | 48,926, 6,638  | ``23_five_levels.rst``         |
+|     |         | 1.4 alone,  |          |         |         |          |      | (no cell       |                                |
+|     |         | SIGNOFF     |          |         |         |          |      | changed, 53    |                                |
+|     |         | PASS, 30    |          |         |         |          |      | spares in use) |                                |
+|     |         | passed      |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
