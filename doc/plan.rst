@@ -1884,8 +1884,8 @@ nets of the solve state, ``frame_taken``, the count and the abort
 registers. ``arm`` is built from its whole new cone, which the script's
 delay model predicted to arrive earlier than any of its one-gate forms. The patch was chosen by release 1.3's own
 timing, read from its final layout by ``scripts/net_arrivals.tcl``, and
-was mapped in five tries (run record "Run 23: release 1.4's patch and five
-levels signed off together"):
+was mapped in five tries (run record "Runs 23 and 24: release 1.4's patch
+and five levels signed off together"):
 
 +----------------------------------+--------+-----------------+---------------------+
 | patch                            | spares | setup at SS     | cause of the miss   |

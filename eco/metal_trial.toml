@@ -12,8 +12,9 @@ design = "build/dpde_eco/design.json"
 # by side on a slower machine took 1,991 s for it at gate level on a final
 # netlist, 83% of the 2,400 s that patience 2 allowed. make signoff now runs
 # five levels at once, and release 1.4's bench adds runs of estimates, so
-# patience 3 (3,600 s) keeps that run under two thirds of its time-out
-# (run 23 record gives the five-level figures).
+# patience 3 (3,600 s) keeps that run under two thirds of its time-out.
+# With five levels side by side in run 23 the abort runs took 1,017 to
+# 1,385 s, 38% of it.
 patience = 3
 
 [files]
