@@ -171,7 +171,11 @@ that count reached the number of the net's loads. It now asks whether the
 QN reaches a scan input at all (commit 1746dba). On the same layout it
 passes (``make metal-spare-cells``: 53 spares in use and 5 functional
 pins as the edit list, worst distance 25.25 um), and it fails on a copy
-of the DEF with the chain load removed.
+of the DEF with the chain load removed. ``make metal-checks`` then ran every
+own check again on that layout at commit 65b6169 and ended with ``own
+checks: PASS`` (``spare_cells``, ``scan_definition``, ``repeat_long``,
+shift, BIST, reset, skew 51.5 ps, hold buffers 4.8%, SLVT 9.9%, the
+floorplan, the hand-off views and their checks).
 
 Figures
 =======
