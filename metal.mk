@@ -8,7 +8,7 @@
 .PHONY: metal-tree
 
 METAL_BUILD := build/dpde_metal
-METAL_PATCHES := $(ECO_PATCHES) eco/repeat_rtl.patch eco/repeat_bench.patch
+METAL_PATCHES := $(ECO_PATCHES) eco/repeat_rtl.patch eco/repeat_bench.patch eco/repair_rtl.patch
 METAL_BASE := $(SPARE_BUILD)
 
 $(METAL_BUILD)/tree.hash: FORCE
