@@ -107,9 +107,9 @@ disarms itself. Beats at any other time, and beats while ``rst_n`` is
 applied, are ignored.
 
 The capture unit is armed before the COMMAND write that starts an estimate
-is acknowledged. Each further capture of an estimate is armed within 32
-cycles after the previous accumulation ends, that is, at most
-8 x 256 x S + S + 32 cycles after that capture's 256th beat (the extra S
+is acknowledged. Each further capture of an estimate is armed in the cycle
+after the previous accumulation's last Gram store write, which is
+8 x 256 x S + S + 31 cycles after that capture's 256th beat (the extra S
 cycles are the accumulation's first read slot). The first capture
 of each further estimate of a run (section "Back-to-back estimates") takes
 the beats from the third rising ``clk`` edge after the edge at which the
@@ -153,7 +153,7 @@ A transfer is taken only when the core handshake of the previous one has
 closed, so the port serves one request at a time and two requests never
 meet in the core. Local registers are answered on ``reg_clk``, and the
 other transfers cross to ``clk``. Counted from the rise of ``reg_req`` at an
-idle port, ``reg_ack`` rises within these numbers of ``reg_clk`` cycles:
+idle port, one whose previous transfer's ``reg_ack`` has fallen, ``reg_ack`` rises within these numbers of ``reg_clk`` cycles:
 
 +-------------------------------------------+-------------+
 | transfer                                  | ``reg_ack`` |
@@ -185,7 +185,8 @@ later.
 Registers
 =========
 
-Addresses are word addresses on ``reg_addr``.
+Addresses are word addresses on ``reg_addr``. Bits that no table lists
+read zero, and writes to them are ignored.
 
 +-------------+--------------+------+------------------------------------------+
 | address     | name         | kind | content                                  |
@@ -247,8 +248,9 @@ STATUS:
 | 6    | aborted         | sticky: an abort ended an estimate; write 1 to  |
 |      |                 | clear                                           |
 +------+-----------------+-------------------------------------------------+
-| 15:8 | singular        | PA p's bit is set when its last estimate met a  |
-|      |                 | non-positive pivot and sent zeros               |
+| 15:8 | singular        | PA p's bit is set when p met a non-positive     |
+|      |                 | pivot in the latest solve and sent zeros. All   |
+|      |                 | eight clear when a solve starts                 |
 +------+-----------------+-------------------------------------------------+
 
 ``reg_irq`` is high while (done and IRQ_ENABLE bit 0) or ((access_error or
@@ -268,7 +270,10 @@ LOAD_CYCLES counts from the cycle the capture unit is armed through the
 cycle of the 256th beat's write, inclusive. ACCUM_CYCLES counts from the
 first capture-macro read through the last Gram store write, inclusive.
 SOLVE_CYCLES counts the cycles after the last accumulation's final Gram
-write, up to and including the cycle in which the 72nd word is taken. Each
+write, up to and including the cycle in which the 72nd word is taken. With
+a capture armed at ``clk`` edge A (its beats are taken from edge A + 1) and
+its 256th beat taken at edge B, LOAD_CYCLES reads B - A + 3, and the
+accumulation's first capture-macro read comes 24 cycles after B. Each
 counter restarts with its phase, counts while it runs, saturates at
 0xFFFFF, holds its value afterwards and is cleared by ``rst_n``. A read during
 a phase returns the count so far. In a run of estimates the counters restart
@@ -483,8 +488,7 @@ pending, or the 72nd word was taken) changes nothing and sets nothing. While
 An abort keeps the coupling memory, coupling_stale and the LOADING register
 as they were. The cycle counters hold the counts reached (section "Cycle
 counters"), ``reg_irq`` is not changed by the abort, and the singular bits
-show what the aborted estimate had found, which is meaningful only after
-done.
+are those of the latest solve, as far as it went.
 
 Requests that meet on the arbiter
 ---------------------------------
@@ -493,8 +497,10 @@ A BIST request that arrives while a COUPLING access is in flight is decided
 once the access has been answered. A COUPLING access that reaches the
 arbiter in the same cycle as a BIST request is refused. An MBIST_RUN update
 while a BIST run is active is held and starts a second run when the first
-one ends. START is refused while such a request is held. An MBIST_RUN update
-made while ``rst_n`` is applied is held and decided when the reset ends.
+one ends. Further MBIST_RUN updates while a request is held join it. START
+is refused while such a request is held. An MBIST_RUN update made while
+``rst_n`` is applied is held and decided when the reset ends, also when
+another instruction is loaded before the reset ends.
 
 A COUPLING access cut by ``rst_n`` either completes normally or is refused
 with access_error set, and a refused write may already have changed the
@@ -518,30 +524,38 @@ takes ``trst_n`` as a direct asynchronous clear.
 +---------------+-----------------+------------------------------------------+
 | reset         | minimum length  | effect alone                             |
 +===============+=================+==========================================+
-| ``rst_n``     | 8 ``clk``       | the core returns to idle: an estimate,   |
-|               | cycles          | a run of estimates or BIST in progress   |
-|               |                 | is abandoned, the link                   |
-|               |                 | drops valid at the third ``clk`` edge    |
-|               |                 | after ``rst_n`` falls, coupling_stale is |
-|               |                 | set, the capture unit disarms. The       |
-|               |                 | register port keeps working. A COUPLING  |
-|               |                 | access in flight completes or is refused |
-|               |                 | with access_error set. Register values   |
-|               |                 | on ``reg_clk`` are kept.                 |
+| ``rst_n``     | 8 ``clk``       | the core returns to idle: an estimate, a |
+|               | cycles          | run of estimates or BIST in progress is  |
+|               |                 | abandoned and a BIST request held behind |
+|               |                 | a run is dropped, the link drops valid   |
+|               |                 | at the third ``clk`` edge after          |
+|               |                 | ``rst_n`` falls, coupling_stale is set,  |
+|               |                 | the capture unit disarms. The register   |
+|               |                 | port keeps working. A COUPLING access in |
+|               |                 | flight completes or is refused with      |
+|               |                 | access_error set. Register values on     |
+|               |                 | ``reg_clk`` are kept.                    |
 +---------------+-----------------+------------------------------------------+
 | ``reg_rst_n`` | 8 ``reg_clk``   | the registers return to their reset      |
 |               | cycles          | values, ``reg_ack`` and ``reg_irq`` go   |
 |               |                 | low at the third ``reg_clk`` edge after  |
 |               |                 | ``reg_rst_n`` falls. A running estimate  |
-|               |                 | continues. A coupling access in flight   |
-|               |                 | completes in                             |
-|               |                 | the core and its answer is dropped.      |
-|               |                 | No transfer is acknowledged until the    |
-|               |                 | crossing handshake is idle again.        |
+|               |                 | continues. A START in flight is either   |
+|               |                 | taken, with LOADING as it stood before   |
+|               |                 | the reset, or dropped. A coupling access |
+|               |                 | in flight completes in the core and its  |
+|               |                 | answer is dropped. No transfer is        |
+|               |                 | acknowledged until the crossing          |
+|               |                 | handshake is idle again.                 |
 +---------------+-----------------+------------------------------------------+
 | ``trst_n``    | 1 ``tck`` cycle | the TAP goes to Test-Logic-Reset with    |
 |               | (or 10 ns)      | IDCODE selected; test mode ends. A BIST  |
-|               |                 | in progress runs on to its end.          |
+|               |                 | in progress runs on to its end, and a    |
+|               |                 | held BIST request still starts its run.  |
+|               |                 | Asserted less than four ``clk`` cycles   |
+|               |                 | after an MBIST_RUN Update-IR, it can     |
+|               |                 | lose that request or give its run an     |
+|               |                 | MBIST_MODE with some bits cleared.       |
 +---------------+-----------------+------------------------------------------+
 
 The minimum lengths cover the two synchronizer stages, one cycle for the
@@ -576,8 +590,9 @@ driven low when no shift state is active.
 | SCAN_MODE   | 0100 | bypass     | test mode on while this instruction is |
 |             |      |            | in the IR                              |
 +-------------+------+------------+----------------------------------------+
-| MBIST_RUN   | 0101 | bypass     | requests one BIST run when the         |
-|             |      |            | instruction is updated                 |
+| MBIST_RUN   | 0101 | bypass     | requests one BIST run at every         |
+|             |      |            | Update-IR that loads it, also over     |
+|             |      |            | MBIST_RUN                              |
 +-------------+------+------------+----------------------------------------+
 | MBIST_STATUS| 0110 | 128 bits   | done, refused, 14 fail flags, 14 first |
 |             |      |            | failing addresses                      |
@@ -608,11 +623,17 @@ Macros 0 to 7 are the capture macros of PA 0 to 7, macro 8 the coupling
 memory, 9 to 12 the Gram store and 13 the solver macro. While done is low
 the other bits read zero.
 
-MBIST_MODE, loaded in Update-DR and read at the start of the next run:
-bit 0 enables injection, bits 4:1 select the macro and bits 12:5 the
-address. With injection on, every BIST write to that address of that macro
+MBIST_MODE, loaded in Update-DR: bit 0 enables injection, bits 4:1 select
+the macro and bits 12:5 the address. With injection on, every BIST write to that address of that macro
 has data bit 0 forced to 1, which behaves as a stuck-at-1 cell. The run must
 then report that macro failing with that first failing address.
+
+A run takes MBIST_MODE as it stood at the MBIST_RUN Update-IR that requested
+it. A held request that later MBIST_RUN updates joined takes it as it stood
+at the latest of them, and an MBIST_MODE update made after that is taken by
+the next request. The request falls in Capture-IR and rises in Update-IR,
+and the core copies MBIST_MODE two to three ``clk`` cycles after that rise,
+well before the 13 ``tck`` cycles that any change of MBIST_MODE takes.
 
 BIST runs March C- (10N) with a solid and then a checkerboard background on
 all 14 macros in parallel at the core clock. Two-port macros write through
@@ -627,7 +648,8 @@ run leaves every macro holding this checkerboard with value 0. Addresses at
 or above a macro's depth are skipped, and the first failing addresses of the
 128- and 64-word macros are zero-extended. A core reset and a refused
 request both clear the fail flags and first failing addresses, so after a
-refusal MBIST_STATUS reads only done and refused. MBIST_MODE captures its
+refusal MBIST_STATUS reads only done and refused. A core reset also clears
+done and refused, so MBIST_STATUS reads zero after it. MBIST_MODE captures its
 current value in Capture-DR, and Capture-IR loads 0001.
 
 The instruction and data registers are updated on the rising edge of
