@@ -33,9 +33,6 @@ endif
 ifneq ($(SPARE_TABLE),)
 export SPARE_TABLE
 endif
-ifneq ($(METAL_START),)
-export METAL_START
-endif
 
 all: place
 
@@ -124,48 +121,12 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_eco.hash
 	$(call layout,eco,5_eco)
 	$(if $(ECO_START),$(call layout,eco_release,5_eco_release))
 
-ifeq ($(METAL_START),)
 $(BUILD)/6_final.hash: $(BUILD)/5_eco.odb
 $(BUILD)/6_final.hash: STAGE_INPUTS = $(BUILD)/5_eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl
 $(BUILD)/6_final.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
 
 $(BUILD)/6_final.def: $(BUILD)/6_final.hash
 	$(call layout,final,6_final)
-else
-# a metal-only ECO (metal.mk): the minimal patch of the new synthesis
-# against the start's final netlist, as edits of spare cells, then those
-# edits on the start's routed database
-# the start's timing, by which the patch is chosen
-$(BUILD)/start_arrivals.hash: STAGE_INPUTS = $(METAL_START)/6_final.odb $(METAL_START)/6_final.spef $(CONSTRAINTS) $(FLOW_COMMON) scripts/net_arrivals.tcl
-$(BUILD)/start_arrivals.hash: STAGE_SETTINGS = $(PLATFORM_DIR)
-
-$(BUILD)/start_arrivals.txt: $(BUILD)/start_arrivals.hash
-	ARRIVALS_OUT=$@ BUILD_DIR=$(METAL_START) $(MEASURE_TOOL) -log $(BUILD)/logs/start_arrivals.log scripts/net_arrivals.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(BUILD)/logs/start_arrivals.log; exit 1; }
-
-$(BUILD)/metal_edits.hash: $(BUILD)/1_synth.v $(BUILD)/start_arrivals.txt
-$(BUILD)/metal_edits.hash: STAGE_INPUTS = $(BUILD)/1_synth.v $(METAL_START)/6_final.v $(METAL_START)/6_final.def $(BUILD)/start_arrivals.txt $(SPARE_TABLE) scripts/metal_patch.py
-$(BUILD)/metal_edits.hash: STAGE_SETTINGS = $(PLATFORM_DIR)
-
-$(BUILD)/metal_edits.txt: $(BUILD)/metal_edits.hash
-	$(PYTHON) scripts/metal_patch.py --old $(METAL_START)/6_final.v --def $(METAL_START)/6_final.def --new $(BUILD)/1_synth.v \
-	  --arrivals $(BUILD)/start_arrivals.txt \
-	  --table $(SPARE_TABLE) --lib $(STD_LIBS) $(MACRO_LIBS) --lef $(LAYOUT_LEFS) --edits $@ --report $(BUILD)/reports/metal_patch.txt \
-	  > $(BUILD)/logs/metal_patch.log 2>&1 || { tail -20 $(BUILD)/logs/metal_patch.log; exit 1; }
-	@tail -1 $(BUILD)/logs/metal_patch.log
-
-$(BUILD)/6_final.hash: $(BUILD)/metal_edits.txt
-$(BUILD)/6_final.hash: STAGE_INPUTS = $(METAL_START)/6_final.odb $(BUILD)/metal_edits.txt $(CONSTRAINTS) $(FLOW_COMMON) flow/metal_eco.tcl
-$(BUILD)/6_final.hash: STAGE_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS)
-
-$(BUILD)/6_final.def: $(BUILD)/6_final.hash
-	METAL_ECO_START=$(METAL_START)/6_final.odb METAL_ECO_EDITS=$(BUILD)/metal_edits.txt $(call layout,metal_eco,6_final)
-	@grep -E '^metal ECO' $(BUILD)/logs/6_final.log
-
-# the scan chains stay as the start has them
-$(BUILD)/scan_chains.txt: $(METAL_START)/scan_chains.txt
-	cp $< $@
-endif
 
 # a metal-only ECO: the spare cells of METAL_ECO_START rewired as
 # METAL_ECO_EDITS lists, routed again in BUILD (spare.mk's metal-trial)
@@ -225,7 +186,7 @@ vt-share: $(BUILD)/6_final.def
 # the floorplan and scan targets on the final layout
 # (after a functional ECO, against the release's floorplan, which it keeps)
 check-final: $(BUILD)/6_final.def
-	$(if $(ECO_START),FLOORPLAN_DEF=$(ECO_RELEASE)/2_floorplan.def) $(if $(METAL_START),FLOORPLAN_DEF=$(METAL_START)/2_floorplan.def) $(PYTHON) scripts/check_floorplan.py $(BUILD)/6_final.def --tool "$(MEASURE_TOOL)"
+	$(if $(ECO_START),FLOORPLAN_DEF=$(ECO_RELEASE)/2_floorplan.def) $(PYTHON) scripts/check_floorplan.py $(BUILD)/6_final.def --tool "$(MEASURE_TOOL)"
 
 # the project's own checks of the final layout and the views, a verdict
 # line each; fails when any fails
@@ -247,7 +208,7 @@ ir-steps: $(BUILD)/6_final.def
 # on the spare cell layout, doc/layout_spare.png with the spares marked)
 PICTURE := doc/layout.png
 $(BUILD)/layout.png: $(BUILD)/6_final.def scripts/layout_picture.py flow/settings.tcl
-	$(PYTHON) scripts/layout_picture.py $< $@ $(if $(ECO_START),--mark-all-but $(BUILD)/eco_release_cells.txt) $(if $(SPARE_TABLE),--mark-prefix spare_) $(if $(METAL_START),--mark-in-use $(BUILD)/metal_edits.txt) > $(BUILD)/logs/layout_picture.log 2>&1 || { tail -5 $(BUILD)/logs/layout_picture.log; exit 1; }
+	$(PYTHON) scripts/layout_picture.py $< $@ $(if $(ECO_START),--mark-all-but $(BUILD)/eco_release_cells.txt) $(if $(SPARE_TABLE),--mark-prefix spare_) > $(BUILD)/logs/layout_picture.log 2>&1 || { tail -5 $(BUILD)/logs/layout_picture.log; exit 1; }
 	@tail -1 $(BUILD)/logs/layout_picture.log
 
 picture: $(BUILD)/layout.png
@@ -326,7 +287,7 @@ ci:
 # hand-off views. Each prints its verdict lines; any failure fails the target.
 # make signoff does this for release 1.0, release 1.1's ECO layout (eco.mk),
 # the speed grade of release 1.2 (fast.mk), the spare cell layout of
-# release 1.3 (spare.mk) and the metal-only ECO of release 1.4 (metal.mk),
+# release 1.3 (spare.mk) and release 1.4's new layout (metal.mk),
 # each with its own configurations; signoff-level, eco-signoff,
 # fast-signoff, spare-signoff and metal-signoff run one.
 SIGNOFF_FLAGS ?=
@@ -379,7 +340,7 @@ signoff:
 	    eco) echo "release 1.1 (ECO, dpde_eco):" ;; \
 	    fast) echo "release 1.2 (speed grade, dpde_fast):" ;; \
 	    spare) echo "release 1.3 (spare cells, dpde_spare):" ;; \
-	    metal) echo "release 1.4 (metal-only ECO, dpde_metal):" ;; \
+	    metal) echo "release 1.4 (back-to-back estimates, dpde_metal):" ;; \
 	  esac; \
 	  grep -E '^(PASS|FAIL|OPEN|N/A) |^ +(fail|pass) |^SIGNOFF|^own checks|^make' $(SIGNOFF_LOGS)/$$level.log; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 ] || failed=1; \
@@ -389,7 +350,7 @@ else
 signoff: signoff-level
 endif
 
-signoff-level: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(if $(ECO_START)$(METAL_START),,$(BUILD)/dpde_bumps.toml)
+signoff-level: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(if $(ECO_START),,$(BUILD)/dpde_bumps.toml)
 	@failed=0; \
 	$(if $(ECO_START),$(MAKE) --no-print-directory frozen-check || failed=1;) \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 || failed=1; \

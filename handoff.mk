@@ -12,8 +12,7 @@ HANDOFF_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HAN
 HANDOFF_FILES := $(HANDOFF)/dpde.gds $(HANDOFF)/dpde.lef $(HANDOFF)/dpde.v \
   $(HANDOFF)/dpde_rcmax.spef $(HANDOFF)/dpde_rcmin.spef \
   $(addsuffix .sdc,$(HANDOFF_TIMING)) $(addsuffix .lib,$(HANDOFF_TIMING)) \
-  $(HANDOFF)/dpde_scan.json $(HANDOFF)/dpde_tap.json $(if $(SPARE_TABLE),$(HANDOFF)/dpde_spares.csv) \
-  $(if $(METAL_START),$(HANDOFF)/dpde_eco_changes.txt $(HANDOFF)/dpde_mask_layers.txt)
+  $(HANDOFF)/dpde_scan.json $(HANDOFF)/dpde_tap.json $(if $(SPARE_TABLE),$(HANDOFF)/dpde_spares.csv)
 
 handoff: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES) | awk '{ printf "%12d  %s\n", $$5, $$NF }'

@@ -28,12 +28,12 @@ spare-%: $(ECO_BUILD)/design.json FORCE
 ifneq ($(SPARE_TABLE),)
 spare-cells: $(BUILD)/6_final.def
 	$(PYTHON) scripts/check_spares.py --def $(BUILD)/6_final.def --table $(SPARE_TABLE) --lef $(LAYOUT_LEFS) \
-	  $(if $(METAL_START),--in-use $(BUILD)/metal_edits.txt) --out $(BUILD)/reports/6_spare_cells.txt
+	  --out $(BUILD)/reports/6_spare_cells.txt
 
 $(HANDOFF)/dpde_spares.csv: $(BUILD)/6_final.def $(BUILD)/scan_chains.txt $(SPARE_TABLE) scripts/spare_list.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/spare_list.py --def $(BUILD)/6_final.def --table $(SPARE_TABLE) --lef $(LAYOUT_LEFS) \
-	  --scan $(BUILD)/scan_chains.txt $(if $(METAL_START),--in-use $(BUILD)/metal_edits.txt) --out $@
+	  --scan $(BUILD)/scan_chains.txt --out $@
 
 spare-list: $(HANDOFF)/dpde_spares.csv
 endif

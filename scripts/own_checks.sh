@@ -34,8 +34,7 @@ check hold_share hold-share 'hold buffers'
 check slvt_share vt-share 'SLVT'
 check floorplan check-final '[0-9]+ passed, [0-9]+ failed'
 [ -n "${SPARE_TABLE:-}" ] && check spare_cells spare-cells '^(PASS|FAIL) spare cells'
-[ -n "${METAL_START:-}" ] && check scan_definition scan-definition-check '^(PASS|FAIL) scan definition'
-[ -n "${METAL_START:-}" ] && check repeat_long repeat-long '^(PASS|FAIL) repeat_long'
+[ -n "${REPEAT_CHECK:-}" ] && check repeat_long repeat-long '^(PASS|FAIL) repeat_long'
 
 # the hand-off views and their checks, a line for each
 if make --no-print-directory handoff > "$log_dir/handoff.log" 2>&1; then

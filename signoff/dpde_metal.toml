@@ -1,5 +1,5 @@
-# dpde_metal sign-off: release 1.4, back-to-back estimates made as a
-# metal-only ECO on release 1.3's routed layout; the locked limits of dpde,
+# dpde_metal sign-off: release 1.4, back-to-back estimates and the BIST
+# request repair laid out anew with spare cells; the locked limits of dpde,
 # and what follows the implementation
 include = ["signoff/dpde.limits.toml", "signoff/dpde_bumps.toml"]
 design = "build/dpde_metal/design.json"
@@ -14,43 +14,10 @@ design = "build/dpde_metal/design.json"
 # 1,385 s, 38% of it.
 patience = 3
 
-# the patched RTL's own synthesis, so that equivalence proves the rewired
-# layout against it
 [files]
 synth = "build/dpde_metal/1_synth.v"
 def = "build/dpde_metal/6_final.def"
 gds = "build/dpde_metal/6_final.gds"
-
-# metal only: against release 1.3's final layout
-[frozen]
-start = "build/dpde_spare/6_final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "a metal-only ECO may change wires and vias on M1 to M7 and the connections of spare cells and of the cells whose inputs it moves, and nothing in the base layers, the clock tree or the pins"
-
-# no cell added, removed, moved or resized (plan, Metal-only ECO, step 7)
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Each edit reroutes the net a pin leaves and the net it joins; the layout
-# step routes 87 such nets again for this patch, and the router may move a
-# neighbour of each, so the ceiling is twice that (plan, section
-# "Back-to-back estimates (release 1.4)", Frozen check and rerouted nets)
-[[goal]]
-figure = "nets_rerouted"
-max = 174
 
 # modes, the main one first
 [[mode]]
@@ -104,7 +71,7 @@ reason = "each chain that passes from clk to reg_clk flops carries a lockup latc
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
-reason = "the core and register port resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
+reason = "rst_n and reg_rst_n each pass through a two-stage synchronizer in their own domain, assertion and release alike, and the clk and reg_clk flops take the synchronized reset as a synchronous clear; no clk or reg_clk flop has an asynchronous clear"
 
 [[crossing]]
 scheme = "other"
@@ -132,8 +99,8 @@ reason = "BIST done into tck through a two-stage synchronizer, which Test-Logic-
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.host_kind", "u_regs.host_wdata", "u_regs.req_addr", "u_regs.loading"]
-to = ["u_control.*", "spare_north_west_*_SDFHx1_*"]
-reason = "the register port holds a request's kind, address, data and LOADING stable while the request is high, and the core reads them only after its synchronized request; the REPEAT count (u_control.repeat_left) is carried by spare flops of the control region, which keep their spare names"
+to = ["u_control.*"]
+reason = "the register port holds a request's kind, address, data and LOADING stable while the request is high, and the core reads them only after its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -144,7 +111,7 @@ reason = "the core holds its answer and status snapshot stable until the acknowl
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.bist_mode"]
-reason = "MBIST_MODE stays stable while BIST runs, and the controller samples it once at the start that the synchronized BIST request grants"
+reason = "the controller copies MBIST_MODE into u_control.bist_mode_run only in the cycle that the synchronized MBIST_RUN request rises, two to three clk cycles after its Update-IR; MBIST_MODE changes only in an Update-DR with MBIST_MODE in the instruction register, at least 13 tck cycles (260 ns) after that Update-IR, and every run reads the copy"
 
 [[crossing]]
 scheme = "qualified"
@@ -152,12 +119,10 @@ from = ["gen_capture_mem[*].u_mem.fail", "gen_capture_mem[*].u_mem.fail_addr", "
 to = ["u_tap.dr"]
 reason = "BIST results stay stable after a run, and Capture-DR of MBIST_STATUS takes them only while the synchronized done is high"
 
-# IR sources: release 1.0's signoff/dpde_bumps.toml, since this layout
-# keeps the M8/M9 mesh under the same bumps; its own floorplan must give the
-# same file
+# IR sources: signoff/dpde_bumps.toml, made by make bumps from the layout
 [[rebuilt]]
 committed = "signoff/dpde_bumps.toml"
-built = "build/dpde_spare/dpde_bumps.toml"
+built = "build/dpde_metal/dpde_bumps.toml"
 
 # power on the accumulation phase of the workload run
 [power]

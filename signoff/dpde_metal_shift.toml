@@ -1,5 +1,5 @@
-# dpde_metal power and IR drop in scan shift; all but [power], [frozen]
-# and the goals as in dpde_metal.toml
+# dpde_metal power and IR drop in scan shift; all but [power] as in
+# dpde_metal.toml
 include = ["signoff/dpde.limits.toml", "signoff/dpde_bumps.toml"]
 design = "build/dpde_metal/design.json"
 
@@ -60,7 +60,7 @@ reason = "each chain that passes from clk to reg_clk flops carries a lockup latc
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
-reason = "the core and register port resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
+reason = "rst_n and reg_rst_n each pass through a two-stage synchronizer in their own domain, assertion and release alike, and the clk and reg_clk flops take the synchronized reset as a synchronous clear; no clk or reg_clk flop has an asynchronous clear"
 
 [[crossing]]
 scheme = "other"
@@ -88,8 +88,8 @@ reason = "BIST done into tck through a two-stage synchronizer, which Test-Logic-
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.host_kind", "u_regs.host_wdata", "u_regs.req_addr", "u_regs.loading"]
-to = ["u_control.*", "spare_north_west_*_SDFHx1_*"]
-reason = "the register port holds a request's kind, address, data and LOADING stable while the request is high, and the core reads them only after its synchronized request; the REPEAT count (u_control.repeat_left) is carried by spare flops of the control region, which keep their spare names"
+to = ["u_control.*"]
+reason = "the register port holds a request's kind, address, data and LOADING stable while the request is high, and the core reads them only after its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,7 +100,7 @@ reason = "the core holds its answer and status snapshot stable until the acknowl
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.bist_mode"]
-reason = "MBIST_MODE stays stable while BIST runs, and the controller samples it once at the start that the synchronized BIST request grants"
+reason = "the controller copies MBIST_MODE into u_control.bist_mode_run only in the cycle that the synchronized MBIST_RUN request rises, two to three clk cycles after its Update-IR; MBIST_MODE changes only in an Update-DR with MBIST_MODE in the instruction register, at least 13 tck cycles (260 ns) after that Update-IR, and every run reads the copy"
 
 [[crossing]]
 scheme = "qualified"
@@ -111,7 +111,7 @@ reason = "BIST results stay stable after a run, and Capture-DR of MBIST_STATUS t
 # IR sources: signoff/dpde_bumps.toml, made by make bumps from the layout
 [[rebuilt]]
 committed = "signoff/dpde_bumps.toml"
-built = "build/dpde_spare/dpde_bumps.toml"
+built = "build/dpde_metal/dpde_bumps.toml"
 
 # power over the shift burst of the shift_power run, at the shift clocks
 [power]

@@ -60,7 +60,7 @@ reason = "each chain that passes from clk to reg_clk flops carries a lockup latc
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
-reason = "the core and register port resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
+reason = "rst_n and reg_rst_n each pass through a two-stage synchronizer in their own domain, assertion and release alike, and the clk and reg_clk flops take the synchronized reset as a synchronous clear; no clk or reg_clk flop has an asynchronous clear"
 
 [[crossing]]
 scheme = "other"
@@ -100,7 +100,7 @@ reason = "the core holds its answer and status snapshot stable until the acknowl
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.bist_mode"]
-reason = "MBIST_MODE stays stable while BIST runs, and the controller samples it once at the start that the synchronized BIST request grants"
+reason = "the controller reads MBIST_MODE when a granted BIST run starts; the TAP procedure loads MBIST_MODE only before the MBIST_RUN update and never while a BIST request is held or a run is active, which keeps it stable at that read (a held run in this release has no other rule that keeps it stable, which release 1.4 repairs)"
 
 [[crossing]]
 scheme = "qualified"
