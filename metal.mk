@@ -12,7 +12,7 @@
 .PHONY: metal-tree
 
 METAL_BUILD := build/dpde_metal
-METAL_PATCHES := $(ECO_PATCHES) eco/repeat_rtl.patch eco/repeat_bench.patch eco/repair_rtl.patch
+METAL_PATCHES := $(ECO_PATCHES) eco/repeat_rtl.patch eco/repeat_bench.patch eco/repair_rtl.patch eco/repair_bench.patch
 
 $(METAL_BUILD)/tree.hash: FORCE
 	@mkdir -p $(METAL_BUILD)/logs
