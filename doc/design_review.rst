@@ -584,3 +584,40 @@ These cases found no fault:
   selects, the zero test, the condition and one gate for each changed
   register) against its 8 XOR2, 8 AOI22 and 176 gates, with 4 of its 16
   ``clk`` flops. Sign-off's equivalence checks follow renamed registers.
+
+BIST request repair (release 1.4)
+=================================
+
+Three faults of the BIST request from the TAP break the TAP instruction
+list or the interface specification's arbiter and reset rules. They are in
+every release, and release 1.4 repairs them
+(``eco/repair_rtl.patch``, plan section "BIST request repair"), and each
+has a bench part in ``eco/repair_bench.patch`` that fails on the sources
+without the repair and passes with it.
+
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| id  | severity | case and finding                   | fix                                | covered by               |
++=====+==========+====================================+====================================+==========================+
+| R1  | high     | MBIST_RUN loaded over MBIST_RUN,   | ``bist_run`` falls in Capture-IR,  | parts ``repair_rerun``   |
+|     |          | after a finished run or while one  | so every MBIST_RUN Update-IR       | (after ``tap``) and      |
+|     |          | is active: the TAP's request stays | raises it again                    | ``repair_held`` (after   |
+|     |          | high, the control unit sees no     |                                    | ``cases``)               |
+|     |          | edge and no run starts, and        |                                    |                          |
+|     |          | MBIST_STATUS reads the earlier     |                                    |                          |
+|     |          | run's result as the new one        |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| R2  | high     | MBIST_MODE updated while a request | the control unit copies MBIST_MODE | part ``repair_mode``     |
+|     |          | is held: the BIST controller read  | in the cycle the synchronized      | (after ``collisions``);  |
+|     |          | the ``tck`` register at the run's  | request rises, when the TAP cannot | crossing entry of        |
+|     |          | start, at a ``clk`` edge the TAP   | change it, and every run reads the | ``u_tap.bist_mode``      |
+|     |          | cannot see, and could take a mix   | copy                               |                          |
+|     |          | of old and new bits, even          |                                    |                          |
+|     |          | injection in a production run      |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+
+| R3  | medium   | MBIST_RUN updated while ``rst_n``  | a rise during the reset is kept in | part ``repair_reset``    |
+|     |          | is applied, then another           | ``bist_reset_req`` and decided     | (after ``collisions``)   |
+|     |          | instruction loaded before the      | when the reset ends                |                          |
+|     |          | reset ends: the request level fell |                                    |                          |
+|     |          | and the request was lost, where    |                                    |                          |
+|     |          | the specification holds it         |                                    |                          |
++-----+----------+------------------------------------+------------------------------------+--------------------------+

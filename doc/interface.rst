@@ -497,7 +497,8 @@ A BIST request that arrives while a COUPLING access is in flight is decided
 once the access has been answered. A COUPLING access that reaches the
 arbiter in the same cycle as a BIST request is refused. An MBIST_RUN update
 while a BIST run is active is held and starts a second run when the first
-one ends. Further MBIST_RUN updates while a request is held join it. START
+one ends, and bist_busy reads low for one ``clk`` cycle between the two
+runs. Further MBIST_RUN updates while a request is held join it. START
 is refused while such a request is held. An MBIST_RUN update made while
 ``rst_n`` is applied is held and decided when the reset ends, also when
 another instruction is loaded before the reset ends.
