@@ -55,6 +55,7 @@ $(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
 # timing models, one corner a session
 define mode_views
 $(HANDOFF)/dpde_$(1)_$(2).sdc: $(VIEWS)/dpde_$(1).timer.sdc $(VIEWS)/dpde_$(1).arrivals $(CONSTRAINTS) scripts/handoff_sdc.py
+	@mkdir -p $$(@D)
 	$(PYTHON) scripts/handoff_sdc.py $(VIEWS)/dpde_$(1).timer.sdc $(VIEWS)/dpde_$(1).arrivals constraints/dpde_$(1).sdc $(2) $$@
 
 $(VIEWS)/model_$(1)_$(2).hash: $(HANDOFF)/dpde_$(1)_$(2).sdc

@@ -597,9 +597,28 @@ budget is written as a plain delay from the clock port, with that corner's
 arrival at the reference register added to input delays and taken from
 output delays. The late arrival is used for ``-max`` and the early one for
 ``-min``, as the timer takes them. For example, the 380 ps input budget of
-``dfe_cap_data`` becomes a ``-max`` delay of 607.3 ps at SS and 514.2 ps at
-FF, and its 0 ps hold budget a ``-min`` delay of 192.0 ps and 115.0 ps
-(release 1.0, the views of run 06).
+``dfe_cap_data`` becomes a ``-max`` delay of 606.7 ps at SS and 516.5 ps at
+FF, and its 0 ps hold budget a ``-min`` delay of 190.9 ps and 116.3 ps
+(release 1.0's layout, final DEF md5 27b64b30).
+
+The reference register is the one nearest the mean arrival on the
+extracted wires, so the views read the parasitics before the constraints.
+The views built in runs 06 to 24 read them the other way round, and so
+took their reference registers on wires without parasitics, up to 1.8 ps
+from the mean at FF. On release 1.0's layout, reading the SPEF first moves
+every budget of a clock by the same amount in all four modes (inputs as
+below, outputs the other way):
+
++-------------+-------------+-------------+-------------+-------------+
+| clock       | SS ``-max`` | SS ``-min`` | FF ``-max`` | FF ``-min`` |
++=============+=============+=============+=============+=============+
+| ``clk``     | -0.58 ps    | -1.07 ps    | +2.38 ps    | +1.27 ps    |
++-------------+-------------+-------------+-------------+-------------+
+| ``reg_clk`` | +0.62 ps    | +0.10 ps    | +0.30 ps    | +0.07 ps    |
++-------------+-------------+-------------+-------------+-------------+
+| ``tck``     | +1.15 ps    | +0.14 ps    | +0.59 ps    | +0.16 ps    |
++-------------+-------------+-------------+-------------+-------------+
+
 Every exception keeps the reason that the constraints give for it as a
 comment. The files also keep the case analysis on internal pins and the
 derates of the memory macros, which apply when the block is timed flat. A

@@ -13,9 +13,6 @@ foreach lib $fast_libs {
   read_liberty $lib
 }
 read_db $build_dir/5_route.odb
-set ::clock_tree_built 1
-read_constraints $eco_sdc_file
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $mesh_layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance
@@ -27,12 +24,19 @@ set_thread_count $route_threads
 # Hold at FF moves by a few picoseconds between the global routes that
 # repair sees and the extracted wires, so the misses left after routing are
 # repaired here with the extracted parasitics, and only the changed nets
-# are routed again. The DFE inputs' budgets count from the mean clock
-# arrival of a sign-off mode, which the flow's own constraints do not give,
-# so the ECO times with the functional mode's constraints.
+# are routed again.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/5_eco.spef
 read_spef $build_dir/5_eco.spef
+
+# The DFE inputs' budgets count from the mean clock arrival of a sign-off
+# mode, which the flow's own constraints do not give, so the ECO times with
+# the functional mode's constraints. They are read after the parasitics,
+# because the budgets take their reference register as they are read.
+set ::clock_tree_built 1
+read_constraints $eco_sdc_file
+set_propagated_clock [all_clocks]
+
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: hold %.1f ps before" $hold_before]
 if {$hold_before < $eco_hold_margin} {

@@ -15,9 +15,6 @@ foreach lib $fast_libs {
   read_liberty -corner ff $lib
 }
 read_db $build_dir/5_eco.odb
-set ::clock_tree_built 1
-read_constraints $sdc_file
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $mesh_layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance
@@ -29,7 +26,6 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 check_legal_placement $report_dir/6_final_legal.rpt
-check_constrained $report_dir/6_final_setup.rpt
 
 # parasitics, read back for each corner
 extract_parasitics -ext_model_file $extraction_rules
@@ -37,6 +33,13 @@ write_spef $build_dir/6_final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+
+# The constraints come after the parasitics, since the port budgets take
+# the register nearest the mean clock arrival as they are read.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+check_constrained $report_dir/6_final_setup.rpt
 
 # timing at SS and FF with the flow constraints
 set timing_report $report_dir/6_final_timing.rpt

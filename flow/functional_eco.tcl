@@ -20,6 +20,9 @@ foreach lib $fast_libs {
   read_liberty -corner ff $lib
 }
 read_db $::env(ECO_START_DB)
+
+# As in routing, the constraints come before the global routes' parasitics,
+# so that release 1.1's layout rebuilds as released.
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]

@@ -15,9 +15,6 @@ foreach lib $fast_libs {
   read_liberty -corner ff $lib
 }
 read_db $::env(METAL_ECO_START)
-set ::clock_tree_built 1
-read_constraints $sdc_file
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $mesh_layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance
@@ -113,11 +110,16 @@ write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
 # parasitics and timing of the result at SS and FF, before sign-off
+# The constraints follow the parasitics, because the port budgets take
+# their reference register as they are read.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/6_final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
 set timing_report $report_dir/6_final_timing.rpt
 tee -file $timing_report {report_worst_slack -max -digits 1}
 tee -file $timing_report -append {report_tns -digits 1}

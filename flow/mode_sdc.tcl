@@ -31,11 +31,14 @@ foreach lib $fast_libs {
   read_liberty -corner ff $lib
 }
 read_db $build_dir/6_final.odb
-set ::clock_tree_built 1
-read_constraints $view_dir/constraints_$mode/dpde_$mode.sdc
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+
+# The port budgets take their reference register when the constraints are
+# read, so the parasitics must already be in place.
+set ::clock_tree_built 1
+read_constraints $view_dir/constraints_$mode/dpde_$mode.sdc
 
 set timer_sdc $view_dir/dpde_$mode.timer.sdc
 write_sdc -digits 4 $timer_sdc

@@ -15,6 +15,13 @@ foreach lib $fast_libs {
   read_liberty -corner ff $lib
 }
 read_db $build_dir/4_cts.odb
+
+# The port budgets take their reference register here, before the global
+# routes give any parasitics, so the repair below counts them from a
+# register that is not the one nearest the mean arrival on those routes.
+# Reading them after the global routes' estimate changes every released
+# layout (release 1.0 gained about 490 hold buffers, and release 1.1's ECO
+# then missed setup by 83 ps), so they stay where the releases read them.
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]

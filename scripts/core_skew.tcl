@@ -23,9 +23,9 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_def $def_file
+read_spef $spef_file
 set ::clock_tree_built 1
 read_sdc $repo_dir/constraints/dpde_func.sdc
-read_spef $spef_file
 
 # Skew is the spread of the late arrivals at the clk flops; macros, clock
 # gates and lockup latches are no sinks of the core tree.

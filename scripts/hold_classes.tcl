@@ -3,9 +3,12 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
 set def_file $build_dir/6_final.def
-if {![file exists $def_file]} {
-  puts "hold classes: FAIL, no $def_file"
-  exit 1
+set spef_file $build_dir/6_final.spef
+foreach needed [list $def_file $spef_file] {
+  if {![file exists $needed]} {
+    puts "hold classes: FAIL, no $needed"
+    exit 1
+  }
 }
 
 read_lef $tech_lef
@@ -16,6 +19,7 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_def $def_file
+read_spef $spef_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
 

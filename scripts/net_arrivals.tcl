@@ -15,12 +15,12 @@ foreach lib $fast_libs {
   read_liberty -corner ff $lib
 }
 read_db $build_dir/6_final.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 # Arrivals are the worst over both corners, which is SS for every path that
 # matters here; an unconstrained pin is written as a dash.

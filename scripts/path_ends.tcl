@@ -26,9 +26,9 @@ read_def $def_file
 # A placed stage has no clock tree yet, so it is timed as the placement
 # stage times it, with ideal clocks and the flow's constraints.
 if {[file exists $spef_file]} {
+  read_spef $spef_file
   set ::clock_tree_built 1
   read_sdc $repo_dir/constraints/dpde_func.sdc
-  read_spef $spef_file
   set_propagated_clock [all_clocks]
   set parasitics "extracted, propagated clocks"
 } else {

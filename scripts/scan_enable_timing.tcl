@@ -21,9 +21,9 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_def $build_dir/6_final.def
+read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
 read_sdc $sdc
-read_spef $build_dir/6_final.spef
 
 # tree loads
 set port [get_ports $scan_enable_port]

@@ -17,9 +17,9 @@ foreach lib $fast_libs {
   read_liberty $lib
 }
 read_def $build_dir/6_final.def
+read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
 read_sdc $sdc
-read_spef $build_dir/6_final.spef
 
 # The lockup latches are left out, so that only the direct flop to flop
 # paths between the two trees count.

@@ -19,9 +19,9 @@ foreach lib $slow_libs {
   read_liberty [string map {_SS_ _TT_} $lib]
 }
 read_def $build_dir/6_final.def
+read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
 read_sdc $repo_dir/constraints/dpde_shift.sdc
-read_spef $build_dir/6_final.spef
 
 set_power_activity -input -activity 0.5
 set report $report_dir/6_shift_power.rpt
