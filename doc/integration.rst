@@ -253,18 +253,19 @@ bumps is the chip's and adds to the block's, so the chip's IR budget must
 leave the block its 3% on each rail, in the functional mode and in scan
 shift.
 
-The block's figure assumes this bump map, from the die's lower left
-corner:
+The block's figure assumes one bump array at a 50 um pitch for both
+rails, from the die's lower left corner, with the rails alternating like
+the squares of a chessboard:
 
-+------+----------------------------+----------------------+-------+
-| rail | bump centres (um)          | pitch                | bumps |
-+======+============================+======================+=======+
-| VDD  | x = 25, 75, 125, 175,      | 50 um                | 12    |
-|      | y = 25, 75, 125            |                      |       |
-+------+----------------------------+----------------------+-------+
-| VSS  | x = 50, 100, 150, 200,     | 50 um, offset 25 um  | 8     |
-|      | y = 50, 100                | from VDD in x and y  |       |
-+------+----------------------------+----------------------+-------+
++------+------------------------------------------------+-------+
+| rail | bump centres (um)                              | bumps |
++======+================================================+=======+
+| VDD  | (25, 25), (125, 25), (75, 75), (175, 75),      | 6     |
+|      | (25, 125), (125, 125)                          |       |
++------+------------------------------------------------+-------+
+| VSS  | (75, 25), (175, 25), (25, 75), (125, 75),      | 6     |
+|      | (75, 125), (175, 125)                          |       |
++------+------------------------------------------------+-------+
 
 Each bump has a 16 um pad, and the IR analysis puts an ideal source at
 five points 3 um apart on every M9 strap of its rail that the pad covers.
@@ -276,17 +277,25 @@ analysis.
 +-----------------------+-------------------+-------------------+
 | case                  | VDD               | VSS               |
 +=======================+===================+===================+
-| workload, 110.0 mW    | 1.37% (9.6 mV)    | 1.67% (11.7 mV)   |
+| workload, 110.0 mW    | 2.23% (15.6 mV)   | 2.24% (15.7 mV)   |
 +-----------------------+-------------------+-------------------+
-| scan shift, 46.8 mW   | 0.50% (3.5 mV)    | 0.77% (5.4 mV)    |
+| scan shift, 46.8 mW   | 1.04% (7.3 mV)    | 0.83% (5.8 mV)    |
 +-----------------------+-------------------+-------------------+
 
-Both are within the block's 2.4%, and the workload's worst pin is the
-solver macro on both rails. The workload figures are sign-off's of run 06
-and the shift figures those of ``signoff/dpde_shift.toml`` in run 05 and
-06. At 1.25 times the power the block takes 1.7% and 2.1% of the supply, so
-the chip's grid above the bumps may take the rest of its budget. The plan's
-Power grid section splits the drop into the grid's steps.
+Both are within the block's 2.4%. The workload's worst pin is the solver
+macro on VDD and Gram macro 2 on VSS, and in shift a capture macro at the
+east (VDD) or west (VSS) end of the row. These figures are sign-off's
+power and IR checks on release 1.3's layout. Releases 1.0, 1.1 and 1.4
+have the same grid and the same power within 0.1 mW, but were not
+analysed with one array. At 1.25 times the power the block takes 2.8% of
+the supply on each rail, 0.2 points inside its 3%. The plan's Power grid
+section splits the drop into the grid's steps.
+
+An earlier bump map put VSS on a second 50 um grid offset by 25 um, which
+gave the block 12 VDD and 8 VSS bumps. With it release 1.0 read 1.37% and
+1.67% at the workload (run 06) and 0.50% and 0.77% in shift (runs 05 and
+06), and the speed grade the figures of its section below. Those were not
+measured again with one array.
 
 Estimates
 =========
@@ -427,8 +436,9 @@ A DFE flop balanced to release 1.0's ``clk`` insertion is within a few
 picoseconds of it. Sign-off gave 110.0 mW on the workload (macros
 92.4 mW, combinational 8.8 mW, sequential 5.8 mW, clock 3.0 mW) with a
 static drop of 1.37% (9.6 mV) on VDD and 1.67% (11.7 mV) on VSS, both at
-the solver macro, and 46.8 mW in scan shift with 0.50% and 0.77%. These
-are release 1.1's figures within 0.1 mW, and estimates as release 1.0's
+the solver macro, and 46.8 mW in scan shift with 0.50% and 0.77%, all with
+the earlier bump map (one array gives the drop of section Power and IR
+drop). These are release 1.1's figures within 0.1 mW, and estimates as release 1.0's
 (section Estimates). The spares switch only with their clocks and scan
 paths, and their share of the power was not measured apart.
 
@@ -466,7 +476,8 @@ Software and the DFE see the following:
 
 Sign-off's figures of release 1.4 (run 24) are release 1.3's within a
 fraction: 110.0 mW on the workload with a static drop of 1.37% on VDD and
-1.67% on VSS, 46.8 mW in scan shift with 0.77% on VSS, and the same mean
+1.67% on VSS, 46.8 mW in scan shift with 0.77% on VSS (both with the
+earlier bump map), and the same mean
 clock arrivals (223.8 ps for ``clk`` at SS). Setup at SS is +22.7 ps, on
 ``rst_n`` into ``u_control.capture[1]`` in the capture mode, and +38.5 ps
 in the functional mode. Hold at FF is +6.0 ps. The DFE's and the

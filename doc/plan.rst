@@ -552,10 +552,10 @@ The Gram store and the solver only take the lanes' products and send 72
 words back, so they take the north band, with the solver at its east end,
 because the ``dfe_coef_*`` pins are at the east end of the DFE edge. The
 solver macro draws the most current of any macro (about 11 mA in the IR
-analysis), so it stands at the north edge between the supply bump columns
-at x 175 um (VDD) and 200 um (VSS), centred at x 187.5 um, and not in the
-corner, 35 um from the nearest VDD bump. The register port, clock, scan and TAP pins are on the north
-edge, away from the DFE.
+analysis), so it stands at the north edge centred at x 187.5 um, 13.5 um
+from the bump site at (175, 125) um, and not in the corner (section Power
+grid gives the bump map). The register port, clock, scan and TAP pins
+are on the north edge, away from the DFE.
 
 Outline
 -------
@@ -778,16 +778,51 @@ The block draws about 157 mA from each rail at the workload's 110.0 mW
 the sign-off analysis puts each macro at its Liberty power plus the
 specification's assumed 3 mW (capture) or 2 mW (the others), 6.0 mW for a
 capture macro, 7.9 mW for a Gram macro and 7.8 mW for the solver macro.
-The chip's bumps of each rail stand on a 50 um pitch, VDD from (25, 25) um
-and VSS from (50, 50) um, so the block sees 12 VDD and 8 VSS bumps. Each
-bump's 16 um pad touches every M9 strap of its net that it covers, and the
-IR analysis feeds each such strap at five points 3 um apart inside the pad
-(165 VDD and 110 VSS points in ``signoff/dpde_bumps.toml``, made by ``make
-bumps``).
+
+The chip's bumps stand on one array at a 50 um pitch, shared by both
+rails, with its first site 25 um in from the die's lower left corner in x
+and y. Twelve sites fall on the block, at x = 25, 75, 125 and 175 um and
+y = 25, 75 and 125 um. Any site can take either rail, because the M9 mesh
+alternates VDD and VSS straps every 3 um and a 16 um pad covers two or
+three straps of each net. We give the sites to the rails like the squares
+of a chessboard, VDD where the site's column and row, counted from the
+lower left site, add up to an even number:
+
++------+------------------------------------------------+-------+--------------+
+| rail | bump centres (um)                              | bumps | feed points  |
++======+================================================+=======+==============+
+| VDD  | (25, 25), (125, 25), (75, 75), (175, 75),      | 6     | 85           |
+|      | (25, 125), (125, 125)                          |       |              |
++------+------------------------------------------------+-------+--------------+
+| VSS  | (75, 25), (175, 25), (25, 75), (125, 75),      | 6     | 75           |
+|      | (75, 125), (175, 125)                          |       |              |
++------+------------------------------------------------+-------+--------------+
+
+The four nearest sites of every bump then belong to the other rail, and
+each rail's bumps spread evenly over the block, 70.7 um apart along the
+diagonals. Alternating columns would leave 100 um between a rail's
+columns, and alternating rows would split the sites 8 to 4. Of the two
+chessboard phases, this one gives VSS the site at (175, 125) um, 13.5 um
+from the solver macro, which was the worst pin of both rails with the
+earlier bump map below. The VSS grid drops more at that macro (11.7
+against 9.6 mV with that map). With the other phase, the full-grid
+analysis of ``make ir-steps`` on release 1.3's layout put the solver's VSS
+drop at 2.43%, over the limit, against 2.25% for the worse rail with this
+phase.
+
+Each bump's 16 um pad touches every M9 strap of its net that it covers,
+and the IR analysis feeds each such strap at five points 3 um apart inside
+the pad (the feed points above, in ``signoff/dpde_bumps.toml``, made by
+``make bumps``). Until this array the analysis used a denser map, VDD on a
+50 um grid from (25, 25) um and VSS on a second one from (50, 50) um. That
+gave the block 12 VDD and 8 VSS bumps (165 and 110 feed points), each VSS
+bump 35.4 um from four VDD bumps, which no single 50 um array can give.
 
 The limit is 3% per rail at 1.25 times the workload's power, which is 2.4%
-(16.8 mV) at the workload's power. We aim at 2.0% (14 mV) so that a change
-of the power estimate does not reopen the check.
+(16.8 mV) at the workload's power. We aimed at 2.0% (14 mV) so that a
+change of the power estimate does not reopen the check. With one array
+the grid no longer meets that aim. The rails come to 2.23% and 2.24% (15.6
+and 15.7 mV on VDD and VSS), 1.1 mV inside the limit.
 
 Structure
 ---------
@@ -839,40 +874,62 @@ row (the sort strip), so no stack could land there and the strip, a third
 of the core's height, was fed sideways along the 0.12 um M5 straps. Its
 mesh was 1.6 um straps every 12.5 um for each net.
 
-+----------------------------------+------------------------+------------------------+
-| step                             | run 04 grid, VDD / VSS | this grid, VDD / VSS   |
-|                                  | at the worst pin (mV)  | at the worst pin (mV)  |
-+==================================+========================+========================+
-| bump and M9/M8 mesh              | 60.6 / 41.3            | 2.5 / 4.0              |
-+----------------------------------+------------------------+------------------------+
-| M8 to M5 stacks                  | 1.9 / 2.1              | 1.7 / 2.3              |
-+----------------------------------+------------------------+------------------------+
-| M5/M6 straps                     | 103.3 / 50.5           | 2.4 / 3.4              |
-+----------------------------------+------------------------+------------------------+
-| M5 to M2 stacks and macro pins   | 0.7 / 0.5              | 3.1 / 2.0              |
-+----------------------------------+------------------------+------------------------+
-| M1/M2 rails                      | 0.0 / 0.5              | 0.0 / 0.0              |
-+----------------------------------+------------------------+------------------------+
-| total (sign-off's IR item)       | 166.5 / 94.9           | 9.6 / 11.7             |
-|                                  | (23.8% / 13.6%)        | (1.37% / 1.67%)        |
-+----------------------------------+------------------------+------------------------+
-| worst pin                        | PA7 capture macro /    | solver macro, both     |
-|                                  | a DFE input register   | rails                  |
-+----------------------------------+------------------------+------------------------+
++----------------------------------+-------------------------+-------------------------+-------------------------+
+| step                             | run 04 grid, VDD / VSS  | this grid, earlier bump | this grid, one array,   |
+|                                  | at the worst pin (mV)   | map, VDD / VSS at the   | VDD / VSS at the worst  |
+|                                  |                         | worst pin (mV)          | pin (mV)                |
++==================================+=========================+=========================+=========================+
+| bump and M9/M8 mesh              | 60.6 / 41.3             | 2.5 / 4.0               | 8.6 / 9.8               |
++----------------------------------+-------------------------+-------------------------+-------------------------+
+| M8 to M5 stacks                  | 1.9 / 2.1               | 1.7 / 2.3               | 1.7 / 2.2               |
++----------------------------------+-------------------------+-------------------------+-------------------------+
+| M5/M6 straps                     | 103.3 / 50.5            | 2.4 / 3.4               | 2.4 / 2.9               |
++----------------------------------+-------------------------+-------------------------+-------------------------+
+| M5 to M2 stacks and macro pins   | 0.7 / 0.5               | 3.1 / 2.0               | 3.1 / 0.9               |
++----------------------------------+-------------------------+-------------------------+-------------------------+
+| M1/M2 rails                      | 0.0 / 0.5               | 0.0 / 0.0               | 0.0 / 0.0               |
++----------------------------------+-------------------------+-------------------------+-------------------------+
+| total (sign-off's IR item)       | 166.5 / 94.9            | 9.6 / 11.7              | 15.6 / 15.7             |
+|                                  | (23.8% / 13.6%)         | (1.37% / 1.67%)         | (2.23% / 2.24%)         |
++----------------------------------+-------------------------+-------------------------+-------------------------+
+| worst pin                        | PA7 capture macro /     | solver macro, both      | solver macro / Gram     |
+|                                  | a DFE input register    | rails                   | macro 2                 |
++----------------------------------+-------------------------+-------------------------+-------------------------+
 
 The mean over all pins fell from 61.1 to 1.8 mV on VDD (51.3 to 1.3 mV of it
-in the mesh) and from 29.7 to 2.5 mV on VSS. The figures of this grid come
-from ``make ir-steps IR_RUN=build/signoff/ir2`` on the layout of commit
-37d8d96, with the activity of ``signoff run --only power,ir`` on it; those of
-run 04 from the same script on run 04's layout, activity and bump file.
+in the mesh) and from 29.7 to 2.5 mV on VSS. The figures of this grid with
+the earlier bump map come from ``make ir-steps IR_RUN=build/signoff/ir2`` on
+the layout of commit 37d8d96, with the activity of ``signoff run --only
+power,ir`` on it; those of run 04 from the same script on run 04's layout,
+activity and bump file. Neither column was measured again, except the
+earlier map's totals, which ``signoff run signoff/dpde_spare.toml --only
+power,ir --out build/signoff/ir_spare_old_bumps`` repeated on release 1.3's
+layout (final DEF md5 4c2e9f0c) as 9.59 and 11.7 mV.
+
+The one-array column comes from ``make spare-ir-steps
+IR_RUN=build/signoff/ir_spare_one_array`` on the same layout, with the
+activity of ``signoff run signoff/dpde_spare.toml --only power,ir --out
+build/signoff/ir_spare_one_array``, whose IR item gave the totals (110.0
+mW) with the bump file of the table above. The mean over all pins is then
+5.1 mV on VDD (4.6 mV of it in the mesh) and 4.4 mV on VSS. On VDD, whose
+worst pin stays at the solver macro, only the mesh step grows. The VSS
+worst pin moves, so its lower steps are those of Gram macro 2. In scan
+shift, ``signoff run signoff/dpde_spare_shift.toml --only power,ir --out
+build/signoff/ir_spare_shift_one_array`` gave 46.8 mW and 1.04% (7.3 mV) on
+VDD at capture macro PA7, 56.5 um from its nearest VDD bump, and 0.83%
+(5.8 mV) on VSS at capture macro PA0, against 0.50% and 0.77% with the
+earlier map.
 
 In run 04 the strip's sideways feed along M5 took 103 mV at the worst pin.
 The rest of the core lost 51 mV on average in the mesh, whose 1.6 um
 straps every 12.5 um made 3.1 ohm a square for each net, and only 160 of
-its crossings with the M5 straps of each net had a stack to M5. The solver macro
-is now the worst pin of both rails. It draws about 11 mA through 8.36 um of
-M4 pins, which is why the macros get M5 straps at 2.16 um and why the macro
-stands between the bump columns.
+its crossings with the M5 straps of each net had a stack to M5. With the
+earlier bump map the solver macro was the worst pin of both rails. It draws
+about 11 mA through 8.36 um of M4 pins, which is why the macros get M5
+straps at 2.16 um. With one array it stays the worst VDD pin, 46.5 um from
+the VDD bump at (175, 75) um. On VSS its bump is 13.5 um away, and the
+worst pin moves to Gram macro 2 at (105.6, 116.9) um, 31.7 um from the VSS
+bump at (75, 125) um and 46.1 um from the one at (125, 75) um.
 
 Sort strip
 ----------
@@ -1210,7 +1267,9 @@ same ratio: release 1.0's 1.37% on VDD and 1.67% on VSS would become about
 1.55% and 1.89% against the limit of 2.4% at the workload's power. The
 grid below the mesh is therefore release 1.0's. Sign-off of run 10 gave
 124.4 mW and 1.55% (10.8 mV) on VDD and 1.89% (13.3 mV) on VSS, both at the
-solver macro, and 51.7 mW with 0.55% and 0.86% in scan shift.
+solver macro, and 51.7 mW with 0.55% and 0.86% in scan shift. These
+figures rest on the earlier bump map (section Power grid) and were not
+measured again with one array.
 
 Spare cells (release 1.3)
 =========================

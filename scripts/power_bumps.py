@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Write the IR sources for sign-off: the points on the top-layer supply straps under each VDD and VSS bump.
 
-VDD and VSS bumps each stand on a 50 um pitch from the die's lower left corner, the VSS grid shifted by 25 um in x
-and y from the VDD grid, with the first VDD bump 25 um in from the corner. A bump feeds every strap of its net that
-crosses its pad, at points 3 um apart along the strap inside the pad.
+The bumps of both rails share one array on a 50 um pitch, its first site 25 um in from the die's lower left corner in
+x and y. The rails alternate over the array like the squares of a chessboard, so the four nearest sites of every bump
+belong to the other rail. A bump feeds every strap of its net that crosses its pad, at points 3 um apart along the
+strap inside the pad.
 """
 import argparse
 import re
@@ -11,7 +12,12 @@ import sys
 from pathlib import Path
 
 PITCH = 50.0
-FIRST = {"VDD": 25.0, "VSS": 50.0}
+FIRST = 25.0
+
+# rail by the parity of a site's column plus row
+EVEN_SITES = "VDD"
+ODD_SITES = "VSS"
+
 PAD = 16.0
 STEP = 3.0
 ALONG = (-2, -1, 0, 1, 2)
@@ -36,22 +42,33 @@ def read_def(path):
     return die, wires
 
 
-def feed_points(die, straps, first):
-    """Points on the straps under each bump of one net's grid."""
-    points = []
-    x = die[0] + first
+def sites(die, net):
+    """Centres of the bumps of one net, in um."""
+    found = []
+    column = 0
+    x = die[0] + FIRST
     while x <= die[2]:
-        y = die[1] + first
+        row = 0
+        y = die[1] + FIRST
         while y <= die[3]:
-            under = []
-            for layer, x1, y1, x2, y2, _ in straps:
-                if x1 == x2 and abs(x1 - x) <= PAD / 2:
-                    under += [(layer, x1, y + k * STEP) for k in ALONG if min(y1, y2) <= y + k * STEP <= max(y1, y2)]
-                elif y1 == y2 and abs(y1 - y) <= PAD / 2:
-                    under += [(layer, x + k * STEP, y1) for k in ALONG if min(x1, x2) <= x + k * STEP <= max(x1, x2)]
-            points += under
+            if (EVEN_SITES if (column + row) % 2 == 0 else ODD_SITES) == net:
+                found.append((x, y))
+            row += 1
             y += PITCH
+        column += 1
         x += PITCH
+    return found
+
+
+def feed_points(bumps, straps):
+    """Points on the straps under each of one net's bumps."""
+    points = []
+    for x, y in bumps:
+        for layer, x1, y1, x2, y2, _ in straps:
+            if x1 == x2 and abs(x1 - x) <= PAD / 2:
+                points += [(layer, x1, y + k * STEP) for k in ALONG if min(y1, y2) <= y + k * STEP <= max(y1, y2)]
+            elif y1 == y2 and abs(y1 - y) <= PAD / 2:
+                points += [(layer, x + k * STEP, y1) for k in ALONG if min(x1, x2) <= x + k * STEP <= max(x1, x2)]
     return points
 
 
@@ -63,21 +80,24 @@ def main():
     args = parser.parse_args()
 
     die, wires = read_def(args.def_file)
-    count = 0
-    lines = [f"# IR sources under the supply bumps, written by scripts/power_bumps.py from the layout's {args.layer} straps",
-             f"# die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um; regenerate with make bumps after the outline or grid changes",
-             "[power.sources]"]
-    for net, first in FIRST.items():
+    header = [f"# IR sources under the supply bumps, written by scripts/power_bumps.py from the layout's {args.layer} straps",
+              f"# die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um; regenerate with make bumps after the outline or grid changes"]
+    sources = ["[power.sources]"]
+    summary = []
+    for net in ("VDD", "VSS"):
+        bumps = sites(die, net)
         straps = [wire for wire in wires.get(net, []) if wire[0] == args.layer]
-        points = feed_points(die, straps, first)
+        points = feed_points(bumps, straps)
         if not points:
             print(f"no {args.layer} strap of {net} lies under any bump")
             return 1
-        count += len(points)
+        header.append(f"# {net} bumps (um): " + ", ".join(f"({x:g}, {y:g})" for x, y in bumps))
+        summary.append(f"{net} {len(bumps)} bumps, {len(points)} points")
         entries = ", ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for layer, x, y in points)
-        lines.append(f"{net} = [{entries}]")
+        sources.append(f"{net} = [{entries}]")
+    lines = header + sources
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"{args.out}: {count} feed points")
+    print(f"{args.out}: {'; '.join(summary)}")
     return 0
 
 
