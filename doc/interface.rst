@@ -501,7 +501,8 @@ one ends, and bist_busy reads low for one ``clk`` cycle between the two
 runs. Further MBIST_RUN updates while a request is held join it. START
 is refused while such a request is held. An MBIST_RUN update made while
 ``rst_n`` is applied is held and decided when the reset ends, also when
-another instruction is loaded before the reset ends.
+another instruction is loaded before the reset ends, unless the TAP passes
+through Test-Logic-Reset first.
 
 A COUPLING access cut by ``rst_n`` either completes normally or is refused
 with access_error set, and a refused write may already have changed the
@@ -552,7 +553,9 @@ takes ``trst_n`` as a direct asynchronous clear.
 | ``trst_n``    | 1 ``tck`` cycle | the TAP goes to Test-Logic-Reset with    |
 |               | (or 10 ns)      | IDCODE selected; test mode ends. A BIST  |
 |               |                 | in progress runs on to its end, and a    |
-|               |                 | held BIST request still starts its run.  |
+|               |                 | BIST request held behind a run still     |
+|               |                 | starts its run. One made while ``rst_n`` |
+|               |                 | is applied is dropped.                   |
 |               |                 | Asserted less than four ``clk`` cycles   |
 |               |                 | after an MBIST_RUN Update-IR, it can     |
 |               |                 | lose that request or give its run an     |
@@ -567,10 +570,13 @@ comes out idle with coupling_stale set. At power-up every flop is unknown, so
 ``reg_clk`` cycles. The core then leaves reset after the register side has
 cleared its request to the core. ``trst_n`` must be asserted at power-up
 too, because test mode and the BIST request are TAP flops, and an unknown
-test mode could bypass the reset synchronizers. Released earlier, the core may take a
-request from the register side's unknown state, which at worst ends as a
-refused START or a COUPLING access of a matrix that coupling_stale already
-marks for reloading. After a reset ends, a transfer on the
+test mode could bypass the reset synchronizers. If ``rst_n`` is released
+earlier, the core may take a request from the register side's unknown
+state, which at worst ends as a refused START or a COUPLING access of a
+matrix that coupling_stale already marks for reloading. The TAP must stay
+in Test-Logic-Reset for at least four ``clk`` cycles while ``rst_n`` is
+applied at power-up, which clears the core's record of a BIST request made
+during the reset. After a reset ends, a transfer on the
 register port is accepted from the first cycle after release plus the
 two-stage synchronizer latency; a request raised earlier is held until then.
 

@@ -1,24 +1,26 @@
 --- a/rtl/dpde.sv
 +++ b/rtl/dpde.sv
-@@ -112,6 +112,8 @@
+@@ -112,6 +112,9 @@
    logic [7:0]  singular;
    logic        frame_taken;
    logic        bist_run;
++  logic        tap_active;
 +  logic [12:0] bist_mode;
 +  logic [12:0] bist_mode_run;
    logic        bist_go;
    logic        bist_refuse;
    logic        bist_busy;
-@@ -149,6 +151,8 @@
+@@ -149,6 +152,9 @@
      .singular         (singular),
      .frame_taken      (frame_taken),
      .bist_run         (bist_run),
++    .tap_active       (tap_active),
 +    .bist_mode        (bist_mode),
 +    .bist_mode_run    (bist_mode_run),
      .bist_go          (bist_go),
      .bist_refuse      (bist_refuse),
      .bist_busy        (bist_busy),
-@@ -275,7 +279,6 @@
+@@ -275,7 +281,6 @@
  
    // memory BIST
    bist_bus_t               bist;
@@ -26,7 +28,7 @@
    logic                    bist_done;
    logic                    bist_refused;
    logic [MACROS-1:0]       bist_fail;
-@@ -286,7 +289,7 @@
+@@ -286,7 +291,7 @@
      .rst_n     (core_rst_n),
      .go        (bist_go),
      .refuse    (bist_refuse),
@@ -35,18 +37,49 @@
      .bist      (bist),
      .busy      (bist_busy),
      .finished  (bist_finished),
+@@ -302,6 +307,7 @@
+     .tdo        (tdo),
+     .test_mode  (test_mode),
+     .bist_run   (bist_run),
++    .tap_active (tap_active),
+     .bist_mode  (bist_mode),
+     .bist_done  (bist_done),
+     .bist_refused (bist_refused),
 --- a/rtl/dpde_control.sv
 +++ b/rtl/dpde_control.sv
-@@ -50,6 +50,8 @@
+@@ -50,6 +50,9 @@
  
    // BIST request from tck and the controller
    input  logic        bist_run,
++  input  logic        tap_active,
 +  input  logic [12:0] bist_mode,
 +  output logic [12:0] bist_mode_run,
    output logic        bist_go,
    output logic        bist_refuse,
    input  logic        bist_busy,
-@@ -107,9 +109,14 @@
+@@ -62,6 +65,7 @@
+   logic host_req_sync;
+   logic status_req_sync;
+   logic bist_run_sync;
++  logic tap_active_sync;
+ 
+   dpde_sync u_host_req_sync (
+     .clk   (clk),
+@@ -84,6 +88,13 @@
+     .q     (bist_run_sync)
+   );
+ 
++  dpde_sync u_tap_active_sync (
++    .clk   (clk),
++    .rst_n (1'b1),
++    .d     (tap_active),
++    .q     (tap_active_sync)
++  );
++
+   // state declarations
+   typedef enum logic [1:0] {
+     EST_IDLE,
+@@ -107,9 +118,16 @@
    assign estimate_busy = estimate_state != EST_IDLE;
  
    // BIST request edge
@@ -56,25 +89,28 @@
 +  // is found by a flop without reset, so it is seen while rst_n is applied
 +  // too; a rise during the reset is kept in bist_reset_req and decided in the
 +  // first cycle after the reset, while a request held from before the reset
-+  // is dropped with bist_pending.
++  // is dropped with bist_pending. Test-Logic-Reset clears bist_reset_req, so
++  // the unknown state of these flops at power-up, where trst_n is applied
++  // with rst_n, cannot leave a request behind.
    logic bist_run_last;
 +  logic bist_rise;
 +  logic bist_reset_req;
    logic bist_edge;
    logic bist_pending;
    logic bist_active;
-@@ -118,12 +125,34 @@
+@@ -118,12 +136,34 @@
    logic bist_grant;
  
    always_ff @(posedge clk) begin
+-    if (rst_n) begin
+-      bist_run_last <= bist_run_sync;
 +    bist_run_last <= bist_run_sync;
 +  end
 +
 +  assign bist_rise = bist_run_sync && !bist_run_last;
 +
 +  always_ff @(posedge clk) begin
-     if (rst_n) begin
--      bist_run_last <= bist_run_sync;
++    if (rst_n || !tap_active_sync) begin
 +      bist_reset_req <= 1'b0;
 +    end else if (bist_rise) begin
 +      bist_reset_req <= 1'b1;
@@ -113,7 +149,32 @@
    output logic        busy,
 --- a/rtl/dpde_tap.sv
 +++ b/rtl/dpde_tap.sv
-@@ -98,7 +98,12 @@
+@@ -12,6 +12,7 @@
+   output logic                    tdo,
+ 
+   output logic                    test_mode,
++  output logic                    tap_active,
+   output logic                    bist_run,
+   output logic [12:0]             bist_mode,
+ 
+@@ -83,6 +84,16 @@
+     end
+   end
+ 
++  // Low in Test-Logic-Reset, from a flop of its own for the crossing into
++  // clk, where it clears a BIST request kept through rst_n
++  always_ff @(posedge tck or negedge trst_n) begin
++    if (!trst_n) begin
++      tap_active <= 1'b0;
++    end else begin
++      tap_active <= state_next != TEST_LOGIC_RESET;
++    end
++  end
++
+   // instruction register
+   logic [3:0] ir_shift;
+   logic [3:0] ir;
+@@ -98,7 +109,12 @@
    end
  
    // Test mode and the run request come from flops of their own, so they
@@ -127,7 +188,7 @@
    always_ff @(posedge tck or negedge trst_n) begin
      if (!trst_n) begin
        ir <= IDCODE;
-@@ -108,6 +113,8 @@
+@@ -108,6 +124,8 @@
        ir <= IDCODE;
        test_mode <= 1'b0;
        bist_run <= 1'b0;

@@ -76,8 +76,8 @@ reason = "the TAP reset clears the TAP flops directly and asynchronously, with r
 # handshakes between clk, reg_clk and tck
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.host_req", "u_regs.status_req", "u_control.host_ack", "u_control.status_ack", "u_tap.bist_run"]
-reason = "request and acknowledge levels of the register port's two handshakes and the TAP's BIST request, each through a two-stage synchronizer"
+from = ["u_regs.host_req", "u_regs.status_req", "u_control.host_ack", "u_control.status_ack", "u_tap.bist_run", "u_tap.tap_active"]
+reason = "request and acknowledge levels of the register port's two handshakes, the TAP's BIST request and its Test-Logic-Reset level, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
