@@ -69,20 +69,20 @@ dpde_metal,bench_load_cycles,579
 dpde_metal,bench_shift_from_ns,781
 dpde_metal,bench_shift_to_ns,30781
 dpde_metal,bench_solve_cycles,36452
-dpde_metal,cell_area_um2,6637.92
+dpde_metal,cell_area_um2,6733.86
 dpde_metal,core_area_um2,28406.5
 dpde_metal,die_area_um2,29160
-dpde_metal,excepted_endpoints,2572
+dpde_metal,excepted_endpoints,2574
 dpde_metal,exceptions,13
-dpde_metal,hold_slack_ns,0.00597
+dpde_metal,hold_slack_ns,0.007568
 dpde_metal,max_delays_ns,10.943
 dpde_metal,multicycles,3
 dpde_metal,period_ns,0.943
-dpde_metal,power_mw,110.007
-dpde_metal,setup_slack_ns,0.022703
-dpde_metal,synth_cells,39552
-dpde_metal,timed_endpoints,72867
-dpde_metal,wire_length_um,375438
+dpde_metal,power_mw,110.457
+dpde_metal,setup_slack_ns,0.039652
+dpde_metal,synth_cells,39525
+dpde_metal,timed_endpoints,73033
+dpde_metal,wire_length_um,377637
 dpde_metal_trial,bench_accum_from_ns,45819
 dpde_metal_trial,bench_accum_to_ns,80511
 dpde_metal_trial,bench_capture_cycles,36889
