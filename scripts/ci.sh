@@ -5,12 +5,11 @@
 # its configuration's lock, design and bench checks, and the speed grade's
 # lock, design and bench checks and its flow through placement with the same
 # checks, and the spare cell layout's lock and design checks and its flow
-# through placement with its equivalence and floorplan check, and the
-# metal-only ECO's patched sources with its lock, design and bench checks.
+# through placement with its equivalence and floorplan check, and release
+# 1.4's patched sources with their lock, design and bench checks.
 # The spare layout's bench is release 1.1's, which that step already runs.
-# The spare layout's early sign-off and the metal-only ECO's layout, which
-# needs release 1.3's routed database, are left to make signoff, which
-# keeps CI within 20 minutes. Every step runs unless a step it needs has
+# The spare layout's early sign-off and release 1.4's layout are left to
+# make signoff, which keeps CI within 20 minutes. Every step runs unless a step it needs has
 # failed; the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
