@@ -448,22 +448,21 @@ um, the orientation, and for a flop its clock and its chain and position.
 A metal-only ECO takes its cells from it by the procedure of the plan
 (section "Spare cells (release 1.3)", Metal-only ECO).
 
-Back-to-back estimates (release 1.4)
-====================================
+Back-to-back estimates and the BIST repair (release 1.4)
+========================================================
 
-Release 1.4, ``dpde_metal``, is release 1.3's routed layout with a
-metal-only ECO: a START can now run up to 16 estimates in a row (interface
-specification, section "Back-to-back estimates"). Spare cells of release
-1.3 were connected and nets were routed again on M1 to M7. No cell was
-added, removed, moved or resized, the clock tree, pins and outline are
-release 1.3's, and the M8/M9 mesh is untouched. Sign-off's frozen check
-against release 1.3's final layout is what signs this off.
+Release 1.4, ``dpde_metal``, lets one START run up to 16 estimates in a
+row (interface specification, section "Back-to-back estimates") and
+repairs the BIST request from the TAP. It is laid out anew in release
+1.3's place: the outline, pins, macro places, M8/M9 mesh and spare groups
+are release 1.3's, and the LEF is release 1.0's byte for byte (hand-off
+check ``lef equal``). It drops into the place of release 1.0 unchanged.
 
 Software and the DFE see the following:
 
 - COMMAND bits 7:4 (REPEAT) set the number of further estimates. Software
   written for releases 1.1 to 1.3 must write zero there, since any other
-  value now starts a run.
+  value starts a run.
 - Each estimate of a run sends its 72 words with ``first`` and ``last`` and
   sets done, and busy stays high until the last one ends. done is sticky,
   so software that counts estimates counts frames on the link or clears
@@ -474,68 +473,40 @@ Software and the DFE see the following:
 - An abort ends the whole run. After a run, done and aborted can both be
   set.
 
-Sign-off's figures of release 1.4 (run 24) are release 1.3's within a
-fraction: 110.0 mW on the workload with a static drop of 1.37% on VDD and
-1.67% on VSS, 46.8 mW in scan shift with 0.77% on VSS (both with the
-earlier bump map), and the same mean
-clock arrivals (223.8 ps for ``clk`` at SS). Setup at SS is +22.7 ps, on
-``rst_n`` into ``u_control.capture[1]`` in the capture mode, and +38.5 ps
-in the functional mode. Hold at FF is +6.0 ps. The DFE's and the
-register port's budgets are unchanged.
+The test team sees the BIST repair:
 
-The chip team changes the timing models, SDC, SPEF and netlist, which
-``make metal-handoff`` writes into ``build/dpde_metal/handoff`` under
-release 1.0's names. The LEF is release 1.0's byte for byte, and the chain
-definition ``dpde_scan.json`` is release 1.3's byte for byte (own check
-``scan_definition``), since a spare flop taken into use keeps its place
-in its chain. The spares in use now capture functional data in scan, so
-the test team regenerates patterns for the control unit's cone.
+- Every Update-IR that loads MBIST_RUN requests a run, also when MBIST_RUN
+  is in the instruction register already. In earlier releases a second
+  MBIST_RUN load without another instruction between started nothing, and
+  MBIST_STATUS then showed the earlier run's result.
+- A run takes MBIST_MODE as it stood at its MBIST_RUN update, so an
+  MBIST_MODE load while a run is active goes to the next request. The
+  TAP procedure is unchanged, and since only ``trst_n`` clears MBIST_MODE,
+  a production run after a self-test loads it with 0 first.
+- At power-up the TAP must stay in Test-Logic-Reset for at least four
+  ``clk`` cycles while ``rst_n`` is applied, which ``trst_n`` asserted with
+  ``rst_n`` gives.
 
-The ECO's change list ``dpde_eco_changes.txt`` names every spare taken
-into use, the function it now carries and its distance to its loads, and
-``dpde_spares.csv`` marks those spares (columns ``in_use`` and
-``function``). ``dpde_mask_layers.txt`` compares the GDS with release
-1.3's layer by layer. Only metal and via layers differ, so only those
-masks are made again:
+Sign-off's figures of release 1.4 (release run 27) are within a few
+percent of release 1.3's: 110.5 mW on the workload (macros 92.4 mW) with a
+static drop of 2.23% on VDD at the solver macro and 2.25% on VSS at Gram
+macro 2, and 46.8 mW in scan shift with 1.04% and 0.83%, all with the
+bumps of both rails on one 50 um array (section "Power and IR drop"). Setup at SS is
++39.7 ps and hold at FF +7.6 ps. The DFE's and the register port's
+budgets are release 1.0's; the hand-off SDC writes them from the register
+nearest the mean clock arrival on the extracted wires (section "Hand-off
+views"), which in release 1.4 has a late arrival of 228.3 ps (``clk``),
+231.1 ps (``reg_clk``) and 170.3 ps (``tck``) at SS, and 138.1, 136.0 and
+109.7 ps at FF (run 27).
 
-+-------------+-------------+--------------+--------------+-----------+
-| layer       | GDS         | shapes in    | shapes in    | XOR area  |
-|             | layer       | release 1.3  | release 1.4  | (um2)     |
-+=============+=============+==============+==============+===========+
-| M2          | 20/0        | 666,313      | 666,647      | 1.83      |
-+-------------+-------------+--------------+--------------+-----------+
-| V1          | 21/0        | 1,866,337    | 1,866,386    | 0.15      |
-+-------------+-------------+--------------+--------------+-----------+
-| V2          | 25/0        | 241,175      | 241,357      | 0.16      |
-+-------------+-------------+--------------+--------------+-----------+
-| M3          | 30/0        | 477,755      | 478,331      | 3.60      |
-+-------------+-------------+--------------+--------------+-----------+
-| V3          | 35/0        | 89,639       | 89,827       | 0.13      |
-+-------------+-------------+--------------+--------------+-----------+
-| M4          | 40/0        | 198,995      | 199,574      | 12.12     |
-+-------------+-------------+--------------+--------------+-----------+
-| V4          | 45/0        | 72,647       | 72,823       | 0.13      |
-+-------------+-------------+--------------+--------------+-----------+
-| M5          | 50/0        | 120,129      | 120,677      | 8.45      |
-+-------------+-------------+--------------+--------------+-----------+
-| V5          | 55/0        | 32,343       | 32,454       | 0.10      |
-+-------------+-------------+--------------+--------------+-----------+
-| M6          | 60/0        | 48,422       | 48,692       | 10.99     |
-+-------------+-------------+--------------+--------------+-----------+
-| V6          | 65/0        | 23,282       | 23,345       | 0.07      |
-+-------------+-------------+--------------+--------------+-----------+
-| M7          | 70/0        | 19,610       | 19,708       | 7.48      |
-+-------------+-------------+--------------+--------------+-----------+
-
-The table comes from ``scripts/mask_layers.py``, run as ``make
-metal-handoff`` runs it for ``dpde_mask_layers.txt``, on the layout of
-commit 02d93d3 (final DEF md5 e65265a3). Every other layer of
-the GDS has an XOR area of zero: the base layers, V0, M1, V7, M8, V8 and M9.
-
-M1 holds 49 more shapes (1,445,039 against 1,444,990), all of them on M1
-that was drawn already, so its mask is unchanged. The comparison is a guide for the mask order. It
-is the frozen check, not this table, that signs off that the base layers
-are kept.
+The chip team takes every view again, since the layout is new: the GDS
+(all layers), netlist, timing models, SDC and SPEF, which ``make
+metal-handoff`` writes into ``build/dpde_metal/handoff`` under release
+1.0's names, and the chain definition ``dpde_scan.json``, since the chains
+are stitched anew. The scan pins and TAP instructions are release 1.0's.
+The spare list ``dpde_spares.csv`` gives release 1.4's spare cells, all
+tied and unloaded (own check ``spare_cells``), for a later metal-only
+change.
 
 Hand-off views
 ==============

@@ -1787,12 +1787,13 @@ Back-to-back estimates (release 1.4)
 ====================================
 
 Release 1.4, ``dpde_metal``, lets one START run up to 16 estimates in a
-row (interface specification, section "Back-to-back estimates"). It is made
-as a metal-only ECO on release 1.3's routed database, following the
-procedure of section "Spare cells (release 1.3)", Metal-only ECO. The RTL
-change and the bench change are ``eco/repeat_rtl.patch`` and
-``eco/repeat_bench.patch``, applied after the abort patches to a copy of
-the sources in ``build/dpde_metal/src`` (``metal.mk``).
+row (interface specification, section "Back-to-back estimates") and
+repairs two faults of the BIST request from the TAP. Its RTL and bench
+changes are ``eco/repeat_rtl.patch``, ``eco/repeat_bench.patch``,
+``eco/repair_rtl.patch`` and ``eco/repair_bench.patch``, applied after the
+abort patches to a copy of the sources in ``build/dpde_metal/src``
+(``metal.mk``). The copy is synthesized and laid out anew with release
+1.3's settings, outline, pins, mesh and spare groups.
 
 RTL change
 ----------
@@ -1824,169 +1825,81 @@ and 32 register inputs moved. ``repeat_left`` has no reset. It is read
 only in the solve phase, which a START always precedes, and its value after
 a run does not matter.
 
-Expected patch
---------------
+BIST request repair
+-------------------
 
-The registers whose next state changes are ``estimate_state[0]``,
-``capture[1:0]``, ``arm`` and ``accum_first``, and the new ones are the
-four ``repeat_left`` bits, all on ``clk``. With the state encoding of the
-synthesized netlist (idle 00, load 01, accumulate 10, solve 11) the next
-estimate needs only bit 0 set where release 1.3 clears both bits, so
-``estimate_state[1]`` keeps its cone. The new logic is the condition for
-the next estimate (the core out of reset, solve phase, ``frame_taken``, a
-non-zero count and no abort), one OR or AND in front of each of the five
-changed registers, and the load and decrement of the counter. The reset
-term matters: the synchronized ``rst_n`` can first be low in the very cycle
-of ``frame_taken``, and ``arm``, ``accum_first`` and ``estimate_state[0]``
-must still clear then. We expect about 25 gates: two or
-three XOR2 for the decrement, four 2:1 selects for the load (AOI22 with the
-flop's inverted output, or NAND2 pairs), NOR and NAND gates for the zero
-test and the condition, and one gate for each changed register.
-``scripts/metal_patch.py`` finds the patch from the full synthesis and
-maps it, so these are the plan's expectations, and the section
-"Result" below gives what the script found.
+The BIST request from the TAP follows the TAP instruction list and the
+arbiter and reset rules of the interface specification (design review,
+findings R1 to R3, gives the faults of earlier releases that this
+replaces).
 
-The control unit's registers stand at x 32 to 39 um and y 110 to 116 um in
-release 1.3, and ``frame_taken`` is a link register placed at (59.2, 112.3)
-um beside them. The ``north_west`` groups 0 and 1 are centred at (31, 118)
-and (40, 118) um, 4 to 8 um from the state registers, and groups 2 and 4 to
-6 lie within 20 um. The region holds 16 spare ``clk`` flops and 176 gates,
-among them 8 XOR2 and 8 AOI22, so the patch takes about a sixth of it and
-no other region is needed.
+The TAP's request ``bist_run`` rises at every Update-IR that loads
+MBIST_RUN and falls in Capture-IR, so MBIST_RUN loaded over MBIST_RUN is
+a new request. It stays high for at least three ``tck`` cycles and low
+for at least six, about 64 and 127 ``clk`` cycles, far more than the
+two-stage synchronizer needs.
 
-Timing
+The control unit finds the rise with ``bist_run_last``, which has no
+reset, so a rise while ``rst_n`` is applied is seen too. Such a rise is
+kept in ``bist_reset_req`` and decided in the first cycle after the
+reset, while a request held from before the reset is dropped with
+``bist_pending``. ``bist_reset_req`` is cleared while the TAP is in
+Test-Logic-Reset (``u_tap.tap_active``, synchronized into ``clk``). At
+power-up the synchronizer and edge flops are unknown and can show a rise
+in their first two cycles, and without that clear the rise would be kept
+through ``rst_n`` and start a run after it.
+
+The control unit copies MBIST_MODE into ``bist_mode_run`` (13 ``clk``
+flops, no reset) in the cycle that the synchronized request rises, and
+every run reads the copy. MBIST_MODE changes only in an Update-DR with
+MBIST_MODE in the instruction register. After an MBIST_RUN Update-IR that
+takes at least 13 ``tck`` cycles (an IR scan, Select-DR, Capture-DR,
+Exit1-DR, Update-DR), about 270 ``clk`` cycles, while the copy is made two
+to three ``clk`` cycles after it. This is the rule in the crossing entry of
+``u_tap.bist_mode``. A run therefore takes MBIST_MODE as it stood at its
+MBIST_RUN update, and a held request that later updates join takes the
+value of the latest one.
+
+The repair adds 16 ``clk`` flops to the control unit (the 13 of the copy,
+``bist_reset_req`` and the synchronizer of ``tap_active``), one ``tck``
+flop to the TAP and a select in front of each copy flop.
+
+Layout
 ------
 
-Every new path starts and ends in the control unit, apart from
-``frame_taken``, which comes from the link's register about 21 um away.
-The longest new path runs from ``repeat_left`` or ``frame_taken`` through
-the zero test and the next-estimate condition to the D input of a changed
-register, four or five gate levels of LVT spares at the smallest drive
-with about 10 to 30 um of wire. At SS an LVT gate of that size with a few
-um of load takes 20 to 40 ps, and the wire's RC adds a few ps, so we expect
-such a path to take about 200 ps of the 943 ps period. Release 1.3's worst
-setup path (+38.5 ps in sign-off) is a Gram lane's write data register
-(``u_datapath.gen_gram[1].u_lane.wr_data[31]``) and stays as it is. The
-layout tool's timer reads every path within 150 ps of failing at least
-4.9 ps lower than sign-off, and the five worst 10.8 to 25.7 ps lower (run
-record "Run 22: the layout timer against sign-off's on release 1.3"). The
-ECO stage therefore judges its own paths by the layout tool's figures,
-which err on the safe side, and sign-off decides.
+The north-west spare groups hold 16 ``clk`` flops, and the repeat change
+takes four of them. The repair's 16 new flops and 13 selects do not fit in
+the 12 that remain, and the next groups with ``clk`` flops are datapath
+groups 30 um and more away. We therefore lay release 1.4 out anew from
+the patched sources rather than patch release 1.3's metal. The level keeps
+release 1.3's settings variant and spare table, so its outline, pins,
+macro places, mesh and spare groups are release 1.3's, and its LEF is
+release 1.0's (own check ``lef equal``). Its scan chains are stitched
+anew, so the chain definition is its own.
 
-The changed registers sit at the end of the reset path in scan mode:
-``rst_n`` enters through the reset synchronizer's bypass and reaches
-``capture``, ``accum_first`` and ``estimate_state[0]`` with 87 to 108 ps
-to spare at SS in release 1.3 (the layout tool's figures on the flow's
-constraints), and ``arm`` with 175 ps. A patch that rebuilds those next
-states from deep nets puts the new gates behind that path. A first
-mapping that did so (58 spares) missed by 161 ps on ``capture[0]``, so
-the script keeps each old next state and adds the change after it
-(section "Result").
+Synthesis names the new registers ``u_control.repeat_left``,
+``u_control.bist_mode_run`` and ``u_control.bist_reset_req``, and the
+crossing entry of the register port's held data names ``u_control.*``,
+which covers the REPEAT count.
 
-Hold is the risk of a metal-only change, since no buffer can be added
-except a spare BUFx4. The new registers' D inputs are fed through at least
-two gates from other ``clk`` registers of the same leaf group, which is
-about 30 ps at FF against a hold requirement of a few ps. A path that
-misses takes a spare BUFx4 or a longer choice of spare.
-
-Names
------
-
-Synthesis names the new registers ``u_control.repeat_left[0..3]``, and the
-spare flops that carry them keep their spare names
-(``spare_north_west_<n>_SDFHx1_<k>``). Sign-off's equivalence check matches
-registers by their function as well as their names, so the renamed
-registers need no entry. The constraints and the frozen check name no new
-register, since the constraints name only ports, clocks and the
-synchronizers. One crossing entry changes. The register port's held data
-(``host_wdata``) now also reaches the four spare flops that carry
-``repeat_left``, through the load select that the synchronized request
-qualifies, so the entry for the held data lists the control region's
-spare flops (``spare_north_west_*_SDFHx1_*``) beside ``u_control.*``. The gates
-that only fed the old next states stay in place with open outputs, as
-step 3 of the procedure says.
-
-Scan and clocks
----------------
-
-A spare flop taken into use keeps its place in its chain, its SI, SE and
-CLK, so the chain definition is release 1.3's, which the own check
-``scan_definition`` compares byte for byte. The control unit is on the
-ungated ``clk``, so no hold path through D is needed. None of the new
-registers is the first stage of a synchronizer, so the rule on chain
-parts does not apply.
-
-Frozen check and rerouted nets
-------------------------------
-
-The configuration ``signoff/dpde_metal.toml`` takes release 1.3's final DEF
-as the frozen start and keeps ``base_layers``, ``clock_tree``, ``pins``,
-``pin_order`` and ``outline``, with goals of 0 cells added, removed, moved
-and resized. Each edit reroutes the net that a pin leaves and the net it
-joins. Every spare gate's inputs leave its group's tie net, so each group
-in use adds its tie net. The changed registers' D inputs each leave an old
-net. A patch of about 25 gates and 4 flops therefore touches about 25 new
-nets, 30 to 40 existing nets that gain a load, 5 old D nets and 3 to 5 tie
-nets, about 75 in all. The router may also move a few neighbours, so the
-goal ``nets_rerouted`` is set at twice the nets that the edit list touches,
-rounded up (section "Result").
+The metal-only patch that carried the repeat change alone on release 1.3
+(``scripts/metal_patch.py``, ``scripts/net_arrivals.tcl``,
+``flow/metal_eco.tcl``, ``scripts/mask_layers.py``) is no longer built.
+It is described, with its 53 spares and the five tries that found them,
+in the run record "Runs 23 and 24: release 1.4's patch and five levels
+signed off together", and README.rst names the commit at which it runs.
 
 Result
 ------
 
-``scripts/metal_patch.py`` found exactly the five changed next states and
-the four new registers that the section "Expected patch" lists. It
-rebuilds four of the changed next states as one spare gate after the old
-net (``capture`` as O AND NOT X, ``estimate_state[0]`` and ``accum_first``
-as O OR X), where X is the next-estimate condition built from the old
-nets of the solve state, ``frame_taken``, the count and the abort
-registers. ``arm`` is built from its whole new cone, which the script's
-delay model predicted to arrive earlier than any of its one-gate forms. The patch was chosen by release 1.3's own
-timing, read from its final layout by ``scripts/net_arrivals.tcl``, and
-was mapped in five tries (run record "Runs 23 and 24: release 1.4's patch
-and five levels signed off together"):
-
-+----------------------------------+--------+-----------------+---------------------+
-| patch                            | spares | setup at SS     | cause of the miss   |
-|                                  |        | (layout tool)   |                     |
-+==================================+========+=================+=====================+
-| whole new cones                  | 58     | -161.1 ps       | four gates behind   |
-|                                  |        |                 | the reset path      |
-+----------------------------------+--------+-----------------+---------------------+
-| one gate after each old next     | 38     | -92.6 ps        | reset term from a   |
-| state                            |        |                 | deep net            |
-+----------------------------------+--------+-----------------+---------------------+
-| the same, nets and forms chosen  | 37     | -62.3 ps        | weak old driver     |
-| by release 1.3's arrival times   |        |                 | into a far spare,   |
-|                                  |        |                 | loads on the reset  |
-|                                  |        |                 | path                |
-+----------------------------------+--------+-----------------+---------------------+
-| the same, with the old drivers'  | 50     | +25.1 ps        | slew of a NOR3xp33  |
-| load slopes, spares taken by     |        | (hold +6.6 ps)  | into a spare 37 um  |
-| criticality and three spare      |        |                 | away (354 ps, limit |
-| BUFx4 in front of loaded late    |        |                 | 320 ps)             |
-| nets                             |        |                 |                     |
-+----------------------------------+--------+-----------------+---------------------+
-| the same, with a spare buffer in | 53     | +22.3 ps        | none; no slew or    |
-| front of the new loads of every  |        | (hold +6.6 ps)  | load violation      |
-| old driver that they would slow  |        |                 |                     |
-| by more than 50 ps               |        |                 |                     |
-+----------------------------------+--------+-----------------+---------------------+
-
-The last patch takes 53 spares: 4 SDFHx1 on ``clk`` and 49 gates (9 AND2,
-6 BUFx4, 6 INV, 5 NAND3, 5 OAI22, 4 NAND2, 3 each of AOI21, OAI21 and OR2,
-2 NOR2 and 1 each of AOI22, NOR3 and XOR2). 48 of them are in
-``north_west`` (of its 200) and 5 in the datapath groups 25 and 28 next to
-it, the farthest pin a spare joins being 50.0 um away. In the layout tool
-the changed registers have +22.3 ps (``accum_first``), +25.7 ps
-(``capture[1]``) and more, and the counter's flops are not among the worst
-paths. That is about twice the synthesis delta of the control unit (26
-gates), because a complex cell of synthesis takes two or three spare gates
-and six buffers shield late or weakly driven nets from the new loads. The
-layout step now fails on negative slack or on any slew or load violation,
-since no repair stage follows it. The region keeps 132 gates and 12
-``clk`` flops free for a later change.
-
-The layout step routed 87 nets again, so the goal ``nets_rerouted`` is
-174. For the fourth patch, with 84 nets routed again, sign-off's frozen
-check counted 86 rerouted nets.
+The patched sources synthesize to 39,525 cells. The layout (final DEF md5
+2a30de23) reads +27.7 ps setup and +8.0 ps hold in the layout tool's
+timer, and sign-off gave +39.7 ps setup at SS (a functional path) and
++7.6 ps hold at FF, 110.5 mW on the workload and a static drop of 2.23% on
+VDD (solver macro) and 2.25% on VSS (Gram macro 2) with one bump array
+(release run 27, run record "Runs 25 to 27: release 1.4 laid out anew
+with the BIST repair"). Against release 1.3 the standard cell area grows
+from 6,637.9 to 6,733.9 um2, and core skew (40.7 ps), hold buffers (5.5%)
+and SLVT cells (12.2%) stay well inside their limits. The 950 spares are
+all tied and unloaded, each register within 26.84 um of a spare of every
+gate type, and the chains hold 467 or 468 flops.

@@ -152,3 +152,25 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | PASS, 30    |          |         |         |          |      | spares in use) |                                |
 |     |         | passed      |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 25  | 1303c79 | release     | +53.4    | 0       | +5.8    | 0        | 0    | 49,415, 6,670  | ``25_bist_repair.rst``         |
+|     |         | 1.4 laid    |          |         |         |          |      |                |                                |
+|     |         | out anew;   |          |         |         |          |      |                |                                |
+|     |         | sign-off    |          |         |         |          |      |                |                                |
+|     |         | failed      |          |         |         |          |      |                |                                |
+|     |         | record,     |          |         |         |          |      |                |                                |
+|     |         | gate BIST   |          |         |         |          |      |                |                                |
+|     |         | unknown     |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 26  | 3c874bc | release     | +39.7    | 0       | +7.6    | 0        | -    | 49,820, 6,734  | ``25_bist_repair.rst``         |
+|     |         | 1.4's       |          |         |         |          |      |                |                                |
+|     |         | figures     |          |         |         |          |      |                |                                |
+|     |         | recorded    |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 27  | 8baf3b8 | release     | +39.7    | 0       | +7.6    | 0        | 0    | 49,820, 6,734  | ``25_bist_repair.rst``         |
+|     |         | run of      |          |         |         |          |      |                |                                |
+|     |         | release     |          |         |         |          |      |                |                                |
+|     |         | 1.4,        |          |         |         |          |      |                |                                |
+|     |         | SIGNOFF     |          |         |         |          |      |                |                                |
+|     |         | PASS with   |          |         |         |          |      |                |                                |
+|     |         | --release   |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
