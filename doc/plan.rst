@@ -1788,7 +1788,7 @@ Back-to-back estimates (release 1.4)
 
 Release 1.4, ``dpde_metal``, lets one START run up to 16 estimates in a
 row (interface specification, section "Back-to-back estimates") and
-repairs two faults of the BIST request from the TAP. Its RTL and bench
+repairs three faults of the BIST request from the TAP. Its RTL and bench
 changes are ``eco/repeat_rtl.patch``, ``eco/repeat_bench.patch``,
 ``eco/repair_rtl.patch`` and ``eco/repair_bench.patch``, applied after the
 abort patches to a copy of the sources in ``build/dpde_metal/src``
@@ -1894,7 +1894,9 @@ Result
 
 The patched sources synthesize to 39,525 cells. The layout (final DEF md5
 2a30de23) reads +27.7 ps setup and +8.0 ps hold in the layout tool's
-timer, and sign-off gave +39.7 ps setup at SS (a functional path) and
+timer, and sign-off gave +39.7 ps setup at SS (a Gram lane's multiply,
+``u_datapath.gen_gram[1].u_lane.b_q[2]`` to ``u_im.low[24]``, in every
+mode but shift) and
 +7.6 ps hold at FF, 110.5 mW on the workload and a static drop of 2.23% on
 VDD (solver macro) and 2.25% on VSS (Gram macro 2) with one bump array
 (release run 27, run record "Runs 25 to 27: release 1.4 laid out anew
