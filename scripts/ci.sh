@@ -20,6 +20,11 @@ declare -A outcome
 log_dir=build/ci
 mkdir -p "$log_dir"
 
+# parallel checks of the sign-off command, up to 8; release 1.4's bench
+# alone takes 280 s of simulation
+ci_jobs=$(nproc)
+[ "$ci_jobs" -le 8 ] || ci_jobs=8
+
 # step NAME NEEDED_STEPS COMMAND..
 step() {
   local name=$1 needed=$2
@@ -46,7 +51,7 @@ step() {
 }
 
 step design-files "" python3 scripts/design_files.py --check
-step signoff-quick "" signoff run -j 4 signoff/dpde.toml --only lock,design,bench,coverage,mutants
+step signoff-quick "" signoff run -j "$ci_jobs" signoff/dpde.toml --only lock,design,bench,coverage,mutants
 step synthesis "" make synth
 step floorplan "synthesis" make floorplan
 step placement "floorplan" make place
@@ -55,20 +60,20 @@ step equivalence "placement" make equivalence
 step signoff-early "placement" make early
 step floorplan-targets "placement" make check-floorplan
 step eco-sources "" make eco-tree
-step eco-signoff-quick "eco-sources" signoff run -j 4 signoff/dpde_eco.toml --only lock,design,bench --out build/signoff/dpde_eco_ci
+step eco-signoff-quick "eco-sources" signoff run -j "$ci_jobs" signoff/dpde_eco.toml --only lock,design,bench --out build/signoff/dpde_eco_ci
 step fast-design "eco-sources" make fast-design
-step fast-signoff-quick "fast-design" signoff run -j 4 signoff/dpde_fast.toml --only lock,design,bench --out build/signoff/dpde_fast_ci
+step fast-signoff-quick "fast-design" signoff run -j "$ci_jobs" signoff/dpde_fast.toml --only lock,design,bench --out build/signoff/dpde_fast_ci
 step fast-placement "fast-design" make fast-place
 step fast-equivalence "fast-placement" make fast-equivalence
 step fast-signoff-early "fast-placement" make fast-early
 step fast-floorplan-targets "fast-placement" make fast-check-floorplan
 step spare-check-tests "" python3 tests/unit/spares/test_spares.py
-step spare-signoff-quick "eco-sources" signoff run -j 4 signoff/dpde_spare.toml --only lock,design --out build/signoff/dpde_spare_ci
+step spare-signoff-quick "eco-sources" signoff run -j "$ci_jobs" signoff/dpde_spare.toml --only lock,design --out build/signoff/dpde_spare_ci
 step spare-placement "eco-sources" make spare-place
 step spare-equivalence "spare-placement" make spare-equivalence
 step spare-floorplan-targets "spare-placement" make spare-check-floorplan
 step metal-sources "" make metal-tree
-step metal-signoff-quick "metal-sources" signoff run -j 4 signoff/dpde_metal.toml --only lock,design,bench --out build/signoff/dpde_metal_ci
+step metal-signoff-quick "metal-sources" signoff run -j "$ci_jobs" signoff/dpde_metal.toml --only lock,design,bench --out build/signoff/dpde_metal_ci
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
