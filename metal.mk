@@ -1,8 +1,12 @@
-# Release 1.4: dpde_metal, back-to-back estimates and the BIST request
-# repair, laid out anew from release 1.1's sources with the repeat and repair
-# patches applied after the abort patches to a copy, in release 1.3's
-# outline, pins, mesh and spare groups. The Makefile's own targets run for
-# it in build/dpde_metal. Included at the end of the Makefile.
+# Release 1.4: dpde_metal, back-to-back estimates, laid out anew from the
+# release's sources with the abort and repeat patches and the bench's BIST
+# request parts applied to a copy, in release 1.3's outline, pins, mesh and
+# spare groups. The Makefile's own targets run for it in build/dpde_metal.
+# Included at the end of the Makefile.
+#
+# The request repair's patch of the sources (eco/repair_rtl.patch), which
+# this level applied before the repair went into the release's RTL, is no
+# longer built either.
 #
 # The metal-only ECO that carried the repeat change alone on release 1.3's
 # routed database (scripts/metal_patch.py, scripts/net_arrivals.tcl,
@@ -12,7 +16,7 @@
 .PHONY: metal-tree
 
 METAL_BUILD := build/dpde_metal
-METAL_PATCHES := $(ECO_PATCHES) eco/repeat_rtl.patch eco/repeat_bench.patch eco/repair_rtl.patch eco/repair_bench.patch
+METAL_PATCHES := eco/abort_rtl.patch eco/abort_bench.patch eco/repeat_rtl.patch eco/repeat_bench.patch eco/repair_bench.patch
 
 $(METAL_BUILD)/tree.hash: FORCE
 	@mkdir -p $(METAL_BUILD)/logs

@@ -8,7 +8,7 @@
    logic [31:0] solve_loading;
    logic [7:0]  singular;
    logic        frame_taken;
-@@ -131,6 +132,7 @@
+@@ -134,6 +135,7 @@
      .status_ack       (status_ack),
      .status           (status),
      .arm              (arm),
@@ -16,7 +16,7 @@
      .load_done        (load_done),
      .accum_start      (accum_start),
      .accum_first      (accum_first),
-@@ -188,6 +190,7 @@
+@@ -194,6 +196,7 @@
      .cap_valid        (dfe_cap_valid),
      .cap_data         (dfe_cap_data),
      .arm              (arm),
@@ -24,7 +24,7 @@
      .load_done        (load_done),
      .accum_start      (accum_start),
      .accum_first      (accum_first),
-@@ -233,6 +236,7 @@
+@@ -239,6 +242,7 @@
      .rst_n         (core_rst_n),
      .scan_en       (scan_en),
      .start         (solve_start),
@@ -32,7 +32,7 @@
      .loading       (solve_loading),
      .gram_rd_en    (gram_rd_en),
      .gram_rd_macro (gram_rd_macro),
-@@ -255,6 +259,7 @@
+@@ -261,6 +265,7 @@
    dpde_coef_link u_coef_link (
      .clk            (clk),
      .rst_n          (core_rst_n),
@@ -181,7 +181,7 @@
    output logic [31:0] solve_loading,
    input  logic [7:0]  singular,
    input  logic        frame_taken,
-@@ -91,7 +93,8 @@
+@@ -102,7 +104,8 @@
    typedef enum logic [1:0] {
      HOST_IDLE,
      HOST_COUPLING,
@@ -191,7 +191,7 @@
    } host_state_t;
  
    estimate_state_t estimate_state;
-@@ -157,6 +160,11 @@
+@@ -197,6 +200,11 @@
    logic count_ok;
    logic start_accept;
    logic coupling_go;
@@ -203,7 +203,7 @@
  
    assign host_new = host_state == HOST_IDLE && host_req_sync;
    assign core_free = rst_n && !estimate_busy && !bist_active && !bist_request;
-@@ -167,6 +175,26 @@
+@@ -207,6 +215,26 @@
    assign coupling_go = host_new && core_free
                         && (host_kind == HOST_COUPLING_READ || host_kind == HOST_COUPLING_WRITE);
  
@@ -230,7 +230,7 @@
    // host answer
    // In reset an access in flight ends as refused, and a new request is
    // answered as refused at once. An answer already given is held.
-@@ -187,6 +215,8 @@
+@@ -227,6 +255,8 @@
          HOST_IDLE: begin
            if (coupling_go) begin
              host_state <= HOST_COUPLING;
@@ -239,7 +239,7 @@
            end else if (host_req_sync) begin
              host_state <= HOST_ANSWER;
              host_ack <= 1'b1;
-@@ -208,6 +238,14 @@
+@@ -248,6 +278,14 @@
              host_ack <= 1'b0;
            end
          end
@@ -254,7 +254,7 @@
          default: begin
            host_state <= HOST_IDLE;
            host_ack <= 1'b0;
-@@ -288,13 +326,17 @@
+@@ -328,13 +366,17 @@
            end
          end
          EST_LOAD: begin
@@ -274,7 +274,7 @@
              accum_first <= 1'b0;
              if (capture == last_capture) begin
                estimate_state <= EST_SOLVE;
-@@ -310,6 +352,8 @@
+@@ -350,6 +392,8 @@
            if (frame_taken) begin
              estimate_state <= EST_IDLE;
              done_toggle <= !done_toggle;
@@ -283,7 +283,7 @@
            end
          end
          default: begin
-@@ -330,7 +374,7 @@
+@@ -370,7 +414,7 @@
      .clk   (clk),
      .rst_n (rst_n),
      .start (arm),
@@ -292,7 +292,7 @@
      .count (load_cycles)
    );
  
-@@ -340,7 +384,7 @@
+@@ -380,7 +424,7 @@
      .clk   (clk),
      .rst_n (rst_n),
      .start (accum_read_start),
@@ -301,7 +301,7 @@
      .count (accum_cycles)
    );
  
-@@ -352,7 +396,7 @@
+@@ -392,7 +436,7 @@
      .clk   (clk),
      .rst_n (rst_n),
      .start (solve_start),

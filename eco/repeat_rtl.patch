@@ -11,7 +11,7 @@
  module dpde_control
    import dpde_pkg::*;
  (
-@@ -299,6 +301,27 @@
+@@ -339,6 +341,27 @@
      end
    end
  
@@ -39,7 +39,7 @@
    // estimate sequencer
    logic done_toggle;
  
-@@ -350,8 +373,15 @@
+@@ -390,8 +413,15 @@
          end
          EST_SOLVE: begin
            if (frame_taken) begin

@@ -111,6 +111,9 @@ module dpde
   logic [7:0]  singular;
   logic        frame_taken;
   logic        bist_run;
+  logic        tap_active;
+  logic [12:0] bist_mode;
+  logic [12:0] bist_mode_run;
   logic        bist_go;
   logic        bist_refuse;
   logic        bist_busy;
@@ -147,6 +150,9 @@ module dpde
     .singular         (singular),
     .frame_taken      (frame_taken),
     .bist_run         (bist_run),
+    .tap_active       (tap_active),
+    .bist_mode        (bist_mode),
+    .bist_mode_run    (bist_mode_run),
     .bist_go          (bist_go),
     .bist_refuse      (bist_refuse),
     .bist_busy        (bist_busy),
@@ -270,7 +276,6 @@ module dpde
 
   // memory BIST
   bist_bus_t               bist;
-  logic [12:0]             bist_mode;
   logic                    bist_done;
   logic                    bist_refused;
   logic [MACROS-1:0]       bist_fail;
@@ -281,7 +286,7 @@ module dpde
     .rst_n     (core_rst_n),
     .go        (bist_go),
     .refuse    (bist_refuse),
-    .mode      (bist_mode),
+    .mode      (bist_mode_run),
     .bist      (bist),
     .busy      (bist_busy),
     .finished  (bist_finished),
@@ -297,6 +302,7 @@ module dpde
     .tdo        (tdo),
     .test_mode  (test_mode),
     .bist_run   (bist_run),
+    .tap_active (tap_active),
     .bist_mode  (bist_mode),
     .bist_done  (bist_done),
     .bist_refused (bist_refused),

@@ -46,6 +46,9 @@ module dpde_control
 
   // BIST request from tck and the controller
   input  logic        bist_run,
+  input  logic        tap_active,
+  input  logic [12:0] bist_mode,
+  output logic [12:0] bist_mode_run,
   output logic        bist_go,
   output logic        bist_refuse,
   input  logic        bist_busy,
@@ -58,6 +61,7 @@ module dpde_control
   logic host_req_sync;
   logic status_req_sync;
   logic bist_run_sync;
+  logic tap_active_sync;
 
   dpde_sync u_host_req_sync (
     .clk   (clk),
@@ -78,6 +82,13 @@ module dpde_control
     .rst_n (1'b1),
     .d     (bist_run),
     .q     (bist_run_sync)
+  );
+
+  dpde_sync u_tap_active_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (tap_active),
+    .q     (tap_active_sync)
   );
 
   // state declarations
@@ -102,9 +113,16 @@ module dpde_control
   assign estimate_busy = estimate_state != EST_IDLE;
 
   // BIST request edge
-  // The last level is held while rst_n is applied, so a request made during
-  // reset is seen once the reset ends.
+  // Each MBIST_RUN Update-IR raises the synchronized request once. The rise
+  // is found by a flop without reset, so it is seen while rst_n is applied
+  // too; a rise during the reset is kept in bist_reset_req and decided in the
+  // first cycle after the reset, while a request held from before the reset
+  // is dropped with bist_pending. Test-Logic-Reset clears bist_reset_req, so
+  // the unknown state of these flops at power-up, where trst_n is applied
+  // with rst_n, cannot leave a request behind.
   logic bist_run_last;
+  logic bist_rise;
+  logic bist_reset_req;
   logic bist_edge;
   logic bist_pending;
   logic bist_active;
@@ -113,12 +131,34 @@ module dpde_control
   logic bist_grant;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      bist_run_last <= bist_run_sync;
+    bist_run_last <= bist_run_sync;
+  end
+
+  assign bist_rise = bist_run_sync && !bist_run_last;
+
+  always_ff @(posedge clk) begin
+    if (rst_n || !tap_active_sync) begin
+      bist_reset_req <= 1'b0;
+    end else if (bist_rise) begin
+      bist_reset_req <= 1'b1;
     end
   end
 
-  assign bist_edge = bist_run_sync && !bist_run_last;
+  assign bist_edge = bist_rise || bist_reset_req;
+
+  // MBIST_MODE for the run that the request starts, taken in the cycle the
+  // synchronized request rises. MBIST_MODE changes only in an Update-DR with
+  // MBIST_MODE in the instruction register, so after the MBIST_RUN Update-IR
+  // it is stable for at least 13 tck cycles (an IR scan of MBIST_MODE, then
+  // Select-DR, Capture-DR, Exit1-DR and Update-DR), or about 270 clk cycles,
+  // while the rise comes two to three clk cycles after that Update-IR. A
+  // later MBIST_RUN update that joins a held request takes the value again;
+  // the run reads this copy when it starts.
+  always_ff @(posedge clk) begin
+    if (bist_rise) begin
+      bist_mode_run <= bist_mode;
+    end
+  end
   assign bist_request = bist_edge || bist_pending;
 
   // BIST arbitration

@@ -12,7 +12,7 @@ module dpde_mbist
 
   input  logic        go,
   input  logic        refuse,
-  input  logic [12:0] mode,
+  input  logic [12:0] mode,  // MBIST_MODE as the controller took it for this run
 
   output bist_bus_t   bist,
   output logic        busy,

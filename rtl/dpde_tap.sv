@@ -12,6 +12,7 @@ module dpde_tap
   output logic                    tdo,
 
   output logic                    test_mode,
+  output logic                    tap_active,
   output logic                    bist_run,
   output logic [12:0]             bist_mode,
 
@@ -83,6 +84,16 @@ module dpde_tap
     end
   end
 
+  // Low in Test-Logic-Reset, from a flop of its own for the crossing into
+  // clk, where it clears a BIST request kept through rst_n
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_active <= 1'b0;
+    end else begin
+      tap_active <= state_next != TEST_LOGIC_RESET;
+    end
+  end
+
   // instruction register
   logic [3:0] ir_shift;
   logic [3:0] ir;
@@ -98,7 +109,12 @@ module dpde_tap
   end
 
   // Test mode and the run request come from flops of their own, so they
-  // never glitch while the instruction register is decoded.
+  // never glitch while the instruction register is decoded. The request
+  // falls in Capture-IR, so every Update-IR that loads MBIST_RUN, also over
+  // MBIST_RUN, gives the controller a new rising edge. It stays high for at
+  // least three tck cycles (Select-DR, Select-IR, Capture-IR) and low for at
+  // least six (Shift-IR four times, Exit1-IR, Update-IR), far longer than the
+  // two-stage synchronizer into clk needs.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir <= IDCODE;
@@ -107,6 +123,8 @@ module dpde_tap
     end else if (state == TEST_LOGIC_RESET) begin
       ir <= IDCODE;
       test_mode <= 1'b0;
+      bist_run <= 1'b0;
+    end else if (state == CAPTURE_IR) begin
       bist_run <= 1'b0;
     end else if (state == UPDATE_IR) begin
       ir <= ir_shift;
