@@ -18,9 +18,9 @@ BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 MACRO_MODELS := $(shell $(PYTHON) -c "import json; print(' '.join(m['model'] for m in json.load(open('$(DESIGN)'))['macros']))")
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 # layout files that every stage sources; a new shared one belongs here
-# (a speed grade adds its own settings, flow/settings_VARIANT.tcl, and the
-# released scan pins that they read)
-FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl $(wildcard flow/scan_pins_*.tcl)) $(FLOW_EXTRA)
+# (with the released scan pins that they read; a speed grade adds its own
+# settings, flow/settings_VARIANT.tcl)
+FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl) flow/scan_pins_release_1_0.tcl $(FLOW_EXTRA)
 
 # A speed grade (fast.mk) sets its core clock period and settings variant in
 # the environment, where the constraints and layout scripts read them.
@@ -263,6 +263,26 @@ gate-reset: $(GATE_NETLIST) $(GATE_TAP)
 gate-faults: $(GATE_NETLIST) $(GATE_SCAN_DEFINITION) $(GATE_TAP)
 	$(PYTHON) scripts/gate_faults.py $(GATE_RUN) --scan-definition $(GATE_SCAN_DEFINITION) --tap $(GATE_TAP) --out $(BUILD)/gate/faults
 
+# Release 1.0's bench for sign-off: the locked bench with the BIST request
+# parts (eco/repair_bench_1_0.patch) in a copy under build/dpde_tree, whose
+# design.json release 1.0's configuration names; make tree-bench runs it
+TREE_BUILD := build/dpde_tree
+TREE_PATCHES := eco/repair_bench_1_0.patch
+.PHONY: bench-tree tree-bench
+
+$(TREE_BUILD)/tree.hash: FORCE
+	@mkdir -p $(TREE_BUILD)/logs
+	@$(PYTHON) scripts/stage_hash.py $@ $(TREE_PATCHES) $(DESIGN) $(RTL_FILES) $(BENCH_FILES) scripts/eco_tree.py
+
+$(TREE_BUILD)/design.json: $(TREE_BUILD)/tree.hash
+	$(PYTHON) scripts/eco_tree.py --patch $(TREE_PATCHES) --out $(TREE_BUILD)/src --design-out $@ > $(TREE_BUILD)/logs/tree.log 2>&1 || { cat $(TREE_BUILD)/logs/tree.log; exit 1; }
+	@tail -1 $(TREE_BUILD)/logs/tree.log
+
+bench-tree: $(TREE_BUILD)/design.json
+
+tree-bench: $(TREE_BUILD)/design.json
+	@$(MAKE) --no-print-directory BUILD=$(TREE_BUILD) DESIGN=$(TREE_BUILD)/design.json bench
+
 # test vectors from the reference model, and the model's own checks
 cases:
 	$(PYTHON) model/make_cases.py
@@ -350,7 +370,7 @@ else
 signoff: signoff-level
 endif
 
-signoff-level: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(if $(ECO_START),,$(BUILD)/dpde_bumps.toml)
+signoff-level: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(if $(ECO_START),,$(BUILD)/dpde_bumps.toml) $(if $(ECO_START)$(FLOW_VARIANT),,$(TREE_BUILD)/design.json)
 	@failed=0; \
 	$(if $(ECO_START),$(MAKE) --no-print-directory frozen-check || failed=1;) \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 || failed=1; \

@@ -7,7 +7,10 @@
 .PHONY: eco-tree
 
 ECO_BUILD := build/dpde_eco
-ECO_PATCHES := eco/abort_rtl.patch eco/abort_bench.patch
+# the abort command, and the BIST request parts of the bench, which the
+# levels built from these sources share (the request repair itself is in
+# the release's RTL)
+ECO_PATCHES := eco/abort_rtl.patch eco/abort_bench.patch eco/repair_bench_1_1.patch
 ECO_RELEASE := build/dpde
 
 # Inside the ECO's own make, where ECO_START is set: the edits that copy

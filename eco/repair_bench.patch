@@ -1,16 +1,15 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -169,6 +169,59 @@
+@@ -169,6 +169,58 @@
  from one pool in order, so that each estimate sees its own data and a
  resampled LOADING or a stale capture changes the words.
  
 +BIST requests
 +-------------
 +
-+Release 1.4 also mends how the TAP requests a BIST run. Every Update-IR
-+that loads MBIST_RUN requests a run, also when MBIST_RUN is in the IR
-+already, and the run takes MBIST_MODE as it stood at that update. Four parts
-+test this. A run may take more than one part, listed with commas
++Every Update-IR that loads MBIST_RUN requests a BIST run, also when
++MBIST_RUN is in the IR already, and the run takes MBIST_MODE as it stood at
++that update. Four parts test this. A run may take more than one part, listed with commas
 +(``+part=repair_mode,repair_reset``), and each part then starts from its
 +own power-up in turn. The bench prints the ``clk`` cycles of every part.
 +

@@ -1,5 +1,6 @@
 #!/bin/bash
-# The CI sequence: sign-off's quick checks with the mutants, the flow through
+# The CI sequence: release 1.0's bench with its BIST request parts patched
+# in a copy, sign-off's quick checks with the mutants, the flow through
 # placement and its Vt mix, the equivalence of the placed netlist, the early
 # sign-off and the floorplan check, then release 1.1's patched sources with
 # its configuration's lock, design and bench checks, and the speed grade's
@@ -51,7 +52,8 @@ step() {
 }
 
 step design-files "" python3 scripts/design_files.py --check
-step signoff-quick "" signoff run -j "$ci_jobs" signoff/dpde.toml --only lock,design,bench,coverage,mutants
+step bench-sources "" make bench-tree
+step signoff-quick "bench-sources" signoff run -j "$ci_jobs" signoff/dpde.toml --only lock,design,bench,coverage,mutants
 step synthesis "" make synth
 step floorplan "synthesis" make floorplan
 step placement "floorplan" make place
