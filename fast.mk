@@ -32,8 +32,10 @@ fast-signoff fast-checks fast-handoff-check: $(ECO_RELEASE)/handoff/dpde.lef
 fast-%: $(FAST_BUILD)/design.json FORCE
 	@$(FAST_MAKE) $(patsubst fast-%,%,$@)
 
-# Release 1.0's scan pins, which the speed grade's settings read: make
-# scan-pins writes the committed flow/scan_pins_release_1_0.tcl
+# Release 1.0's scan pins, which every layout's settings read, release
+# 1.0's own included: make scan-pins writes the committed
+# flow/scan_pins_release_1_0.tcl from release 1.0's final DEF, which keeps
+# them where they stand
 .PHONY: scan-pins
 scan-pins: build/dpde/6_final.def
 	$(PYTHON) scripts/scan_pin_table.py $< flow/scan_pins_release_1_0.tcl --release "release 1.0"

@@ -125,6 +125,31 @@ proc eco_deepest {net} {
   return $best
 }
 
+# A load that only carries the scan chain: a scan input, or a hold buffer
+# that the hold ECO put in front of scan inputs, followed to its loads.
+proc eco_scan_load {load} {
+  if {[$load isOutputSignal]} {
+    return 0
+  }
+  if {[[$load getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$load getInst]
+  if {![string match "hold*" [$inst getName]] || ![string match "BUF*" [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach next [$net getITerms] {
+    if {$next ne [$inst findITerm Y] && ![eco_scan_load $next]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Resolve a reference of the edit list to a net of the database.
 proc eco_net {reference} {
   global new_nets register_of block touched_nets
@@ -169,7 +194,7 @@ proc eco_net {reference} {
             continue
           }
           foreach load [[$iterm getNet] getITerms] {
-            if {![string match "$name.*" [[$load getInst] getName]] && [[$load getMTerm] getName] ne "SI"} {
+            if {![string match "$name.*" [[$load getInst] getName]] && ![eco_scan_load $load]} {
               dict set outputs [[$iterm getNet] getName] [$iterm getNet]
             }
           }

@@ -146,8 +146,10 @@ set lockup_master DLLx1_ASAP7_75t_L
 set scan_order_by_leaf 0
 
 # Scan pins go above their chain's stripe, unless a released layout's
-# places are given here (port name to x in um).
-set scan_pin_x [dict create]
+# places are given here (port name to x in um). Every layout of the block,
+# release 1.0's included, keeps the scan pins of release 1.0's first
+# layout, written from its final DEF (make scan-pins).
+source $flow_dir/scan_pins_release_1_0.tcl
 set inverter_master INVx1_ASAP7_75t_L
 
 # placement
