@@ -25,45 +25,34 @@ start = "build/dpde/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 # removed cells, written by scripts/eco_frozen_except.py from the ECO's change report
 except = [
-  "_2976_",
-  "hold13777",
-  "hold13808",
-  "rebuffer1364",
+  "_2954_",
+  "hold11316",
+  "hold13206",
+  "hold13424",
+  "hold9679",
+  "rebuffer1744",
+  "rebuffer2352",
   "rebuffer265",
-  "rebuffer4236",
-  "rebuffer7386",
-  "rebuffer7446",
-  "rebuffer7520",
-  "rebuffer7563",
-  "u_coef_link._247_",
+  "rebuffer266",
+  "rebuffer3095",
+  "rebuffer3933",
+  "rebuffer516",
+  "rebuffer517",
+  "rebuffer5504",
+  "rebuffer5657",
+  "rebuffer7452",
+  "u_coef_link._147_",
   "u_coef_link._248_",
   "u_coef_link._249_",
-  "u_coef_link._251_",
+  "u_coef_link._250_",
   "u_coef_link._252_",
   "u_coef_link._253_",
-  "u_coef_link._255_",
+  "u_coef_link._254_",
   "u_coef_link._256_",
   "u_coef_link._257_",
-  "u_control._0392_",
-  "u_control._0393_",
-  "u_control._0407_",
-  "u_control._0408_",
-  "u_control._0409_",
-  "u_control._0410_",
   "u_control._0411_",
-  "u_control._0413_",
-  "u_control._0414_",
-  "u_control._0415_",
+  "u_control._0412_",
   "u_control._0416_",
-  "u_control._0417_",
-  "u_control._0418_",
-  "u_control._0419_",
-  "u_control._0420_",
-  "u_control._0421_",
-  "u_control._0422_",
-  "u_control._0423_",
-  "u_control._0424_",
-  "u_control._0425_",
   "u_control._0426_",
   "u_control._0427_",
   "u_control._0428_",
@@ -83,23 +72,26 @@ except = [
   "u_control._0442_",
   "u_control._0443_",
   "u_control._0444_",
-  "u_control._0603_",
-  "u_control._0604_",
-  "u_control._0605_",
-  "u_control._0606_",
-  "u_control._0607_",
-  "u_control._0608_",
-  "u_control._0609_",
-  "u_control._0610_",
-  "u_control._0611_",
-  "u_control._0612_",
-  "u_control._0613_",
-  "u_control._0614_",
+  "u_control._0445_",
+  "u_control._0446_",
+  "u_control._0447_",
+  "u_control._0448_",
+  "u_control._0449_",
+  "u_control._0450_",
+  "u_control._0451_",
+  "u_control._0452_",
+  "u_control._0453_",
+  "u_control._0454_",
+  "u_control._0455_",
+  "u_control._0456_",
+  "u_control._0457_",
+  "u_control._0458_",
+  "u_control._0459_",
+  "u_control._0460_",
+  "u_control._0461_",
+  "u_control._0462_",
   "u_control._0615_",
   "u_control._0616_",
-  "u_control._0617_",
-  "u_control._0618_",
-  "u_control._0619_",
   "u_control._0620_",
   "u_control._0621_",
   "u_control._0622_",
@@ -111,36 +103,53 @@ except = [
   "u_control._0628_",
   "u_control._0629_",
   "u_control._0630_",
-  "u_control._0680_",
-  "u_control._0681_",
-  "u_control._0686_",
-  "u_control._0687_",
-  "u_control._0688_",
-  "u_control._0689_",
-  "u_control._0692_",
-  "u_control._0693_",
-  "u_control._0694_",
+  "u_control._0631_",
+  "u_control._0632_",
+  "u_control._0633_",
+  "u_control._0634_",
+  "u_control._0635_",
+  "u_control._0636_",
+  "u_control._0637_",
+  "u_control._0638_",
+  "u_control._0639_",
+  "u_control._0640_",
+  "u_control._0641_",
+  "u_control._0642_",
+  "u_control._0643_",
+  "u_control._0644_",
+  "u_control._0645_",
+  "u_control._0646_",
+  "u_control._0647_",
+  "u_control._0712_",
+  "u_control._0713_",
+  "u_control._0720_",
+  "u_control._0721_",
+  "u_control._0722_",
+  "u_control._0723_",
+  "u_control._0726_",
+  "u_control._0727_",
+  "u_control._0728_",
+  "u_control._0729_",
+  "u_control._0730_",
   "u_control.u_accum_cycles._179_",
-  "u_control.u_load_cycles._176_",
-  "u_control.u_load_cycles._177_",
-  "u_control.u_solve_cycles._161_",
+  "u_control.u_load_cycles._174_",
+  "u_control.u_load_cycles._175_",
+  "u_control.u_solve_cycles._156_",
+  "u_control.u_solve_cycles._157_",
   "u_datapath.u_capture._0066_",
-  "u_datapath.u_seq._202_",
-  "u_datapath.u_seq._351_",
   "u_datapath.u_seq._352_",
   "u_datapath.u_seq._357_",
-  "u_regs._0550_",
-  "u_regs._0553_",
-  "u_regs._0554_",
-  "u_regs._0630_",
-  "u_regs._0631_",
-  "u_regs._0632_",
-  "u_regs._0633_",
-  "u_regs._0634_",
-  "u_regs._0635_",
-  "u_regs._0953_",
+  "u_regs._0622_",
+  "u_regs._0623_",
+  "u_regs._0624_",
+  "u_regs._0625_",
+  "u_regs._0626_",
+  "u_regs._0627_",
+  "u_regs._0872_",
+  "u_regs._0873_",
+  "u_regs._0874_",
   "u_regs._0954_",
-  "u_regs._0956_",
+  "u_regs._0955_",
   "u_regs._0957_",
   "u_regs._0958_",
   "u_regs._0959_",
@@ -149,92 +158,90 @@ except = [
   "u_regs._0962_",
   "u_regs._0963_",
   "u_regs._0964_",
-  "u_regs._0974_",
-  "u_regs._0975_",
-  "u_regs._0977_",
+  "u_regs._0965_",
+  "u_regs._0966_",
+  "u_regs._0967_",
+  "u_regs._0968_",
   "u_regs._0978_",
   "u_regs._0979_",
   "u_regs._0980_",
   "u_regs._0981_",
-  "u_regs._0987_",
+  "u_regs._0982_",
   "u_regs._0988_",
   "u_regs._0989_",
   "u_regs._0990_",
   "u_regs._0991_",
-  "u_solver._07020_",
-  "u_solver._07023_",
-  "u_solver._07028_",
-  "u_solver._07032_",
-  "u_solver._07033_",
-  "u_solver._07034_",
-  "u_solver._07035_",
-  "u_solver._07036_",
-  "u_solver._07037_",
-  "u_solver._07039_",
-  "u_solver._07040_",
-  "u_solver._07041_",
-  "u_solver._07042_",
-  "u_solver._07045_",
-  "u_solver._07046_",
-  "u_solver._07047_",
-  "u_solver._07048_",
-  "u_solver._07049_",
-  "u_solver._07121_",
-  "u_solver._07122_",
-  "u_solver._07123_",
-  "u_solver._07124_",
-  "u_solver._07125_",
-  "u_solver._07126_",
-  "u_solver._07127_",
-  "u_solver._07128_",
-  "u_solver._07129_",
-  "u_solver._07130_",
-  "u_solver._07136_",
-  "u_solver._07137_",
-  "u_solver._07138_",
-  "u_solver._07141_",
-  "u_solver._07142_",
-  "u_solver._07143_",
-  "u_solver._07144_",
-  "u_solver._07145_",
-  "u_solver._07146_",
-  "u_solver._07147_",
-  "u_solver._07148_",
-  "u_solver._07150_",
-  "u_solver._07151_",
-  "u_solver._07152_",
-  "u_solver._07153_",
-  "u_solver._07154_",
-  "u_solver._07155_",
-  "u_solver._07156_",
-  "u_solver._07157_",
-  "u_solver._07158_",
-  "u_solver._07159_",
-  "u_solver._07160_",
-  "u_solver._07161_",
-  "u_solver._07162_",
-  "u_solver._07164_",
-  "u_solver._07165_",
-  "u_solver._07166_",
-  "u_solver._07167_",
-  "u_solver._07168_",
-  "u_solver._07169_",
-  "u_solver._09582_",
-  "u_solver._09583_",
-  "u_solver._09584_",
-  "u_solver._09585_",
-  "u_solver._09622_",
-  "u_solver._09624_",
-  "u_solver._09625_",
-  "u_solver._09626_",
-  "u_solver._09627_",
-  "u_solver._09628_",
-  "u_solver._09629_",
-  "u_solver._09630_",
-  "u_solver._09631_",
-  "u_solver._09632_",
-  "u_solver._09633_",
-  "u_solver._09634_",
+  "u_regs._0992_",
+  "u_regs._0993_",
+  "u_solver._05820_",
+  "u_solver._07193_",
+  "u_solver._07194_",
+  "u_solver._07195_",
+  "u_solver._07196_",
+  "u_solver._07197_",
+  "u_solver._07198_",
+  "u_solver._07199_",
+  "u_solver._07200_",
+  "u_solver._07201_",
+  "u_solver._07202_",
+  "u_solver._07206_",
+  "u_solver._07207_",
+  "u_solver._07212_",
+  "u_solver._07213_",
+  "u_solver._07214_",
+  "u_solver._07215_",
+  "u_solver._07217_",
+  "u_solver._07218_",
+  "u_solver._07220_",
+  "u_solver._07221_",
+  "u_solver._07222_",
+  "u_solver._07223_",
+  "u_solver._07224_",
+  "u_solver._07225_",
+  "u_solver._07226_",
+  "u_solver._07227_",
+  "u_solver._07228_",
+  "u_solver._07229_",
+  "u_solver._07230_",
+  "u_solver._07231_",
+  "u_solver._07232_",
+  "u_solver._07233_",
+  "u_solver._07234_",
+  "u_solver._07235_",
+  "u_solver._07236_",
+  "u_solver._07237_",
+  "u_solver._07238_",
+  "u_solver._07239_",
+  "u_solver._07240_",
+  "u_solver._07241_",
+  "u_solver._07242_",
+  "u_solver._07243_",
+  "u_solver._07244_",
+  "u_solver._07245_",
+  "u_solver._07246_",
+  "u_solver._07247_",
+  "u_solver._07248_",
+  "u_solver._07249_",
+  "u_solver._07250_",
+  "u_solver._07251_",
+  "u_solver._07252_",
+  "u_solver._07253_",
+  "u_solver._09702_",
+  "u_solver._09740_",
+  "u_solver._09741_",
+  "u_solver._09742_",
+  "u_solver._09743_",
+  "u_solver._09782_",
+  "u_solver._09784_",
+  "u_solver._09785_",
+  "u_solver._09786_",
+  "u_solver._09787_",
+  "u_solver._09788_",
+  "u_solver._09789_",
+  "u_solver._09790_",
+  "u_solver._09791_",
+  "u_solver._09792_",
+  "u_solver._09793_",
 ]
 reason = "the ECO removes the gates and buffers that fed only the old next state of the registers it rebuilds; each is listed by name, and no other release cell moves or goes"
 
@@ -326,8 +333,8 @@ reason = "the TAP reset clears the TAP flops directly and asynchronously, with r
 # handshakes between clk, reg_clk and tck
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.host_req", "u_regs.status_req", "u_control.host_ack", "u_control.status_ack", "u_tap.bist_run"]
-reason = "request and acknowledge levels of the register port's two handshakes and the TAP's BIST request, each through a two-stage synchronizer"
+from = ["u_regs.host_req", "u_regs.status_req", "u_control.host_ack", "u_control.status_ack", "u_tap.bist_run", "u_tap.tap_active"]
+reason = "request and acknowledge levels of the register port's two handshakes, the TAP's BIST request and its Test-Logic-Reset level, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -350,7 +357,7 @@ reason = "the core holds its answer and status snapshot stable until the acknowl
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.bist_mode"]
-reason = "the controller reads MBIST_MODE when a granted BIST run starts; the TAP procedure loads MBIST_MODE only before the MBIST_RUN update and never while a BIST request is held or a run is active, which keeps it stable at that read (a held run in this release has no other rule that keeps it stable, which release 1.4 repairs)"
+reason = "the controller copies MBIST_MODE into u_control.bist_mode_run only in the cycle that the synchronized MBIST_RUN request rises, two to three clk cycles after its Update-IR; MBIST_MODE changes only in an Update-DR with MBIST_MODE in the instruction register, at least 13 tck cycles (260 ns) after that Update-IR, and every run reads the copy"
 
 [[crossing]]
 scheme = "qualified"
