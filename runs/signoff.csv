@@ -6,20 +6,20 @@ dpde,bench_load_cycles,579
 dpde,bench_shift_from_ns,781
 dpde,bench_shift_to_ns,30781
 dpde,bench_solve_cycles,36452
-dpde,cell_area_um2,6721.5
+dpde,cell_area_um2,6808.5
 dpde,core_area_um2,28406.5
 dpde,die_area_um2,29160
-dpde,excepted_endpoints,2512
+dpde,excepted_endpoints,2520
 dpde,exceptions,13
-dpde,hold_slack_ns,0.007275
+dpde,hold_slack_ns,0.008295
 dpde,max_delays_ns,10.943
 dpde,multicycles,3
 dpde,period_ns,0.943
-dpde,power_mw,110.025
-dpde,setup_slack_ns,0.041606
-dpde,synth_cells,38941
-dpde,timed_endpoints,72351
-dpde,wire_length_um,361415
+dpde,power_mw,110.289
+dpde,setup_slack_ns,0.040149
+dpde,synth_cells,39197
+dpde,timed_endpoints,72503
+dpde,wire_length_um,373691
 dpde_eco,bench_accum_from_ns,45819
 dpde_eco,bench_accum_to_ns,80511
 dpde_eco,bench_capture_cycles,36889
@@ -27,20 +27,20 @@ dpde_eco,bench_load_cycles,579
 dpde_eco,bench_shift_from_ns,781
 dpde_eco,bench_shift_to_ns,30781
 dpde_eco,bench_solve_cycles,36452
-dpde_eco,cell_area_um2,6790.5
+dpde_eco,cell_area_um2,6877.93
 dpde_eco,core_area_um2,28406.5
 dpde_eco,die_area_um2,29160
-dpde_eco,excepted_endpoints,2536
+dpde_eco,excepted_endpoints,2544
 dpde_eco,exceptions,13
-dpde_eco,hold_slack_ns,0.007275
+dpde_eco,hold_slack_ns,0.008295
 dpde_eco,max_delays_ns,10.943
 dpde_eco,multicycles,3
 dpde_eco,period_ns,0.943
-dpde_eco,power_mw,110.074
-dpde_eco,setup_slack_ns,0.04082
-dpde_eco,synth_cells,39171
-dpde_eco,timed_endpoints,72441
-dpde_eco,wire_length_um,372764
+dpde_eco,power_mw,110.339
+dpde_eco,setup_slack_ns,0.033649
+dpde_eco,synth_cells,38967
+dpde_eco,timed_endpoints,72593
+dpde_eco,wire_length_um,385775
 dpde_fast,bench_accum_from_ns,41713
 dpde_fast,bench_accum_to_ns,72358
 dpde_fast,bench_capture_cycles,36889
@@ -48,20 +48,20 @@ dpde_fast,bench_load_cycles,653
 dpde_fast,bench_shift_from_ns,781
 dpde_fast,bench_shift_to_ns,30781
 dpde_fast,bench_solve_cycles,36451
-dpde_fast,cell_area_um2,6684.65
+dpde_fast,cell_area_um2,6675.72
 dpde_fast,core_area_um2,28406.5
 dpde_fast,die_area_um2,29160
-dpde_fast,excepted_endpoints,2542
+dpde_fast,excepted_endpoints,2550
 dpde_fast,exceptions,13
-dpde_fast,hold_slack_ns,0.008384
+dpde_fast,hold_slack_ns,0.000138
 dpde_fast,max_delays_ns,10.833
 dpde_fast,multicycles,3
 dpde_fast,period_ns,0.833
-dpde_fast,power_mw,124.397
-dpde_fast,setup_slack_ns,0.031272
-dpde_fast,synth_cells,39668
-dpde_fast,timed_endpoints,72449
-dpde_fast,wire_length_um,369331
+dpde_fast,power_mw,124.237
+dpde_fast,setup_slack_ns,0.030547
+dpde_fast,synth_cells,39974
+dpde_fast,timed_endpoints,72599
+dpde_fast,wire_length_um,379498
 dpde_metal,bench_accum_from_ns,45819
 dpde_metal,bench_accum_to_ns,80511
 dpde_metal,bench_capture_cycles,36889
@@ -111,17 +111,17 @@ dpde_spare,bench_load_cycles,579
 dpde_spare,bench_shift_from_ns,781
 dpde_spare,bench_shift_to_ns,30781
 dpde_spare,bench_solve_cycles,36452
-dpde_spare,cell_area_um2,6637.92
+dpde_spare,cell_area_um2,6670.29
 dpde_spare,core_area_um2,28406.5
 dpde_spare,die_area_um2,29160
-dpde_spare,excepted_endpoints,2548
+dpde_spare,excepted_endpoints,2556
 dpde_spare,exceptions,13
-dpde_spare,hold_slack_ns,0.005916
+dpde_spare,hold_slack_ns,0.005883
 dpde_spare,max_delays_ns,10.943
 dpde_spare,multicycles,3
 dpde_spare,period_ns,0.943
-dpde_spare,power_mw,110.005
-dpde_spare,setup_slack_ns,0.038538
-dpde_spare,synth_cells,39171
-dpde_spare,timed_endpoints,72851
-dpde_spare,wire_length_um,374102
+dpde_spare,power_mw,109.927
+dpde_spare,setup_slack_ns,0.047367
+dpde_spare,synth_cells,38967
+dpde_spare,timed_endpoints,73001
+dpde_spare,wire_length_um,380473
