@@ -585,15 +585,19 @@ These cases found no fault:
   register) against its 8 XOR2, 8 AOI22 and 176 gates, with 4 of its 16
   ``clk`` flops. Sign-off's equivalence checks follow renamed registers.
 
-BIST request repair (release 1.4)
-=================================
+BIST request repair (every release)
+===================================
 
-Three faults of the BIST request from the TAP break the TAP instruction
-list or the interface specification's arbiter and reset rules. They are in
-every release, and release 1.4 repairs them
-(``eco/repair_rtl.patch``, plan section "BIST request repair"), and each
-has a bench part in ``eco/repair_bench.patch`` that fails on the sources
-without the repair and passes with it.
+Three faults of the BIST request from the TAP broke the TAP instruction
+list or the interface specification's arbiter and reset rules in every
+release. The release RTL repairs them (plan, section "BIST
+requests"), so every level has the repair. Each fault has a bench part in
+every level's bench, patched in where the bench is locked:
+``eco/repair_bench_1_0.patch`` for release 1.0,
+``eco/repair_bench_1_1.patch`` after the abort patch for releases 1.1 to
+1.3, and ``eco/repair_bench.patch`` after the repeat patch for release 1.4.
+Each part fails on the sources without the repair and passes with it, on
+every level's bench.
 
 +-----+----------+------------------------------------+------------------------------------+--------------------------+
 | id  | severity | case and finding                   | fix                                | covered by               |
