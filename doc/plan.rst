@@ -520,6 +520,46 @@ abstract of "Aliasing properties of circular MISRs" (Edirisooriya and
 Robinson) shows that the aliasing probability can be much larger than its
 asymptotic value.
 
+BIST requests
+-------------
+
+The BIST request from the TAP follows the TAP instruction list and the
+arbiter and reset rules of the interface specification in every release
+(design review, findings R1 to R3, gives the faults that this mends).
+
+The TAP's request ``bist_run`` rises at every Update-IR that loads
+MBIST_RUN and falls in Capture-IR, so MBIST_RUN loaded over MBIST_RUN is
+a new request. It stays high for at least three ``tck`` cycles and low
+for at least six, about 64 and 127 ``clk`` cycles, far more than the
+two-stage synchronizer needs.
+
+The control unit finds the rise with ``bist_run_last``, which has no
+reset, so a rise while ``rst_n`` is applied is seen too. Such a rise is
+kept in ``bist_reset_req`` and decided in the first cycle after the
+reset, while a request held from before the reset is dropped with
+``bist_pending``. ``bist_reset_req`` is cleared while the TAP is in
+Test-Logic-Reset (``u_tap.tap_active``, synchronized into ``clk``). At
+power-up the synchronizer and edge flops are unknown and can show a rise
+in their first two cycles, and without that clear the rise would be kept
+through ``rst_n`` and start a run after it.
+
+The control unit copies MBIST_MODE into ``bist_mode_run`` (13 ``clk``
+flops, no reset) in the cycle that the synchronized request rises, and
+every run reads the copy. MBIST_MODE changes only in an Update-DR with
+MBIST_MODE in the instruction register. After an MBIST_RUN Update-IR that
+takes at least 13 ``tck`` cycles (an IR scan, Select-DR, Capture-DR,
+Exit1-DR, Update-DR), about 270 ``clk`` cycles, while the copy is made two
+to three ``clk`` cycles after it. This is the rule in the crossing entry of
+``u_tap.bist_mode``. A run therefore takes MBIST_MODE as it stood at its
+MBIST_RUN update, and a held request that later updates join takes the
+value of the latest one.
+
+This takes 16 ``clk`` flops in the control unit (the 13 of the copy,
+``bist_reset_req`` and the synchronizer of ``tap_active``), one ``tck``
+flop in the TAP and a select in front of each copy flop. Synthesis names
+the new registers ``u_control.bist_mode_run`` and
+``u_control.bist_reset_req``.
+
 Memories
 ========
 
@@ -773,8 +813,9 @@ only the supply.
 Power grid
 ==========
 
-The block draws about 157 mA from each rail at the workload's 110.0 mW
-(sign-off's power estimate of run 06), and most of it where the macros are:
+The block draws about 158 mA from each rail at the workload's 110.3 mW
+(sign-off's power estimate of release 1.0 in run 29), and most of it where
+the macros are:
 the sign-off analysis puts each macro at its Liberty power plus the
 specification's assumed 3 mW (capture) or 2 mW (the others), 6.0 mW for a
 capture macro, 7.9 mW for a Gram macro and 7.8 mW for the solver macro.
@@ -803,26 +844,23 @@ each rail's bumps spread evenly over the block, 70.7 um apart along the
 diagonals. Alternating columns would leave 100 um between a rail's
 columns, and alternating rows would split the sites 8 to 4. Of the two
 chessboard phases, this one gives VSS the site at (175, 125) um, 13.5 um
-from the solver macro, which was the worst pin of both rails with the
-earlier bump map below. The VSS grid drops more at that macro (11.7
-against 9.6 mV with that map). With the other phase, the full-grid
-analysis of ``make ir-steps`` on release 1.3's layout put the solver's VSS
-drop at 2.43%, over the limit, against 2.25% for the worse rail with this
-phase.
+from the solver macro, which draws the most current of any macro. With the
+other phase, the full-grid analysis of ``make ir-steps`` on an earlier
+layout of release 1.3 put the solver's VSS drop at 2.43%, over the limit,
+against 2.25% for the worse rail with this phase.
 
 Each bump's 16 um pad touches every M9 strap of its net that it covers,
 and the IR analysis feeds each such strap at five points 3 um apart inside
 the pad (the feed points above, in ``signoff/dpde_bumps.toml``, made by
-``make bumps``). Until this array the analysis used a denser map, VDD on a
-50 um grid from (25, 25) um and VSS on a second one from (50, 50) um. That
-gave the block 12 VDD and 8 VSS bumps (165 and 110 feed points), each VSS
-bump 35.4 um from four VDD bumps, which no single 50 um array can give.
+``make bumps``).
 
 The limit is 3% per rail at 1.25 times the workload's power, which is 2.4%
 (16.8 mV) at the workload's power. We aimed at 2.0% (14 mV) so that a
 change of the power estimate does not reopen the check. With one array
-the grid no longer meets that aim. The rails come to 2.23% and 2.24% (15.6
-and 15.7 mV on VDD and VSS), 1.1 mV inside the limit.
+the grid no longer meets that aim. In release run 29 the four levels at
+943 ps come to 2.23% and 2.24% (15.6 and 15.7 mV on VDD and VSS), 1.1 mV
+inside the limit, and the speed grade, whose macros take M5 straps at half
+the pitch (section Speed grade, Power and IR drop), to 2.10% and 2.02%.
 
 Structure
 ---------
@@ -874,61 +912,46 @@ row (the sort strip), so no stack could land there and the strip, a third
 of the core's height, was fed sideways along the 0.12 um M5 straps. Its
 mesh was 1.6 um straps every 12.5 um for each net.
 
-+----------------------------------+-------------------------+-------------------------+-------------------------+
-| step                             | run 04 grid, VDD / VSS  | this grid, earlier bump | this grid, one array,   |
-|                                  | at the worst pin (mV)   | map, VDD / VSS at the   | VDD / VSS at the worst  |
-|                                  |                         | worst pin (mV)          | pin (mV)                |
-+==================================+=========================+=========================+=========================+
-| bump and M9/M8 mesh              | 60.6 / 41.3             | 2.5 / 4.0               | 8.6 / 9.8               |
-+----------------------------------+-------------------------+-------------------------+-------------------------+
-| M8 to M5 stacks                  | 1.9 / 2.1               | 1.7 / 2.3               | 1.7 / 2.2               |
-+----------------------------------+-------------------------+-------------------------+-------------------------+
-| M5/M6 straps                     | 103.3 / 50.5            | 2.4 / 3.4               | 2.4 / 2.9               |
-+----------------------------------+-------------------------+-------------------------+-------------------------+
-| M5 to M2 stacks and macro pins   | 0.7 / 0.5               | 3.1 / 2.0               | 3.1 / 0.9               |
-+----------------------------------+-------------------------+-------------------------+-------------------------+
-| M1/M2 rails                      | 0.0 / 0.5               | 0.0 / 0.0               | 0.0 / 0.0               |
-+----------------------------------+-------------------------+-------------------------+-------------------------+
-| total (sign-off's IR item)       | 166.5 / 94.9            | 9.6 / 11.7              | 15.6 / 15.7             |
-|                                  | (23.8% / 13.6%)         | (1.37% / 1.67%)         | (2.23% / 2.24%)         |
-+----------------------------------+-------------------------+-------------------------+-------------------------+
-| worst pin                        | PA7 capture macro /     | solver macro, both      | solver macro / Gram     |
-|                                  | a DFE input register    | rails                   | macro 2                 |
-+----------------------------------+-------------------------+-------------------------+-------------------------+
++----------------------------------+-------------------------+-------------------------+
+| step                             | run 04 grid, VDD / VSS  | this grid, one array,   |
+|                                  | at the worst pin (mV)   | VDD / VSS at the worst  |
+|                                  |                         | pin (mV)                |
++==================================+=========================+=========================+
+| bump and M9/M8 mesh              | 60.6 / 41.3             | 8.6 / 9.8               |
++----------------------------------+-------------------------+-------------------------+
+| M8 to M5 stacks                  | 1.9 / 2.1               | 1.7 / 2.2               |
++----------------------------------+-------------------------+-------------------------+
+| M5/M6 straps                     | 103.3 / 50.5            | 2.4 / 2.9               |
++----------------------------------+-------------------------+-------------------------+
+| M5 to M2 stacks and macro pins   | 0.7 / 0.5               | 3.1 / 0.9               |
++----------------------------------+-------------------------+-------------------------+
+| M1/M2 rails                      | 0.0 / 0.5               | 0.0 / 0.0               |
++----------------------------------+-------------------------+-------------------------+
+| total (sign-off's IR item)       | 166.5 / 94.9            | 15.6 / 15.7             |
+|                                  | (23.8% / 13.6%)         | (2.23% / 2.24%)         |
++----------------------------------+-------------------------+-------------------------+
+| worst pin                        | PA7 capture macro /     | solver macro / Gram     |
+|                                  | a DFE input register    | macro 2                 |
++----------------------------------+-------------------------+-------------------------+
 
-The mean over all pins fell from 61.1 to 1.8 mV on VDD (51.3 to 1.3 mV of it
-in the mesh) and from 29.7 to 2.5 mV on VSS. The figures of this grid with
-the earlier bump map come from ``make ir-steps IR_RUN=build/signoff/ir2`` on
-the layout of commit 37d8d96, with the activity of ``signoff run --only
-power,ir`` on it; those of run 04 from the same script on run 04's layout,
-activity and bump file. Neither column was measured again, except the
-earlier map's totals, which ``signoff run signoff/dpde_spare.toml --only
-power,ir --out build/signoff/ir_spare_old_bumps`` repeated on release 1.3's
-layout (final DEF md5 4c2e9f0c) as 9.59 and 11.7 mV.
-
-The one-array column comes from ``make spare-ir-steps
-IR_RUN=build/signoff/ir_spare_one_array`` on the same layout, with the
-activity of ``signoff run signoff/dpde_spare.toml --only power,ir --out
-build/signoff/ir_spare_one_array``, whose IR item gave the totals (110.0
-mW) with the bump file of the table above. The mean over all pins is then
-5.1 mV on VDD (4.6 mV of it in the mesh) and 4.4 mV on VSS. On VDD, whose
-worst pin stays at the solver macro, only the mesh step grows. The VSS
-worst pin moves, so its lower steps are those of Gram macro 2. In scan
-shift, ``signoff run signoff/dpde_spare_shift.toml --only power,ir --out
-build/signoff/ir_spare_shift_one_array`` gave 46.8 mW and 1.04% (7.3 mV) on
-VDD at capture macro PA7, 56.5 um from its nearest VDD bump, and 0.83%
-(5.8 mV) on VSS at capture macro PA0, against 0.50% and 0.77% with the
-earlier map.
+The run 04 column comes from ``make ir-steps`` on run 04's layout,
+activity and bump file. The one-array column comes from ``make
+spare-ir-steps IR_RUN=build/signoff/dpde_spare_fig`` on release 1.3's
+layout of run 28, with the activity of that run's power check (109.9 mW);
+its IR item gave the totals, and release run 29 repeated them. The script
+sums to 15.66 and 15.74 mV. The mean over all pins is 5.1 mV on VDD (4.7
+mV of it in the mesh) and 4.4 mV on VSS. The mesh is the largest step at
+both worst pins, and the solver macro's own feed (its M4 pins and the
+stacks down to them) is the next on VDD.
 
 In run 04 the strip's sideways feed along M5 took 103 mV at the worst pin.
 The rest of the core lost 51 mV on average in the mesh, whose 1.6 um
 straps every 12.5 um made 3.1 ohm a square for each net, and only 160 of
-its crossings with the M5 straps of each net had a stack to M5. With the
-earlier bump map the solver macro was the worst pin of both rails. It draws
-about 11 mA through 8.36 um of M4 pins, which is why the macros get M5
-straps at 2.16 um. With one array it stays the worst VDD pin, 46.5 um from
+its crossings with the M5 straps of each net had a stack to M5. The
+solver macro draws about 11 mA through 8.36 um of M4 pins, which is why the
+macros get M5 straps at 2.16 um. It is the worst VDD pin, 46.5 um from
 the VDD bump at (175, 75) um. On VSS its bump is 13.5 um away, and the
-worst pin moves to Gram macro 2 at (105.6, 116.9) um, 31.7 um from the VSS
+worst pin is Gram macro 2 at (105.6, 116.9) um, 31.7 um from the VSS
 bump at (75, 125) um and 46.1 um from the one at (125, 75) um.
 
 Sort strip
@@ -1263,13 +1286,19 @@ Power and IR drop
 Dynamic power scales with the clock, so the workload's power rises by
 about 943 / 833 = 1.13 times, and the assumed macro power with it (3.4 mW
 per capture macro, 2.27 mW per other macro). The static drop grows in the
-same ratio: release 1.0's 1.37% on VDD and 1.67% on VSS would become about
-1.55% and 1.89% against the limit of 2.4% at the workload's power. The
-grid below the mesh is therefore release 1.0's. Sign-off of run 10 gave
-124.4 mW and 1.55% (10.8 mV) on VDD and 1.89% (13.3 mV) on VSS, both at the
-solver macro, and 51.7 mW with 0.55% and 0.86% in scan shift. These
-figures rest on the earlier bump map (section Power grid) and were not
-measured again with one array.
+same ratio, and with one bump array release 1.0's grid would give 2.52%
+on VDD at the solver macro and 2.54% on VSS at Gram macro 2, over the
+limit of 2.4% at the workload's power (run 28). The mesh, bumps and pins
+must stay release 1.0's, so the speed grade halves the pitch of the M5
+straps over the macros to 1.08 um, each with its stacks to M8. That
+shortens the feed of each macro, whose strap and stack steps came to 4.4
+mV on VDD and 5.6 mV on VSS at those pins (``make fast-ir-steps``). Release run 29 gave
+124.2 mW and a drop of 2.10% on VDD (14.7 mV, at an input buffer in the
+south-east corner) and 2.02% on VSS (14.2 mV, Gram macro 2) on the
+workload, and 51.7 mW with 1.07% and 0.83% in scan shift. The extra
+stacks over the capture macros at the die's west and east edges change
+the M8 blockage of the speed grade's LEF there, so it is no longer
+release 1.0's byte for byte, though its pins are (README, section Open).
 
 Spare cells (release 1.3)
 =========================
@@ -1787,12 +1816,11 @@ Back-to-back estimates (release 1.4)
 ====================================
 
 Release 1.4, ``dpde_metal``, lets one START run up to 16 estimates in a
-row (interface specification, section "Back-to-back estimates") and
-repairs three faults of the BIST request from the TAP. Its RTL and bench
-changes are ``eco/repeat_rtl.patch``, ``eco/repeat_bench.patch``,
-``eco/repair_rtl.patch`` and ``eco/repair_bench.patch``, applied after the
-abort patches to a copy of the sources in ``build/dpde_metal/src``
-(``metal.mk``). The copy is synthesized and laid out anew with release
+row (interface specification, section "Back-to-back estimates"). Its RTL
+and bench changes are ``eco/repeat_rtl.patch`` and
+``eco/repeat_bench.patch``, applied after the abort patches to a copy of
+the sources in ``build/dpde_metal/src`` (``metal.mk``), followed by the
+bench's BIST request parts (``eco/repair_bench.patch``). The copy is synthesized and laid out anew with release
 1.3's settings, outline, pins, mesh and spare groups.
 
 RTL change
@@ -1825,60 +1853,16 @@ and 32 register inputs moved. ``repeat_left`` has no reset. It is read
 only in the solve phase, which a START always precedes, and its value after
 a run does not matter.
 
-BIST request repair
--------------------
-
-The BIST request from the TAP follows the TAP instruction list and the
-arbiter and reset rules of the interface specification (design review,
-findings R1 to R3, gives the faults of earlier releases that this
-replaces).
-
-The TAP's request ``bist_run`` rises at every Update-IR that loads
-MBIST_RUN and falls in Capture-IR, so MBIST_RUN loaded over MBIST_RUN is
-a new request. It stays high for at least three ``tck`` cycles and low
-for at least six, about 64 and 127 ``clk`` cycles, far more than the
-two-stage synchronizer needs.
-
-The control unit finds the rise with ``bist_run_last``, which has no
-reset, so a rise while ``rst_n`` is applied is seen too. Such a rise is
-kept in ``bist_reset_req`` and decided in the first cycle after the
-reset, while a request held from before the reset is dropped with
-``bist_pending``. ``bist_reset_req`` is cleared while the TAP is in
-Test-Logic-Reset (``u_tap.tap_active``, synchronized into ``clk``). At
-power-up the synchronizer and edge flops are unknown and can show a rise
-in their first two cycles, and without that clear the rise would be kept
-through ``rst_n`` and start a run after it.
-
-The control unit copies MBIST_MODE into ``bist_mode_run`` (13 ``clk``
-flops, no reset) in the cycle that the synchronized request rises, and
-every run reads the copy. MBIST_MODE changes only in an Update-DR with
-MBIST_MODE in the instruction register. After an MBIST_RUN Update-IR that
-takes at least 13 ``tck`` cycles (an IR scan, Select-DR, Capture-DR,
-Exit1-DR, Update-DR), about 270 ``clk`` cycles, while the copy is made two
-to three ``clk`` cycles after it. This is the rule in the crossing entry of
-``u_tap.bist_mode``. A run therefore takes MBIST_MODE as it stood at its
-MBIST_RUN update, and a held request that later updates join takes the
-value of the latest one.
-
-The repair adds 16 ``clk`` flops to the control unit (the 13 of the copy,
-``bist_reset_req`` and the synchronizer of ``tap_active``), one ``tck``
-flop to the TAP and a select in front of each copy flop.
-
 Layout
 ------
 
-The north-west spare groups hold 16 ``clk`` flops, and the repeat change
-takes four of them. The repair's 16 new flops and 13 selects do not fit in
-the 12 that remain, and the next groups with ``clk`` flops are datapath
-groups 30 um and more away. We therefore lay release 1.4 out anew from
-the patched sources rather than patch release 1.3's metal. The level keeps
+Release 1.4 is laid out anew from the patched sources. The level keeps
 release 1.3's settings variant and spare table, so its outline, pins,
 macro places, mesh and spare groups are release 1.3's, and its LEF is
 release 1.0's (own check ``lef equal``). Its scan chains are stitched
 anew, so the chain definition is its own.
 
-Synthesis names the new registers ``u_control.repeat_left``,
-``u_control.bist_mode_run`` and ``u_control.bist_reset_req``, and the
+Synthesis names the new register ``u_control.repeat_left``, and the
 crossing entry of the register port's held data names ``u_control.*``,
 which covers the REPEAT count.
 
@@ -1900,8 +1884,8 @@ mode but shift) and
 +7.6 ps hold at FF, 110.5 mW on the workload and a static drop of 2.23% on
 VDD (solver macro) and 2.25% on VSS (Gram macro 2) with one bump array
 (release run 27, run record "Runs 25 to 27: release 1.4 laid out anew
-with the BIST repair"). Against release 1.3 the standard cell area grows
-from 6,637.9 to 6,733.9 um2, and core skew (40.7 ps), hold buffers (5.5%)
+with the BIST repair", repeated by release run 29). Its standard cell
+area is 6,733.9 um2 against release 1.3's 6,670.3 um2, and core skew (40.7 ps), hold buffers (5.5%)
 and SLVT cells (12.2%) stay well inside their limits. The 950 spares are
 all tied and unloaded, each register within 26.84 um of a spare of every
 gate type, and the chains hold 467 or 468 flops.

@@ -3,8 +3,8 @@ Runs 25 to 27: release 1.4 laid out anew with the BIST repair
 =================================================================
 
 Release 1.4 (``dpde_metal``) now carries the back-to-back estimates and a
-repair of the BIST request from the TAP (plan, section "BIST request
-repair"; design review R1 to R3). The repair adds 16 ``clk`` registers
+repair of the BIST request from the TAP (plan, section "BIST
+requests"; design review R1 to R3). The repair adds 16 ``clk`` registers
 and 13 selects to the control unit. The north-west spare groups had 12
 ``clk`` spare flops left after the repeat change's four, so a metal-only
 patch could not carry it, and the level is now a full layout of the
