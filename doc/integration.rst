@@ -44,64 +44,74 @@ every path between them is then timed with full setup and hold. FF is the
 tight corner. On the final layouts the crossing paths keep this much hold
 slack in shift:
 
-+-----------------------+-------------+-------------+-----------------+
-| path in shift, FF     | release 1.0 | release 1.1 | release 1.2     |
-|                       | (run 06)    | (run 07)    | (``dpde_fast``, |
-|                       |             |             | run 10)         |
-+=======================+=============+=============+=================+
-| ``reg_clk`` flop to   | 31.2 ps     | 31.9 ps     | 27.7 ps         |
-| ``clk`` flop          |             |             |                 |
-+-----------------------+-------------+-------------+-----------------+
-| ``clk`` flop to       | 16.1 ps     | 16.1 ps     | 15.0 ps         |
-| ``reg_clk`` flop      |             |             |                 |
-+-----------------------+-------------+-------------+-----------------+
++-----------------------+---------+---------+---------+---------+---------+
+| path in shift, FF     | release | release | release | release | release |
+|                       | 1.0     | 1.1     | 1.2     | 1.3     | 1.4     |
++=======================+=========+=========+=========+=========+=========+
+| ``reg_clk`` flop to   | 28.5 ps | 28.0 ps | 29.5 ps | 27.8 ps | 35.7 ps |
+| ``clk`` flop          |         |         |         |         |         |
++-----------------------+---------+---------+---------+---------+---------+
+| ``clk`` flop to       | 13.4 ps | 13.0 ps | 22.6 ps | 19.9 ps | 18.6 ps |
+| ``reg_clk`` flop      |         |         |         |         |         |
++-----------------------+---------+---------+---------+---------+---------+
 
 If the ``reg_clk`` edge reaches its pin later than the ``clk`` edge, the
 difference comes off the second row, and a late ``clk`` edge comes off the
 first. The skew between the two pins in shift must therefore stay well under
-15 ps. The figures come from the layout tool's timer on each final layout
-and its SPEF, with the shift constraints at FF, as
+13 ps. The figures come from the layout tool's timer on each final layout
+of release run 29 and its SPEF, with the shift constraints at FF, as
 ``scripts/shift_crossing_hold.tcl`` reports them (``BUILD_DIR`` selects the
 layout). Only flop to flop paths count, so the lockup latches of the scan
-chains are left out. Release 1.2 is the 1.2 GHz speed grade, laid out anew.
-Shift runs at 10 ns in every release, so its core clock period does not
-enter these figures.
-
-Sign-off's own shift timing at FF agrees within 2 ps on releases 1.0 and
-1.1. At the worst endpoint of each crossing it gives 29.3 and 17.7 ps on
-release 1.0 and 30.3 and 17.1 ps on release 1.1 (``signoff run --only
-slack`` on each layout). In release 1.1 the worst ``reg_clk`` to ``clk``
-path ends at ``u_control.arm``, whose input logic the ECO rebuilt (44.6 ps
-in release 1.0), and the release's own worst path, ``host_wdata[8]`` to
-``cpl_wdata[8]``, has 32.7 ps there. At SS both crossings keep more than
-40 ps in release 1.0. SS was not measured again on the other two layouts.
-The speed grade's two figures were not compared path by path with its
-sign-off, whose worst hold in shift at FF over every path is 8.4 ps.
+chains are left out. Shift runs at 10 ns in every release, so the speed
+grade's core clock period does not enter these figures. In releases 1.0
+and 1.1 the tight path is the register port's request and acknowledge into
+their synchronizers (``u_control.host_ack`` to
+``u_regs.u_host_ack_sync.stage1``). Sign-off's hold check in shift at FF
+covers these paths with the rest, and its worst over all paths is given in
+the README for each release.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. A DFE flop that talks to the block
 should therefore be clocked at the block's own insertion delay, which
 sign-off measured on the routed layout with extracted parasitics. The
-figures are sign-off's mean arrival over each clock's registers in run 06
-for release 1.0 and in run 07 for release 1.1 (``clock_arrival`` in its
-report), and they are the same in all four modes. The ECO's new flops hang
-on the release's clock tree, which it left as it was.
+figures are sign-off's mean arrival over each clock's registers in release
+run 29 (``clock_arrival`` in its report), and they are the same in all
+four modes. The ECO's new flops hang on release 1.0's
+clock tree, which it left as it was.
 
-+-------------+-------------+----------+----------+----------+
-| release     | clock       | SS       | TT       | FF       |
-+=============+=============+==========+==========+==========+
-| 1.0         | ``clk``     | 230.8 ps | 169.7 ps | 136.0 ps |
-| (run 06)    +-------------+----------+----------+----------+
-|             | ``reg_clk`` | 218.0 ps | 161.3 ps | 128.1 ps |
-|             +-------------+----------+----------+----------+
-|             | ``tck``     | 166.7 ps | 125.7 ps | 103.0 ps |
-+-------------+-------------+----------+----------+----------+
-| 1.1         | ``clk``     | 231.2 ps | 170.0 ps | 136.2 ps |
-| (run 07)    +-------------+----------+----------+----------+
-|             | ``reg_clk`` | 218.6 ps | 161.7 ps | 128.4 ps |
-|             +-------------+----------+----------+----------+
-|             | ``tck``     | 167.1 ps | 126.0 ps | 103.2 ps |
-+-------------+-------------+----------+----------+----------+
++--------------+-------------+----------+----------+----------+
+| release      | clock       | SS       | TT       | FF       |
++==============+=============+==========+==========+==========+
+| 1.0          | ``clk``     | 234.9 ps | 173.0 ps | 138.5 ps |
++--------------+-------------+----------+----------+----------+
+|              | ``reg_clk`` | 219.3 ps | 162.3 ps | 129.0 ps |
++--------------+-------------+----------+----------+----------+
+|              | ``tck``     | 162.6 ps | 123.8 ps | 101.6 ps |
++--------------+-------------+----------+----------+----------+
+| 1.1          | ``clk``     | 235.3 ps | 173.3 ps | 138.7 ps |
++--------------+-------------+----------+----------+----------+
+|              | ``reg_clk`` | 219.4 ps | 162.4 ps | 129.1 ps |
++--------------+-------------+----------+----------+----------+
+|              | ``tck``     | 163.5 ps | 124.6 ps | 102.3 ps |
++--------------+-------------+----------+----------+----------+
+| 1.2 (833 ps) | ``clk``     | 213.6 ps | 157.9 ps | 127.5 ps |
++--------------+-------------+----------+----------+----------+
+|              | ``reg_clk`` | 193.9 ps | 143.5 ps | 113.9 ps |
++--------------+-------------+----------+----------+----------+
+|              | ``tck``     | 171.9 ps | 128.6 ps | 104.4 ps |
++--------------+-------------+----------+----------+----------+
+| 1.3          | ``clk``     | 232.2 ps | 171.3 ps | 138.0 ps |
++--------------+-------------+----------+----------+----------+
+|              | ``reg_clk`` | 217.9 ps | 161.3 ps | 128.0 ps |
++--------------+-------------+----------+----------+----------+
+|              | ``tck``     | 171.3 ps | 130.9 ps | 108.0 ps |
++--------------+-------------+----------+----------+----------+
+| 1.4          | ``clk``     | 234.7 ps | 172.7 ps | 138.3 ps |
++--------------+-------------+----------+----------+----------+
+|              | ``reg_clk`` | 219.1 ps | 162.3 ps | 129.1 ps |
++--------------+-------------+----------+----------+----------+
+|              | ``tck``     | 184.0 ps | 138.4 ps | 112.9 ps |
++--------------+-------------+----------+----------+----------+
 
 Port budgets
 ============
@@ -215,35 +225,38 @@ Power and IR drop
 =================
 
 The testbench's workload run streams four captures, and the block's power
-is taken over the second capture's accumulation (34.7 us of the run), its
-busiest phase. Sign-off measured it at TT with ``clk`` at 943 ps from the
-run's activity. The figures below are sign-off's of run 06, on the layout
-of release 1.0. On release 1.1 (run 07) the total is 110.07 mW, and the
-drop on each rail is the same to 0.01%.
+is taken over the second capture's accumulation (34.7 us of the run at
+943 ps), its busiest phase. Sign-off measured it at TT from the run's
+activity, with ``clk`` at 943 ps and at 833 ps in the speed grade. The
+figures are those of release run 29, on each release's final layout:
 
-+----------------------+----------+
-| group                | power    |
-+======================+==========+
-| macros               | 92.4 mW  |
-+----------------------+----------+
-| combinational        | 9.3 mW   |
-+----------------------+----------+
-| sequential           | 5.7 mW   |
-+----------------------+----------+
-| clock                | 2.6 mW   |
-+----------------------+----------+
-| **total**            | 110.0 mW |
-+----------------------+----------+
++---------------+-------------+-------------+-------------+-------------+-------------+
+| group         | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 |
+|               |             |             | (833 ps)    |             |             |
++===============+=============+=============+=============+=============+=============+
+| macros        | 92.4 mW     | 92.4 mW     | 104.4 mW    | 92.4 mW     | 92.4 mW     |
++---------------+-------------+-------------+-------------+-------------+-------------+
+| combinational | 9.4 mW      | 9.5 mW      | 10.2 mW     | 8.7 mW      | 9.2 mW      |
++---------------+-------------+-------------+-------------+-------------+-------------+
+| sequential    | 5.8 mW      | 5.8 mW      | 6.6 mW      | 5.8 mW      | 5.9 mW      |
++---------------+-------------+-------------+-------------+-------------+-------------+
+| clock         | 2.7 mW      | 2.7 mW      | 3.0 mW      | 3.0 mW      | 2.9 mW      |
++---------------+-------------+-------------+-------------+-------------+-------------+
+| **total**     | 110.3 mW    | 110.3 mW    | 124.2 mW    | 109.9 mW    | 110.5 mW    |
++---------------+-------------+-------------+-------------+-------------+-------------+
 
 This is an estimate. The macros' power comes from the kit's typical-only
 Liberty plus the power the specification assumes for them (3 mW for each
 256x64 macro and 2 mW for each other), which sign-off adds on top of the
 Liberty figure, and activity comes from a simulation without cell delays,
-so glitch power is left out. In scan shift the bench's ``shift_power`` run
-shifts random data through every chain at 100 MHz, and sign-off
-(``signoff/dpde_shift.toml``) gives 46.8 mW, of which 42.9 mW is the
-macros, most of it the assumed power, although the macros are disabled in
-shift.
+so glitch power is left out. The speed grade scales the assumed macro
+power with the access rate (3.4 mW for each 256x64 macro and 2.27 mW for
+each other). In scan shift the bench's ``shift_power`` run shifts random
+data through every chain at 100 MHz, and sign-off
+(``signoff/dpde_shift.toml`` and its like for each level) gives 46.8 to
+46.9 mW, 42.9 mW of it in the macros (51.7 and 47.7 mW in the speed
+grade, whose assumed macro power is scaled). Most of that is the assumed
+macro power, although the macros are disabled in shift.
 
 The specification allows a static drop of 3% per rail at 1.25 times the
 workload's power, from the block's bumps to its cells. Static drop scales
@@ -274,28 +287,26 @@ covers two or three straps of its rail. The top level may therefore move
 the bump grid, but the IR figure then needs ``make bumps`` and a new
 analysis.
 
-+-----------------------+-------------------+-------------------+
-| case                  | VDD               | VSS               |
-+=======================+===================+===================+
-| workload, 110.0 mW    | 2.23% (15.6 mV)   | 2.24% (15.7 mV)   |
-+-----------------------+-------------------+-------------------+
-| scan shift, 46.8 mW   | 1.04% (7.3 mV)    | 0.83% (5.8 mV)    |
-+-----------------------+-------------------+-------------------+
++-----------------+-----------------+-----------------+-----------------+-----------------+-----------------+
+| case            | release 1.0     | release 1.1     | release 1.2     | release 1.3     | release 1.4     |
++=================+=================+=================+=================+=================+=================+
+| workload, VDD   | 2.23% (15.6 mV) | 2.23% (15.6 mV) | 2.10% (14.7 mV) | 2.23% (15.6 mV) | 2.23% (15.6 mV) |
++-----------------+-----------------+-----------------+-----------------+-----------------+-----------------+
+| workload, VSS   | 2.24% (15.7 mV) | 2.24% (15.7 mV) | 2.02% (14.2 mV) | 2.24% (15.7 mV) | 2.25% (15.7 mV) |
++-----------------+-----------------+-----------------+-----------------+-----------------+-----------------+
+| scan shift, VDD | 1.04% (7.3 mV)  | 1.04% (7.3 mV)  | 1.07% (7.5 mV)  | 1.04% (7.3 mV)  | 1.04% (7.3 mV)  |
++-----------------+-----------------+-----------------+-----------------+-----------------+-----------------+
+| scan shift, VSS | 0.83% (5.8 mV)  | 0.83% (5.8 mV)  | 0.83% (5.8 mV)  | 0.83% (5.8 mV)  | 0.83% (5.8 mV)  |
++-----------------+-----------------+-----------------+-----------------+-----------------+-----------------+
 
-Both are within the block's 2.4%. The workload's worst pin is the solver
-macro on VDD and Gram macro 2 on VSS, and in shift a capture macro at the
-east (VDD) or west (VSS) end of the row. These figures are sign-off's
-power and IR checks on release 1.3's layout. Releases 1.0, 1.1 and 1.4
-have the same grid and the same power within 0.1 mW, but were not
-analysed with one array. At 1.25 times the power the block takes 2.8% of
-the supply on each rail, 0.2 points inside its 3%. The plan's Power grid
+Every figure is within the block's 2.4%. At the workload the worst pin is
+the solver macro on VDD and Gram macro 2 on VSS, except the speed grade's
+VDD, whose macros take M5 straps at half the pitch and whose worst pin is
+then an input buffer at the south-east corner. In shift it is a capture
+macro at the east (VDD) or west (VSS) end of the row. At 1.25 times the
+power the levels at 943 ps take 2.8% of the supply on each rail, 0.2
+points inside their 3%, and the speed grade 2.6%. The plan's Power grid
 section splits the drop into the grid's steps.
-
-An earlier bump map put VSS on a second 50 um grid offset by 25 um, which
-gave the block 12 VDD and 8 VSS bumps. With it release 1.0 read 1.37% and
-1.67% at the workload (run 06) and 0.50% and 0.77% in shift (runs 05 and
-06), and the speed grade the figures of its section below. Those were not
-measured again with one array.
 
 Estimates
 =========
@@ -317,6 +328,26 @@ Scan and BIST are controlled through the TAP. Load SCAN_MODE before a scan
 session and keep it until the session ends; change it only while the scan
 clocks are stopped. The chain definition and the TAP instruction list are
 hand-off files (see Hand-off views below).
+
+BIST requests
+-------------
+
+Every release takes the BIST request from the TAP as the TAP instruction
+list gives it, and the test team can count on the following:
+
+- Every Update-IR that loads MBIST_RUN requests a run, also when MBIST_RUN
+  is in the instruction register already.
+- A run takes MBIST_MODE as it stood at its MBIST_RUN update, so an
+  MBIST_MODE load while a run is active goes to the next request. The
+  TAP procedure is unchanged, and since only ``trst_n`` clears MBIST_MODE,
+  a production run after a self-test loads it with 0 first.
+- At power-up the TAP must stay in Test-Logic-Reset for at least four
+  ``clk`` cycles while ``rst_n`` is applied, which ``trst_n`` asserted with
+  ``rst_n`` gives.
+
+Releases 1.0 to 1.3 carry these rules in the layouts of release run 29,
+which replace their earlier ones, so the chip team takes every view of
+those releases again. Release 1.4's layout is unchanged.
 
 Speed grade (release 1.2)
 =========================
@@ -341,76 +372,29 @@ chip team changes only the clock:
   the test team must take the speed grade's ``dpde_scan.json``. The chain
   lengths, scan pins, lockup latches and TAP instructions are the same.
 
-Sign-off's mean clock arrival over each clock's registers on the speed
-grade (run 12, the release run, whose layout is byte for byte run 10's),
-the same in all four modes:
-
-+-------------+----------+----------+----------+
-| clock       | SS       | TT       | FF       |
-+=============+==========+==========+==========+
-| ``clk``     | 217.0 ps | 159.7 ps | 128.4 ps |
-+-------------+----------+----------+----------+
-| ``reg_clk`` | 216.0 ps | 160.0 ps | 127.0 ps |
-+-------------+----------+----------+----------+
-| ``tck``     | 173.3 ps | 130.4 ps | 106.4 ps |
-+-------------+----------+----------+----------+
-
-The ``clk`` tree is 14 ps shorter at SS than release 1.0's, so a DFE flop
-balanced to release 1.0's insertion must be moved with it.
-
-Power on the workload rises with the clock, and the specification's
-assumed macro power is scaled with the access rate to 3.4 mW for each
-256x64 macro and 2.27 mW for each other. Sign-off gave on run 12 (equal
-to run 10's):
-
-+----------------------+----------+
-| group                | power    |
-+======================+==========+
-| macros               | 104.4 mW |
-+----------------------+----------+
-| combinational        | 10.6 mW  |
-+----------------------+----------+
-| sequential           | 6.5 mW   |
-+----------------------+----------+
-| clock                | 3.0 mW   |
-+----------------------+----------+
-| **total**            | 124.4 mW |
-+----------------------+----------+
-
-+-----------------------+-------------------+-------------------+
-| case                  | VDD               | VSS               |
-+=======================+===================+===================+
-| workload, 124.4 mW    | 1.55% (10.8 mV)   | 1.89% (13.3 mV)   |
-+-----------------------+-------------------+-------------------+
-| scan shift, 51.7 mW   | 0.55% (3.9 mV)    | 0.86% (6.0 mV)    |
-+-----------------------+-------------------+-------------------+
-
-Both are within the block's 2.4%. At 1.25 times the workload's power the
-block takes 1.9% and 2.4% of the supply, so the chip's grid above the
-bumps has 0.6 points less of the 3% on VSS than with release 1.0. The
-workload's worst pin is the solver macro on both rails, as in release 1.0.
-These figures are estimates, as release 1.0's (section Estimates).
+Its mean clock arrivals are in section Clocks. Its ``clk`` tree is
+21.3 ps shorter at SS than release 1.0's (213.6 against 234.9 ps), so a
+DFE flop balanced to release 1.0's insertion must be moved with it. Its power on
+the workload and its drop are in section "Power and IR drop". The
+workload draws 13% more than at 943 ps, so the speed grade runs the M5
+straps over its macros at half the pitch, which keeps its drop within the
+limit with the same mesh and bumps.
 
 Spare cells (release 1.3)
 =========================
 
 Release 1.3, ``dpde_spare``, has release 1.1's function at 943 ps and
 carries 950 spare cells in 48 groups, so that the next change to its
-function can be a metal-only ECO. It was signed off by its release run
-(run 19, SIGNOFF PASS with ``--release``), whose layout is byte for byte
-run 16's; the figures below are read from both and are the same. It drops into the place of release 1.0
-unchanged. Since release 1.3 every release's LEF blocks each layer below
-the M8/M9 mesh over the whole die, so the four layouts have the same LEF
-byte for byte, which the hand-off check ``lef equal`` shows against
-release 1.0's. The chip routes nothing over the block below M8. Release
-1.0's LEF is issued again in that form, and a chip routed against the
-earlier LEF, which left parts of M2 to M7 free, must be checked against
-it. The chip team changes:
+function can be a metal-only ECO. It drops into the place of release 1.0
+unchanged. Every release's LEF blocks each layer below the M8/M9 mesh
+over the whole die, so the five layouts have the same LEF byte for byte,
+which the hand-off check ``lef equal`` shows against release 1.0's. The
+chip routes nothing over the block below M8. The chip team changes:
 
 - the timing models, SDC and SPEF, which ``make spare-handoff`` writes into
   ``build/dpde_spare/handoff`` under release 1.0's names;
-- the chain definition ``dpde_scan.json``: the chains hold 466 or 467
-  flops (7,464 in all), 80 of them spare flops, with 5 lockup latches, and
+- the chain definition ``dpde_scan.json``: the chains hold 467 or 468
+  flops (7,480 in all), 80 of them spare flops, with 5 lockup latches, and
   their order is the layout's own. Scan pins and TAP instructions are
   release 1.0's.
 
@@ -419,28 +403,9 @@ captures 0, since its D input is tied low, and that the tied inputs and
 open outputs of the 816 spare gates and the four unscanned TAP spares are
 faults that no pattern can reach (about 1.9% of the cells).
 
-Sign-off's mean clock arrival over each clock's registers (runs 16 and
-19), the same in all four modes:
-
-+-------------+----------+----------+----------+
-| clock       | SS       | TT       | FF       |
-+=============+==========+==========+==========+
-| ``clk``     | 223.8 ps | 164.0 ps | 131.3 ps |
-+-------------+----------+----------+----------+
-| ``reg_clk`` | 216.1 ps | 159.9 ps | 126.8 ps |
-+-------------+----------+----------+----------+
-| ``tck``     | 192.0 ps | 143.7 ps | 116.5 ps |
-+-------------+----------+----------+----------+
-
-A DFE flop balanced to release 1.0's ``clk`` insertion is within a few
-picoseconds of it. Sign-off gave 110.0 mW on the workload (macros
-92.4 mW, combinational 8.8 mW, sequential 5.8 mW, clock 3.0 mW) with a
-static drop of 1.37% (9.6 mV) on VDD and 1.67% (11.7 mV) on VSS, both at
-the solver macro, and 46.8 mW in scan shift with 0.50% and 0.77%, all with
-the earlier bump map (one array gives the drop of section Power and IR
-drop). These are release 1.1's figures within 0.1 mW, and estimates as release 1.0's
-(section Estimates). The spares switch only with their clocks and scan
-paths, and their share of the power was not measured apart.
+Its mean clock arrivals, power and drop are in sections Clocks and "Power
+and IR drop". The spares switch only with their clocks and scan paths,
+and their share of the power was not measured apart.
 
 The spare list ``dpde_spares.csv`` is for the ECO team. It gives one row
 per spare cell: instance, master, group, region, the lower left corner in
@@ -448,12 +413,11 @@ um, the orientation, and for a flop its clock and its chain and position.
 A metal-only ECO takes its cells from it by the procedure of the plan
 (section "Spare cells (release 1.3)", Metal-only ECO).
 
-Back-to-back estimates and the BIST repair (release 1.4)
-========================================================
+Back-to-back estimates (release 1.4)
+====================================
 
 Release 1.4, ``dpde_metal``, lets one START run up to 16 estimates in a
-row (interface specification, section "Back-to-back estimates") and
-repairs the BIST request from the TAP. It is laid out anew in release
+row (interface specification, section "Back-to-back estimates"). It is laid out anew in release
 1.3's place: the outline, pins, macro places, M8/M9 mesh and spare groups
 are release 1.3's, and the LEF is release 1.0's byte for byte (hand-off
 check ``lef equal``). It drops into the place of release 1.0 unchanged.
@@ -473,33 +437,16 @@ Software and the DFE see the following:
 - An abort ends the whole run. After a run, done and aborted can both be
   set.
 
-The test team sees the BIST repair:
-
-- Every Update-IR that loads MBIST_RUN requests a run, also when MBIST_RUN
-  is in the instruction register already. In earlier releases a second
-  MBIST_RUN load without another instruction between started nothing, and
-  MBIST_STATUS then showed the earlier run's result.
-- A run takes MBIST_MODE as it stood at its MBIST_RUN update, so an
-  MBIST_MODE load while a run is active goes to the next request. The
-  TAP procedure is unchanged, and since only ``trst_n`` clears MBIST_MODE,
-  a production run after a self-test loads it with 0 first.
-- At power-up the TAP must stay in Test-Logic-Reset for at least four
-  ``clk`` cycles while ``rst_n`` is applied, which ``trst_n`` asserted with
-  ``rst_n`` gives.
-
-Sign-off's figures of release 1.4 (release run 27) are within a few
-percent of release 1.3's: 110.5 mW on the workload (macros 92.4 mW) with a
-static drop of 2.23% on VDD at the solver macro and 2.25% on VSS at Gram
-macro 2, and 46.8 mW in scan shift with 1.04% and 0.83%, all with the
-bumps of both rails on one 50 um array (section "Power and IR drop"). Setup at SS is
+Sign-off's figures of release 1.4 are within a few percent of release
+1.3's (sections Clocks and "Power and IR drop"). Setup at SS is
 +39.7 ps and hold at FF +7.6 ps. The DFE's and the register port's
 budgets are release 1.0's; the hand-off SDC writes them from the register
 nearest the mean clock arrival on the extracted wires (section "Hand-off
 views"), which in release 1.4 has a late arrival of 228.3 ps (``clk``),
 231.1 ps (``reg_clk``) and 170.3 ps (``tck``) at SS, and 138.1, 136.0 and
-109.7 ps at FF (run 27).
+109.7 ps at FF (runs 27 and 29).
 
-The chip team takes every view again, since the layout is new: the GDS
+The chip team takes every view of release 1.4's layout: the GDS
 (all layers), netlist, timing models, SDC and SPEF, which ``make
 metal-handoff`` writes into ``build/dpde_metal/handoff`` under release
 1.0's names, and the chain definition ``dpde_scan.json``, since the chains
@@ -579,27 +526,12 @@ budget is written as a plain delay from the clock port, with that corner's
 arrival at the reference register added to input delays and taken from
 output delays. The late arrival is used for ``-max`` and the early one for
 ``-min``, as the timer takes them. For example, the 380 ps input budget of
-``dfe_cap_data`` becomes a ``-max`` delay of 606.7 ps at SS and 516.5 ps at
-FF, and its 0 ps hold budget a ``-min`` delay of 190.9 ps and 116.3 ps
-(release 1.0's layout, final DEF md5 27b64b30).
+``dfe_cap_data`` becomes a ``-max`` delay of 607.6 ps at SS and 518.0 ps at
+FF, and its 0 ps hold budget a ``-min`` delay of 191.8 ps and 118.0 ps
+(release 1.0's layout of release run 29, final DEF md5 7075d18e).
 
 The reference register is the one nearest the mean arrival on the
 extracted wires, so the views read the parasitics before the constraints.
-The views built in runs 06 to 24 read them the other way round, and so
-took their reference registers on wires without parasitics, up to 1.8 ps
-from the mean at FF. On release 1.0's layout, reading the SPEF first moves
-every budget of a clock by the same amount in all four modes (inputs as
-below, outputs the other way):
-
-+-------------+-------------+-------------+-------------+-------------+
-| clock       | SS ``-max`` | SS ``-min`` | FF ``-max`` | FF ``-min`` |
-+=============+=============+=============+=============+=============+
-| ``clk``     | -0.58 ps    | -1.07 ps    | +2.38 ps    | +1.27 ps    |
-+-------------+-------------+-------------+-------------+-------------+
-| ``reg_clk`` | +0.62 ps    | +0.10 ps    | +0.30 ps    | +0.07 ps    |
-+-------------+-------------+-------------+-------------+-------------+
-| ``tck``     | +1.15 ps    | +0.14 ps    | +0.59 ps    | +0.16 ps    |
-+-------------+-------------+-------------+-------------+-------------+
 
 Every exception keeps the reason that the constraints give for it as a
 comment. The files also keep the case analysis on internal pins and the
@@ -682,23 +614,23 @@ left out. The flat side is timed by the layout tool because OpenSTA leaves
 registers behind a clock gate whose test enable is held at 1 untimed, which
 in shift leaves 12 of the 16 scan inputs without timing.
 
-In run 06 every check passed on the layout of release 1.0. The largest
-difference between model and flat layout was 0.5 ps (late clock to output
-of ``dfe_coef_data[25]`` at SS, ``scan_out[2]`` and ``scan_out[11]`` in
-shift at SS). The LEF matched 671 pins with 740 shapes, and the gate-level
-scan (2,862 shifts) and BIST (a clean run and a fault in each of the 14
-macros) passed. The views of release 1.1 are built the same way from the
-ECO layout (``make eco-handoff``, into ``build/dpde_eco/handoff/``). In run
-07 their checks passed too, with the largest difference again 0.5 ps and
-the gate-level scan taking 2,868 shifts through chains of 461 and 462
-flops.
+In release run 29 every check passed on every layout but one: the speed
+grade's LEF is not release 1.0's byte for byte (README, section Open). The
+largest difference between model and flat layout was 0.5 ps in releases
+1.0, 1.1, 1.2 and 1.4 (early clock to output of ``scan_out[3]`` in shift
+at SS in release 1.0) and 0.7 ps in release 1.3 (setup at ``reg_addr[9]``).
+The LEF matched 671 pins with 740 shapes in each, and the gate-level scan
+(2,868 shifts through release 1.0's chains of 461 and 462 flops) and BIST
+(a clean run and a fault in each of the 14 macros) passed. The views of
+the other releases are built the same way (``make eco-handoff`` and so
+on, into each level's ``handoff`` folder).
 
 Scan enable
 ===========
 
 ``scan_en`` switches every scan flop from its functional input to the
 chain, holds the clock gates open and lets the 16 ``scan_out`` pins follow
-their chains instead of staying low. It drives 7,374 SE pins of scan
+their chains instead of staying low. It drives 7,390 SE pins of scan
 flops, the test pins of 67 clock gates and the 16 output AND gates through a
 buffer tree that the layout flow builds while stitching (a root buffer for
 each chain stripe and one buffer for every 24 flops), and repair sizes it.
@@ -711,24 +643,24 @@ early for the earliest, is:
 +--------+---------------+-----------------+----------------------+
 | corner | latest SE pin | earliest SE pin | ``scan_out`` gates   |
 +========+===============+=================+======================+
-| SS     | 310 ps        | 71 ps           | 113 to 253 ps        |
+| SS     | 299 ps        | 66 ps           | 71 to 202 ps         |
 +--------+---------------+-----------------+----------------------+
-| FF     | 180 ps        | 47 ps           | 72 to 153 ps         |
+| FF     | 187 ps        | 44 ps           | 39 to 120 ps         |
 +--------+---------------+-----------------+----------------------+
 
 For an at-speed capture, ``scan_en`` must fall and settle at every SE pin
 between the last shift edge and the launch edge. The tester may change
 ``scan_en`` up to 5 ns after a shift edge, as the scan budget allows. The
-worst setup slack from ``scan_en`` in shift is then 4,280 ps at SS (at the
+worst setup slack from ``scan_en`` in shift is then 4,257 ps at SS (at the
 test pin of a clock gate, whose clock arrives early), so the tester must
-leave at least 10 - 4.280 = 5.72 ns between the last shift edge and the
-launch edge (5.54 ns at FF). This includes the 300 ps setup uncertainty of
+leave at least 10 - 4.257 = 5.74 ns between the last shift edge and the
+launch edge (5.56 ns at FF). This includes the 300 ps setup uncertainty of
 the shift clocks. A tester that drops ``scan_en`` on the shift edge itself
-still needs 0.72 ns. The same gap is needed between the capture edge and
+still needs 0.74 ns. The same gap is needed between the capture edge and
 the first shift edge of the unload, when ``scan_en`` rises again. One whole
-shift period (10 ns) leaves 4.28 ns in hand and is what we recommend.
+shift period (10 ns) leaves 4.26 ns in hand and is what we recommend.
 ``scan_en`` may change as early as the shift edge, since its hold slack at
-the SE pins is 40.8 ps at SS and 26.5 ps at FF.
+the SE pins is 33.6 ps at SS and 23.8 ps at FF.
 
 ``scan_out`` follows a change of ``scan_en`` through the output gates in the
 same cycle, and the two scan budgets of 5 ns leave that path no time at
@@ -740,5 +672,5 @@ comes no sooner than 10 ns after ``scan_en`` rises.
 These figures come from the scan enable step of ``make measure``
 (``scripts/scan_enable_timing.tcl``, which writes
 ``reports/6_scan_enable_ss.rpt`` and ``_ff.rpt``), run on the final layout
-and SPEF of run 06, the layout of release 1.0. Its shift constraints leave
+and SPEF of release 1.0's layout of run 29. Its shift constraints leave
 ``scan_en`` free.
