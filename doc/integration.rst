@@ -356,8 +356,13 @@ The speed grade ``dpde_fast`` clocks the core at 833 ps (1.2 GHz) and has
 release 1.1's function. It drops into the place of release 1.0 or 1.1
 unchanged: the outline, every pin's name, layer and shape, the pin order,
 the M8/M9 mesh and the bump map are the same, which the hand-off check
-``lef_pins`` shows by comparing its LEF with release 1.0's pin by pin. The
-chip team changes only the clock:
+``lef_pins`` shows by comparing its LEF with release 1.0's pin by pin. Its
+LEF is not release 1.0's byte for byte: the stacks to M8 of its finer
+macro straps over capture macros PA0 and PA7 change the M8 blockage
+between the mesh straps at x = 1.56 to 2.1 um and 213.9 to 214.44 um
+(y = 8 to 50 um), 20.2 um2 more and 10.1 um2 less than release 1.0's. A
+chip checked against release 1.0's LEF must be checked against the speed
+grade's there. Otherwise the chip team changes only the clock:
 
 - ``clk`` runs at 833 ps in the functional, capture and MBIST modes.
   ``reg_clk`` (4 ns), ``tck`` (20 ns) and the 10 ns shift clocks stay.
@@ -387,8 +392,10 @@ Release 1.3, ``dpde_spare``, has release 1.1's function at 943 ps and
 carries 950 spare cells in 48 groups, so that the next change to its
 function can be a metal-only ECO. It drops into the place of release 1.0
 unchanged. Every release's LEF blocks each layer below the M8/M9 mesh
-over the whole die, so the five layouts have the same LEF byte for byte,
-which the hand-off check ``lef equal`` shows against release 1.0's. The
+over the whole die, so releases 1.0, 1.1, 1.3 and 1.4 have the same LEF
+byte for byte, which the hand-off check ``lef equal`` shows against
+release 1.0's. The speed grade's differs in its M8 blockage (section
+"Speed grade (release 1.2)"). The
 chip routes nothing over the block below M8. The chip team changes:
 
 - the timing models, SDC and SPEF, which ``make spare-handoff`` writes into
