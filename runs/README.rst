@@ -174,3 +174,26 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | PASS with   |          |         |         |          |      |                |                                |
 |     |         | --release   |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 28  | b0f5958 | figure      | +30.5    | 0       | +0.1    | 0        | -    | 49,261, 6,676  | ``28_request_repair.rst``      |
+|     |         | checks of   | (1.2)    |         | (1.2)   |          |      | (1.2)          |                                |
+|     |         | releases    |          |         |         |          |      |                |                                |
+|     |         | 1.0 to 1.3  |          |         |         |          |      |                |                                |
+|     |         | repaired,   |          |         |         |          |      |                |                                |
+|     |         | recorded;   |          |         |         |          |      |                |                                |
+|     |         | the speed   |          |         |         |          |      |                |                                |
+|     |         | grade's     |          |         |         |          |      |                |                                |
+|     |         | drop failed |          |         |         |          |      |                |                                |
+|     |         | until its   |          |         |         |          |      |                |                                |
+|     |         | macro       |          |         |         |          |      |                |                                |
+|     |         | straps      |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 29  | 554b099 | release run | +30.5    | 0       | +0.1    | 0        | 0    | 49,261, 6,676  | ``28_request_repair.rst``      |
+|     |         | of five     | (1.2)    |         | (1.2)   |          |      | (1.2)          |                                |
+|     |         | levels,     |          |         |         |          |      |                |                                |
+|     |         | 137 min:    |          |         |         |          |      |                |                                |
+|     |         | all SIGNOFF |          |         |         |          |      |                |                                |
+|     |         | PASS; the   |          |         |         |          |      |                |                                |
+|     |         | speed       |          |         |         |          |      |                |                                |
+|     |         | grade's LEF |          |         |         |          |      |                |                                |
+|     |         | not equal   |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
