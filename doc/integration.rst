@@ -16,10 +16,10 @@ Release 1.1 adds the abort command (interface specification, section
 "Abort") as a functional ECO on release 1.0's routed layout. Its pins, pin
 order, outline, supply grid and every release cell's place are unchanged,
 so the notes below hold for both releases, and where a figure moved both
-are given. The layout has no spare cells, so the ECO uses base layers: its
-1,007 new cells stand in free sites of the rows, and the 1,855 nets it
-touched were routed again on M1 to M7 (run record "Run 07: release 1.1 as a
-functional ECO").
+are given. The layout has no spare cells, so the ECO uses base layers:
+sign-off's frozen check of release run 29 counts 1,033 cells added in free
+sites of the rows, 217 removed and 1,856 nets routed again on M1 to M7 (run
+record "Runs 28 and 29: the BIST request repair in every release").
 
 Placement and pins
 ==================

@@ -75,8 +75,8 @@ reason = "the TAP reset clears the TAP flops directly and asynchronously, with r
 # handshakes between clk, reg_clk and tck
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.host_req", "u_regs.status_req", "u_control.host_ack", "u_control.status_ack", "u_tap.bist_run"]
-reason = "request and acknowledge levels of the register port's two handshakes and the TAP's BIST request, each through a two-stage synchronizer"
+from = ["u_regs.host_req", "u_regs.status_req", "u_control.host_ack", "u_control.status_ack", "u_tap.bist_run", "u_tap.tap_active"]
+reason = "request and acknowledge levels of the register port's two handshakes, the TAP's BIST request and its Test-Logic-Reset level, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -99,7 +99,7 @@ reason = "the core holds its answer and status snapshot stable until the acknowl
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.bist_mode"]
-reason = "the controller reads MBIST_MODE when a granted BIST run starts; the TAP procedure loads MBIST_MODE only before the MBIST_RUN update and never while a BIST request is held or a run is active, which keeps it stable at that read (a held run in this release has no other rule that keeps it stable, which release 1.4 repairs)"
+reason = "the controller copies MBIST_MODE into u_control.bist_mode_run only in the cycle that the synchronized MBIST_RUN request rises, two to three clk cycles after its Update-IR; MBIST_MODE changes only in an Update-DR with MBIST_MODE in the instruction register, at least 13 tck cycles (260 ns) after that Update-IR, and every run reads the copy"
 
 [[crossing]]
 scheme = "qualified"
