@@ -243,6 +243,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
+if {$edge_macro_m5_pitch != $macro_m5_pitch} {
+  # A macro takes the first grid that names it. -instances takes regular
+  # expressions: each name is quoted whole.
+  set edge_names {}
+  foreach inst [list [lindex $capture 0] [lindex $capture end]] {
+    lappend edge_names "^[regsub -all {[][\\.*+?(){}|^$]} [$inst getName] {\\&}]\$"
+  }
+  define_pdn_grid -name edge_memories -macro -instances $edge_names -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_stripe -grid edge_memories -layer M5 -width $m5_width \
+    -spacing [expr {$edge_macro_m5_pitch / 2.0 - $m5_width}] -pitch $edge_macro_m5_pitch
+  add_pdn_connect -grid edge_memories -layers {M4 M5}
+  add_pdn_connect -grid edge_memories -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
+}
 define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing $macro_m5_spacing -pitch $macro_m5_pitch

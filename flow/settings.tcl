@@ -117,6 +117,10 @@ set stack_cut_rows 6
 # at a finer pitch and each gets its own stacks to M8.
 set macro_m5_pitch 2.16
 set macro_m5_spacing [expr {$macro_m5_pitch / 2.0 - $m5_width}]
+# The capture macros at the west and east die edges (PA0 and PA7) keep this
+# pitch where a variant sets a finer one: their stacks to M8 lie beside the
+# die edge, in the gaps that the abstract leaves open on the mesh layers.
+set edge_macro_m5_pitch $macro_m5_pitch
 
 # pdngen's default via arrays above M6 break the cut spacing rules of the kit
 set mesh_cut_pitch 0.114

@@ -19,3 +19,8 @@ source $flow_dir/scan_pins_release_1_0.tcl
 # the strap and stack steps that feed a macro's pins.
 set macro_m5_pitch 1.08
 set macro_m5_spacing [expr {$macro_m5_pitch / 2.0 - $m5_width}]
+# The capture macros PA0 and PA7 at the west and east die edges keep
+# release 1.0's pitch: their extra stacks at x = 1.62 and 213.84 um changed
+# the M8 blockage of the abstract, and the speed grade's LEF must be release
+# 1.0's byte for byte.
+set edge_macro_m5_pitch 2.16
