@@ -48,20 +48,20 @@ dpde_fast,bench_load_cycles,653
 dpde_fast,bench_shift_from_ns,781
 dpde_fast,bench_shift_to_ns,30781
 dpde_fast,bench_solve_cycles,36451
-dpde_fast,cell_area_um2,6675.72
+dpde_fast,cell_area_um2,6639.69
 dpde_fast,core_area_um2,28406.5
 dpde_fast,die_area_um2,29160
 dpde_fast,excepted_endpoints,2550
 dpde_fast,exceptions,13
-dpde_fast,hold_slack_ns,0.000138
+dpde_fast,hold_slack_ns,0.009648
 dpde_fast,max_delays_ns,10.833
 dpde_fast,multicycles,3
 dpde_fast,period_ns,0.833
-dpde_fast,power_mw,124.237
-dpde_fast,setup_slack_ns,0.030547
+dpde_fast,power_mw,124.28
+dpde_fast,setup_slack_ns,0.032196
 dpde_fast,synth_cells,39974
 dpde_fast,timed_endpoints,72599
-dpde_fast,wire_length_um,379498
+dpde_fast,wire_length_um,372767
 dpde_metal,bench_accum_from_ns,45819
 dpde_metal,bench_accum_to_ns,80511
 dpde_metal,bench_capture_cycles,36889
