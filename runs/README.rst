@@ -197,3 +197,25 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | grade's LEF |          |         |         |          |      |                |                                |
 |     |         | not equal   |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 30  | 687cffb | figure      | +32.2    | 0       | +9.6    | 0        | -    | 48,792, 6,640  | ``30_edge_grid.rst``           |
+|     |         | checks of   | (1.2)    |         | (1.2)   |          |      | (1.2)          |                                |
+|     |         | the speed   |          |         |         |          |      |                |                                |
+|     |         | grade with  |          |         |         |          |      |                |                                |
+|     |         | PA0 and PA7 |          |         |         |          |      |                |                                |
+|     |         | on 2.16 um  |          |         |         |          |      |                |                                |
+|     |         | straps,     |          |         |         |          |      |                |                                |
+|     |         | recorded;   |          |         |         |          |      |                |                                |
+|     |         | its LEF     |          |         |         |          |      |                |                                |
+|     |         | equal to    |          |         |         |          |      |                |                                |
+|     |         | release     |          |         |         |          |      |                |                                |
+|     |         | 1.0's       |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 31  | 2a7df64 | release run | +32.2    | 0       | +5.9    | 0        | 0    | 48,792, 6,640  | ``30_edge_grid.rst``           |
+|     |         | of five     | (1.2)    |         | (1.3)   |          |      | (1.2)          |                                |
+|     |         | levels, 154 |          |         |         |          |      |                |                                |
+|     |         | min: all    |          |         |         |          |      |                |                                |
+|     |         | SIGNOFF     |          |         |         |          |      |                |                                |
+|     |         | PASS, every |          |         |         |          |      |                |                                |
+|     |         | own check   |          |         |         |          |      |                |                                |
+|     |         | passed      |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
