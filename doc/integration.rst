@@ -17,9 +17,10 @@ Release 1.1 adds the abort command (interface specification, section
 order, outline, supply grid and every release cell's place are unchanged,
 so the notes below hold for both releases, and where a figure moved both
 are given. The layout has no spare cells, so the ECO uses base layers:
-sign-off's frozen check of release run 29 counts 1,033 cells added in free
+sign-off's frozen check of release run 31 counts 1,033 cells added in free
 sites of the rows, 217 removed and 1,856 nets routed again on M1 to M7 (run
-record "Runs 28 and 29: the BIST request repair in every release").
+record "Runs 30 and 31: the speed grade's LEF, and the release run of five
+levels").
 
 Placement and pins
 ==================
@@ -48,10 +49,10 @@ slack in shift:
 | path in shift, FF     | release | release | release | release | release |
 |                       | 1.0     | 1.1     | 1.2     | 1.3     | 1.4     |
 +=======================+=========+=========+=========+=========+=========+
-| ``reg_clk`` flop to   | 28.5 ps | 28.0 ps | 29.5 ps | 27.8 ps | 35.7 ps |
+| ``reg_clk`` flop to   | 28.5 ps | 28.0 ps | 24.1 ps | 27.8 ps | 35.7 ps |
 | ``clk`` flop          |         |         |         |         |         |
 +-----------------------+---------+---------+---------+---------+---------+
-| ``clk`` flop to       | 13.4 ps | 13.0 ps | 22.6 ps | 19.9 ps | 18.6 ps |
+| ``clk`` flop to       | 13.4 ps | 13.0 ps | 19.3 ps | 19.9 ps | 18.6 ps |
 | ``reg_clk`` flop      |         |         |         |         |         |
 +-----------------------+---------+---------+---------+---------+---------+
 
@@ -59,7 +60,7 @@ If the ``reg_clk`` edge reaches its pin later than the ``clk`` edge, the
 difference comes off the second row, and a late ``clk`` edge comes off the
 first. The skew between the two pins in shift must therefore stay well under
 13 ps. The figures come from the layout tool's timer on each final layout
-of release run 29 and its SPEF, with the shift constraints at FF, as
+of release run 31 and its SPEF, with the shift constraints at FF, as
 ``scripts/shift_crossing_hold.tcl`` reports them (``BUILD_DIR`` selects the
 layout). Only flop to flop paths count, so the lockup latches of the scan
 chains are left out. Shift runs at 10 ns in every release, so the speed
@@ -75,7 +76,7 @@ registers, not from the clock pin. A DFE flop that talks to the block
 should therefore be clocked at the block's own insertion delay, which
 sign-off measured on the routed layout with extracted parasitics. The
 figures are sign-off's mean arrival over each clock's registers in release
-run 29 (``clock_arrival`` in its report), and they are the same in all
+run 31 (``clock_arrival`` in its report), and they are the same in all
 four modes. The ECO's new flops hang on release 1.0's
 clock tree, which it left as it was.
 
@@ -94,11 +95,11 @@ clock tree, which it left as it was.
 +--------------+-------------+----------+----------+----------+
 |              | ``tck``     | 163.5 ps | 124.6 ps | 102.3 ps |
 +--------------+-------------+----------+----------+----------+
-| 1.2 (833 ps) | ``clk``     | 213.6 ps | 157.9 ps | 127.5 ps |
+| 1.2 (833 ps) | ``clk``     | 220.6 ps | 162.2 ps | 130.1 ps |
 +--------------+-------------+----------+----------+----------+
-|              | ``reg_clk`` | 193.9 ps | 143.5 ps | 113.9 ps |
+|              | ``reg_clk`` | 217.2 ps | 161.0 ps | 128.0 ps |
 +--------------+-------------+----------+----------+----------+
-|              | ``tck``     | 171.9 ps | 128.6 ps | 104.4 ps |
+|              | ``tck``     | 162.5 ps | 122.7 ps | 100.5 ps |
 +--------------+-------------+----------+----------+----------+
 | 1.3          | ``clk``     | 232.2 ps | 171.3 ps | 138.0 ps |
 +--------------+-------------+----------+----------+----------+
@@ -228,7 +229,7 @@ The testbench's workload run streams four captures, and the block's power
 is taken over the second capture's accumulation (34.7 us of the run at
 943 ps), its busiest phase. Sign-off measured it at TT from the run's
 activity, with ``clk`` at 943 ps and at 833 ps in the speed grade. The
-figures are those of release run 29, on each release's final layout:
+figures are those of release run 31, on each release's final layout:
 
 +---------------+-------------+-------------+-------------+-------------+-------------+
 | group         | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 |
@@ -240,9 +241,9 @@ figures are those of release run 29, on each release's final layout:
 +---------------+-------------+-------------+-------------+-------------+-------------+
 | sequential    | 5.8 mW      | 5.8 mW      | 6.6 mW      | 5.8 mW      | 5.9 mW      |
 +---------------+-------------+-------------+-------------+-------------+-------------+
-| clock         | 2.7 mW      | 2.7 mW      | 3.0 mW      | 3.0 mW      | 2.9 mW      |
+| clock         | 2.7 mW      | 2.7 mW      | 3.1 mW      | 3.0 mW      | 2.9 mW      |
 +---------------+-------------+-------------+-------------+-------------+-------------+
-| **total**     | 110.3 mW    | 110.3 mW    | 124.2 mW    | 109.9 mW    | 110.5 mW    |
+| **total**     | 110.3 mW    | 110.3 mW    | 124.3 mW    | 109.9 mW    | 110.5 mW    |
 +---------------+-------------+-------------+-------------+-------------+-------------+
 
 This is an estimate. The macros' power comes from the kit's typical-only
@@ -254,7 +255,7 @@ power with the access rate (3.4 mW for each 256x64 macro and 2.27 mW for
 each other). In scan shift the bench's ``shift_power`` run shifts random
 data through every chain at 100 MHz, and sign-off
 (``signoff/dpde_shift.toml`` and its like for each level) gives 46.8 to
-46.9 mW, 42.9 mW of it in the macros (51.7 and 47.7 mW in the speed
+46.9 mW, 42.9 mW of it in the macros (51.6 and 47.7 mW in the speed
 grade, whose assumed macro power is scaled). Most of that is the assumed
 macro power, although the macros are disabled in shift.
 
@@ -290,22 +291,22 @@ analysis.
 +-----------------+-----------------+-----------------+-----------------+-----------------+-----------------+
 | case            | release 1.0     | release 1.1     | release 1.2     | release 1.3     | release 1.4     |
 +=================+=================+=================+=================+=================+=================+
-| workload, VDD   | 2.23% (15.6 mV) | 2.23% (15.6 mV) | 2.10% (14.7 mV) | 2.23% (15.6 mV) | 2.23% (15.6 mV) |
+| workload, VDD   | 2.23% (15.6 mV) | 2.23% (15.6 mV) | 2.17% (15.2 mV) | 2.23% (15.6 mV) | 2.23% (15.6 mV) |
 +-----------------+-----------------+-----------------+-----------------+-----------------+-----------------+
-| workload, VSS   | 2.24% (15.7 mV) | 2.24% (15.7 mV) | 2.02% (14.2 mV) | 2.24% (15.7 mV) | 2.25% (15.7 mV) |
+| workload, VSS   | 2.24% (15.7 mV) | 2.24% (15.7 mV) | 2.02% (14.1 mV) | 2.24% (15.7 mV) | 2.25% (15.7 mV) |
 +-----------------+-----------------+-----------------+-----------------+-----------------+-----------------+
-| scan shift, VDD | 1.04% (7.3 mV)  | 1.04% (7.3 mV)  | 1.07% (7.5 mV)  | 1.04% (7.3 mV)  | 1.04% (7.3 mV)  |
+| scan shift, VDD | 1.04% (7.3 mV)  | 1.04% (7.3 mV)  | 1.14% (8.0 mV)  | 1.04% (7.3 mV)  | 1.04% (7.3 mV)  |
 +-----------------+-----------------+-----------------+-----------------+-----------------+-----------------+
-| scan shift, VSS | 0.83% (5.8 mV)  | 0.83% (5.8 mV)  | 0.83% (5.8 mV)  | 0.83% (5.8 mV)  | 0.83% (5.8 mV)  |
+| scan shift, VSS | 0.83% (5.8 mV)  | 0.83% (5.8 mV)  | 0.90% (6.3 mV)  | 0.83% (5.8 mV)  | 0.83% (5.8 mV)  |
 +-----------------+-----------------+-----------------+-----------------+-----------------+-----------------+
 
 Every figure is within the block's 2.4%. At the workload the worst pin is
 the solver macro on VDD and Gram macro 2 on VSS, except the speed grade's
 VDD, whose macros take M5 straps at half the pitch and whose worst pin is
-then an input buffer at the south-east corner. In shift it is a capture
-macro at the east (VDD) or west (VSS) end of the row. At 1.25 times the
-power the levels at 943 ps take 2.8% of the supply on each rail, 0.2
-points inside their 3%, and the speed grade 2.6%. The plan's Power grid
+then an input buffer on the south edge, 28 um from the east corner. In
+shift it is a capture macro at the east (VDD) or west (VSS) end of the
+row. At 1.25 times the power the levels at 943 ps take 2.8% of the supply
+on each rail, 0.2 points inside their 3%, and the speed grade 2.7%. The plan's Power grid
 section splits the drop into the grid's steps.
 
 Estimates
@@ -345,7 +346,7 @@ list gives it, and the test team can count on the following:
   ``clk`` cycles while ``rst_n`` is applied, which ``trst_n`` asserted with
   ``rst_n`` gives.
 
-Releases 1.0 to 1.3 carry these rules in the layouts of release run 29,
+Releases 1.0 to 1.3 carry these rules in the layouts of release run 31,
 which replace their earlier ones, so the chip team takes every view of
 those releases again. Release 1.4's layout is unchanged.
 
@@ -356,13 +357,9 @@ The speed grade ``dpde_fast`` clocks the core at 833 ps (1.2 GHz) and has
 release 1.1's function. It drops into the place of release 1.0 or 1.1
 unchanged: the outline, every pin's name, layer and shape, the pin order,
 the M8/M9 mesh and the bump map are the same, which the hand-off check
-``lef_pins`` shows by comparing its LEF with release 1.0's pin by pin. Its
-LEF is not release 1.0's byte for byte: the stacks to M8 of its finer
-macro straps over capture macros PA0 and PA7 change the M8 blockage
-between the mesh straps at x = 1.56 to 2.1 um and 213.9 to 214.44 um
-(y = 8 to 50 um), 20.2 um2 more and 10.1 um2 less than release 1.0's. A
-chip checked against release 1.0's LEF must be checked against the speed
-grade's there. Otherwise the chip team changes only the clock:
+``lef_pins`` shows by comparing its LEF with release 1.0's pin by pin, and
+its LEF is release 1.0's byte for byte (hand-off check ``lef equal``). The
+chip team changes only the clock:
 
 - ``clk`` runs at 833 ps in the functional, capture and MBIST modes.
   ``reg_clk`` (4 ns), ``tck`` (20 ns) and the 10 ns shift clocks stay.
@@ -378,12 +375,14 @@ grade's there. Otherwise the chip team changes only the clock:
   lengths, scan pins, lockup latches and TAP instructions are the same.
 
 Its mean clock arrivals are in section Clocks. Its ``clk`` tree is
-21.3 ps shorter at SS than release 1.0's (213.6 against 234.9 ps), so a
+14.3 ps shorter at SS than release 1.0's (220.6 against 234.9 ps), so a
 DFE flop balanced to release 1.0's insertion must be moved with it. Its power on
 the workload and its drop are in section "Power and IR drop". The
 workload draws 13% more than at 943 ps, so the speed grade runs the M5
 straps over its macros at half the pitch, which keeps its drop within the
-limit with the same mesh and bumps.
+limit with the same mesh and bumps; the capture macros at the die's west
+and east edges keep release 1.0's pitch, whose stacks to M8 leave the
+LEF's M8 blockage as it is.
 
 Spare cells (release 1.3)
 =========================
@@ -392,10 +391,8 @@ Release 1.3, ``dpde_spare``, has release 1.1's function at 943 ps and
 carries 950 spare cells in 48 groups, so that the next change to its
 function can be a metal-only ECO. It drops into the place of release 1.0
 unchanged. Every release's LEF blocks each layer below the M8/M9 mesh
-over the whole die, so releases 1.0, 1.1, 1.3 and 1.4 have the same LEF
-byte for byte, which the hand-off check ``lef equal`` shows against
-release 1.0's. The speed grade's differs in its M8 blockage (section
-"Speed grade (release 1.2)"). The
+over the whole die, so all five releases have the same LEF byte for byte,
+which the hand-off check ``lef equal`` shows against release 1.0's. The
 chip routes nothing over the block below M8. The chip team changes:
 
 - the timing models, SDC and SPEF, which ``make spare-handoff`` writes into
@@ -451,7 +448,7 @@ budgets are release 1.0's; the hand-off SDC writes them from the register
 nearest the mean clock arrival on the extracted wires (section "Hand-off
 views"), which in release 1.4 has a late arrival of 228.3 ps (``clk``),
 231.1 ps (``reg_clk``) and 170.3 ps (``tck``) at SS, and 138.1, 136.0 and
-109.7 ps at FF (runs 27 and 29).
+109.7 ps at FF (runs 27, 29 and 31).
 
 The chip team takes every view of release 1.4's layout: the GDS
 (all layers), netlist, timing models, SDC and SPEF, which ``make
@@ -535,7 +532,7 @@ output delays. The late arrival is used for ``-max`` and the early one for
 ``-min``, as the timer takes them. For example, the 380 ps input budget of
 ``dfe_cap_data`` becomes a ``-max`` delay of 607.6 ps at SS and 518.0 ps at
 FF, and its 0 ps hold budget a ``-min`` delay of 191.8 ps and 118.0 ps
-(release 1.0's layout of release run 29, final DEF md5 7075d18e).
+(release 1.0's layout of release run 31, final DEF md5 7075d18e).
 
 The reference register is the one nearest the mean arrival on the
 extracted wires, so the views read the parasitics before the constraints.
@@ -621,11 +618,12 @@ left out. The flat side is timed by the layout tool because OpenSTA leaves
 registers behind a clock gate whose test enable is held at 1 untimed, which
 in shift leaves 12 of the 16 scan inputs without timing.
 
-In release run 29 every check passed on every layout but one: the speed
-grade's LEF is not release 1.0's byte for byte (README, section Open). The
-largest difference between model and flat layout was 0.5 ps in releases
-1.0, 1.1, 1.2 and 1.4 (early clock to output of ``scan_out[3]`` in shift
-at SS in release 1.0) and 0.7 ps in release 1.3 (setup at ``reg_addr[9]``).
+In release run 31 every check passed on every layout. The largest
+difference between model and flat layout was 0.5 ps in releases 1.0, 1.1
+and 1.4 (early clock to output of ``scan_out[3]`` in shift at SS in
+release 1.0), 0.6 ps in the speed grade (late clock to output of
+``scan_out[6]`` in shift at SS) and 0.7 ps in release 1.3 (setup at
+``reg_addr[9]``).
 The LEF matched 671 pins with 740 shapes in each, and the gate-level scan
 (2,868 shifts through release 1.0's chains of 461 and 462 flops) and BIST
 (a clean run and a fault in each of the 14 macros) passed. The views of
@@ -679,5 +677,5 @@ comes no sooner than 10 ns after ``scan_en`` rises.
 These figures come from the scan enable step of ``make measure``
 (``scripts/scan_enable_timing.tcl``, which writes
 ``reports/6_scan_enable_ss.rpt`` and ``_ff.rpt``), run on the final layout
-and SPEF of release 1.0's layout of run 29. Its shift constraints leave
+and SPEF of release 1.0's layout of run 31. Its shift constraints leave
 ``scan_en`` free.

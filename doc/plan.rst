@@ -814,7 +814,7 @@ Power grid
 ==========
 
 The block draws about 158 mA from each rail at the workload's 110.3 mW
-(sign-off's power estimate of release 1.0 in run 29), and most of it where
+(sign-off's power estimate of release 1.0 in run 31), and most of it where
 the macros are:
 the sign-off analysis puts each macro at its Liberty power plus the
 specification's assumed 3 mW (capture) or 2 mW (the others), 6.0 mW for a
@@ -857,10 +857,10 @@ the pad (the feed points above, in ``signoff/dpde_bumps.toml``, made by
 The limit is 3% per rail at 1.25 times the workload's power, which is 2.4%
 (16.8 mV) at the workload's power. We aimed at 2.0% (14 mV) so that a
 change of the power estimate does not reopen the check. With one array
-the grid no longer meets that aim. In release run 29 the four levels at
+the grid no longer meets that aim. In release run 31 the four levels at
 943 ps come to 2.23% and 2.24% (15.6 and 15.7 mV on VDD and VSS), 1.1 mV
 inside the limit, and the speed grade, whose macros take M5 straps at half
-the pitch (section Speed grade, Power and IR drop), to 2.10% and 2.02%.
+the pitch (section Speed grade, Power and IR drop), to 2.17% and 2.02%.
 
 Structure
 ---------
@@ -938,7 +938,7 @@ The run 04 column comes from ``make ir-steps`` on run 04's layout,
 activity and bump file. The one-array column comes from ``make
 spare-ir-steps IR_RUN=build/signoff/dpde_spare_fig`` on release 1.3's
 layout of run 28, with the activity of that run's power check (109.9 mW);
-its IR item gave the totals, and release run 29 repeated them. The script
+its IR item gave the totals, and release runs 29 and 31 repeated them. The script
 sums to 15.66 and 15.74 mV. The mean over all pins is 5.1 mV on VDD (4.7
 mV of it in the mesh) and 4.4 mV on VSS. The mesh is the largest step at
 both worst pins, and the solver macro's own feed (its M4 pins and the
@@ -1292,13 +1292,18 @@ limit of 2.4% at the workload's power (run 28). The mesh, bumps and pins
 must stay release 1.0's, so the speed grade halves the pitch of the M5
 straps over the macros to 1.08 um, each with its stacks to M8. That
 shortens the feed of each macro, whose strap and stack steps came to 4.4
-mV on VDD and 5.6 mV on VSS at those pins (``make fast-ir-steps``). Release run 29 gave
-124.2 mW and a drop of 2.10% on VDD (14.7 mV, at an input buffer in the
-south-east corner) and 2.02% on VSS (14.2 mV, Gram macro 2) on the
-workload, and 51.7 mW with 1.07% and 0.83% in scan shift. The extra
-stacks over the capture macros at the die's west and east edges change
-the M8 blockage of the speed grade's LEF there, so it is no longer
-release 1.0's byte for byte, though its pins are (README, section Open).
+mV on VDD and 5.6 mV on VSS at those pins (``make fast-ir-steps``).
+
+The capture macros at the die's west and east edges, PA0 and PA7, keep
+release 1.0's 2.16 um straps in a macro grid of their own
+(``edge_macro_m5_pitch``). At 1.08 um their extra stacks to M8 stand at
+x = 1.62 and 213.84 um, beside the die edges, and the abstract keeps the
+mesh layers' shapes, so the LEF's M8 blockage there would differ from
+release 1.0's; the drop misses were in the north band, not at these
+macros. Release run 31 gave 124.3 mW and a drop of 2.17% on VDD (15.2
+mV, at an input buffer on the south edge) and 2.02% on VSS (14.1 mV,
+Gram macro 2) on the workload, and 51.6 mW with 1.14% (PA7) and 0.90%
+(PA0) in scan shift, and the LEF is release 1.0's byte for byte.
 
 Spare cells (release 1.3)
 =========================
@@ -1884,7 +1889,7 @@ mode but shift) and
 +7.6 ps hold at FF, 110.5 mW on the workload and a static drop of 2.23% on
 VDD (solver macro) and 2.25% on VSS (Gram macro 2) with one bump array
 (release run 27, run record "Runs 25 to 27: release 1.4 laid out anew
-with the BIST repair", repeated by release run 29). Its standard cell
+with the BIST repair", repeated by release runs 29 and 31). Its standard cell
 area is 6,733.9 um2 against release 1.3's 6,670.3 um2, and core skew (40.7 ps), hold buffers (5.5%)
 and SLVT cells (12.2%) stay well inside their limits. The 950 spares are
 all tied and unloaded, each register within 26.84 um of a spare of every
