@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -169,6 +169,58 @@
+@@ -169,6 +169,76 @@
  from one pool in order, so that each estimate sees its own data and a
  resampled LOADING or a stale capture changes the words.
  
@@ -10,8 +10,8 @@
 +Every Update-IR that loads MBIST_RUN requests a BIST run, also when
 +MBIST_RUN is in the IR already, and the run takes MBIST_MODE as it stood at
 +that update. Four parts test this. A run may take more than one part, listed with commas
-+(``+part=repair_mode,repair_reset``), and each part then starts from its
-+own power-up in turn. The bench prints the ``clk`` cycles of every part.
++(``+part=repair_mode,repair_reset``), and each of these four parts starts
++from its own power-up in turn. The bench prints the ``clk`` cycles of every part.
 +
 ++--------------+------------+---------------------------------------------+
 +| part         | after run  | what it does                                |
@@ -56,6 +56,24 @@
 +cycles of the tap run, 17,322 of the cases run and 53,859 of the
 +collisions run. Each part fails on the RTL without the request repair.
 +
++Status copy after reg_rst_n
++---------------------------
++
++The part ``reset_copy`` follows the ``repeat_single`` part of the ``single`` run and starts from the state it
++leaves: idle after an estimate, with the coupling memory loaded. Unlike the
++other parts it has no power-up of its own, so it fails as a run alone. It stops
++``clk``, applies ``reg_rst_n`` alone for eight ``reg_clk`` cycles and reads
++STATUS and the three cycle counters twice, 30 ``reg_clk`` cycles apart.
++The status copy is refreshed by a handshake that the core answers on
++``clk`` edges, so no snapshot can arrive, and STATUS must read with
++coupling_stale set and the sticky bits clear, and the counters zero
++(interface specification, section "Register port timing"). Then ``clk``
++runs again, and STATUS must show the core idle with coupling_stale clear
++and no sticky bit set, and the counters must read their values from before
++the reset. The part fails if any of the three counters reads zero, or
++coupling_stale is set, before the reset. It fails on RTL whose status copy
++leaves ``reg_rst_n`` with coupling_stale clear.
++
  Every run also checks the port rules continuously: the four-phase register
  handshake, held read data and word order on the coefficient link, outputs
  that change only at their clock's edge (``tdo`` at the falling edge of
@@ -71,7 +89,7 @@
    int      seed;
    real     period_ns;
    real     reg_period_ns;
-@@ -4574,6 +4576,236 @@
+@@ -4574,6 +4576,291 @@
      expect_status(COUPLING_STALE | ACCESS_ERROR | BIST_BUSY, 32'h0, "coupling memory after the run");
    endtask
  
@@ -305,10 +323,65 @@
 +    expect_no_more_runs("run after rst_n");
 +  endtask
 +
++  // part reset_copy: reg_rst_n alone while clk is stopped. The status copy
++  // is refreshed by a handshake with the core, which cannot answer without
++  // clk edges, so STATUS must read with coupling_stale set and the sticky
++  // bits clear, and the cycle counters must read zero, although the core
++  // holds a loaded coupling memory and the counters of the estimate the run
++  // has just made. When clk runs again, the first snapshots must bring back
++  // the core's state and counters without setting done. The part follows
++  // a run that ends idle after an estimate, with the coupling memory loaded.
++  task automatic test_reset_copy();
++    logic [9:0]  counter_addr [3];
++    logic [31:0] counter_value [3];
++    logic [31:0] status;
++    counter_addr[0] = ADDR_LOAD_CYCLES;
++    counter_addr[1] = ADDR_ACCUM_CYCLES;
++    counter_addr[2] = ADDR_SOLVE_CYCLES;
++    set_phase("status copy across reg_rst_n with clk stopped", 20000.0);
++    monitor_req = reg_req;
++    monitor_ack = reg_ack;
++    link_prev_valid = dfe_coef_valid;
++    link_prev_ready = dfe_coef_ready;
++    checks_on = 1'b1;
++    reg_latency_check = 1'b1;
++
++    status_read(status);
++    if ((status & (BUSY | BIST_BUSY | COUPLING_STALE)) != 0)
++      fail($sformatf("STATUS 0x%08h before the reset: the part needs an idle core with the coupling memory loaded",
++                     status));
++    for (int i = 0; i < 3; i++) begin
++      reg_read32(counter_addr[i], counter_value[i]);
++      if (counter_value[i] == 0)
++        fail($sformatf("register 0x%03h reads zero before the reset: the part needs a run that ends after an estimate",
++                       counter_addr[i]));
++    end
++
++    stop_scan_clocks();
++    reg_reset(REG_RESET_CYCLES);
++    for (int pass = 0; pass < 2; pass++) begin
++      string when;
++      when = (pass == 0) ? "after reg_rst_n with clk stopped" : "30 reg_clk cycles later, clk still stopped";
++      status_read(status);
++      if ((status & (COUPLING_STALE | STICKY)) !== COUPLING_STALE)
++        fail($sformatf("STATUS 0x%08h %s, expected coupling_stale set and the sticky bits clear", status, when));
++      for (int i = 0; i < 3; i++)
++        reg_expect(counter_addr[i], 32'h0, '1, {"cycle counter ", when});
++      wait_reg(30);
++    end
++
++    @(posedge reg_clk);
++    scan_clocks_stopped = 1'b0;
++    expect_status(BUSY | BIST_BUSY | COUPLING_STALE | STICKY, 32'h0, "STATUS once clk runs again");
++    for (int i = 0; i < 3; i++)
++      reg_expect(counter_addr[i], counter_value[i], '1, "cycle counter once clk runs again");
++    reg_expect(ADDR_STATUS, 32'h0, STICKY, "sticky bits after the first snapshots");
++  endtask
++
    task automatic run_part(input string name);
      case (name)
        "repeat_single": test_repeat_single();
-@@ -4583,6 +4815,10 @@
+@@ -4583,6 +4870,11 @@
        "repeat_aborts": test_repeat_aborts();
        "repeat_gap":    test_repeat_gap();
        "repeat_long":   test_repeat_long();
@@ -316,10 +389,11 @@
 +      "repair_held":   test_repair_held();
 +      "repair_mode":   test_repair_mode();
 +      "repair_reset":  test_repair_reset();
++      "reset_copy":    test_reset_copy();
        default:         fail({"unknown test ", name});
      endcase
    endtask
-@@ -4684,15 +4920,25 @@
+@@ -4684,15 +4976,25 @@
        default:       run_part(test_name);
      endcase
  
@@ -356,11 +430,13 @@
      finish_run();
 --- a/design.json
 +++ b/design.json
-@@ -80,13 +80,13 @@
+@@ -79,14 +79,14 @@
+     ],
      "plusargs": [
        "+test=workload",
-       "+test=single +part=repeat_single",
+-      "+test=single +part=repeat_single",
 -      "+test=cases",
++      "+test=single +part=repeat_single,reset_copy",
 +      "+test=cases +part=repair_held",
        "+test=counts +part=repeat_counts",
        "+test=link +part=repeat_link",
