@@ -219,3 +219,14 @@ fe6b56e, which has the record's 6,126 hold buffers.
 |     |         | own check   |          |         |         |          |      |                |                                |
 |     |         | passed      |          |         |         |          |      |                |                                |
 +-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
+| 32  | c94bbe7 | release run | +32.2    | 0       | +5.9    | 0        | 0    | 48,792, 6,640  | ``32_reset_copy.rst``          |
+|     |         | of five     | (1.2)    |         | (1.3)   |          |      | (1.2)          |                                |
+|     |         | levels with |          |         |         |          |      |                |                                |
+|     |         | the bench   |          |         |         |          |      |                |                                |
+|     |         | part        |          |         |         |          |      |                |                                |
+|     |         | reset_copy, |          |         |         |          |      |                |                                |
+|     |         | 130 min:    |          |         |         |          |      |                |                                |
+|     |         | all SIGNOFF |          |         |         |          |      |                |                                |
+|     |         | PASS, DEFs  |          |         |         |          |      |                |                                |
+|     |         | run 31's    |          |         |         |          |      |                |                                |
++-----+---------+-------------+----------+---------+---------+----------+------+----------------+--------------------------------+
